@@ -210,8 +210,10 @@ Scrub events
 ------------
 
 In every cycle in which ``ack_ready`` is high and no ACK is accepted, the slice
-starts a scrub event for the path given by an 8-bit scrub counter,
-which then counts up. A scrub event of an unset path has no effect. For an
+starts a scrub event for the path given by an 8-bit scrub counter, which then
+counts up. The counter is 0 after ``rst_n``. A scrub event is ordered as if it
+were accepted at the edge of that cycle, and ``now`` is the stamp of the last
+record accepted before that edge. A scrub event of an unset path has no effect. For an
 open path it runs steps 1 and 9 only (no acknowledged offsets, no filter or
 threshold change, no error count), with one addition: a replayed offset whose
 ring stamp is older than REPLAY_TIMEOUT, that is ``now - ring[base + k] >

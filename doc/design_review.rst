@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed twice by engineers who had no part in it and who were
+given only the requirements and the plan. Each row below is a fault that they
+showed with a concrete case, with the fix that was made and the test or run
+that covers it. The bench runs are named as in ``tb/README.rst``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ACKs of one path 4 cycles apart. The later ACK's read is captured at the
+       edge of the earlier one's write-back and returns the old word, so the
+       later write-back erases the earlier ACK's received bits, base advance and
+       filter step, and delivered packets are replayed.
+     - high
+     - Early bypass at A3 of distances 2, 3 and 4 (A4 output, A5 write-back, and
+       the previous write held one more cycle), late bypass at A4 of distance
+       1. The depth is stated in the interface note.
+     - pipeline model with distances 1 to 5; bench run ``distances``
+   * - R2
+     - Back-to-back ACKs with one hole beyond the threshold. With the replayed
+       bits set in A5, each following ACK requested the same PSN again.
+     - high
+     - Replay mask, replayed bitmap and suspect flag are decided in A4, inside
+       the loop. A5 only formats the request.
+     - bench run ``losses`` (one request per loss); loop timing after placement
+   * - R3
+     - A replayed record (PSN 101 with next-send 116) moves next-send back to
+       102, and ACKs for 102 to 115 look unsent, so the window stalls.
+     - high
+     - The window keeps a sent high-water offset that only rises. Replayed PSNs
+       give no RTT sample.
+     - bench run ``losses``; reference model test
+   * - R4
+     - Credits returned while ``rst_n`` holds the block are lost, and the
+       request path deadlocks after reset.
+     - high
+     - New output ``rq_online``. Credits count only while it is high, and the
+       scheduler returns its free slots when it rises. The slices' counters
+       toward the merge start full.
+     - bench runs ``reset_main`` and ``credits``
+   * - R5
+     - ``rst_n`` alone in mid-traffic. A fixed window base put every later ACK
+       outside the window, or stamps from before the reset were read, and the
+       initial threshold came from a register that had just been reset.
+     - high
+     - The sweep marks paths unset. The first ACK after a valid record opens the
+       path from the live registers and gives no sample or request (see also
+       S6).
+     - bench run ``reset_main``; replay-rules model
+   * - R6
+     - A full request path held ``ack_ready`` low while records kept flowing, and
+       the ring slots of waiting ACKs were overwritten.
+     - medium
+     - ACKs are never held back for request space. A4 drops a request that
+       has no room, counts it and leaves the replayed bits clear.
+     - bench run ``credits``
+   * - R7
+     - ``rst_n`` falls 200 ps after an edge, registered ready outputs stay high
+       to the next edge, and a transfer is retired upstream and lost.
+     - medium
+     - First fixed by gating the ready outputs with the asynchronous reset.
+       That fix was replaced after S5: the ready outputs fall from flops two
+       edges after ``rst_n`` falls, and the logic behind them is reset one edge
+       later, so the last accepted transfer is taken by running logic.
+     - bench run ``reset_main`` at random phases
+   * - R8
+     - The SRAMs alone draw about 2.1 W/mm2 in a slice, and the mesh with bumps
+       50 um apart drops 2.0 to 4.1%, over the top's share.
+     - high
+     - Bumps 35 um apart per rail, feed points spread over each pad, M6 and M7
+       straps at full density over the slices. Drop split 0.5% slice and 2.5%
+       top.
+     - sign-off ``ir`` at both levels (not yet run)
+   * - R9
+     - Slices flush with the west and south die edges leave no room for port
+       buffers or the clock feed of slices 2 and 3.
+     - medium
+     - About 6 um of margin on the west and south edges, with the north band
+       grown to keep the aspect.
+     - top floorplan script and the floorplan check
+   * - R10
+     - Software flips a bank while replays are queued, and queued requests
+       leave with the new connection.
+     - medium
+     - The bank is taken at the merge and stored in the queue word. A status
+       register counts queued requests per bank.
+     - bench run ``registers``
+   * - R11
+     - A register budget of 2.0 + 0.5 + 2.5 ns uses the whole 5 ns period.
+     - low
+     - The slice gets 2.4 ns.
+     - flat timing across the hierarchy (not yet run)
+   * - R12
+     - With 8 lanes, ready stays high after an ACK of 16 packets and the next
+       ACK collides with its second lane group.
+     - medium
+     - ``ack_ready`` is low for ``ceil(16 / LANES) - 1`` cycles after each ACK.
+       Every ACK counts as 16 packets, because which slots are new is known
+       only in the loop.
+     - reduced-lane bench ``tb/ldr_slice_lanes_tb.sv``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Base 3, packet 3 lost, high-water at 10. The sender sends 10 to 18 and
+       replays 3, so next-send reads 4. An ACK of 3 to 18 finds 10 to 18
+       unsent and discards their bits. The window then stalls and delivered
+       packets are replayed.
+     - high
+     - An acknowledged packet must have been sent: A4 also raises the
+       high-water offset to one past the highest acknowledged offset (step 3
+       and 6 of the ACK processing).
+     - reference model test; bench run ``losses``
+   * - S2
+     - A replay dropped for want of room is never formed again if the path gets
+       no later ACK (the last packets of a message).
+     - high
+     - Scrub events: every idle ACK cycle runs one path, in turn, through the
+       loss decision without touching the filters.
+     - bench run ``credits``; reference model test
+   * - S3
+     - A replayed packet that is lost again is never requested again, and the
+       path stops once its 16 slots fill.
+     - high
+     - A scrub event treats a replayed slot whose ring stamp is older than
+       REPLAY_TIMEOUT as not replayed. ACKs do not, so only the scrub round
+       repeats a request.
+     - bench run ``losses``; reference model test
+   * - S4
+     - A credit pulsed as ``rq_online`` rises is counted, and the same slot is
+       returned again when the scheduler sees ``rq_online`` high: 17 credits
+       for 16 slots.
+     - medium
+     - The interface note requires ``rq_credit`` low while the scheduler sees
+       ``rq_online`` low, and counts a pulse only when ``rq_online`` was
+       already high in the cycle before.
+     - bench run ``credits`` (a bench assertion on the scheduler's side)
+   * - S5
+     - Ready outputs gated by the asynchronous reset change inside the setup
+       window of neighbouring flops that are not being reset, and the path
+       cannot be timed (62 ps left from the reset pin to the ready pin).
+     - medium
+     - Reset assertion is synchronized too. Ready and online outputs fall from
+       flops two edges after ``rst_n`` falls, the logic behind them one edge
+       later. The minimum reset length of 8 cycles covers it. This replaces the
+       fix of R7.
+     - bench run ``reset_main``; timing of the ready outputs as ordinary paths
+   * - S6
+     - Packets 0 to 9 sent, 3 lost, reset, the first record after the sweep is
+       the replay of 3. The path opens at base 4, and an ACK of 4 to 9 reads
+       stamps from before the reset as fresh samples.
+     - high
+     - The path opens at next-send + 15, above every packet that can already
+       be in flight. The high-water offset stays 0 until next-send passes the
+       base.
+     - bench run ``reset_main``; reference model test
