@@ -214,8 +214,10 @@ starts a scrub event for the path given by an 8-bit scrub counter, which then
 counts up. The counter is 0 after ``rst_n``. A scrub event is ordered as if it
 were accepted at the edge of that cycle, and ``now`` is the stamp of the last
 record accepted before that edge. A scrub event of an unset path has no effect. For an
-open path it runs steps 1 and 9 only (no acknowledged offsets, no filter or
-threshold change, no error count), with one addition: a replayed offset whose
+open path it runs steps 1, 9 and 10 only, and stores ``hw = hw_pre``. It
+acknowledges nothing, changes no filter value or threshold, and counts no
+send overrun. A request that finds no room counts in REQUEST_DROP_COUNT as
+for an ACK. There is one addition: a replayed offset whose
 ring stamp is older than REPLAY_TIMEOUT, that is ``now - ring[base + k] >
 REPLAY_TIMEOUT`` modulo 2^16, counts as not replayed in the replay mask. So a
 replay that was itself lost is requested again, and a request dropped for room
@@ -238,10 +240,14 @@ The slice holds a credit counter toward the top's merge buffer, which starts at
 request and only while the counter is not zero. Each cycle with ``rq_credit``
 high returns one credit. Requests leave in the order in which their ACKs or
 scrub events were accepted. The slice has room for a request when its request
-FIFO (8 entries) can take every request still in flight behind it.
+FIFO (8 entries) can take every request still in flight behind it: the
+entries held, plus the requests in A4 and A5, plus the new one, must not
+exceed 8.
 
 Without contention a request leaves the slice 7 cycles after its ACK: an ACK
-accepted at edge T gives ``rq_valid`` high in the cycle after edge T+6.
+accepted at edge T gives ``rq_valid`` high in the cycle after edge T+6. With
+fewer than 16 lanes the ACK spends its extra lane cycles in A2, and the slice
+latency is ``6 + ceil(16 / LANES)`` cycles.
 
 Reduced lane count
 ------------------
