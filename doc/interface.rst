@@ -151,7 +151,7 @@ its path, whatever the distance between them.
 2. Window check. Let ``delta = base_psn - base`` as a signed number. If
    ``delta > 16`` the path is set unset and ACK_OUTSIDE_COUNT counts one. If
    ``delta < -15`` ACK_OUTSIDE_COUNT counts one and the ACK has no other effect.
-   Neither case changes anything else.
+   Neither case changes anything else, and neither counts a send overrun.
 3. Acknowledged offsets. Offset ``k`` (0 to 15) is acknowledged if ``k < delta``,
    or if ``0 <= k - delta <= 15`` and ``sack[k - delta]`` is set.
    ``ack_hi`` is one more than the highest acknowledged offset, or 0.
@@ -247,7 +247,8 @@ exceed 8.
 Without contention a request leaves the slice 7 cycles after its ACK: an ACK
 accepted at edge T gives ``rq_valid`` high in the cycle after edge T+6. With
 fewer than 16 lanes the ACK spends its extra lane cycles in A2, and the slice
-latency is ``6 + ceil(16 / LANES)`` cycles.
+latency is ``6 + ceil(16 / LANES)`` cycles. A request formed by a scrub event
+still takes 7 cycles, since no ACK is in the lanes then.
 
 Reduced lane count
 ------------------
@@ -275,10 +276,10 @@ a credit.
 then holds zero credits. The scheduler keeps ``rq_credit`` low while it sees
 ``rq_online`` low. From the first edge at which it sees ``rq_online`` high, it
 returns each of its free slots exactly once, and after that one credit for each
-slot that it frees. The top counts ``rq_credit`` only at edges where
-``rq_online`` was already high in the cycle before, and holds at most 255
-credits. A pulse at the edge where ``rq_online`` first shows high is therefore
-not counted, and the scheduler must not send one then.
+slot that it frees. The top counts a pulse of ``rq_credit`` at an edge only if
+``rq_online`` was already high at the edge before, that is, once the scheduler
+has sampled it high. A pulse taken at the first edge that shows ``rq_online``
+high is not counted. The top holds at most 255 credits.
 
 Without contention, an ACK accepted at edge T gives ``rq_valid`` high at the
 top output in the cycle after edge T+10 (latency 11 cycles, against the 17
@@ -318,7 +319,8 @@ index    name                bits   reset   meaning
 0x012    REQUEST_DROP_COUNT  16     0       saturating count, a write clears it
 =======  ==================  =====  ======  ===============================================
 
-Top registers, at ``reg_addr[7:0]`` with ``reg_addr[15:13] = 4``.
+Top registers, at ``reg_addr[7:0]`` with ``reg_addr[15:13] = 4`` and
+``reg_addr[12:8] = 0``.
 
 =======  ==================  =====  ======  ===============================================
 index    name                bits   reset   meaning

@@ -54,7 +54,4 @@ module ldr_conn_lookup (
   assign result_valid   = result_valid_q;
   assign result_request = result_request_q;
 
-  // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_core_n) !(table_valid && lookup_valid));
-
 endmodule

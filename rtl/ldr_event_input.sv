@@ -35,6 +35,7 @@ module ldr_event_input #(
   localparam int STEPS = (16 + LANES - 1) / LANES;
 
   logic        ready_q;
+  logic        ready;
   logic        start;
   logic [7:0]  scrub_path_q;
   logic        valid_q;
@@ -50,8 +51,12 @@ module ldr_event_input #(
   logic [3:0]  step_q;
 
   // A0 EVENT REGISTER
+  // The ready flop is cleared one edge after the synchronized reset falls,
+  // so the output is also gated by it to fall two edges after the pin.
+  assign ready = ready_q & rst_sync_n;
+
   // A cycle with ack_ready high and no ACK starts a scrub event
-  assign start = ready_q;
+  assign start = ready;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) scrub_path_q <= '0;
@@ -79,7 +84,7 @@ module ldr_event_input #(
     logic [3:0] busy_q;
     logic [3:0] busy_next;
 
-    assign busy_next = (ack_valid & ready_q) ? 4'(STEPS - 1) : (busy_q != 4'd0 ? busy_q - 4'd1 : 4'd0);
+    assign busy_next = (ack_valid & ready) ? 4'(STEPS - 1) : (busy_q != 4'd0 ? busy_q - 4'd1 : 4'd0);
 
     always_ff @(posedge clk) begin
       if (!rst_core_n) busy_q <= '0;
@@ -111,7 +116,7 @@ module ldr_event_input #(
     assign step_q          = '0;
   end
 
-  assign ack_ready = ready_q;
+  assign ack_ready = ready;
 
   // A1 READS
   // The state macros are read one edge before the event leaves A2, so the bypass depth does not depend on LANES

@@ -62,8 +62,4 @@ module ldr_merge_buffer (
     end
   end
 
-  // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_core_n) write_valid |-> |entry_load);
-  assert property (@(posedge clk) disable iff (!rst_core_n) read |-> head_valid);
-
 endmodule

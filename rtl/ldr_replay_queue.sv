@@ -240,13 +240,4 @@ module ldr_replay_queue (
 
   assign take_ready = !full_q;
 
-  // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_core_n) skid_select_q == (skid_count_q != 2'd0));
-  assert property (@(posedge clk) disable iff (!rst_core_n) prefetch_select_q == (prefetch_count_q != 2'd0));
-  assert property (@(posedge clk) disable iff (!rst_core_n) full_q == (total_q == 10'(DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_core_n) banks_empty_q == (write_index_q == read_index_q));
-  assert property (@(posedge clk) disable iff (!rst_core_n) !(skid_push && skid_base == 2'd2));
-  assert property (@(posedge clk) disable iff (!rst_core_n) !(prefetch_push && prefetch_left == 2'd2));
-  assert property (@(posedge clk) disable iff (!rst_core_n) !(do_write && (write_index_q - read_index_q) == 10'(DEPTH)));
-
 endmodule

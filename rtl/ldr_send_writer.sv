@@ -27,6 +27,7 @@ module ldr_send_writer (
 );
 
   logic        ready_q;
+  logic        ready;
   logic        valid_q;
   logic [7:0]  path_q;
   logic [23:0] psn_q;
@@ -37,7 +38,9 @@ module ldr_send_writer (
   logic [31:0] next_half;
 
   // A0 RECORD REGISTER
-  assign take = sr_valid & ready_q;
+  // Gated by the synchronized reset so that sr_ready falls two edges after the pin
+  assign ready = ready_q & rst_sync_n;
+  assign take  = sr_valid & ready;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) ready_q <= 1'b0;
@@ -63,7 +66,7 @@ module ldr_send_writer (
     else if (take)   now_q <= sr_data[15:0];
   end
 
-  assign sr_ready = ready_q;
+  assign sr_ready = ready;
   assign now      = now_q;
 
   // RING WRITE

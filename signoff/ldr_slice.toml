@@ -1,0 +1,82 @@
+include = "signoff/ldr_slice.limits.toml"
+design = "designs/ldr_slice.json"
+
+[files]
+synth = "build/slice/synth.v"
+def = "build/slice/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/ldr_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/ldr_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# The top's memories, for the bench that tests the slice where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+# Slice port budgets, from the split between the levels in the plan
+[[timing.port]]
+name = "sr_*"
+modes = ["func"]
+input_ns = [0.0, 0.602]
+output_ns = [0.0, 0.602]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ack_*"
+modes = ["func"]
+input_ns = [0.0, 0.602]
+output_ns = [0.0, 0.602]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rq_*"
+modes = ["func"]
+input_ns = [0.0, 0.452]
+output_ns = [0.0, 0.452]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.602]
+output_ns = [0.0, 0.602]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
