@@ -837,29 +837,35 @@ module ldr_tb;
     ack_edge = -1;
     @(posedge reg_clk);
     while (!reg_rst_n) @(posedge reg_clk);
-    reg_req <= 1'b1;
-    reg_write <= write;
-    reg_addr <= addr;
-    reg_wdata <= wdata;
     req_edge = edge_no;
+    // Inputs change 100 ps after the edge: a task is no always block, and some
+    // simulators run its non-blocking writes as blocking ones, racing the DUT
+    #0.1;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
     waited = 0;
     forever begin
       @(posedge reg_clk);
       if (!reg_rst_n) begin
-        reg_req <= 1'b0;
+        #0.1;
+        reg_req = 1'b0;
         return;
       end
       if (reg_ack === 1'b1) break;
       if (++waited > 1000) begin
         fail($sformatf("register %h: no reg_ack", addr));
-        reg_req <= 1'b0;
+        #0.1;
+        reg_req = 1'b0;
         return;
       end
     end
     rdata = reg_rdata;
     ack_edge = edge_no;
     done = 1;
-    reg_req <= 1'b0;
+    #0.1;
+    reg_req = 1'b0;
     waited = 0;
     forever begin
       @(posedge reg_clk);
