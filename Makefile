@@ -1,0 +1,169 @@
+# SETTINGS
+THREADS ?= 4
+BUILD ?= build
+SLICE := $(BUILD)/slice
+SLICE_RTL_LIST ?= rtl/ldr_slice.f
+PLACE_DENSITY ?= 0.65
+
+# build is a link into a cache on the development machines; elsewhere it is made here.
+$(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(SLICE))
+
+.DELETE_ON_ERROR:
+.PHONY: all synth-slice floorplan-slice place-slice views-slice image-slice early-slice clean-slice FORCE
+all: place-slice
+FORCE:
+
+# KIT
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+REGFILE_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+REGFILE_LIB = $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+
+# $(call asap7_libs,CORNER,THRESHOLDS) lists the cell libraries of one corner.
+asap7_libs = $(foreach vt,$(2),\
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+# The register file has a typical view only, which stands for every corner. Macros come last,
+# because the first library read sets the time unit.
+SLICE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(REGFILE_LEF)
+SLICE_LIBS_SS = $(call asap7_libs,SS,R L SL) $(REGFILE_LIB)
+SLICE_LIBS_FF = $(call asap7_libs,FF,R L SL) $(REGFILE_LIB)
+SLICE_LIBS_TT = $(call asap7_libs,TT,R L SL) $(REGFILE_LIB)
+
+# Synthesis maps to RVT and LVT, and repair may add SLVT. Flops stay RVT and keep QN, so that
+# each has a scan twin (SDFH). The kit's smallest cells, delay cells and latches are left out.
+DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* \
+	DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
+DONT_USE_SYNTH = $(filter-out DFF*_ASAP7_75t_SL,$(DONT_USE_LAYOUT))
+SLICE_LIBS_SYNTH = $(call asap7_libs,SS,R L) $(REGFILE_LIB)
+
+include tools/tools.mk
+-include flow/top/top.mk
+-include model/model.mk
+
+# CONTENT STAMPS
+# Each stage has a stamp that holds a hash of its inputs and settings. The stamp is rewritten
+# only when that hash changes, so a stage reruns on new content and not on new dates.
+%.hash:
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(SETTINGS_$(notdir $*))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call run_stage,FOLDER,STAGE,COMMAND) runs a stage into its log and notes its time.
+define run_stage
+	@echo "$(2): $(1)/$(2).log"
+	@start=$$(date +%s); \
+	if $(3) > $(1)/$(2).log 2>&1; then \
+		echo "$(2) $$(( $$(date +%s) - start )) s" >> $(1)/times.txt; \
+	else \
+		tail -20 $(1)/$(2).log; exit 1; \
+	fi
+endef
+
+SLICE_LAYOUT_ENV = RESULTS=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(SLICE_LEFS)" \
+	LIBERTY="$(SLICE_LIBS_SS)" DONT_USE="$(DONT_USE_LAYOUT)" SDC_FILE=sdc/ldr_slice_func.sdc
+
+# SLICE: SYNTHESIS
+SLICE_RTL_WORDS = $(filter-out -% +%,$(shell sed -e 's@//.*@@' -e 's/\#.*//' $(SLICE_RTL_LIST) 2>/dev/null))
+SLICE_RTL = $(foreach file,$(SLICE_RTL_WORDS),$(if $(wildcard $(file)),$(file),$(dir $(SLICE_RTL_LIST))$(file)))
+SETTINGS_synth = $(SLICE_LIBS_SYNTH) $(SLICE_LEFS) $(DONT_USE_SYNTH)
+$(SLICE)/synth.hash: $(SLICE_RTL_LIST) $(SLICE_RTL) sdc/ldr_slice_func.sdc tools/synth.tcl FORCE
+
+$(SLICE)/synth.v $(SLICE)/synth_area.txt &: $(SLICE)/synth.hash
+	$(call run_stage,$(SLICE),synth,DESIGN=ldr_slice RTL_LIST=$(SLICE_RTL_LIST) \
+		SDC_FILE=sdc/ldr_slice_func.sdc RESULTS=$(SLICE) LIBERTY="$(SLICE_LIBS_SYNTH)" \
+		LEF_FILES="$(SLICE_LEFS)" DONT_USE="$(DONT_USE_SYNTH)" THREADS=$(THREADS) $(call synthesize,$(SLICE)))
+
+synth-slice: $(SLICE)/synth.v
+
+# SLICE: FLOORPLAN, MACROS, PINS, TAPS, GRID AND SCAN FLOPS
+SETTINGS_floorplan = $(SLICE_LEFS) $(SLICE_LIBS_SS)
+$(SLICE)/floorplan.hash: $(SLICE)/synth.v $(SLICE)/synth_area.txt flow/slice/floorplan.py \
+	flow/slice/floorplan.tcl flow/slice/read.tcl flow/slice/scan_swap.tcl flow/slice/pdn.tcl \
+	sdc/ldr_slice_func.sdc FORCE
+
+$(SLICE)/floorplan.def $(SLICE)/floorplan.odb &: $(SLICE)/floorplan.hash
+	python3 flow/slice/floorplan.py $(SLICE)/synth_area.txt $(REGFILE_LEF) $(SLICE)/floorplan_data.tcl
+	$(call run_stage,$(SLICE),floorplan,$(SLICE_LAYOUT_ENV) NETLIST=$(SLICE)/synth.v \
+		$(LAYOUT) flow/slice/floorplan.tcl)
+
+floorplan-slice: $(SLICE)/floorplan.def
+
+# SLICE: PLACEMENT AND SCAN CHAINS
+SETTINGS_place = $(SLICE_LEFS) $(SLICE_LIBS_SS) $(DONT_USE_LAYOUT) $(PLACE_DENSITY)
+$(SLICE)/place.hash: $(SLICE)/floorplan.def flow/slice/place.tcl flow/slice/read.tcl \
+	flow/slice/scan_stitch.tcl flow/slice/vt_recover.tcl flow/slice/report.tcl sdc/ldr_slice_func.sdc FORCE
+
+$(SLICE)/placed.def $(SLICE)/placed.odb &: $(SLICE)/place.hash
+	$(call run_stage,$(SLICE),place,$(SLICE_LAYOUT_ENV) PLACE_DENSITY=$(PLACE_DENSITY) \
+		$(LAYOUT) flow/slice/place.tcl)
+
+place-slice: $(SLICE)/placed.def
+
+# SLICE: VIEWS FOR THE TOP
+# One session a corner, from constraints without the driving cells, which would count the
+# clock port's driver into every arc of the model.
+SLICE_VIEW_SOURCE ?= placed
+SLICE_LEF = $(SLICE)/views/ldr_slice.lef
+SLICE_LIB_SS = $(SLICE)/views/ldr_slice_SS.lib
+SLICE_LIB_FF = $(SLICE)/views/ldr_slice_FF.lib
+SLICE_LIB_TT = $(SLICE)/views/ldr_slice_TT.lib
+
+$(SLICE)/views/ldr_slice.sdc: sdc/ldr_slice_func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+SLICE_VIEW_INPUTS = $(SLICE)/$(SLICE_VIEW_SOURCE).def $(SLICE)/views/ldr_slice.sdc flow/slice/views.tcl
+slice_view = $(call run_stage,$(SLICE),views_$(1),$(SLICE_LAYOUT_ENV) LIBERTY="$(SLICE_LIBS_$(1))" \
+	VIEW_CORNER=$(1) VIEW_SOURCE=$(SLICE)/$(SLICE_VIEW_SOURCE).odb \
+	SDC_FILE=$(SLICE)/views/ldr_slice.sdc $(LAYOUT) flow/slice/views.tcl)
+
+$(SLICE_LEF) $(SLICE_LIB_SS) &: $(SLICE_VIEW_INPUTS)
+	$(call slice_view,SS)
+$(SLICE_LIB_FF): $(SLICE_VIEW_INPUTS)
+	$(call slice_view,FF)
+$(SLICE_LIB_TT): $(SLICE_VIEW_INPUTS)
+	$(call slice_view,TT)
+
+views-slice: $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(SLICE_LIB_TT)
+
+# SLICE: PICTURE AND EARLY SIGN-OFF
+image-slice: $(SLICE)/placed.png
+$(SLICE)/%.png: $(SLICE)/%.def flow/slice/image.tcl
+	LEF_FILES="$(SLICE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -threads $(THREADS) flow/slice/image.tcl > $(SLICE)/image.log 2>&1
+
+early-slice: $(SLICE)/placed.def
+	signoff run signoff/ldr_slice.toml --early $<
+
+clean-slice:
+	rm -rf $(SLICE)
+
+# FUNCTION CHECKS OUTSIDE SIGN-OFF
+RTL_FILES = $(shell cat rtl/ldr_slice.f rtl/ldr_top.f)
+BENCH_MODELS = $(wildcard tb/models/*.sv)
+BENCH_PKGS = tb/ldr_ref_pkg.sv tb/ldr_traffic_pkg.sv
+VERILATOR_BUILD = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
+
+.PHONY: lint lanes ci
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module ldr_top $(RTL_FILES) $(BENCH_MODELS)
+
+# The sign-off bench may not override parameters, so the reduced lane counts run here.
+LANE_COUNTS = 8 4
+lanes: $(LANE_COUNTS:%=$(BUILD)/lanes/%.log)
+$(BUILD)/lanes/%.log: rtl/ldr_slice.f $(shell cat rtl/ldr_slice.f) $(BENCH_MODELS) $(BENCH_PKGS) tb/ldr_slice_lanes_tb.sv
+	@mkdir -p $(BUILD)/lanes/$*
+	$(VERILATOR_BUILD) --top-module ldr_slice_lanes_tb -GLANES=$* --Mdir $(BUILD)/lanes/$* \
+		$(shell cat rtl/ldr_slice.f) $(BENCH_MODELS) $(BENCH_PKGS) tb/ldr_slice_lanes_tb.sv > $(BUILD)/lanes/$*.build.log 2>&1
+	$(BUILD)/lanes/$*/Vldr_slice_lanes_tb +seed=1 > $@.run 2>&1; tail -3 $@.run
+	grep -qx "BENCH PASS" $@.run && ! grep -q "BENCH FAIL" $@.run
+	mv $@.run $@
+
+ci:
+	scripts/ci.sh
