@@ -176,3 +176,43 @@ Second review
        be in flight. The high-water offset stays 0 until next-send passes the
        base.
      - bench run ``reset_main``; reference model test
+
+Found by the models
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The scrub ages a replay from its ring stamp, which is the original send
+       until the replay's record arrives. A replay formed when the original is
+       already older than REPLAY_TIMEOUT is formed again by the next scrub
+       while it still waits for credits.
+     - medium
+     - REPLAY_TIMEOUT is set above the time from a send to its replay's record
+       (a rule in the interface note). A replay that timed out and was formed
+       again is still repeated by later scrubs until its record arrives; the
+       scheduler drops copies of a replay it holds. A retry flag in the window
+       word was tried in the model and rejected: a path whose replayed holes
+       never all read young stopped asking.
+     - replay-rules model (cover point for the repeat); reference model tests
+   * - M2
+     - A transport 16 packets ahead of the ACKs that the slice has taken
+       overwrites a stamp before its ACK samples it.
+     - low
+     - The 16-packet rule is stated for the transport; the overrun is counted
+       and that ACK's samples are free.
+     - replay-rules model with ``SENDER_AHEAD``; reference model test
+   * - M3
+     - A replay of a PSN that has already left the window writes the ring slot
+       of the PSN 16 above, whose ACK then samples the replay's stamp.
+     - low
+     - The scheduler drops replays of PSNs that the transport knows are
+       acknowledged (a rule in the interface note).
+     - replay-rules model with ``STALE_REPLAY``; reference model test

@@ -359,6 +359,41 @@ BANK_SELECT write with requests queued        queued requests keep the bank capt
 two slices ready at the merge                 round-robin from the port after the one picked last
 ============================================  ==========================================================
 
+Rules for the neighbours
+------------------------
+
+The outcomes above hold when the neighbours keep these rules.
+
+* The transport has at most 16 packets of a path outstanding, counted from the
+  lowest PSN that the slice has not yet seen acknowledged. A record more than
+  16 above the window base counts in SEND_OVERRUN_COUNT, and the samples of
+  that ACK are then free.
+* REPLAY_TIMEOUT is set above the longest time from a packet's send to the
+  record of its replay (loss detection, request latency, the replay queue and
+  the scheduler). A scrub ages a replay from the ring stamp, which is the
+  original send until the replay's record arrives, so a shorter timeout repeats
+  a replay that is still queued.
+* The scheduler drops a replay of a PSN that the transport knows is
+  acknowledged. Its record would overwrite the ring slot of the PSN 16 above.
+* The scheduler drops a replay request for a PSN whose replay it already holds.
+  A replay that timed out is requested again by every scrub of its path until
+  the new replay's record arrives, so copies can reach the scheduler while the
+  first waits in the queue.
+
+Known limits
+------------
+
+* The transport's own timer retransmissions come back as ordinary records and
+  are sampled like new sends.
+* A path opened by a replay record has its base 16 above that PSN, so the
+  receiver's next ACKs can fall below the window and count in
+  ACK_OUTSIDE_COUNT although they are legal.
+* A probe may follow the replay of the same gap, since the replayed hole keeps
+  its depth until it fills.
+* Tail losses with too few packets beyond them, and losses below a reopened
+  window, are left to the transport's timer. ``now`` moves only with records,
+  so on a slice that sees no records a lost replay is not requested again.
+
 Resets
 ------
 
