@@ -38,15 +38,27 @@ module ldr_tb;
   logic [31:0]  reg_wdata = '0;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
+  logic         scan_mode = 1'b0;
   logic [67:0]  scan_out;
+
+  // A decoy record is offered only while sr_ready is low, and withdrawn as it rises
+  bit   [3:0]   decoy_on = '0;
+  logic [191:0] decoy_data = '0;
+  logic [3:0]   sr_valid_pin;
+  logic [191:0] sr_data_pin;
+
+  for (genvar p = 0; p < 4; p++) begin : g_offer
+    assign sr_valid_pin[p]          = decoy_on[p] ? (sr_ready[p] !== 1'b1) : sr_valid[p];
+    assign sr_data_pin[p*48 +: 48]  = decoy_on[p] ? decoy_data[p*48 +: 48] : sr_data[p*48 +: 48];
+  end
 
   ldr_top dut (
     .clk       (clk),
     .reg_clk   (reg_clk),
     .rst_n     (rst_n),
     .reg_rst_n (reg_rst_n),
-    .sr_valid  (sr_valid),
-    .sr_data   (sr_data),
+    .sr_valid  (sr_valid_pin),
+    .sr_data   (sr_data_pin),
     .sr_ready  (sr_ready),
     .ack_valid (ack_valid),
     .ack_data  (ack_data),
@@ -62,7 +74,7 @@ module ldr_tb;
     .reg_ack   (reg_ack),
     .reg_rdata (reg_rdata),
     .scan_en   (1'b0),
-    .scan_mode (1'b0),
+    .scan_mode (scan_mode),
     .scan_in   (68'd0),
     .scan_out  (scan_out)
   );
@@ -83,6 +95,9 @@ module ldr_tb;
   bit wait_online = 0;
   bit reg_rst_low = 1;
   bit first_access_seen[4];
+  bit [3:0] ready_at_fall = '0;        // ports ready when rst_n fell
+  bit online_at_fall = 0;
+  bit scan_reset = 0;                  // the last rst_n pulse came in scan mode
 
   // SCHEDULER
   int sched_cap = 64;
@@ -116,6 +131,7 @@ module ldr_tb;
   int sh_idx[4];
   bit [31:0] sh_data[4];
   bit [3:0] sh_busy = '0;               // a write is still in its handshake
+  int reg_hold_max = 0;                // reg_req stays up to this many cycles past reg_ack
   int clear_busy_slice = -1;
   int clear_busy_index = 0;
   bit [3:0] bank_val = '0;
@@ -449,7 +465,7 @@ module ldr_tb;
     edge_no = edge_no + 1;
     srdy = sr_ready;
     ardy = ack_ready;
-    sval = sr_valid;
+    sval = sr_valid_pin & ~decoy_on;
     aval = ack_valid;
     out_valid = rq_valid;
     out_data = rq_data;
@@ -463,6 +479,19 @@ module ldr_tb;
     if (edge_no >= 5 && $isunknown({sr_ready, ack_ready, rq_valid, rq_online}))
       fail($sformatf("edge %0d: unknown control output sr_ready %b ack_ready %b rq_valid %b rq_online %b",
                      edge_no, sr_ready, ack_ready, rq_valid, rq_online));
+
+    // The ready outputs follow rst_n two edges late, or at once in scan mode
+    if (rst_low && edge_no > rst_fall_edge && edge_no <= rst_fall_edge + 2) begin
+      if (scan_reset) begin
+        if (edge_no == rst_fall_edge + 2 && (srdy != 0 || ardy != 0 || online))
+          fail($sformatf("edge %0d: rst_n fell in scan mode, sr_ready %b ack_ready %b rq_online %b",
+                         edge_no, srdy, ardy, online));
+      end else begin
+        if ((ready_at_fall & ~(srdy & ardy)) != 0 || (online_at_fall && !online))
+          fail($sformatf("edge %0d: %0d edges after rst_n fell, sr_ready %b ack_ready %b rq_online %b, expected still high",
+                         edge_no, edge_no - rst_fall_edge, srdy, ardy, online));
+      end
+    end
 
     // Main reset
     if (rst_low && edge_no >= rst_fall_edge + 3) begin
@@ -864,6 +893,23 @@ module ldr_tb;
     rdata = reg_rdata;
     ack_edge = edge_no;
     done = 1;
+
+    // A slow master: the acknowledge and its data must hold until reg_req falls
+    if (reg_hold_max > 0) begin
+      int hold;
+      logic [31:0] seen;
+      seen = reg_rdata;
+      hold = (reg_reads + reg_writes) % (reg_hold_max + 1);
+      for (int i = 0; i < hold; i++) begin
+        @(posedge reg_clk);
+        if (!reg_rst_n) break;
+        if (reg_ack !== 1'b1 || reg_rdata !== seen) begin
+          fail($sformatf("register %h: reg_ack %b reg_rdata %h, %0d cycles after the acknowledge with reg_req still high, read %h",
+                         addr, reg_ack, reg_rdata, i + 1, seen));
+          break;
+        end
+      end
+    end
     #0.1;
     reg_req = 1'b0;
     waited = 0;
@@ -945,6 +991,9 @@ module ldr_tb;
   task automatic main_reset(int length, real phase);
     @(posedge clk);
     #(phase * period_ns);
+    for (int p = 0; p < 4; p++) ready_at_fall[p] = !rst_low && !wait_ready[p];
+    online_at_fall = !rst_low && !wait_online;
+    scan_reset = scan_mode;
     rst_n = 1'b0;
     rst_low = 1;
     rst_fall_edge = edge_no;
@@ -1087,6 +1136,17 @@ module ldr_tb;
     end
   endtask
 
+  // Every counter of every slice cleared by a write, then read back, when quiet
+  task automatic clear_counters();
+    bit [31:0] value;
+    for (int s = 0; s < 4; s++) begin
+      for (int idx = 'h10; idx <= 'h12; idx++) begin
+        reg_wr(slice_reg(s, idx), 32'hFFFF_FFFF);
+        reg_rd(slice_reg(s, idx), value);
+      end
+    end
+  endtask
+
   // RUNS
   // SCRIPTED TRAFFIC
   function automatic bit [15:0] stamp(int p, int at);
@@ -1119,11 +1179,12 @@ module ldr_tb;
     wait_cycles(extra + 2);
   endtask
 
-  // One record and an ACK that opens the path at the record's PSN + 16
-  task automatic open_path(int p, int path, output bit [23:0] base);
+  // One record and an ACK that opens the path at the record's PSN + 16, with the low nibble low if given
+  task automatic open_path(int p, int path, output bit [23:0] base, input int low = -1);
     bit [23:0] psn;
     int t;
     psn = 24'(rng.next());
+    if (low >= 0) psn[3:0] = 4'(low);
     t = edge_no + 2;
     script_record(p, t, path, psn, stamp(p, t));
     script_ack(p, t + 2, path, psn, 16'h0, 16'h0, stamp(p, t + 2));
@@ -1132,6 +1193,23 @@ module ldr_tb;
     if (slice_model[p].st[path].unset || base != psn + 24'd16)
       fail($sformatf("bench: port %0d path %0d did not open as planned", p, path));
   endtask
+
+  // Start of a scripted case, moved past the next scrub event of the path if that would fall inside it
+  function automatic int clear_of_scrub(int p, int path, int start, int span);
+    int visit;
+    visit = edge_no + 1 + ((path - int'(slice_model[p].scrub_ptr)) & 255);
+    if (visit >= start - 3 && visit <= start + span + 3) return visit + 4;
+    return start;
+  endfunction
+
+  // Directed cases run alone: no ACKs or clock records from the transport
+  function automatic void transport_quiet();
+    for (int p = 0; p < 4; p++) begin
+      transport[p].record_pct = 0;
+      transport[p].ack_pct = 0;
+      transport[p].clock_on = 0;
+    end
+  endfunction
 
   // Sixteen records, then ACKs of one path a fixed gap apart, each adding packets at random
   task automatic ack_series(int p, int path, int gap, int acks);
@@ -1226,6 +1304,40 @@ module ldr_tb;
     end
   endtask
 
+  // A first sample with its top bit at bit_index, shown by srtt_log of the replay that the ACK forms
+  task automatic first_sample_case(int p, int path, int bit_index);
+    bit [23:0] base;
+    bit [15:0] origin;
+    bit [15:0] sample;
+    int t;
+    open_path(p, path, base);
+    t = clear_of_scrub(p, path, edge_no + 2, 14);
+    origin = stamp(p, t);
+    sample = (bit_index == 0) ? 16'd1 : 16'((32'h3 << bit_index) >> 1);
+    for (int i = 0; i < 5; i++) script_record(p, t + i, path, base + 24'(i), origin);
+    script_ack(p, t + 7, path, base, 16'h001E, 16'h0, origin + sample);
+    script_ack(p, t + 12, path, base + 24'd16, 16'h0, 16'h0, origin + sample + 16'd5);
+    wait_scripts(p, 20);
+  endtask
+
+  // A sample of 0xFFFF, first or after a sample of 20, from offset 2 in slot 4. It leaves min_rtt at
+  // 0xFFFF only when first, and the sample of 100 after it then starts srtt again.
+  task automatic top_sample_case(int p, int path, bit first);
+    bit [23:0] base;
+    bit [15:0] origin;
+    int t;
+    open_path(p, path, base, 2);
+    t = clear_of_scrub(p, path, edge_no + 2, 24);
+    origin = stamp(p, t);
+    for (int i = 0; i < 4; i++) script_record(p, t + i, path, base + 24'(i), origin);
+    t += 6;
+    if (!first) script_ack(p, t, path, base, 16'h0002, 16'h0, origin + 16'd20);
+    script_ack(p, t + 5, path, base, 16'h0004, 16'h0, origin - 16'd1);
+    script_ack(p, t + 10, path, base, 16'h0008, 16'h0, origin + 16'd100);
+    script_ack(p, t + 15, path, base + 24'd16, 16'h0, 16'h0, origin + 16'd110);
+    wait_scripts(p, 20);
+  endtask
+
   task automatic run_latency();
     int paths[$];
     int scrubbed;
@@ -1243,9 +1355,83 @@ module ldr_tb;
     for (int p = 0; p < 4; p++) scrubbed += slice_model[p].scrub_matches;
     if (out_kind[1] < 8 || out_kind[2] < 8 || scrubbed < 4)
       fail($sformatf("latency run formed %0d replays, %0d probes, %0d from scrubs", out_kind[1], out_kind[2], scrubbed));
+
+    // Samples at the ends of the stamp range
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < 16; b++) first_sample_case(p, 40 + b, b);
+      top_sample_case(p, 60, 1);
+      top_sample_case(p, 61, 0);
+    end
+    drain(2000);
   endtask
 
   // RUN: DISTANCES
+  // A replayed record at the edge of an ACK moves the next-send word back for the ACK one edge later,
+  // whose sample at offset 5 counts as sent by the high-water offset alone
+  task automatic sent_case(int p, int path, int low);
+    bit [23:0] base;
+    bit [15:0] origin;
+    int t;
+    open_path(p, path, base, low);
+    t = clear_of_scrub(p, path, edge_no + 2, 20);
+    origin = stamp(p, t);
+    for (int i = 0; i < 6; i++) script_record(p, t + i, path, base + 24'(i), origin + 16'(i));
+    t += 8;
+    script_ack(p, t, path, base, 16'h0, 16'h0, origin + 16'd40);
+    script_record(p, t, path, base, origin + 16'd41);
+    script_ack(p, t + 1, path, base, 16'h0020, 16'h0, origin + 16'd60);
+    script_ack(p, t + 8, path, base + 24'd16, 16'h0, 16'h0, origin + 16'd70);
+    wait_scripts(p, 30);
+  endtask
+
+  // An ACK advances the window by 4, and the ACK one edge later acknowledges base + 16, whose record
+  // comes at its own edge: no sample may come from the old stamp in that slot
+  task automatic wrap_case(int p, int path, int low);
+    bit [23:0] base;
+    bit [15:0] origin;
+    int t;
+    open_path(p, path, base, low);
+    t = clear_of_scrub(p, path, edge_no + 2, 30);
+    origin = stamp(p, t);
+    for (int i = 0; i < 16; i++) script_record(p, t + i, path, base + 24'(i), origin + 16'(i));
+    t += 17;
+    script_ack(p, t, path, base + 24'd4, 16'h0, 16'h0, origin + 16'd30);
+    script_ack(p, t + 1, path, base + 24'd4, 16'h1000, 16'h0, origin + 16'd4000);
+    script_record(p, t + 1, path, base + 24'd16, origin + 16'd3990);
+    script_ack(p, t + 8, path, base + 24'd20, 16'h0, 16'h0, origin + 16'd4010);
+    wait_scripts(p, 30);
+  endtask
+
+  // An ACK one edge after an ACK that advanced the window by advance still falls in the window, and
+  // its hole at offset 0 is replayed
+  task automatic advance_case(int p, int path, int advance);
+    bit [23:0] base;
+    int t;
+    open_path(p, path, base);
+    t = clear_of_scrub(p, path, edge_no + 2, 30);
+    for (int i = 0; i < 16; i++) script_record(p, t + i, path, base + 24'(i), stamp(p, t + i));
+    t += 17;
+    script_ack(p, t, path, base + 24'(advance), 16'h0, 16'h0, stamp(p, t));
+    script_ack(p, t + 1, path, base + 24'(advance), 16'h0010, 16'h0, stamp(p, t + 1));
+    script_ack(p, t + 8, path, base + 24'(advance + 16), 16'h0, 16'h0, stamp(p, t + 8));
+    wait_scripts(p, 30);
+  endtask
+
+  // An ACK far above the window sets the path unset, and the ACK one edge later only opens it again
+  task automatic outside_case(int p, int path);
+    bit [23:0] base;
+    int t;
+    open_path(p, path, base);
+    t = clear_of_scrub(p, path, edge_no + 2, 12);
+    for (int i = 0; i < 6; i++) script_record(p, t + i, path, base + 24'(i), stamp(p, t + i));
+    t += 7;
+    script_ack(p, t, path, base + 24'd40, 16'h0, 16'h0, stamp(p, t));
+    script_ack(p, t + 1, path, base, 16'h003E, 16'h0, stamp(p, t + 1));
+    wait_scripts(p, 30);
+    if (slice_model[p].st[path].unset || slice_model[p].st[path].base != base + 24'd21)
+      fail($sformatf("bench: port %0d path %0d did not open again as planned", p, path));
+  endtask
+
   task automatic run_distances();
     int paths[$];
     bit [23:0] base;
@@ -1303,6 +1489,17 @@ module ldr_tb;
     end
     drain(2000);
     if (out_kind[1] == 0 || out_kind[2] == 0) fail("distances run formed no replay or no probe");
+
+    // Back-to-back ACKs around a record that the first does not see
+    for (int p = 0; p < 4; p++) begin
+      for (int low = 0; low < 16; low++) begin
+        sent_case(p, 32 + low, low);
+        wrap_case(p, 48 + low, low);
+      end
+      for (int advance = 0; advance <= 16; advance++) advance_case(p, 64 + advance, advance);
+      outside_case(p, 81);
+    end
+    drain(2000);
   endtask
 
   // A replayed hole seen by the scrub at an age of exactly REPLAY_TIMEOUT, then one tick older
@@ -1332,6 +1529,23 @@ module ldr_tb;
     t = edge_no + 2;
     script_ack(p, t, path, base + 24'd16, 16'h0, 16'h0, origin + 16'd40);
     wait_scripts(p, 30);
+  endtask
+
+  // With the threshold at 1.0 and a decay of 0.25, the hole left by the first ACK is acknowledged
+  // when the threshold is 0.75, which raises it to 2.75. The next ACK leaves two holes of depth 2 and 1,
+  // which are probed at that threshold and would be replayed without the raise.
+  task automatic raise_case(int p, int path, int low, int gap);
+    bit [23:0] base;
+    int t;
+    open_path(p, path, base, low);
+    t = clear_of_scrub(p, path, edge_no + 2, gap + 14);
+    for (int i = 0; i < 4; i++) script_record(p, t + i, path, base + 24'(i), stamp(p, t + i));
+    t += 6;
+    script_ack(p, t, path, base, 16'h0002, 16'h0, stamp(p, t));
+    script_ack(p, t + gap, path, base, 16'h0001, 16'h0, stamp(p, t + gap));
+    script_ack(p, t + gap + 3, path, base + 24'd2, 16'h0004, 16'h0, stamp(p, t + gap + 3));
+    script_ack(p, t + gap + 6, path, base + 24'd18, 16'h0, 16'h0, stamp(p, t + gap + 6));
+    wait_scripts(p, 20);
   endtask
 
   // RUN: LOSSES
@@ -1384,6 +1598,71 @@ module ldr_tb;
     $display("threshold raises %0d, replays re-requested by scrubs %0d, resends %0d", raises, scrub_replays, resends);
     if (raises == 0 || scrub_replays == 0 || resends == 0 || out_kind[2] == 0)
       fail("losses run missed a threshold raise, a scrub re-request, a resend or a probe");
+
+    // Late holes at every base slot, with and without the first ACK still in the loop
+    transport_quiet();
+    for (int s = 0; s < 4; s++) begin
+      reg_wr(slice_reg(s, 3), 32'h0);
+      reg_wr(slice_reg(s, 5), 32'h4);
+      reg_wr(slice_reg(s, 7), 32'h1);
+    end
+    wait_cycles(40);
+    raises = 0;
+    for (int p = 0; p < 4; p++) raises -= slice_model[p].thr_raises;
+    for (int p = 0; p < 4; p++)
+      for (int low = 0; low < 16; low++)
+        for (int gap = 1; gap <= 3; gap += 2) raise_case(p, 160 + low + 8 * (gap - 1), low, gap);
+    for (int p = 0; p < 4; p++) raises += slice_model[p].thr_raises;
+    if (raises != 128) fail($sformatf("%0d of 128 late holes raised the threshold", raises));
+    drain(2000);
+  endtask
+
+  // Each port opens the given number of paths, each with a replayed hole at offset 0. With a short
+  // REPLAY_TIMEOUT and no ACKs, every scrub event of such a path forms the replay again.
+  task automatic scrub_burst(int paths, int cycles);
+    bit [23:0] psn[4][$];
+    int t;
+    bit done;
+    for (int s = 0; s < 4; s++) reg_wr(slice_reg(s, 9), 32'h40);
+    for (int p = 0; p < 4; p++) begin
+      transport[p].record_pct = 0;
+      transport[p].ack_pct = 0;
+      transport[p].feedback = 0;
+      transport[p].clock_on = 1;
+      for (int j = 0; j < paths; j++) psn[p].push_back(24'(rng.next()));
+    end
+    wait_cycles(40);
+    t = edge_no + 2;
+    for (int p = 0; p < 4; p++) begin
+      for (int j = 0; j < paths; j++) script_record(p, t + j, 128 + j, psn[p][j], stamp(p, t + j));
+      for (int j = 0; j < paths; j++)
+        script_ack(p, t + paths + 2 + j, 128 + j, psn[p][j], 16'h0, 16'h0, stamp(p, t + paths + 2 + j));
+      for (int j = 0; j < paths; j++)
+        for (int i = 0; i < 6; i++)
+          script_record(p, t + 2 * paths + 4 + 6 * j + i, 128 + j, psn[p][j] + 24'(16 + i),
+                        stamp(p, t + 2 * paths + 4 + 6 * j + i));
+      for (int j = 0; j < paths; j++)
+        script_ack(p, t + 8 * paths + 6 + j, 128 + j, psn[p][j] + 24'd16, 16'h003E, 16'h0, stamp(p, t + 8 * paths + 6 + j));
+    end
+    for (int p = 0; p < 4; p++) wait_scripts(p, 0);
+    done = 0;
+    fork
+      begin
+        wait_cycles(cycles);
+        done = 1;
+      end
+      while (!done) reg_wr(top_reg(3), 32'(rng.range(0, 2047)));
+    join
+    t = edge_no + 2;
+    for (int p = 0; p < 4; p++) begin
+      for (int j = 0; j < paths; j++) begin
+        bit [23:0] base;
+        base = slice_model[p].base_of(128 + j);
+        script_ack(p, t + j, 128 + j, base + 24'd16, 16'h0, 16'h0, stamp(p, t + j));
+      end
+      transport[p].feedback = 1;
+    end
+    for (int p = 0; p < 4; p++) wait_scripts(p, 30);
   endtask
 
   // RUN: CREDITS
@@ -1456,6 +1735,13 @@ module ldr_tb;
     for (int p = 0; p < 4; p++) drops += slice_model[p].drops_resolved;
     $display("drops %0d, requests formed by scrubs %0d", drops, scrubbed);
     if (drops == 0 || scrubbed == 0) fail("credits run saw no drop or no scrub request after the credits returned");
+    clear_counters();
+
+    // Requests a little faster than the output, with table reads holding the lookup for a cycle now
+    // and then, so that the queue's prefetch runs dry with older requests still behind it
+    scrub_burst(72, 3000);
+    drain(30000);
+    check_counters();
     for (int p = 0; p < 4; p++) if (ack_ready_low[p] != 0) fail($sformatf("ack_ready of port %0d fell", p));
   endtask
 
@@ -1585,9 +1871,48 @@ module ldr_tb;
     drain(20000);
     check_counters();
     if (conn_checked == 0) fail("registers run checked no conn value");
+
+    // A slow master keeps reg_req up for 0 to 3 cycles after the acknowledge
+    reg_hold_max = 3;
+    for (int i = 0; i < 4; i++) begin
+      for (int idx = 0; idx <= 6; idx++) reg_rd(top_reg(idx), value);
+      reg_wr_rd(top_reg(0), 32'(rng.next()) & 32'hF);
+      reg_wr_rd(top_reg(3), 32'(rng.range(0, 2047)));
+      reg_rd(slice_reg(i, 5), value);
+      reg_wr_rd(slice_reg(i, 8), 32'(rng.range(0, 3)));
+    end
+    reg_hold_max = 0;
   endtask
 
   // RUN: MAIN RESET ALONE
+  // Each port is offered a record of a fresh path from the fall of rst_n until sr_ready rises. The
+  // ACK after it must find the path unset, and the next ACK then opens it.
+  task automatic decoy_reset();
+    localparam int DECOY_PATH = 200;
+    bit [23:0] psn[4];
+    int t;
+    transport_quiet();
+    for (int p = 0; p < 4; p++) begin
+      psn[p] = 24'(rng.next());
+      decoy_data[p*48 +: 48] = {8'(DECOY_PATH), psn[p], 16'(rng.next())};
+    end
+    decoy_on = 4'hF;
+    main_reset(8, rng.range(50, 950) / 1000.0);
+    wait_ready_up();
+    wait_cycles(2);
+    decoy_on = '0;
+    t = edge_no + 2;
+    for (int p = 0; p < 4; p++) begin
+      script_ack(p, t, DECOY_PATH, psn[p] + 24'd16, 16'h0, 16'h0, stamp(p, t));
+      for (int i = 0; i < 4; i++) script_record(p, t + 2 + i, DECOY_PATH, psn[p] + 24'(16 + i), stamp(p, t + 2 + i));
+      script_ack(p, t + 8, DECOY_PATH, psn[p] + 24'd16, 16'h003E, 16'h0, stamp(p, t + 8));
+    end
+    for (int p = 0; p < 4; p++) wait_scripts(p, 30);
+    for (int p = 0; p < 4; p++)
+      if (slice_model[p].st[DECOY_PATH].unset || slice_model[p].st[DECOY_PATH].base != psn[p] + 24'd35)
+        fail($sformatf("bench: port %0d path %0d did not open after the decoy as planned", p, DECOY_PATH));
+  endtask
+
   task automatic run_reset_main();
     int paths[$];
     int first_access;
@@ -1639,6 +1964,35 @@ module ldr_tb;
     drain(20000);
     check_counters();
     if (first_access < 8) fail($sformatf("only %0d ports took a record and an ACK in the first ready cycle", first_access));
+
+    // A long reset holds a write to slice 0 and a read behind it until the logic runs again
+    fork
+      main_reset(96, rng.range(50, 950) / 1000.0);
+      begin
+        @(negedge rst_n);
+        reg_wr(slice_reg(0, 8), 32'd3, 0);
+        reg_rd(slice_reg(0, 5), value);
+      end
+    join
+    reg_rd(slice_reg(0, 8), value);
+    if (value != 3) fail($sformatf("PROBE_MARGIN of slice 0 reads %h after a write held by a long reset, wrote 3", value));
+    wait_ready_up();
+    decoy_reset();
+
+    // Scan mode hands rst_n straight to the logic
+    scan_mode = 1'b1;
+    wait_cycles(20);
+    main_reset(8, rng.range(50, 950) / 1000.0);
+    wait_ready_up();
+    for (int p = 0; p < 4; p++) begin
+      traffic(p, 16 * p, 16, 1, 90, 80, 20000, 30, 80, 10);
+      transport[p].clock_on = 1;
+    end
+    wait_cycles(1500);
+    drain(20000);
+    check_counters();
+    scan_mode = 1'b0;
+    wait_cycles(20);
   endtask
 
   // RUN: REGISTER RESET ALONE
