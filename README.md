@@ -24,7 +24,7 @@ and mutant figures are from commit 0246591.
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
-| clock, slow corner | 952 ps | placed WNS +4.2 ps, TNS 0 | placed WNS +50.3 ps, TNS 0 | runs 01, 02 |
+| clock, slow corner | 952 ps | placed WNS +4.2 ps, TNS 0 (run 01); -2.3 ps, 28,456 cells on commit c469c2b (CI run, within the 48 ps allowed at placement) | placed WNS +50.3 ps, TNS 0 | runs 01, 02 |
 | threshold next-value slack | at least 50 ps after routing | 24.4 ps placed (missed, open) | | run 01 |
 | hold | 8 ps uncertainty, SS and FF | +10.8 ps ideal clocks, SS only | not measured | run 01 |
 | utilization | 62% (slice) | 61.8% | 66.3% | runs 01, 02 |
@@ -33,7 +33,7 @@ and mutant figures are from commit 0246591.
 | cells | plan 62,000 slice, 25,000 top | 24,488 synthesized, 28,288 placed | 5,799 synthesized | runs 01, 02 |
 | events per 1,000 cycles | at least 1000 | | 1000 (bench workload) | sign-off bench |
 | request latency | at most 17 cycles | 7 in the slice | 11 | sign-off bench |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 27 of 30, 19 of 20 | run 03 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | CI run on commit c469c2b |
 | coverage | 90% lines and branches | pass | pass | sign-off coverage |
 | static IR drop | 0.5% slice, 2.5% top | not run | not run | |
 | routing, DRC, LVS, antenna | clean | not run | not run | |
