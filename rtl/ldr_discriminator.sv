@@ -63,7 +63,6 @@ module ldr_discriminator
 
   // A4 LATE BYPASS
   window_t           state;
-  logic [5:0]        thr;
   logic [3:0]        reorder;
   logic [4:0]        high;
   logic [4:0]        advance_ahead;
@@ -72,10 +71,11 @@ module ldr_discriminator
   logic [4:0]        a4_advance;
   logic [15:0]       a4_leave;
   logic [15:0]       a4_hw_mask;
+  logic [15:0][3:0]  a4_hole_depth;    // distance of each hole below the top slot, else 0
+  logic [15:0]       a4_over_whole;    // depths above the whole part of a4_thr
   logic [15:0]       hw_mask;
 
   assign state         = a3_hit ? a4_window  : a3_window;
-  assign thr           = a3_hit ? a4_thr     : a3_thr;
   assign reorder       = a3_hit ? a4_reorder : a3_reorder;
   assign high          = a3_hit ? a4_high    : a3_high;
   assign advance_ahead = a3_hit ? a4_advance : 5'd0;
@@ -85,28 +85,52 @@ module ldr_discriminator
   // Slots that the ACK ahead moved out of the window now hold PSNs 16 higher
   logic signed [7:0] ack_distance;
   logic signed [7:0] next_distance;
+  logic [15:0]       acked_early;
+  logic [15:0]       acked_ahead;
   logic [15:0]       acked;
   logic [15:0][3:0]  offset;
   logic [15:0]       wrap;
 
   assign ack_distance  = 8'(a3_ack_distance) - 8'(advance_ahead);
   assign next_distance = 8'(a3_next_distance) - 8'(advance_ahead);
-  assign acked         = a3_ack ? ((leave_ahead & a3_acked_wrap) | (~leave_ahead & a3_acked)) : 16'd0;
+  assign acked_early   = a3_ack ? a3_acked : 16'd0;
+  assign acked_ahead   = a3_ack ? ((a4_leave & a3_acked_wrap) | (~a4_leave & a3_acked)) : 16'd0;
+  assign acked         = a3_hit ? acked_ahead : acked_early;
   assign offset        = slot_offsets(state.base[3:0]);
   assign wrap          = slots_below(state.base[3:0]);
 
   // EVENT KIND
-  logic opening;
-  logic outside_high;
-  logic outside_low;
-  logic normal;
-  logic scrub;
+  // Each bypass case is decoded from its own registers, and the bypass choice comes last. The ACK
+  // distance is tested against the window for every advance of the ACK ahead, which then only picks.
+  logic signed [7:0] own_distance;
+  logic [31:0]       in_window;
+  logic              opening_early;
+  logic              opening_ahead;
+  logic              normal_early;
+  logic              normal_ahead;
+  logic              opening;
+  logic              outside_high;
+  logic              outside_low;
+  logic              normal;
+  logic              scrub;
 
-  assign opening      = a3_valid & a3_ack & state.unset & a3_next_valid;
-  assign outside_high = a3_valid & a3_ack & ~state.unset & (ack_distance > 8'sd16);
-  assign outside_low  = a3_valid & a3_ack & ~state.unset & (ack_distance < -8'sd15);
-  assign normal       = a3_valid & a3_ack & ~state.unset & ~outside_high & ~outside_low;
-  assign scrub        = a3_valid & ~a3_ack & ~state.unset;
+  assign own_distance = 8'(a3_ack_distance);
+
+  for (genvar k = 0; k < 32; k++) begin : g_window
+    localparam logic signed [7:0] LOW  = 8'(k - 15);
+    localparam logic signed [7:0] HIGH = 8'(k + 16);
+    assign in_window[k] = (own_distance >= LOW) & (own_distance <= HIGH);
+  end
+
+  assign opening_early  = a3_valid & a3_ack & a3_window.unset & a3_next_valid;
+  assign opening_ahead  = a3_valid & a3_ack & a4_window.unset & a3_next_valid;
+  assign normal_early   = a3_valid & a3_ack & ~a3_window.unset & in_window[0];
+  assign normal_ahead   = a3_valid & a3_ack & ~a4_window.unset & in_window[a4_advance];
+  assign opening        = a3_hit ? opening_ahead : opening_early;
+  assign normal         = a3_hit ? normal_ahead : normal_early;
+  assign outside_high   = a3_valid & a3_ack & ~state.unset & (ack_distance > 8'sd16);
+  assign outside_low    = a3_valid & a3_ack & ~state.unset & (ack_distance < -8'sd15);
+  assign scrub          = a3_valid & ~a3_ack & ~state.unset;
 
   // SENT OFFSET
   logic       next_inside;
@@ -124,13 +148,17 @@ module ldr_discriminator
 
   // SAMPLES
   // The sent slots come as masks from A3, so the sample pick waits for no compare
+  logic [15:0] fresh_early;
+  logic [15:0] fresh_ahead;
   logic [15:0] fresh;
   logic [15:0] sent_mask;
   logic [15:0] eligible;
 
-  assign fresh     = acked & ~state.recv;
-  assign sent_mask = hw_mask | (leave_ahead & a3_next_wrap) | (~leave_ahead & a3_next_mask);
-  assign eligible  = fresh & ~state.repl & sent_mask;
+  assign fresh_early = acked_early & ~a3_window.recv;
+  assign fresh_ahead = acked_ahead & ~a4_window.recv;
+  assign fresh       = a3_hit ? fresh_ahead : fresh_early;
+  assign sent_mask   = hw_mask | (leave_ahead & a3_next_wrap) | (~leave_ahead & a3_next_mask);
+  assign eligible    = fresh & ~state.repl & sent_mask;
 
   assign loop_eligible = eligible;
   assign loop_pick     = highest_offset(eligible, wrap);
@@ -140,54 +168,161 @@ module ldr_discriminator
   assign loop_opens    = opening;
 
   // REORDERING
-  // The slots deep enough to raise the threshold come from A3, or from the A4 registers with no bypass
-  // choice in front, so the threshold's next value waits only for the acknowledged mask
   logic [3:0]        whole;
   logic signed [7:0] old_top;
   logic [15:0]       candidate;
-  logic [15:0]       deep_ahead;
-  logic [15:0]       deep;
-  logic              beyond;
   logic [15:0]       earliest;
   logic [4:0]        earliest_plus_one;
   logic [3:0]        depth;
 
-  assign whole             = thr[5:2];
+  assign whole             = a3_hit ? a4_thr[5:2] : a3_thr[5:2];
   assign old_top           = 8'(high) - 8'sd1;
   assign candidate         = fresh & ~state.repl & offsets_below(offset, old_top);
-  assign deep_ahead        = ~a4_window.recv & ~a4_window.repl
-                           & offsets_below(slot_offsets(a4_window.base[3:0]), 8'(a4_high) - 8'sd1 - 8'(a4_thr[5:2]));
-  assign deep              = a3_hit ? deep_ahead : a3_deep;
-  assign beyond            = |(acked & deep);
   assign earliest          = lowest_offset(candidate, wrap);
   assign earliest_plus_one = offset_plus_one(earliest, offset);
   assign depth             = 4'(high - earliest_plus_one);
 
+  // THRESHOLD SETTINGS
+  // The settings and the clamp bounds moved by each step are held one cycle, so that no sum of two
+  // settings lies in front of a4_thr. A write then takes effect one cycle later, for all at once.
+  logic [5:0]        held_min;
+  logic [5:0]        held_max;
+  logic [5:0]        held_init;
+  logic [5:0]        held_step;
+  logic [5:0]        held_decay;
+  logic              held_floor_set;
+  logic signed [7:0] raise_floor;      // THR_MIN - THR_STEP
+  logic signed [7:0] raise_ceiling;    // THR_MAX - THR_STEP
+  logic [6:0]        lower_floor;      // THR_MIN + THR_DECAY
+  logic [6:0]        lower_ceiling;    // THR_MAX + THR_DECAY
+
+  always_ff @(posedge clk) begin
+    held_min       <= thr_min;
+    held_max       <= thr_max;
+    held_init      <= thr_init;
+    held_step      <= thr_step;
+    held_decay     <= thr_decay;
+    held_floor_set <= thr_min != 6'd0;
+    raise_floor    <= 8'(thr_min) - 8'(thr_step);
+    raise_ceiling  <= 8'(thr_max) - 8'(thr_step);
+    lower_floor    <= {1'b0, thr_min} + {1'b0, thr_decay};
+    lower_ceiling  <= {1'b0, thr_max} + {1'b0, thr_decay};
+  end
+
   // THRESHOLD
-  logic [6:0] raised;
-  logic [6:0] decayed;
-  logic [5:0] thr_up;
-  logic [5:0] thr_down;
-  logic [5:0] thr_next;
+  // Each bypass case forms its next value from registers alone, so the bypass choice is the last
+  // gate in front of a4_thr. The clamps compare thr against the moved bounds, so they need not wait
+  // for the sum, and the cases are merged by masks to keep the sums ahead of the choice.
+  function automatic logic [5:0] raise(input logic [5:0] value, input logic [5:0] step, input logic [5:0] floor,
+                                       input logic [5:0] ceiling, input logic signed [7:0] floor_moved,
+                                       input logic signed [7:0] ceiling_moved);
+    raise = value + step;
+    if ($signed({2'b00, value}) < floor_moved) raise = floor;
+    if ($signed({2'b00, value}) > ceiling_moved) raise = ceiling;
+  endfunction
 
-  assign raised  = {1'b0, thr} + {1'b0, thr_step};
-  assign decayed = (thr >= thr_decay) ? {1'b0, thr - thr_decay} : 7'd0;
+  function automatic logic [5:0] lower(input logic [5:0] value, input logic [5:0] step, input logic [5:0] floor,
+                                       input logic [5:0] ceiling, input logic floor_set, input logic [6:0] floor_moved,
+                                       input logic [6:0] ceiling_moved);
+    logic above_step;
+    above_step = value >= step;
+    lower      = above_step ? value - step : 6'd0;
+    if (above_step ? ({1'b0, value} < floor_moved) : floor_set) lower = floor;
+    if ({1'b0, value} > ceiling_moved) lower = ceiling;
+  endfunction
 
-  always_comb begin
-    thr_up = (raised < {1'b0, thr_min}) ? thr_min : raised[5:0];
-    if (raised > {1'b0, thr_max}) thr_up = thr_max;
-    thr_down = (decayed < {1'b0, thr_min}) ? thr_min : decayed[5:0];
-    if (decayed > {1'b0, thr_max}) thr_down = thr_max;
+  // The same for the depths above the whole part. The whole part of a sum moves by that of the step
+  // and the carry of the low bits, so a shift of the old depths stands in for a decode after the sum.
+  function automatic logic [15:0] raise_over(input logic [15:0] over, input logic [5:0] value, input logic [5:0] step,
+                                             input logic [3:0] floor, input logic [3:0] ceiling,
+                                             input logic signed [7:0] floor_moved,
+                                             input logic signed [7:0] ceiling_moved);
+    logic carry;
+    carry      = ({1'b0, value[1:0]} + {1'b0, step[1:0]}) > 3'd3;
+    raise_over = over << step[5:2];
+    if (carry) raise_over = raise_over << 1;
+    if ($signed({2'b00, value}) < floor_moved) raise_over = 16'hFFFE << floor;
+    if ($signed({2'b00, value}) > ceiling_moved) raise_over = 16'hFFFE << ceiling;
+  endfunction
+
+  function automatic logic [15:0] lower_over(input logic [15:0] over, input logic [5:0] value, input logic [5:0] step,
+                                             input logic [3:0] floor, input logic [3:0] ceiling, input logic floor_set,
+                                             input logic [6:0] floor_moved, input logic [6:0] ceiling_moved);
+    logic above_step;
+    above_step = value >= step;
+    lower_over = ~(~over >> step[5:2]);
+    if (value[1:0] < step[1:0]) lower_over = ~(~lower_over >> 1);
+    if (!above_step) lower_over = 16'hFFFE;
+    if (above_step ? ({1'b0, value} < floor_moved) : floor_set) lower_over = 16'hFFFE << floor;
+    if ({1'b0, value} > ceiling_moved) lower_over = 16'hFFFE << ceiling;
+  endfunction
+
+  // The ACK ahead leaves the depth of each of its holes below its top slot, and the depths above the
+  // whole part of its threshold, so each deep slot is a single pick.
+  logic [15:0] deep_ahead;
+
+  for (genvar s = 0; s < 16; s++) begin : g_deep
+    assign deep_ahead[s] = ~a4_window.repl[s] & (|((16'd1 << a4_hole_depth[s]) & a4_over_whole));
   end
 
-  always_comb begin
-    if (beyond)      thr_next = thr_up;
-    else if (|fresh) thr_next = thr_down;
-    else             thr_next = thr;
-  end
+  logic       raise_early;
+  logic       raise_ahead;
+  logic       lower_early;
+  logic       lower_ahead;
+  logic       hold_early;
+  logic       hold_ahead;
+  logic [5:0] up_early;
+  logic [5:0] up_ahead;
+  logic [5:0] down_early;
+  logic [5:0] down_ahead;
+  logic [5:0] thr_early;
+  logic [5:0] thr_ahead;
+
+  assign raise_early = normal_early & (|(acked_early & a3_deep));
+  assign raise_ahead = normal_ahead & (|(acked_ahead & deep_ahead));
+  assign lower_early = normal_early & ~raise_early & (|fresh_early);
+  assign lower_ahead = normal_ahead & ~raise_ahead & (|fresh_ahead);
+  assign hold_early  = ~opening_early & ~raise_early & ~lower_early;
+  assign hold_ahead  = ~opening_ahead & ~raise_ahead & ~lower_ahead;
+  assign up_early    = raise(a3_thr, held_step, held_min, held_max, raise_floor, raise_ceiling);
+  assign up_ahead    = raise(a4_thr, held_step, held_min, held_max, raise_floor, raise_ceiling);
+  assign down_early  = lower(a3_thr, held_decay, held_min, held_max, held_floor_set, lower_floor, lower_ceiling);
+  assign down_ahead  = lower(a4_thr, held_decay, held_min, held_max, held_floor_set, lower_floor, lower_ceiling);
+
+  assign thr_early = ({6{opening_early}} & held_init) | ({6{raise_early}} & up_early)
+                   | ({6{lower_early}} & down_early) | ({6{hold_early}} & a3_thr);
+  assign thr_ahead = ({6{opening_ahead}} & held_init) | ({6{raise_ahead}} & up_ahead)
+                   | ({6{lower_ahead}} & down_ahead) | ({6{hold_ahead}} & a4_thr);
+
+  // Depths above the whole part of the next threshold
+  logic [15:0] over_init;
+  logic [15:0] over_a3;
+  logic [15:0] over_up_early;
+  logic [15:0] over_up_ahead;
+  logic [15:0] over_down_early;
+  logic [15:0] over_down_ahead;
+  logic [15:0] over_early;
+  logic [15:0] over_ahead;
+
+  assign over_init       = 16'hFFFE << held_init[5:2];
+  assign over_a3         = 16'hFFFE << a3_thr[5:2];
+  assign over_up_early   = raise_over(over_a3, a3_thr, held_step, held_min[5:2], held_max[5:2], raise_floor,
+                                      raise_ceiling);
+  assign over_up_ahead   = raise_over(a4_over_whole, a4_thr, held_step, held_min[5:2], held_max[5:2], raise_floor,
+                                      raise_ceiling);
+  assign over_down_early = lower_over(over_a3, a3_thr, held_decay, held_min[5:2], held_max[5:2], held_floor_set,
+                                      lower_floor, lower_ceiling);
+  assign over_down_ahead = lower_over(a4_over_whole, a4_thr, held_decay, held_min[5:2], held_max[5:2], held_floor_set,
+                                      lower_floor, lower_ceiling);
+
+  assign over_early = ({16{opening_early}} & over_init) | ({16{raise_early}} & over_up_early)
+                    | ({16{lower_early}} & over_down_early) | ({16{hold_early}} & over_a3);
+  assign over_ahead = ({16{opening_ahead}} & over_init) | ({16{raise_ahead}} & over_up_ahead)
+                    | ({16{lower_ahead}} & over_down_ahead) | ({16{hold_ahead}} & a4_over_whole);
 
   // WINDOW ADVANCE
   logic [15:0] merged;
+  logic [15:0] merged_top;
   logic [15:0] run;
   logic [4:0]  advance;
   logic [4:0]  merged_high;
@@ -199,7 +334,8 @@ module ldr_discriminator
   assign merged      = state.recv | acked;
   assign run         = leading_run(merged, wrap);
   assign advance     = count_ones(run);
-  assign merged_high = offset_plus_one(highest_offset(merged, wrap), offset);
+  assign merged_top  = highest_offset(merged, wrap);
+  assign merged_high = offset_plus_one(merged_top, offset);
   assign high_next   = merged_high - advance;
   assign sent_top    = (merged_high > sent) ? merged_high : sent;
   assign hw_next     = sent_top - advance;
@@ -219,12 +355,28 @@ module ldr_discriminator
   assign lost        = ~merged & offsets_below(offset, 8'(merged_high) - 8'sd1 - 8'(whole));
   assign replayed    = a3_ack ? state.repl : (state.repl & ~a3_stale);
   assign replay_mask = lost & ~replayed;
-  assign holes       = ~merged & offsets_below(offset, 8'(merged_high));
+  assign holes       = ~merged & below_highest(merged, wrap);
   assign probe_reach = 6'(high_next) + 6'(probe_margin) - 6'd1;
   assign want_replay = |replay_mask;
   assign want_probe  = ~want_replay & (|holes) & ~state.suspect & (probe_reach >= 6'(whole));
   assign want        = (normal | scrub) & (want_replay | want_probe);
   assign send        = want & room;
+
+  // HOLE DEPTHS
+  // The depths are in slot order, so they hold as the window advances. They are read only while the
+  // path stays open after a valid event, and the one such event that holds the window, an ACK below
+  // it, acknowledges nothing, so the merged slots equal the received ones.
+  logic [15:0][3:0] hole_depth;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      hole_depth[s] = '0;
+      for (int t = 0; t < 16; t++) begin
+        if (merged_top[t]) hole_depth[s] = hole_depth[s] | 4'(t - s);
+      end
+      if (!holes[s] || opening) hole_depth[s] = '0;
+    end
+  end
 
   // A4 REGISTERS
   window_t     window_next;
@@ -266,12 +418,14 @@ module ldr_discriminator
   always_ff @(posedge clk) begin
     a4_path       <= a3_path;
     a4_window     <= window_next;
-    a4_thr        <= opening ? thr_init : (normal ? thr_next : thr);
+    a4_thr        <= a3_hit ? thr_ahead : thr_early;
+    a4_over_whole <= a3_hit ? over_ahead : over_early;
     a4_reorder    <= opening ? 4'd0 : ((normal && (|earliest)) ? depth : reorder);
     a4_high       <= opening ? 5'd0 : ((normal || scrub) ? high_next : high);
     a4_advance    <= normal ? advance : 5'd0;
     a4_leave      <= normal ? run : 16'd0;
     a4_hw_mask    <= opening ? 16'd0 : ((normal || scrub) ? (~run & offsets_below(offset, 8'(sent_top))) : hw_mask);
+    a4_hole_depth <= hole_depth;
     request_bits  <= want_replay ? replay_mask : holes;
     request_probe <= ~want_replay;
   end

@@ -87,15 +87,18 @@ module ldr_filter
   logic unused_rest;
   assign unused_rest = ^rest_a3;
 
-  // Deviation of a sample from srtt, held to 14 bits
+  // Deviation of a sample from srtt, held to 14 bits. Both differences are held on their own, so the
+  // sign picks between finished values.
   function automatic logic [13:0] spread(input logic [15:0] sample, input logic [15:0] mean);
     logic [16:0] rise;
     logic [15:0] fall;
-    logic [15:0] size;
-    rise = {1'b0, sample} - {1'b0, mean};
-    fall = mean - sample;
-    size = rise[16] ? fall : rise[15:0];
-    spread = (|size[15:14]) ? 14'h3FFF : size[13:0];
+    logic [13:0] rise_held;
+    logic [13:0] fall_held;
+    rise      = {1'b0, sample} - {1'b0, mean};
+    fall      = mean - sample;
+    rise_held = (|rise[15:14]) ? 14'h3FFF : rise[13:0];
+    fall_held = (|fall[15:14]) ? 14'h3FFF : fall[13:0];
+    spread    = rise[16] ? fall_held : rise_held;
   endfunction
 
   // A3 FILTER REGISTERS

@@ -65,6 +65,22 @@ package ldr_slice_pkg;
     end
   endfunction
 
+  // Slots below the set slot with the highest offset
+  function automatic logic [15:0] below_highest(input logic [15:0] v, input logic [15:0] wrap);
+    logic [16:0] above_all;
+    logic [16:0] above_wrap;
+    above_all[16]  = 1'b0;
+    above_wrap[16] = 1'b0;
+    for (int s = 15; s >= 0; s--) begin
+      above_all[s]  = above_all[s+1] | v[s];
+      above_wrap[s] = above_wrap[s+1] | (v[s] & wrap[s]);
+    end
+    for (int s = 0; s < 16; s++) begin
+      if (wrap[s]) below_highest[s] = above_wrap[s+1];
+      else         below_highest[s] = above_all[s+1] | above_wrap[0];
+    end
+  endfunction
+
   // One-hot of the set slot with the lowest offset
   function automatic logic [15:0] lowest_offset(input logic [15:0] v, input logic [15:0] wrap);
     logic [16:0] below_all;
