@@ -46,6 +46,10 @@ SLICE_LIBS_SYNTH = $(call asap7_libs,SS,R L) $(REGFILE_LIB)
 include tools/tools.mk
 -include flow/top/top.mk
 -include model/model.mk
+-include tools/sim.mk
+-include tools/equiv.mk
+-include scripts/checks.mk
+-include scripts/sim_checks.mk
 
 # CONTENT STAMPS
 # Each stage has a stamp that holds a hash of its inputs and settings. The stamp is rewritten

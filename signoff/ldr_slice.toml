@@ -1,9 +1,12 @@
 include = "signoff/ldr_slice.limits.toml"
 design = "designs/ldr_slice.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/slice/synth.v"
-def = "build/slice/placed.def"
+synth = "$build/slice/synth.v"
+def = "$build/slice/placed.def"
 
 [[mode]]
 name = "func"

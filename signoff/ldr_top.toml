@@ -1,9 +1,12 @@
 include = "signoff/ldr_top.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/ldr_top/synth.v"
-def = "build/ldr_top/placed.def"
+synth = "$build/ldr_top/synth.v"
+def = "$build/ldr_top/placed.def"
 
 [[mode]]
 name = "func"
@@ -15,8 +18,8 @@ sdc = ["sdc/ldr_top_shift.sdc"]
 
 [[macro]]
 name = "ldr_slice"
-lef = "build/slice/views/ldr_slice.lef"
-lib = { slow = "build/slice/views/ldr_slice_SS.lib", typical = "build/slice/views/ldr_slice_TT.lib", fast = "build/slice/views/ldr_slice_FF.lib" }
+lef = "$build/slice/views/ldr_slice.lef"
+lib = { slow = "$build/slice/views/ldr_slice_SS.lib", typical = "$build/slice/views/ldr_slice_TT.lib", fast = "$build/slice/views/ldr_slice_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
