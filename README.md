@@ -25,7 +25,7 @@ and mutant figures are from commit 0246591.
 | target | limit | slice | top | run |
 |---|---|---|---|---|
 | clock, slow corner | 952 ps | placed WNS +4.2 ps, TNS 0 (run 01); -2.3 ps, 28,456 cells on commit c469c2b (CI run, within the 48 ps allowed at placement) | placed WNS +50.3 ps, TNS 0 | runs 01, 02 |
-| threshold next-value slack | at least 50 ps after routing | 24.4 ps placed (missed, open) | | run 01 |
+| threshold next-value slack | at least 50 ps after routing | over 90 ps placed on `a4_thr`, 51.4 ps on its new compare register `a4_over_whole` (routing not run) | | run 04 |
 | hold | 8 ps uncertainty, SS and FF | +10.8 ps ideal clocks, SS only | not measured | run 01 |
 | utilization | 62% (slice) | 61.8% | 66.3% | runs 01, 02 |
 | outline | slice 1.4:1 E-W, top 1 to 1.4, channels at most 12 um | core 128.8 x 94.0 um (1.37) | die 352.5 x 253.8 um (1.39), channels 9.99 um | runs 01, 02 |
@@ -46,8 +46,8 @@ are sized from the measured area.
 ## Open items
 
 - Clock trees, routing, GDS and the whole sign-off run at both levels.
-- The threshold's next-value path has 24 ps after placement against the 50 ps
-  kept for the ECN-aware revision.
+- The threshold's next-value path has its 50 ps after placement (run 04); the
+  margin after routing is not measured yet.
 - The project's own checks: scan shift through every chain, the four-state
   reset run, flat timing across the hierarchy, and the targets that sign-off
   does not measure.
