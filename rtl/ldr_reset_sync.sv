@@ -19,7 +19,18 @@ module ldr_reset_sync (
   end
 
   // Scan mode hands the pin straight to the logic
-  assign rst_sync_n = scan_mode ? rst_pin_n : second_q;
-  assign rst_core_n = scan_mode ? rst_pin_n : third_q;
+  ldr_test_mux u_sync_bypass (
+    .test_mode  (scan_mode),
+    .test_value (rst_pin_n),
+    .func_value (second_q),
+    .selected   (rst_sync_n)
+  );
+
+  ldr_test_mux u_core_bypass (
+    .test_mode  (scan_mode),
+    .test_value (rst_pin_n),
+    .func_value (third_q),
+    .selected   (rst_core_n)
+  );
 
 endmodule

@@ -1,5 +1,6 @@
 rtl/ldr_slice_pkg.sv
 rtl/ldr_sync.sv
+rtl/ldr_test_mux.sv
 rtl/ldr_reset_sync.sv
 rtl/ldr_clock_gate.sv
 rtl/ldr_regfile_128x64.sv
