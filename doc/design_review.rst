@@ -216,3 +216,26 @@ Found by the models
      - The scheduler drops replays of PSNs that the transport knows are
        acknowledged (a rule in the interface note).
      - replay-rules model with ``STALE_REPLAY``; reference model test
+
+Found by the sign-off checks
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The scan-mode reset bypass was written as a mux, and synthesis folded it
+       into an OA222 with a consensus term. With ``scan_mode`` held low the
+       reset pin stayed sensitized through that term to 335 registers, so the
+       functional mode had unsynchronized reset paths in timing and in the
+       crossing search.
+     - medium
+     - The bypass is an inverter and an AO22 of the kit behind the
+       ``ldr_test_mux`` wrapper, which case analysis blocks.
+     - sign-off crossings and structure at both levels
