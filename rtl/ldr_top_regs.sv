@@ -85,7 +85,7 @@ module ldr_top_regs (
       table_capture_q <= 1'b0;
     end else begin
       table_valid_q   <= write_strobe && (access_addr == TABLE_ADDR || access_addr == TABLE_DATA_LO);
-      table_write_q   <= access_addr == TABLE_DATA_LO;
+      table_write_q   <= write_strobe && access_addr == TABLE_DATA_LO;
       table_capture_q <= table_valid_q && !table_write_q;
     end
   end

@@ -38,3 +38,30 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+to = ["u_slice*.rst_n", "u_slice*.reg_rst_n"]
+reason = "each slice takes the raw reset pins into its own synchronizers, whose scheme the slice's run checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "each reset pin is asynchronous and enters its own three-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.req_q", "u_reg_bridge.ack_clk_q"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.write_q", "u_reg_bridge.addr_q", "u_reg_bridge.wdata_q"]
+reason = "request fields are held from the edge that raises the request until the acknowledge returns, and clk reads them only with the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.rdata_hold_q"]
+reason = "read data is held on clk until the request falls, and reg_clk takes it only with the synchronized acknowledge"
