@@ -1,0 +1,51 @@
+# FLAT TIMING
+# The top and every slice copy are timed flat, one mode and corner a session. The layout tool
+# ($(LAYOUT)) runs the same script in seconds, but it timed the functional paths in shift mode as
+# well, so the open timer stays the reference.
+.PHONY: flat-timing flat-timing-bad
+
+FLAT_TIMER ?= sta -no_init -no_splash -threads 1 -exit
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+FLAT_SLICE_NETLIST ?= $(SLICE)/final.v
+FLAT_TOP_SPEF ?= $(TOP)/final_{corner}.spef $(TOP)/final.spef
+FLAT_SLICE_SPEF ?= $(SLICE)/final_{corner}.spef $(SLICE)/final.spef
+FLAT_MODES ?= func:sdc/ldr_top_func.sdc shift:sdc/ldr_top_shift.sdc
+FLAT_LIBS_SS = $(call asap7_libs,SS,R L SL) $(REGFILE_LIB) $(TOP_SRAM_LIBS)
+FLAT_LIBS_FF = $(call asap7_libs,FF,R L SL) $(REGFILE_LIB) $(TOP_SRAM_LIBS)
+FLAT_PENDING ?= signoff/pending
+
+# $(call flat_timing,TOP NETLIST,SLICE NETLIST,TOP SPEFS,SLICE SPEFS,MODE:SDC LIST,PENDING,OUT)
+flat_timing = python3 scripts/flat_timing.py --tool "$(FLAT_TIMER)" --jobs $(THREADS) \
+	--top-netlist $(1) --slice-netlist $(2) \
+	$(foreach spef,$(3),--top-spef '$(spef)') $(foreach spef,$(4),--slice-spef '$(spef)') \
+	--liberty SS $(FLAT_LIBS_SS) --liberty FF $(FLAT_LIBS_FF) \
+	$(foreach pair,$(5),--sdc $(subst :, ,$(pair))) --pending $(6) --out $(7)
+
+flat-timing:
+	$(call flat_timing,$(FLAT_TOP_NETLIST),$(FLAT_SLICE_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF),$(FLAT_MODES),$(FLAT_PENDING),$(BUILD)/flat_timing)
+
+# A small top whose slow chain into the first slice misses the clock by far, with no open items.
+# It must fail.
+FLAT_BAD_CASE = tests/cases/flat_timing_bad
+flat-timing-bad:
+	$(call flat_timing,$(FLAT_BAD_CASE)/ldr_top.v,$(FLAT_BAD_CASE)/ldr_slice.v,$(FLAT_BAD_CASE)/ldr_top.spef,$(FLAT_BAD_CASE)/ldr_slice.spef,func:$(FLAT_BAD_CASE)/ldr_top_func.sdc,$(FLAT_BAD_CASE)/pending,$(BUILD)/flat_timing_bad)
+
+# TARGETS OUTSIDE SIGN-OFF
+.PHONY: check-targets check-targets-bad
+
+TARGET_SLICE_DEF ?= $(SLICE)/final.def
+TARGET_TOP_DEF ?= $(TOP)/final.def
+TARGET_SLICE_CLOCK ?= $(SLICE)/final_insertion.txt
+TARGET_TOP_CLOCK ?= $(TOP)/final_levels.rpt
+TARGET_BENCH_LOGS ?= $(BUILD)/signoff/ldr_top/bench/run.*.log
+
+check-targets:
+	python3 scripts/check_targets.py --slice-def $(TARGET_SLICE_DEF) --top-def $(TARGET_TOP_DEF) --lef $(SLICE_LEF) \
+		--slice-clock $(TARGET_SLICE_CLOCK) --top-clock $(TARGET_TOP_CLOCK) \
+		$(foreach pattern,$(TARGET_BENCH_LOGS),--bench-log '$(pattern)') \
+		$(foreach pair,$(FLAT_MODES),--sdc $(subst :, ,$(pair))) --flat-timing $(BUILD)/flat_timing
+
+# A small slice with one signal wire on M6. It must fail on its layers alone.
+check-targets-bad:
+	python3 scripts/check_targets.py --slice-def tests/cases/check_targets_bad/ldr_slice.def \
+		--levels ldr_slice --only outline,slvt,layers
