@@ -37,7 +37,7 @@ for {set bit 0} {$bit < 68} {incr bit} {
 }
 
 # MAIN CLOCK PORTS
-set main_inputs [get_ports [concat sr_valid* sr_data* ack_valid* ack_data* rq_credit rst_n scan_en scan_mode [lsearch -all -inline $main_scan scan_in*]]]
+set main_inputs [get_ports [concat sr_valid* sr_data* ack_valid* ack_data* rq_credit scan_en scan_mode [lsearch -all -inline $main_scan scan_in*]]]
 set main_outputs [get_ports [concat sr_ready* ack_ready* rq_valid rq_data* rq_online [lsearch -all -inline $main_scan scan_out*]]]
 set_input_delay {*}$main -max 2000 $main_inputs
 set_input_delay {*}$main -min 0 $main_inputs
@@ -45,9 +45,23 @@ set_output_delay {*}$main -max 2000 $main_outputs
 set_output_delay {*}$main -min 0 $main_outputs
 
 # REGISTER CLOCK PORTS
-set register_inputs [get_ports [concat reg_req reg_write reg_addr* reg_wdata* reg_rst_n [lsearch -all -inline $register_scan scan_in*]]]
+set register_inputs [get_ports [concat reg_req reg_write reg_addr* reg_wdata* [lsearch -all -inline $register_scan scan_in*]]]
 set register_outputs [get_ports [concat reg_ack reg_rdata* [lsearch -all -inline $register_scan scan_out*]]]
 set_input_delay {*}$register -max 2000 $register_inputs
 set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 2000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
+
+# RESETS
+# Each reset pin is asynchronous and enters the synchronizers of the top and of every slice.
+# A bound of one period keeps the wire short, and hold at the first stage has no meaning.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# CLOCK CROSSINGS
+# The tester drives clk and reg_clk apart, and no chain mixes them. The functional crossings
+# keep the bound of one period, and hold does not apply to them.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
