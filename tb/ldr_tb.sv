@@ -132,6 +132,7 @@ module ldr_tb;
   bit [31:0] sh_data[4];
   bit [3:0] sh_busy = '0;               // a write is still in its handshake
   int reg_hold_max = 0;                // reg_req stays up to this many cycles past reg_ack
+  bit reg_clear_on_reset = 0;          // an abandoning master also drives its other outputs to 0
   int clear_busy_slice = -1;
   int clear_busy_index = 0;
   bit [3:0] bank_val = '0;
@@ -880,6 +881,11 @@ module ldr_tb;
       if (!reg_rst_n) begin
         #0.1;
         reg_req = 1'b0;
+        if (reg_clear_on_reset) begin
+          reg_write = 1'b0;
+          reg_addr = '0;
+          reg_wdata = '0;
+        end
         return;
       end
       if (reg_ack === 1'b1) break;
@@ -1009,6 +1015,10 @@ module ldr_tb;
   task automatic reg_reset(int length, real phase);
     @(posedge reg_clk);
     #(phase * reg_period_ns);
+    reg_reset_pulse(length);
+  endtask
+
+  task automatic reg_reset_pulse(int length);
     reg_rst_n = 1'b0;
     reg_rst_low = 1;
     #(length * reg_period_ns);
@@ -2030,6 +2040,28 @@ module ldr_tb;
       reg_wr_rd(slice_reg((s + 1) % 4, 6), 32'(rng.range(4, 12)));
       wait_cycles(rng.range(50, 300));
     end
+
+    // Reset in the cycle that raises reg_req, with a master that clears its address as it
+    // abandons. The hub must send on the address it took with the request, so a write that
+    // lands can reach THR_INIT only, never SRTT_GAIN at index 0.
+    reg_clear_on_reset = 1;
+    for (int s = 0; s < 4; s++) begin
+      target = slice_reg(s, 5);
+      data = 32'(rng.range(4, 40));
+      if (data[2:0] == regs_get(sh_val[s], 0)) data = data ^ 32'h1;
+      fork
+        reg_wr(target, data);
+        begin
+          wait (reg_req === 1'b1);
+          #(rng.range(300, 4500) / 1000.0);
+          reg_reset_pulse(8);
+        end
+      join
+      reg_rd(target, value);
+      reg_rd(slice_reg(s, 0), value);
+      wait_cycles(rng.range(50, 300));
+    end
+    reg_clear_on_reset = 0;
     wait_cycles(1000);
     drain(20000);
     check_counters();
