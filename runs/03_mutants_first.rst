@@ -26,7 +26,7 @@ ldr_top       20 of 30         26 of 30
 ldr_slice     21 of 30         26 of 30
 ============  ===============  ===============
 
-The survivors were taken up by better tests (run 05).
+The survivors were taken up by better tests (commit 0246591).
 
 Better tests (commit 0246591). Each survivor was traced to the output it
 changes, and the bench got a directed case for it. The ones left change no
