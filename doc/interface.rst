@@ -422,6 +422,15 @@ cycles of ``reg_clk`` (40 ns). That covers the two-edge synchronizers, the
 one-edge hand-over to the logic, and the return of a handshake that the other
 domain's reset interrupted. The two may overlap in any way.
 
+A read in flight when ``rst_n`` falls returns the value that the register held
+when the ``clk`` domain took the transfer, or its reset value if the transfer
+is carried out after the reset. It never returns a cleared word.
+
+At power-up the register handshake holds an unknown request until
+``reg_rst_n`` has taken hold, and the ``clk`` domain would carry it out once it
+leaves reset. So at power-up ``rst_n`` must stay low until ``reg_rst_n`` has
+been low for its minimum length. Later resets may overlap in any way.
+
 Scan
 ----
 

@@ -86,18 +86,22 @@ module ldr_reg_bridge #(
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      busy_q       <= 1'b0;
-      ack_clk_q    <= 1'b0;
-      rdata_hold_q <= '0;
+      busy_q    <= 1'b0;
+      ack_clk_q <= 1'b0;
     end else begin
       if (access_valid) begin
-        busy_q       <= 1'b1;
-        rdata_hold_q <= access_rdata;
+        busy_q <= 1'b1;
       end else if (!req_sync) begin
         busy_q <= 1'b0;
       end
       ack_clk_q <= busy_q & req_sync;
     end
+  end
+
+  // Read data has no reset. The register side may still be taking it when rst_n
+  // clears the acknowledge, and would then read a cleared word.
+  always_ff @(posedge clk) begin
+    if (access_valid) rdata_hold_q <= access_rdata;
   end
 
 endmodule

@@ -1045,7 +1045,9 @@ module ldr_tb;
   // Both resets from time zero, then the first configuration
   task automatic start_up(bit minimal);
     real rst_len, reg_len;
-    rst_len = minimal ? 8 * period_ns : 24 * period_ns;
+    // At power-up rst_n is held until reg_rst_n has been low for its minimum length,
+    // because the register handshake may start from an unknown request
+    rst_len = minimal ? 8 * reg_period_ns : 8 * reg_period_ns + 24 * period_ns;
     reg_len = minimal ? 8 * reg_period_ns : 12 * reg_period_ns;
     fork
       begin
@@ -1923,6 +1925,47 @@ module ldr_tb;
         fail($sformatf("bench: port %0d path %0d did not open after the decoy as planned", p, DECOY_PATH));
   endtask
 
+  // A read in flight as rst_n falls returns the value before the reset, or the reset value if
+  // the transfer is carried out after it. An acknowledge that comes while rst_n is still low
+  // was carried out before the reset, so only the value before is allowed then.
+  task automatic read_reset_case(bit [15:0] addr, bit [31:0] held, bit [31:0] reset_value, int delay, int length);
+    bit [31:0] value;
+    bit done;
+    int req_edge, ack_edge;
+    fork
+      reg_transfer(0, addr, 0, value, done, req_edge, ack_edge);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (delay - 1) @(posedge clk);
+        main_reset(length, rng.range(50, 950) / 1000.0);
+      end
+    join
+    reg_reads++;
+    if (!done)
+      fail($sformatf("register %h: read with rst_n falling %0d cycles in did not complete", addr, delay));
+    else if (value != held && (value != reset_value || ack_edge < rst_rise_edge))
+      fail($sformatf("register %h reads %h with rst_n falling %0d cycles into the read (acknowledged %0d edges after the rise), expected %h%s",
+                     addr, value, delay, ack_edge - rst_rise_edge, held,
+                     (ack_edge < rst_rise_edge) ? "" : $sformatf(" or %h", reset_value)));
+    wait_ready_up();
+  endtask
+
+  // SRTT_GAIN of one slice and TABLE_ADDR are first written away from their reset values
+  task automatic read_reset_sweep(int first_delay, int last_delay, int step);
+    bit [31:0] gain;
+    bit [31:0] table_index;
+    int s;
+    for (int delay = first_delay; delay <= last_delay; delay += step) begin
+      s = delay % 4;
+      gain = 32'(rng.range(4, 7));
+      reg_wr(slice_reg(s, 0), gain);
+      read_reset_case(slice_reg(s, 0), gain, 32'd3, delay, (delay % 2) ? 8 : 24);
+      table_index = 32'(rng.range(1, 2047));
+      reg_wr(top_reg(3), table_index);
+      read_reset_case(top_reg(3), table_index, 32'd0, delay, (delay % 2) ? 24 : 8);
+    end
+  endtask
+
   task automatic run_reset_main();
     int paths[$];
     int first_access;
@@ -1988,12 +2031,14 @@ module ldr_tb;
     if (value != 3) fail($sformatf("PROBE_MARGIN of slice 0 reads %h after a write held by a long reset, wrote 3", value));
     wait_ready_up();
     decoy_reset();
+    read_reset_sweep(10, 30, 1);
 
     // Scan mode hands rst_n straight to the logic
     scan_mode = 1'b1;
     wait_cycles(20);
     main_reset(8, rng.range(50, 950) / 1000.0);
     wait_ready_up();
+    read_reset_sweep(12, 30, 3);
     for (int p = 0; p < 4; p++) begin
       traffic(p, 16 * p, 16, 1, 90, 80, 20000, 30, 80, 10);
       transport[p].clock_on = 1;
@@ -2072,8 +2117,11 @@ module ldr_tb;
     bit [31:0] value;
     bit [31:0] written;
     start_up(1);
-    reg_rd(slice_reg(0, 5), value);
-    reg_rd(top_reg(6), value);
+
+    // A request left from the random start must not have landed as a write
+    for (int s = 0; s < 4; s++)
+      for (int idx = 0; idx <= 9; idx++) reg_rd(slice_reg(s, idx), value);
+    for (int idx = 0; idx <= 6; idx++) reg_rd(top_reg(idx), value);
     for (int p = 0; p < 4; p++) begin
       traffic(p, 8 * p, 16, 1, 80, 70, 20000, 30, 80, 10);
       transport[p].clock_on = 1;
