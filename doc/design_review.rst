@@ -239,3 +239,21 @@ Found by the sign-off checks
      - The bypass is an inverter and an AO22 of the kit behind the
        ``ldr_test_mux`` wrapper, which case analysis blocks.
      - sign-off crossings and structure at both levels
+   * - L2
+     - Found while tracing the mutant survivors: a register read whose
+       acknowledge is crossing when ``rst_n`` falls completes with 0, because
+       the ``clk`` side clears its read-data hold register.
+     - medium
+     - The hold register has no reset; the interface note states the allowed
+       values of such a read.
+     - bench run ``reset_main`` (reads across ``rst_n``, run 05)
+   * - L3
+     - Found the same way: at power-up the ``clk`` domain can carry out the
+       unknown request of a register domain whose reset has not yet taken
+       hold, as a write to any register.
+     - medium
+     - A power-up rule in the interface note: ``rst_n`` stays low until
+       ``reg_rst_n`` has been low for its minimum length. No RTL can tell an
+       unknown request from a real one.
+     - bench run ``reset_both`` (read-back of every setting after a
+       random-start power-up)
