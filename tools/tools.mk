@@ -4,3 +4,7 @@ synthesize = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl
 
 # Floorplan, placement and views are Tcl scripts that laypnr runs.
 LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+# $(call tree_bounds,SKEW_PS,SLEW_PS) bounds laypnr's tree builder, which otherwise spends skew
+# on timing. The options are its own; the clock-tree scripts read them from TREE_BOUNDS.
+tree_bounds = -max_skew $(1) -max_slew $(2)
