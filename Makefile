@@ -9,7 +9,8 @@ PLACE_DENSITY ?= 0.65
 $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(SLICE))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-slice floorplan-slice place-slice views-slice image-slice early-slice clean-slice FORCE
+.PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice eco-slice views-slice \
+	image-slice early-slice clean-slice FORCE
 all: place-slice
 FORCE:
 
@@ -109,22 +110,89 @@ $(SLICE)/placed.def $(SLICE)/placed.odb &: $(SLICE)/place.hash
 
 place-slice: $(SLICE)/placed.def
 
+# SLICE: CLOCK TREES
+# From the clock trees on, SS and FF are loaded together, so that hold is repaired at both.
+# The tree keeps its sinks within 25 ps, with 45 ps edges.
+SLICE_TREE_BOUNDS = $(call tree_bounds,25,45)
+SLICE_CORNER_ENV = CORNERS="SS FF" LIBERTY_SS="$(SLICE_LIBS_SS)" LIBERTY_FF="$(SLICE_LIBS_FF)" THREADS=$(THREADS) \
+	ROUTE_VIOLATIONS=$(SLICE_ROUTE_VIOLATIONS) TREE_BOUNDS="$(SLICE_TREE_BOUNDS)"
+SETTINGS_cts = $(SLICE_LEFS) $(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(DONT_USE_LAYOUT) $(SLICE_TREE_BOUNDS)
+$(SLICE)/cts.hash: $(SLICE)/placed.def flow/slice/cts.tcl flow/slice/read.tcl flow/slice/clock_tree.tcl \
+	flow/slice/vt_recover.tcl flow/slice/report.tcl sdc/ldr_slice_func.sdc FORCE
+
+$(SLICE)/cts.def $(SLICE)/cts.odb &: $(SLICE)/cts.hash
+	$(call run_stage,$(SLICE),cts,$(SLICE_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/slice/cts.tcl)
+
+cts-slice: $(SLICE)/cts.def
+
+# SLICE: ROUTING
+# Up to this many routing violations are left in the layout for sign-off's routing check, which
+# fails on every one that signoff/pending does not list. Above it the stage stops.
+SLICE_ROUTE_VIOLATIONS ?= 200
+SETTINGS_route = $(SETTINGS_cts) $(SLICE_ROUTE_VIOLATIONS)
+$(SLICE)/route.hash: $(SLICE)/cts.def flow/slice/route.tcl flow/slice/read.tcl flow/slice/clock_tree.tcl \
+	flow/slice/report.tcl sdc/ldr_slice_func.sdc FORCE
+
+$(SLICE)/route.def $(SLICE)/route.odb &: $(SLICE)/route.hash
+	$(call run_stage,$(SLICE),route,$(SLICE_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/slice/route.tcl)
+
+route-slice: $(SLICE)/route.def
+
+# SLICE: FILL, PARASITICS AND GDS
+# $(call gds_merge,DEF,LEFS,GDS,EMPTY,OUT) streams a routed DEF with the GDS of its cells, macros
+# and blocks. Cells named in EMPTY have no GDS and stay empty: the kit ships none for
+# fakeregfile_128x64, so each register file is an empty cell in the slice's GDS.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ASAP7_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ASAP7_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
+gds_merge = $(KLAYOUT_PYTHON) flow/gds_merge.py --def $(1) --tech $(ASAP7_LYT) --lef $(2) --gds $(3) \
+	$(if $(4),--allow-empty $(4)) --out $(5)
+slice_gds = $(call gds_merge,$(SLICE)/$(1).def,$(SLICE_LEFS),$(ASAP7_GDS),fakeregfile_128x64,$(SLICE)/$(1).gds)
+
+SETTINGS_finish = $(SETTINGS_cts) $(ASAP7_GDS) $(SLICE_ROUTE_VIOLATIONS)
+$(SLICE)/finish.hash: $(SLICE)/route.def flow/slice/finish.tcl flow/slice/save.tcl flow/slice/read.tcl \
+	flow/slice/clock_tree.tcl flow/slice/report.tcl flow/gds_merge.py sdc/ldr_slice_func.sdc FORCE
+
+$(SLICE)/finish.def $(SLICE)/finish.odb $(SLICE)/finish.v $(SLICE)/finish.spef $(SLICE)/finish.gds &: $(SLICE)/finish.hash
+	$(call run_stage,$(SLICE),finish,$(SLICE_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/slice/finish.tcl)
+	$(call run_stage,$(SLICE),finish_gds,$(call slice_gds,finish))
+
+finish-slice: $(SLICE)/finish.gds
+
+# SLICE: ECO
+# Repairs what still fails on the extracted wires, and writes the final layout. With nothing to
+# repair, the final layout is the finished one.
+SETTINGS_eco = $(SETTINGS_finish)
+$(SLICE)/eco.hash: $(SLICE)/finish.def $(SLICE)/finish.spef flow/slice/eco.tcl flow/slice/save.tcl \
+	flow/slice/read.tcl flow/slice/clock_tree.tcl flow/slice/vt_recover.tcl flow/slice/report.tcl \
+	flow/gds_merge.py sdc/ldr_slice_func.sdc FORCE
+
+$(SLICE)/final.def $(SLICE)/final.odb $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.gds &: $(SLICE)/eco.hash
+	$(call run_stage,$(SLICE),eco,$(SLICE_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/slice/eco.tcl)
+	$(call run_stage,$(SLICE),eco_gds,$(call slice_gds,final))
+
+eco-slice: $(SLICE)/final.gds
+
 # SLICE: VIEWS FOR THE TOP
 # One session a corner, from constraints without the driving cells, which would count the
-# clock port's driver into every arc of the model.
-SLICE_VIEW_SOURCE ?= placed
+# clock port's driver into every arc of the model. A routed source is timed with its SPEF, and
+# its netlist and SPEF go with the views.
+SLICE_VIEW_SOURCE ?= final
+SLICE_VIEW_SPEF = $(if $(filter placed,$(SLICE_VIEW_SOURCE)),,$(SLICE)/$(SLICE_VIEW_SOURCE).spef)
 SLICE_LEF = $(SLICE)/views/ldr_slice.lef
 SLICE_LIB_SS = $(SLICE)/views/ldr_slice_SS.lib
 SLICE_LIB_FF = $(SLICE)/views/ldr_slice_FF.lib
 SLICE_LIB_TT = $(SLICE)/views/ldr_slice_TT.lib
+SLICE_GDS = $(SLICE)/$(SLICE_VIEW_SOURCE).gds
 
 $(SLICE)/views/ldr_slice.sdc: sdc/ldr_slice_func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-SLICE_VIEW_INPUTS = $(SLICE)/$(SLICE_VIEW_SOURCE).def $(SLICE)/views/ldr_slice.sdc flow/slice/views.tcl
+SLICE_VIEW_INPUTS = $(SLICE)/$(SLICE_VIEW_SOURCE).def $(SLICE_VIEW_SPEF) $(SLICE)/views/ldr_slice.sdc \
+	flow/slice/views.tcl flow/slice/read.tcl
 slice_view = $(call run_stage,$(SLICE),views_$(1),$(SLICE_LAYOUT_ENV) LIBERTY="$(SLICE_LIBS_$(1))" \
-	VIEW_CORNER=$(1) VIEW_SOURCE=$(SLICE)/$(SLICE_VIEW_SOURCE).odb \
+	VIEW_CORNER=$(1) VIEW_SOURCE=$(SLICE)/$(SLICE_VIEW_SOURCE).odb VIEW_SPEF="$(SLICE_VIEW_SPEF)" \
 	SDC_FILE=$(SLICE)/views/ldr_slice.sdc $(LAYOUT) flow/slice/views.tcl)
 
 $(SLICE_LEF) $(SLICE_LIB_SS) &: $(SLICE_VIEW_INPUTS)
@@ -134,13 +202,20 @@ $(SLICE_LIB_FF): $(SLICE_VIEW_INPUTS)
 $(SLICE_LIB_TT): $(SLICE_VIEW_INPUTS)
 	$(call slice_view,TT)
 
-views-slice: $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(SLICE_LIB_TT)
+$(SLICE)/views/ldr_slice.v: $(SLICE)/$(SLICE_VIEW_SOURCE).v
+	cp $< $@
+$(SLICE)/views/ldr_slice.spef: $(SLICE)/$(SLICE_VIEW_SOURCE).spef
+	cp $< $@
 
-# SLICE: PICTURE AND EARLY SIGN-OFF
-image-slice: $(SLICE)/placed.png
+SLICE_VIEWS = $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(SLICE_LIB_TT) \
+	$(if $(SLICE_VIEW_SPEF),$(SLICE)/views/ldr_slice.v $(SLICE)/views/ldr_slice.spef)
+views-slice: $(SLICE_VIEWS)
+
+# SLICE: PICTURES AND EARLY SIGN-OFF
+image-slice: $(SLICE)/placed.png $(SLICE)/final.png
 $(SLICE)/%.png: $(SLICE)/%.def flow/slice/image.tcl
 	LEF_FILES="$(SLICE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init -threads $(THREADS) flow/slice/image.tcl > $(SLICE)/image.log 2>&1
+		openroad -exit -no_init -threads $(THREADS) flow/slice/image.tcl > $(SLICE)/image_$*.log 2>&1
 
 early-slice: $(SLICE)/placed.def
 	signoff run signoff/ldr_slice.toml --early $<

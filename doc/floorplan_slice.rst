@@ -12,23 +12,23 @@ Outline
 -------
 
 The outline follows from the synthesized area. ``flow/slice/floorplan.py`` reads
-it from synthesis and adds 15% to the cells for scan flops, the clock tree and
-repair:
+it from synthesis and adds 20% to the cells for scan flops, the clock tree,
+repair and hold buffers:
 
 .. math::
 
-   A_{core} = \frac{1.15\,A_{cells} + 13\,A_{macro}}{0.62}
+   A_{core} = \frac{1.20\,A_{cells} + 13\,A_{macro}}{0.62}
 
 =========================  ======================================
 quantity                   value
 =========================  ======================================
-synthesized cells          24,488, of them 2,886 flops
-synthesized cell area      3,212 um2
+synthesized cells          25,767, of them 3,027 flops
+synthesized cell area      3,377 um2
 register file              8.36 x 33.6 (281 um2), 13 of them
-core area at 62%           11,848 um2
-core                       128.844 x 93.960 (12,106 um2, 1.37:1)
-die                        133.164 x 96.120
-band between macro rows    26.8
+core area at 62%           12,305 um2
+core                       131.976 x 96.120 (12,686 um2, 1.37:1)
+die                        136.296 x 98.280
+band between macro rows    28.9
 =========================  ======================================
 
 The width is the square root of 1.4 times the area, rounded up to two sites
@@ -37,6 +37,13 @@ then given half an M4 track more (1.08), so that the pins of both macro rows lan
 on M4 tracks: the north row stands upright and the south row upside down, and
 their pins lie half a track apart in the macro. The core starts 2.16 from the
 west and east die edges and 1.08 from the north and south edges.
+
+These figures are from the synthesis of the routed run (see Routing below). The
+first placement, on the RTL before the threshold rework and with 15% of growth,
+had 24,488 cells in a core of 128.844 x 93.960, and its figures under Placement
+are from that run. The growth went from 15% to 20% because the clock tree, hold
+repair and routing repair took the cells from 3,377 to 4,024 um2 (19%), and the
+band needed the extra 2.1 um of height to route.
 
 The plan estimated 62,000 cells and a core of about 161 x 115. The RTL came out
 at under half that, so the slice is smaller and its band narrower than planned.
@@ -54,13 +61,13 @@ them.
 =================  ==========  ==========  ====================================
 slot               x           y           orientation
 =================  ==========  ==========  ====================================
-next_send          2.160       61.440      MY, pins east, channel of 6.0
-ring_b0_m0, m1     16.524      61.440      MY and R0 at 34.884
-ring_b1_m0, m1     43.308      61.440      MY and R0 at 61.668
-filter_m0, m1      92.232      61.440      MY and R0 at 110.592
-ring_b2_m0, m1     16.524      1.080       R180 and MX at 34.884
-ring_b3_m0, m1     43.308      1.080       R180 and MX at 61.668
-window_m0, m1      92.232      1.080       R180 and MX at 110.592
+next_send          2.188       63.600      MY, pins east, channel of 6.0
+ring_b0_m0, m1     16.540      63.600      MY and R0 at 34.884
+ring_b1_m0, m1     43.324      63.600      MY and R0 at 61.668
+filter_m0, m1      95.404      63.600      MY and R0 at 113.748
+ring_b2_m0, m1     16.540      1.080       R180 and MX at 34.884
+ring_b3_m0, m1     43.324      1.080       R180 and MX at 61.668
+window_m0, m1      95.404      1.080       R180 and MX at 113.748
 =================  ==========  ==========  ====================================
 
 * The north row runs from the west edge: the next-send macro beside the send
@@ -76,6 +83,14 @@ window_m0, m1      92.232      1.080       R180 and MX at 110.592
 * The corner below the next-send macro is free of macros and takes the event
   input registers and the send writer next to the west pins.
 * Rows stop 1.08 beside and 0.54 below each macro.
+
+The mirrored macros (MY and R180) have their pins on the east edge, and the
+macro width (8.36) puts that edge 8 nm off the M5 tracks that the upright ones
+see. On the first routes an M5 track then ran right over the pins, and every via
+dropped from it onto a pin reached into the macro and met an M4 supply bar. The
+floorplan script moves each mirrored macro east, by 16 to 28 nm, until an M5
+track runs half a pitch (0.024) outside its pin edge, as it does for the upright
+ones. The table gives the positions after that shift.
 
 The floorplan script finds each macro by its RTL instance name, which is the slot
 name with the prefix ``u_``, and fails if a slot matches no instance or a macro
@@ -197,5 +212,168 @@ ring bank 3 into lane 15 has 10.5 ps. The threshold's next value
 (``u_discriminator.a4_thr``) has 24 ps, and it must keep 50 ps after routing for
 the ECO, so it is the path to watch.
 
-The clock tree, routing, hold repair and timing at the fast corner are not done
-yet.
+Clock tree
+----------
+
+Both clocks get a tree of RVT buffers: a BUFx16f at the root and BUFx4f to
+BUFx12f below it, clusters of at most 24 sinks within 30 um, 45 ps of slew at the
+sinks and a skew bound of 25 ps. Clock wires are estimated with the M5 values
+(19 ohm/um) instead of the platform's 51 ohm/um, because the trunks run on M4
+and M5. Without the skew bound the tree builder spends skew on data paths, which
+moves the registers on port paths away from the mean arrival that the port
+budgets count from.
+
+The register files need care. On ``clk`` itself their 26 clock pins (25 fF each)
+would go to a macro tree of their own, clocked apart from the flops. The flow
+takes them off ``clk`` before the tree is built and gives each file a BUFx12f
+beside its clock pins, fed from ``clk``. The tree builder balances through such a
+buffer as it does through a clock gate, so the files end up on the register tree.
+A first attempt hung the files on the finished tree, at the parent of the nearest
+leaf buffer: they came out 60 to 80 ps late, and the extra load on the upper
+levels spread the flops by 45 ps.
+
+The insertion delay from the ``clk`` pin of the final layout, on extracted
+wires, is written to ``$(SLICE)/final_insertion.txt`` for the top, which balances
+its own registers against the mean:
+
+=============  ======  ==========  ===========  ==========
+sinks          corner  min (ps)    mean (ps)    max (ps)
+=============  ======  ==========  ===========  ==========
+2,958 flops    SS      261.9       270.9        279.1
+13 reg. files  SS      268.3       272.4        276.1
+2,958 flops    FF      138.8       145.0        150.0
+13 reg. files  FF      143.0       147.6        151.5
+=============  ======  ==========  ===========  ==========
+
+The estimate after the tree was 285 ps at SS, so routing on M4 and M5 took 14 ps
+off the placement's estimate.
+
+``reg_clk`` has 69 flops behind three levels, at 140 ps and 0.9 ps of skew. The
+19 clock gates sit about 170 ps ahead of their registers, which the tree
+balances.
+
+After the tree the constraints are read again with ``clock_tree_built`` set, so
+that the port delays count from the mean arrival of the propagated clocks. SS and
+FF are loaded together in one session, so hold is repaired at both corners in
+one pass, against a margin of 5 ps. The clock cells are held during repair,
+because setup repair resized a BUFx8 high in the tree to a BUFx4f and moved a
+whole branch 50 ps late. The threshold's next value is repaired against 60 ps
+more setup uncertainty than the rest, so that it keeps its 50 ps after routing.
+SLVT is then given back to LVT down to 24%.
+
+Routing
+-------
+
+Signals and clock trunks stay on M2 to M5 (``top_layer`` and ``top_supply_layer``
+are M5), below the top's buses on M6 and M7, and M1 serves pin access only. The
+placement's global route used M2 to M5 at 22, 30, 35 and 21% with no overflow.
+Every cut of layer capacity that we tried (5 to 45%, on any layer) left gcell
+edges over the cut capacity at the corners of the macro rows and in the die
+margin below the south row, so the global route runs with no layer adjustment.
+Cuts in small regions at the row ends did not spread the nets either.
+
+The flow routes in this order:
+
+* A global route, then repair of slew, setup and hold on the global routes
+  (up to three rounds, each followed by a fresh global route), with the clock
+  cells held.
+* A gate: no gcell edge over capacity and a setup WNS of at least -10 ps.
+  Otherwise the stage stops.
+* Detailed routing on four threads, without timing. With timing, the router
+  spaced late nets wider and ran out of tracks in the band (286 violations
+  left, against 51 without).
+* Up to six clean-up rounds: the nets named in the violations lose their wires,
+  get new global routes and are routed first in the next call.
+* The stage stops on any violation that is left.
+
+These changes took the route from 286 violations to 7:
+
+=============================================  ==========
+change                                         violations
+=============================================  ==========
+first route, 15% growth, timing-driven         286
+detailed route without timing                  107
+mirrored macros moved onto the M5 pin track    49
+growth 20% (band 28.9 instead of 26.8)         49 to 51
+clean-up rounds                                7
+=============================================  ==========
+
+The 7 that are left lie on two nets, the read enables of ``u_ring_b1_m1`` and
+``u_ring_b2_m1`` (``ren_in``, an upright macro of each bank pair). That pin sits
+at the end of a VSS bar of the macro, 0.024 from it, and the router reaches it
+with a via from the M5 track over the pin, whose M4 patch runs into the bar. The
+route is therefore not clean, and the layout is not ready for sign-off. The
+detailed route is also sensitive to small changes of the netlist: a run on the
+RTL with the reworked register bridge left 87 violations after the first call
+and 188 after the clean-up.
+
+Figures of the routed run (``SLICE_ROUTE_VIOLATIONS=40`` lets such a trial run on
+to the later stages), on four threads:
+
+==================================  =========================
+figure                              routed slice
+==================================  =========================
+cells (no taps, fillers, macros)    31,565
+utilization                         62.0%
+SLVT, LVT                           26.0%, 25.3%
+wire length                         249 mm on M2 to M5, 341,000 vias
+global route overflow               0
+router violations                   7 after routing, 9 after the ECO (open)
+setup WNS at SS, extracted          -2.4 ps routed, +3.0 ps after the ECO
+hold WNS at SS and FF, extracted    +32.6 ps, +8.8 ps after the ECO
+slack by sign-off (timing)          setup +4.6 ps at SS, hold +38.9 ps at SS and +12.8 ps at FF
+clock by sign-off                   latency 271 ps, skew 16 ps, slew 30 ps
+threshold's next value              +94 ps
+stage times                         cts 56 s, route 154 s, finish 6 s, ECO 45 s,
+                                    each GDS 20 to 30 s, views 4 s a corner
+==================================  =========================
+
+Finish and ECO
+--------------
+
+The finish stage fills the rows with fillers of each threshold around the taps
+(no decap, which can break spacing to wires placed before it), connects the
+supplies, writes the database, DEF and netlist, extracts parasitics with the
+platform's rules and writes the GDS. The platform's rules hold one set of
+values, so one SPEF serves SS, FF and TT. The GDS merges the cells' GDS of the
+three thresholds. The kit ships no GDS for ``fakeregfile_128x64``, so each
+register file is an empty cell, and ``flow/gds_merge.py`` names it in its log.
+
+The ECO stage always runs on the finished layout with its SPEF. It gives SLVT
+back to LVT where a cell keeps 10 ps, down to 26%, which needs no new wires.
+Where setup, hold or the threshold's 50 ps still fail, or a port meets logic
+without a buffer (sign-off wants one at every port that switches), it removes
+the fillers, puts a BUFx4 on each such port, repairs timing, legalizes, destroys
+the wires of every net whose cells were added, moved or resized, routes them
+again and fills again. It writes the final layout, which the views, the GDS and
+the sign-off configuration use. On the routed run it took SLVT from 31.1% to
+26.0% (1,589 cells), buffered 191 ports, resized 204 cells, added 5 hold buffers
+and routed 426 nets again. Its detailed route left 9 violations at three pins of
+the same kind as above (``ren_in`` of ``u_ring_b0_m1`` and ``u_ring_b1_m1``, and
+one pin of ``u_ring_b3_m1``).
+
+Power
+-----
+
+The supply grid is described under Power grid above. Its M5 straps are the
+slice's supply pins, which the top joins from M6. Power and static drop come from
+the sign-off command's layout checks on the routed run, with the bench's workload,
+and with each supply fed ideally at its 75 M5 pin shapes:
+
+==========================  =================================
+figure                      routed slice
+==========================  =================================
+power                       128.4 mW
+of it, register files       114.2 mW (Liberty and 3 mW each)
+of it, clock tree           2.3 mW
+leakage                     1.8 mW
+static drop, VDD            1.13% (7.9 mV), limit 0.5%
+static drop, VSS            0.63% (4.4 mV), limit 0.5%
+==========================  =================================
+
+The drop misses its limit. The worst points lie at the north end of the bank
+channels (53.4, 95.3), at the register files' clock feeds and the buffers
+around them. The register files draw nine tenths of the power, against the
+39 mW that the plan assumed for the 0.5% share, and their current runs on the
+0.12 um M5 straps (two pairs over each macro). More M5 straps over the macros, or
+wider ones, are the likely cure. The flow does not have them yet.

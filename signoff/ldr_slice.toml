@@ -6,7 +6,8 @@ build = "build"
 
 [files]
 synth = "$build/slice/synth.v"
-def = "$build/slice/placed.def"
+def = "$build/slice/final.def"
+gds = "$build/slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -5,13 +5,16 @@ import sys
 # TARGETS
 UTILIZATION = 0.62
 ASPECT = 1.4                # width over height, long side east-west
-GROWTH = 0.15               # scan flops, clock tree and repair on top of the synthesized cells
+GROWTH = 0.20               # scan flops, clock tree, repair and hold buffers on top of the synthesized cells
 
 # GRID
 X_STEP = 0.108              # two sites, and three M3 tracks
 Y_STEP = 2.16               # eight rows, and 45 M4 tracks
 MARGIN_X = 2.16             # die edge to core edge
 MARGIN_Y = 1.08             # four rows, half an M4 track off, so that pins of both macro rows sit on tracks
+
+# PIN TRACKS
+M5_PITCH, M5_OFFSET = 0.048, 0.012
 
 # MACRO ROWS
 BANK_CHANNEL = 10.0         # between the two macros of a bank, for their drivers and read mux
@@ -109,12 +112,22 @@ band = height - 2 * MACRO_HEIGHT
 if band < 10.0:
     sys.exit(f"the band between the macro rows is only {band:.1f} um")
 
+def on_pin_track(x, orient):
+    """Moves a macro east until an M5 track runs half a pitch outside its pin edge. The router
+    drops its vias onto the pins from there; on a track over the pins, the via's M4 reached into
+    the macro and met its supply bars. Mirrored macros, with their pins on the east edge, need it."""
+    edge = x + MACRO_WIDTH if orient in ("MY", "R180") else x
+    phase = (edge - M5_OFFSET - M5_PITCH / 2) % M5_PITCH
+    shift = (M5_PITCH - phase) % M5_PITCH
+    return round(x + (0.0 if shift > M5_PITCH - 1e-6 else shift), 4)
+
+
 core_x, core_y = MARGIN_X, MARGIN_Y
 slots = []
 for name, x, orient in north:
-    slots.append((name, snap(core_x + x, X_STEP), round(core_y + height - MACRO_HEIGHT, 4), orient))
+    slots.append((name, on_pin_track(snap(core_x + x, X_STEP), orient), round(core_y + height - MACRO_HEIGHT, 4), orient))
 for name, x, orient in south:
-    slots.append((name, snap(core_x + x, X_STEP), core_y, orient))
+    slots.append((name, on_pin_track(snap(core_x + x, X_STEP), orient), core_y, orient))
 
 # PIN STRETCHES, in die coordinates
 band_low = core_y + MACRO_HEIGHT + PIN_EDGE_MARGIN

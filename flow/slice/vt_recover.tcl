@@ -6,7 +6,7 @@ proc slvt_count {block} {
     set cells 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
         incr cells
         if {[string match *_ASAP7_75t_SL [$master getName]]} {
             incr slvt
@@ -32,7 +32,8 @@ set allowed [expr {int($slvt_share * $cells)}]
 set candidates {}
 if {$slvt > $allowed} {
     foreach inst [$block getInsts] {
-        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        set name [[$inst getMaster] getName]
+        if {[string match *_ASAP7_75t_SL $name] && ![string match FILLER* $name]} {
             lappend candidates [list [output_slack $inst] $inst]
         }
     }
