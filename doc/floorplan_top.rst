@@ -7,20 +7,26 @@ output in a column east of the array, and the register hub in a band north of
 it. The outline, macro origins and pin places are worked out by
 ``flow/top/floorplan.py`` from the slice's abstract LEF and the SRAM LEFs, so
 they follow the slice whenever its outline changes. The figures below are
-those of the latest run, with a slice abstract of 133.164 x 97.200 um.
+those of the latest run, with the routed slice's abstract of 136.296 x
+98.280 um.
 
 Outline
 -------
 
 Every x value sits on the 0.054 um site grid and every y value on the
-0.27 um row grid. The core is inset 1.08 um from the die on each side.
+0.27 um row grid. Macro origins sit on a coarser grid of 0.432 x 2.16 um,
+which is the site and row grid and the 0.048 um track grid of M4 and M5 at
+once, so that every macro pin lies on a track of its layer. The router finds
+no access to a pin off its track. The core is inset 1.08 um from the die on
+each side.
 
 * West: a margin of 6.048 um from the die edge to slices 0 and 2. It holds
   the event port buffers.
-* South: a margin of 6.210 um to slices 2 and 3. It holds the buffers of the
+* South: a margin of 6.480 um to slices 2 and 3. It holds the buffers of the
   clock, reset and scan pins and the clock feed of slices 2 and 3, whose
   clock pins sit at the middle of their south edges.
-* Channels: 9.990 um between the slice columns and between the slice rows.
+* Channels: 10.152 um between the slice columns and 9.720 um between the
+  slice rows, the nearest points of the macro grid to 10 um.
   The vertical channel takes the events of ports 1 and 3 where they drop to
   their slices, the requests of slices 0 and 2, and their repeaters. The
   horizontal channel takes the clock feed of slices 0 and 1 and the register
@@ -32,27 +38,28 @@ Every x value sits on the 0.054 um site grid and every y value on the
   so the queue banks face the merge strip and the table faces the lookup
   strip. The queue and the table are centred on the horizontal channel, where
   the requests of the north and south slices meet.
-* North band: the width comes out at 352.458 um, and the height is the width
-  over 1.39, rounded up to a row, which leaves a band of 42.12 um for the
+* North band: the width comes out at 358.884 um, and the height is the width
+  over 1.39, rounded up to a row, which leaves a band of 44.55 um for the
   register hub.
 
 =====================  ==================
 figure                 value
 =====================  ==================
-die                    352.458 x 253.800 um
+die                    358.884 x 258.390 um
 aspect                 1.389
-channels               9.990 um both ways
-north band             42.120 um
-core                   88,149 um2
-slices                 51,774 um2
+channels               10.152 um and 9.720 um
+north band             44.550 um
+core                   91,403 um2
+slices                 53,581 um2
 SRAMs                  4,791 um2
-utilization            66.3%
+utilization            66.2%
 =====================  ==================
 
 Utilization counts the slices and SRAMs as well as the cells and taps. The
 top's own cells (about 1,890 um2 with taps after placement) fill about 6% of
 the room left around the macros, so the top's outline is set by the slices and
-the aspect, not by its logic.
+the aspect, not by its logic. The routed figure counts the clock tree, the
+hold buffers and the repairs, but not the fill.
 
 Pins
 ----
@@ -108,14 +115,164 @@ of four VDD bumps. The array is centred on the die and keeps each 16 um pad
 inside it, which gives 70 bumps on each rail. A bump feeds the M9 straps of
 its rail under its pad, at its centre row and 6 um above and below it.
 ``flow/top/bumps.py`` reads the M9 straps from the floorplan DEF and writes
-these feed points to ``build/ldr_top/bumps.toml`` (420 on each rail), which
-the sign-off configuration takes as its power sources, and the bump centres to
-one source file a rail for the flow's own grid analysis.
+these feed points to ``build/ldr_top/bumps.toml`` (630 on each rail with the
+present die), which the sign-off configuration includes as its power sources,
+and the bump centres to one source file a rail for the flow's own grid
+analysis.
 
-The flow's analysis sees only the top's cells and SRAMs (14 mW, 0.6% worst
-drop, on the cell rails beside a queue bank), because the slices' timing views
-carry no power. The top's share of 2.5% is judged by sign-off with every
-slice's current.
+Power
+-----
+
+The flow's own analysis after placement sees only the top's cells and SRAMs
+(14 mW, 0.37% worst drop), because the slices' timing views carry no power.
+Sign-off runs the bench's workload on the routed netlist and feeds the grid at
+the bump points:
+
+=====================  ==================
+figure                 value
+=====================  ==================
+power                  26.2 mW
+macros                 23.9 mW
+clock tree             0.86 mW
+static drop, VDD       5.09 mV (0.73%)
+static drop, VSS       5.29 mV (0.76%)
+=====================  ==================
+
+These figures leave out the slices' own current, which sign-off takes from the
+slice's own run once that run exists. The top's limit of 2.5% must then hold
+with all four slices drawing.
+
+Clock trees
+-----------
+
+Both clocks enter at the middle of the south edge. Each slice reaches its
+registers through a tree of its own, whose delay its timing views give as
+clock tree paths on the ``clk`` and ``reg_clk`` pins. The tree builder takes
+that delay as the insertion delay of the slice's pin, so the pin is reached
+earlier by that much and the slice's registers line up with the top's own.
+Views of a placed slice have ideal clocks and give no delay. Their ``clk``
+pin also carries the load of every register in the slice (1.4 pF), which no
+buffer drives within the slew limit, so the top's timing against such views
+means little.
+
+* Cells: RVT buffers from BUFx4 to BUFx12f, with BUFx12f at the root.
+* Clusters of at most 24 sinks within 40 um, 20 ps of skew and 50 ps of
+  slew at the registers.
+* Trunks on M5 to M7, estimated with the wire values of M5 (19 ohm/um
+  against the platform's 51 for clock wires).
+* The three SRAMs are taken off the clock before the tree is built, since
+  the builder would put them on one macro tree with the slices, far ahead of
+  the registers that talk to them. Each then gets a BUFx4 of its own beside
+  its pin, driven from the net above the nearest ungated leaf, so that it
+  sits as deep in the tree as the registers do. A leaf behind a clock gate
+  would stop the SRAM's clock with the gate.
+
+After the tree the SDC is read again with the tree marked as built, so the
+port delays count from the registers' mean arrival. Setup is repaired with
+``scan_en`` held low and hold with it free, at SS and FF together, with a
+margin of 8 ps. A second pass in shift mode repairs hold on the register
+port's crossings from ``reg_clk`` into ``clk``, which the functional mode
+excludes but shift mode times as one clock. The ``clk`` tree is about 155 ps
+later there, because it waits for the slices' deeper tree.
+
+The arrivals after the ECO, from ``build/ldr_top/eco_levels.rpt``, against
+the routed slice's views, with a tree of 256 ps on ``clk`` and 94 ps on
+``reg_clk`` at SS (143 and 61 ps at FF),
+are midway between early and late, in ps. A slice's registers count from its
+pin arrival plus its own tree.
+
+=========  ======  ========  =========  ========  ================
+clock      corner  top min   top mean   top max   slice registers
+=========  ======  ========  =========  ========  ================
+clk        SS      418       425        442       422 to 427
+clk        FF      215       220        226       232 to 236
+reg_clk    SS      264       268        271       271 to 289
+reg_clk    FF      148       150        157       165 to 175
+=========  ======  ========  =========  ========  ================
+
+On ``clk`` the slices' registers come at most 3 ps after the top's mean at
+SS and 16 ps at FF, where the slice's own tree shrinks less than the top's.
+On ``reg_clk`` they come up to 20 ps after it at SS and 25 ps at FF. The
+ports' hold budgets, timed by the slice's views, still pass. The tree takes
+321 buffers on ``clk`` (2,492 sinks) and 32 on ``reg_clk`` (177 sinks).
+
+Routing
+-------
+
+=========  ===========================================================
+layers     use
+=========  ===========================================================
+M1         pin access only
+M2 to M7   the top's signals; over the slices only M6 and M7
+M5 to M7   clock trunks
+M8, M9     supply only, fed from the bumps
+=========  ===========================================================
+
+The slices take M1 to M5 and have their supply pins on M5, so the event
+buses, the request spine and the scan chains of slices 0 and 1 cross them on
+M6 and M7. The top uses about 5% of its tracks. At the first adjustments
+(0.45 on M2) the horizontal channel between the slice rows overflowed on
+M2, so the global router keeps 30% of M2, 20% of M3 and 10% above. After the
+repair on global routes nothing overflows, and detailed routing starts only
+where setup misses by less than 10 ps. Before it the free rows are filled
+with decaps and fillers (about 101,300 cells), so the router sees the decaps'
+M1, which decaps placed after routing could break. The events of ports 1 and
+3 cross the west slices with no repeater on the way, and each gets one in the
+channel beside its slice pin (260 in all): without them the slice pins'
+load at the end of 150 um of M6 left their edges up to 18 ps over the slew
+limit of the slice's view.
+
+=========================  ==================
+figure                     value
+=========================  ==================
+wire (M2 to M7)            195,394 um
+on M6 and M7               65,287 and 31,350 um
+vias                       116,174
+router violations          0
+setup WNS after routing    +21.7 ps (flow), +30.7 ps (sign-off)
+hold WNS after routing     +8.6 ps (flow), +8.7 ps (sign-off)
+SLVT share                 7.9% of the top's cells
+cells                      12,123, of them 1,328 for hold
+=========================  ==================
+
+The finish extracts the routed layout with the platform's rules (one set
+serves both corners), writes the netlist and the SPEF, and reports setup at
+SS and hold at SS and FF. The ECO then repairs what still fails on those
+wires, first in shift mode and then in the functional mode, each in a session
+with that mode's constraints. It keeps 5 ps of hold in hand, because
+sign-off's extraction read up to 5 ps less than the flow's. Unchanged cells
+are locked while the new ones are legalized, only the touched nets are
+routed again, and the old fill goes back wherever nothing new stands. With
+nothing to repair, as in the latest run, the ECO writes the finished layout
+through.
+
+``flow/top/gds_merge.py`` streams the ECO's DEF with the cells' GDS and the
+slice's GDS. The kit ships no layout for its fake SRAMs and register files,
+so they stay empty cells. A cell that both levels use keeps one layout.
+``make image-top`` draws the placed and the routed top into
+``build/ldr_top/placed.png`` and ``build/ldr_top/eco.png``.
+
+Run times
+---------
+
+With four threads, from the synthesized top to the GDS, the stages take
+about 110 s together (from ``build/ldr_top/times.txt``). The two GDS merges
+take most of it.
+
+=========  ====
+stage      s
+=========  ====
+floorplan  1
+place      6
+cts        8
+cts_shift  3
+route      13
+finish     2
+gds        34
+eco_shift  4
+eco        3
+eco_gds    35
+=========  ====
 
 Checks
 ------

@@ -1,4 +1,4 @@
-include = "signoff/ldr_top.limits.toml"
+include = ["signoff/ldr_top.limits.toml", "$build/ldr_top/bumps.toml"]
 design = "design.json"
 
 [vars]
@@ -6,7 +6,8 @@ build = "build"
 
 [files]
 synth = "$build/ldr_top/synth.v"
-def = "$build/ldr_top/placed.def"
+def = "$build/ldr_top/final.def"
+gds = "$build/ldr_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -19,6 +20,7 @@ sdc = ["sdc/ldr_top_shift.sdc"]
 [[macro]]
 name = "ldr_slice"
 lef = "$build/slice/views/ldr_slice.lef"
+gds = "$build/slice/final.gds"
 lib = { slow = "$build/slice/views/ldr_slice_SS.lib", typical = "$build/slice/views/ldr_slice_TT.lib", fast = "$build/slice/views/ldr_slice_FF.lib" }
 
 [[macro]]

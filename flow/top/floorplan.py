@@ -7,6 +7,11 @@ import sys
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 
+# Macro origins sit on the site and row grid and on the M4 and M5 track grid (0.048), so that
+# every macro pin lies on a track of its layer.
+MACRO_GRID_X = 0.432
+MACRO_GRID_Y = 2.16
+
 # FLOORPLAN TARGETS
 CORE_INSET = 1.08        # die edge to core edge, on every side
 WEST_MARGIN = 6.0        # die edge to the west slices, port buffers and clock feed
@@ -42,6 +47,10 @@ def snap(value, grid):
 
 def snap_up(value, grid):
     return round(math.ceil(value / grid - 1e-6) * grid, 3)
+
+
+def snap_down(value, grid):
+    return round(math.floor(value / grid + 1e-6) * grid, 3)
 
 
 def on_track(value, layer):
@@ -97,12 +106,12 @@ def main():
     table_width, table_height, _ = read_macro(args.table_lef, "fakeram7_2048x39")
 
     # SLICE ARRAY
-    west = snap_up(WEST_MARGIN, SITE_WIDTH)
-    south = snap_up(SOUTH_MARGIN, ROW_HEIGHT)
-    channel_x = snap(CHANNEL, SITE_WIDTH)
-    channel_y = snap(CHANNEL, ROW_HEIGHT)
-    column_x = [west, snap_up(west + slice_width + channel_x, SITE_WIDTH)]
-    row_y = [snap_up(south + slice_height + channel_y, ROW_HEIGHT), south]
+    west = snap_up(WEST_MARGIN, MACRO_GRID_X)
+    south = snap_up(SOUTH_MARGIN, MACRO_GRID_Y)
+    column_x = [west, snap(west + slice_width + CHANNEL, MACRO_GRID_X)]
+    row_y = [snap(south + slice_height + CHANNEL, MACRO_GRID_Y), south]
+    channel_x = round(column_x[1] - west - slice_width, 3)
+    channel_y = round(row_y[0] - south - slice_height, 3)
     origins = {p: (column_x[p % 2], row_y[p // 2]) for p in range(4)}
     array_east = column_x[1] + slice_width
     array_north = row_y[0] + slice_height
@@ -112,9 +121,9 @@ def main():
     queue_x = snap_up(array_east + MERGE_STRIP, SITE_WIDTH)
     table_x = snap_up(queue_x + queue_width + LOOKUP_STRIP, SITE_WIDTH)
     die_width = snap_up(table_x + table_width + EAST_MARGIN, SITE_WIDTH)
-    queue_y = [snap_up(middle_y + QUEUE_GAP / 2, ROW_HEIGHT),
-               snap(middle_y - QUEUE_GAP / 2 - queue_height, ROW_HEIGHT)]
-    table_y = snap(middle_y - table_height / 2, ROW_HEIGHT)
+    queue_y = [snap_up(middle_y + QUEUE_GAP / 2, MACRO_GRID_Y),
+               snap_down(middle_y - QUEUE_GAP / 2 - queue_height, MACRO_GRID_Y)]
+    table_y = snap(middle_y - table_height / 2, MACRO_GRID_Y)
 
     # NORTH BAND
     die_height = snap_up(max(die_width / ASPECT, array_north + NORTH_BAND_MIN + CORE_INSET), ROW_HEIGHT)

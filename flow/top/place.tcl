@@ -22,10 +22,11 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 insert_buffer -net scan_mode -buffer_cell BUFx4_ASAP7_75t_R -buffer_name input_scan_mode
 
 # EVENT PORT BUFFERS
-# Each event port's buffer stands in the west margin at its pin's height, and the wire to
-# its slice pin gets no repeater. The events of ports 1 and 3 cross the west slices on M6,
-# where a repeater could only stand in a row far off the straight line. The ready outputs
-# of those slices get a driver of their own in the channel beside the slice pin instead.
+# Each event port's buffer stands in the west margin at its pin's height. The events of
+# ports 1 and 3 cross the west slices on M6, where no repeater can stand on the straight
+# line, so each gets one in the channel beside its slice pin. Without it the pin's load at
+# the end of 150 um of M6 left the edges over the slice's slew limit. The ready outputs of
+# those slices get a driver of their own in the channel beside the slice pin in the same way.
 set block [ord::get_db_block]
 set margin_x [ord::microns_to_dbu 1.62]
 set event_buffers {}
@@ -53,6 +54,19 @@ foreach port [get_ports {sr_* ack_*}] {
         }
       }
     } else {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found slice_x slice_y
+        if {$slice_x - $x > [ord::microns_to_dbu 20]} {
+          set location [list [ord::dbu_to_microns [expr {$slice_x - [ord::microns_to_dbu 2]}]] [ord::dbu_to_microns $slice_y]]
+          set pin_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+          set repeater [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell BUFx4_ASAP7_75t_R \
+            -location $location -buffer_name slice_event]
+          $repeater setPlacementStatus FIRM
+          lappend event_buffers $repeater
+          set_dont_touch [get_nets -of_objects [get_pins [$repeater getName]/Y]]
+        }
+      }
       set_dont_touch [get_nets [$net getName]]
     }
   }
