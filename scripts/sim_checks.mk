@@ -179,8 +179,9 @@ define equiv
 	fi
 endef
 
-EQUIV_SLICE_LIBS = $(SLICE_LIBS_SS)
-EQUIV_TOP_LIBS = $(TOP_LIBS_SS)
+# The checker runs in the job folder, so every library is named by its absolute path.
+EQUIV_SLICE_LIBS = $(abspath $(SLICE_LIBS_SS))
+EQUIV_TOP_LIBS = $(abspath $(TOP_LIBS_SS))
 
 equiv-slice:
 	@mkdir -p $(CHECKS); $(call prepare_check,EQUIV_SLICE,$(EQUIV_SLICE)/synth/synth.v,synthesis with stages failed)
