@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Checks of every landing: bench, mutants and coverage, reference model, the
-# flow at full size as far as it goes, early sign-off and the floorplan targets.
+# Checks of every landing: function at both levels, the flow at full size through
+# detailed routing, sign-off's layout and timing checks on the routed levels, and the
+# project's own checks, each with its bad input.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -40,36 +41,68 @@ step_fails() {
   fi
 }
 
+# a job started in the background, judged when it ends
+finish_job() {
+  local name=$1
+  local job=$2
+  if wait "$job"; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name, last lines of $LOGS/$name.log:"
+    tail -15 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+}
 
 # FUNCTION
 step lint make lint
 step ref_model python3 -m pytest -q tests
 step lanes make lanes
+step xprop make xprop
+step xprop_bad_input make xprop-bad
 
-# Bench, coverage and mutants at both levels, side by side
-signoff run signoff/ldr_slice.toml --only lock,design,bench,coverage,mutants -j 4 \
+# Bench, coverage and mutants run beside the layout. The top's configuration reads the bump
+# list that its floorplan writes, so its run starts once the top is built.
+signoff run signoff/ldr_slice.toml --only lock,design,bench,coverage,mutants -j 3 \
   --out build/signoff/ci_slice > "$LOGS/signoff_slice_function.log" 2>&1 &
-slice_job=$!
-step signoff_top_function signoff run signoff/ldr_top.toml --only lock,design,bench,coverage,mutants \
-  -j 4 --out build/signoff/ci_top
-if wait $slice_job; then
-  passed=$((passed + 1))
-  echo "PASS signoff_slice_function"
-else
-  failed=$((failed + 1))
-  failures+=("signoff_slice_function")
-  echo "FAIL signoff_slice_function:"
-  tail -15 "$LOGS/signoff_slice_function.log" | sed 's/^/    /'
-fi
+slice_function=$!
 
-# LAYOUT, AT FULL SIZE
-step flow_slice make THREADS=$THREADS place-slice views-slice
-step flow_top make THREADS=$THREADS place-top
-step early_slice signoff run signoff/ldr_slice.toml --early build/slice/placed.def --out build/signoff/ci_slice_early
-step early_top signoff run signoff/ldr_top.toml --early build/ldr_top/placed.def --out build/signoff/ci_top_early
+# LAYOUT AT FULL SIZE, THROUGH DETAILED ROUTING
+step flow_slice make THREADS=$THREADS eco-slice views-slice image-slice
+step flow_top make THREADS=$THREADS eco-top image-top
+
+signoff run signoff/ldr_top.toml --only lock,design,bench,coverage,mutants -j 3 \
+  --out build/signoff/ci_top > "$LOGS/signoff_top_function.log" 2>&1 &
+top_function=$!
+
+# SIGN-OFF ON THE ROUTED LEVELS
+# An unconstrained endpoint, a constraint that matches nothing, an illegal macro, an
+# unconnected supply, an unrouted net, a router violation or negative slack fails here
+# unless signoff/pending lists it.
+LAYOUT_CHECKS=placement,macros,grid,routing,sdc,constrained,exceptions,slack
+step signoff_slice_layout signoff run signoff/ldr_slice.toml --only $LAYOUT_CHECKS -j 4 \
+  --out build/signoff/ci_slice_layout
+step signoff_top_layout signoff run signoff/ldr_top.toml --only $LAYOUT_CHECKS -j 4 \
+  --out build/signoff/ci_top_layout
+
+# OWN CHECKS ON THE ROUTED LEVELS
+step equiv_slice make equiv-slice
+step equiv_top make equiv-top
+step equiv_bad_input make equiv-slice-bad
+step scan_shift make scan-shift
+step scan_shift_bad_input make scan-shift-bad
+step flat_timing make THREADS=$THREADS flat-timing
+step_fails flat_timing_bad_input make flat-timing-bad
 step floorplan make check-floorplan
 step_fails floorplan_bad_input python3 scripts/check_floorplan.py \
   --top tests/cases/floorplan_top_bad/ldr_top.def --lef tests/cases/floorplan_top_bad/ldr_slice.lef
+
+finish_job signoff_slice_function $slice_function
+finish_job signoff_top_function $top_function
+step targets make check-targets "TARGET_BENCH_LOGS=build/signoff/ci_top/bench/run.*.log"
+step_fails targets_bad_input make check-targets-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
