@@ -229,4 +229,19 @@ Verification
 RTL freeze
 ----------
 
-Not declared yet.
+The RTL is frozen at commit 1f28671, after the first whole sign-off runs of
+both levels. Its last changes were asked for by the crossing search (the reset
+bypass on kit cells, the qualified table write flag) and by a failing bench
+case (the bridge's read data held through ``rst_n``). Later RTL changes need a
+failing report, review finding or test.
+
+At freeze, 62% utilization gives the slice's outline. The top's is set by the
+slice array, its channels and the east column, and comes to 66% with the
+slices and SRAMs counted.
+
+======  ===============================  ==============
+level   die                              area
+======  ===============================  ==============
+slice   136.512 x 98.280 um (62.1%)      13,416 um2
+top     359.100 x 258.390 um (66.3%)     92,788 um2
+======  ===============================  ==============

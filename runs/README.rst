@@ -9,7 +9,10 @@ run                           stage reached  WNS (ps)   TNS      hold (ps)   ove
 03 mutants                    function       n/a        n/a      n/a         n/a             n/a    n/a
 04 threshold path             placement      +10.3      0        n/a         none (GR est.)  n/a    3,976       
 05 mutants, bridge fix        function       n/a        n/a      n/a         n/a             n/a    n/a
+06 slice first route         sign-off       +3.8       0        +10.4       none            150    4,138       
+07 top first route           sign-off       +32.3      0        +8.9        none            0      1,918 top cells
 ============================  =============  =========  =======  ==========  ==============  =====  ===============
 
-Timing is at SS with 5% derates and 30 ps setup uncertainty. No run has
-reached the clock tree or routing yet, so no DRC count exists.
+Timing is at SS with 5% derates and 30 ps setup uncertainty; hold is the
+worse of SS and FF. DRC is the router's violation count from sign-off's
+checker.
