@@ -92,6 +92,16 @@ floorplan script moves each mirrored macro east, by 16 to 28 nm, until an M5
 track runs half a pitch (0.024) outside its pin edge, as it does for the upright
 ones. The table gives the positions after that shift.
 
+The shift did not cure every pin. The M4 supply bars of the register file begin
+0.024 behind the pin edge, and 52 of its 210 pins lie in line with a bar. The
+bars are 0.096 wide, so M4 needs 0.072 of space to them, and a via on either of
+the two M5 tracks over the pin edge (0.024 and 0.072 inside the macro) breaks
+that rule or lands on the bar. The router still took those tracks for nets that
+run along a macro column on M5, such as the read enable shared by four macros.
+The floorplan therefore blocks both tracks on M5 over the full height of every
+macro. Each blockage is one track wide, so the tracks beside it keep their
+normal spacing, and the pins are reached on M4 from the channel.
+
 The floorplan script finds each macro by its RTL instance name, which is the slot
 name with the prefix ``u_``, and fails if a slot matches no instance or a macro
 has no slot.
@@ -153,6 +163,8 @@ M1, M2   rails on every row, 0.018 wide                             M1 to M2
 M3       straps 0.09 wide, pairs 0.27 apart, pitch 10.8            M2 to M3
 M5       straps 0.12 wide, pairs 0.072 apart, pitch 5.4, to the     M2 to M5
          die edge, where they become the slice's pins
+M5       one more pair 0.3 inside each end of the rows of every     M2 to M5
+         macro channel, also to the die edge
 M5/M4    the same M5 straps cross each macro and drop onto its M4   M4 to M5
          supply bars (one every 0.768)
 =======  ========================================================  ==========
@@ -160,6 +172,14 @@ M5/M4    the same M5 straps cross each macro and drop onto its M4   M4 to M5
 A macro is 8.36 wide and a strap pair 0.31, so at a pitch of 5.4 every macro is
 crossed by at least one VDD and one VSS strap. The top reaches the M5 pins from
 M6.
+
+The rows of a bank channel are 7.8 long, which the 5.4 pitch cannot serve at
+both ends. The clock feed buffers of the register files stand at the die-edge
+end of each channel, and without the channel pairs their current ran up to 5 um
+along the 0.018 rails to the next strap. ``flow/slice/pdn.tcl`` places the
+channel pairs from the channel boxes of the floorplan. Where a pair would cross
+an M3 strap of the other net, the grid generator leaves out that strap of the
+pair, as at the west end of the ``ring_b0`` channel.
 
 Taps are TAPCELL_ASAP7_75t_R, at most 25 apart in each row and at both ends of
 every row piece, 3,476 in all. The sign-off tap rule (30) passes.
@@ -286,7 +306,7 @@ The flow routes in this order:
   get new global routes and are routed first in the next call.
 * The stage stops on any violation that is left.
 
-These changes took the route from 286 violations to 7:
+These changes took the route from 286 violations to none:
 
 =============================================  ==========
 change                                         violations
@@ -296,36 +316,53 @@ detailed route without timing                  107
 mirrored macros moved onto the M5 pin track    49
 growth 20% (band 28.9 instead of 26.8)         49 to 51
 clean-up rounds                                7
+M5 blockages over the macro pin edges          0
 =============================================  ==========
 
-The 7 that are left lie on two nets, the read enables of ``u_ring_b1_m1`` and
-``u_ring_b2_m1`` (``ren_in``, an upright macro of each bank pair). That pin sits
-at the end of a VSS bar of the macro, 0.024 from it, and the router reaches it
-with a via from the M5 track over the pin, whose M4 patch runs into the bar. The
-route is therefore not clean, and the layout is not ready for sign-off. The
-detailed route is also sensitive to small changes of the netlist: a run on the
-RTL with the reworked register bridge left 87 violations after the first call
-and 188 after the clean-up.
+The 7 left before the blockages lay at pins in line with a supply bar (see Macro
+slots), such as ``ren_in`` of ``u_ring_b1_m1`` and ``u_ring_b2_m1``. The router
+had reached them with a via from an M5 track over the pin edge, whose M4 patch
+ran into the bar. With the RTL of the reworked register bridge the route without
+blockages was far worse, with 87 violations after the first call and 188 after
+the clean-up. Most of those lay at the north corners of ``u_ring_b2_m0``, at
+the mouth of its channel. They went away together with the pin violations when
+the blockages and the channel straps (see Power grid) came in. Which of the two
+cleared them was not tried apart.
 
-Figures of the routed run (``SLICE_ROUTE_VIOLATIONS=40`` lets such a trial run on
-to the later stages), on four threads:
+With the blockages and the channel straps, both netlists route clean:
+
+==================================  =================  =================
+netlist                             first call         after clean-up
+==================================  =================  =================
+reworked register bridge (current)  0 and 157          0 and 0 (one round)
+register bridge before the rework   56                 0 (one round)
+==================================  =================  =================
+
+The current netlist was routed twice, with the east channel straps 12 nm apart,
+which gave a different placement. The 157 of the second run and the 56 of the
+older netlist lay at the mouths of the ``ring_b0`` and ``ring_b2`` channels and
+round the north-west corner of ``u_ring_b2_m0`` (x 15.4 to 25.8, y 34.6 to 36.9
+and 61.9 to 63.1), and one clean-up round cleared them. None lay at a register
+file pin. Those channel mouths are the tightest places of the route and are where
+a larger change of the netlist would show first.
+
+Figures of the routed run, on four threads:
 
 ==================================  =========================
 figure                              routed slice
 ==================================  =========================
-cells (no taps, fillers, macros)    31,565
-utilization                         62.0%
-SLVT, LVT                           26.0%, 25.3%
-wire length                         249 mm on M2 to M5, 341,000 vias
+cells (no taps, fillers, macros)    32,137
+utilization                         62.1%
+SLVT, LVT                           25.8%, 24.6%
+wire length                         245 mm on M2 to M5, 342,000 vias
 global route overflow               0
-router violations                   7 after routing, 9 after the ECO (open)
-setup WNS at SS, extracted          -2.4 ps routed, +3.0 ps after the ECO
-hold WNS at SS and FF, extracted    +32.6 ps, +8.8 ps after the ECO
-slack by sign-off (timing)          setup +4.6 ps at SS, hold +38.9 ps at SS and +12.8 ps at FF
-clock by sign-off                   latency 271 ps, skew 16 ps, slew 30 ps
-threshold's next value              +94 ps
-stage times                         cts 56 s, route 154 s, finish 6 s, ECO 45 s,
-                                    each GDS 20 to 30 s, views 4 s a corner
+router violations                   0 after routing, 0 after the ECO
+setup WNS at SS, extracted          +11.5 ps routed, +4.2 ps after the ECO
+hold WNS at SS and FF, extracted    +21.0 and +6.3 ps routed, +30.8 and
+                                    +12.3 ps after the ECO
+threshold's next value              +98 ps
+stage times                         cts 47 s, route 105 s, finish 5 s, ECO 22 s,
+                                    each GDS 22 to 23 s
 ==================================  =========================
 
 Finish and ECO
@@ -346,11 +383,9 @@ without a buffer (sign-off wants one at every port that switches), it removes
 the fillers, puts a BUFx4 on each such port, repairs timing, legalizes, destroys
 the wires of every net whose cells were added, moved or resized, routes them
 again and fills again. It writes the final layout, which the views, the GDS and
-the sign-off configuration use. On the routed run it took SLVT from 31.1% to
-26.0% (1,589 cells), buffered 191 ports, resized 204 cells, added 5 hold buffers
-and routed 426 nets again. Its detailed route left 9 violations at three pins of
-the same kind as above (``ren_in`` of ``u_ring_b0_m1`` and ``u_ring_b1_m1``, and
-one pin of ``u_ring_b3_m1``).
+the sign-off configuration use. On the routed run it took SLVT from 31.3% to
+25.8% (1,695 cells), buffered 161 ports, added 61 hold buffers and routed 452
+nets again, with no violation left.
 
 Power
 -----
@@ -358,22 +393,30 @@ Power
 The supply grid is described under Power grid above. Its M5 straps are the
 slice's supply pins, which the top joins from M6. Power and static drop come from
 the sign-off command's layout checks on the routed run, with the bench's workload,
-and with each supply fed ideally at its 75 M5 pin shapes:
+and with each supply fed ideally at its M5 pin shapes (75, and 96 with the channel
+straps). Because every M5 strap is a pin, the drop arises below M5, in the via
+stacks, the rails and the macros' M4 bars.
 
-==========================  =================================
-figure                      routed slice
-==========================  =================================
-power                       128.4 mW
-of it, register files       114.2 mW (Liberty and 3 mW each)
-of it, clock tree           2.3 mW
-leakage                     1.8 mW
-static drop, VDD            1.13% (7.9 mV), limit 0.5%
-static drop, VSS            0.63% (4.4 mV), limit 0.5%
-==========================  =================================
+==========================  ===================  ===================
+figure                      without the channel  with the channel
+                            straps               straps
+==========================  ===================  ===================
+power                       128.4 mW             128.6 mW
+of it, register files       114.2 mW             114.2 mW
+of it, clock tree           2.3 mW               2.5 mW
+leakage                     1.8 mW               1.8 mW
+static drop, VDD            1.09% (7.6 mV)       0.42% (2.9 mV)
+static drop, VSS            0.89% (6.2 mV)       0.46% (3.3 mV)
+==========================  ===================  ===================
 
-The drop misses its limit. The worst points lie at the north end of the bank
-channels (53.4, 95.3), at the register files' clock feeds and the buffers
-around them. The register files draw nine tenths of the power, against the
-39 mW that the plan assumed for the 0.5% share, and their current runs on the
-0.12 um M5 straps (two pairs over each macro). More M5 straps over the macros, or
-wider ones, are the likely cure. The flow does not have them yet.
+The limit is 0.5%. Without the channel straps the worst points lay at the
+die-edge ends of the bank channels (53.5, 95.3 for VDD), under the clock feed
+buffers of ``u_ring_b1_m0``, and the drop there fell from 7.6 mV at the west end
+of the rows to 2.6 mV at the strap 5 um away. VSS had its worst point at the
+south end of the same channel (53.4, 2.7). The register files' own nodes saw
+at most 3.3 mV. With the channel straps the worst points are the centres of the
+state macros (``u_filter_m1`` for VDD, ``u_filter_m0`` for VSS), which are
+crossed by a single strap of each net. A second pair over every macro would
+lower those, but a macro grid of its own M5 straps cut the core straps at the
+macro edges and left the macros apart from the rest of the grid, so the flow
+keeps the core straps over the macros.

@@ -58,6 +58,33 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # POWER GRID
 source flow/slice/pdn.tcl
 
+# REGISTER FILE PIN ACCESS
+# Many pins of the register file end 0.024 short of an M4 supply bar, in line with it. A via
+# dropped onto such a pin from an M5 track over the macro edge puts its M4 patch within the
+# bar's wide-metal spacing, or onto the bar. Each M5 track within 0.1 of the pin edge is
+# therefore blocked over the macro, and the pins are reached on M4 from the channel. The
+# blockages are one track wide, so that they cost no spacing to the tracks beside them.
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_tracks [[$block findTrackGrid $m5] getGridX]
+set half_track [ord::microns_to_dbu 0.012]
+set access_depth [ord::microns_to_dbu 0.100]
+foreach inst $placed {
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {MY R180}} {
+        set x0 [expr {[$box xMax] - $access_depth}]
+        set x1 [$box xMax]
+    } else {
+        set x0 [$box xMin]
+        set x1 [expr {[$box xMin] + $access_depth}]
+    }
+    foreach x $m5_tracks {
+        if {$x > $x0 && $x < $x1} {
+            odb::dbObstruction_create $block $m5 [expr {$x - $half_track}] [$box yMin] \
+                [expr {$x + $half_track}] [$box yMax]
+        }
+    }
+}
+
 # PINS
 # Events enter on the west, requests and credits leave on the east, the register port sits
 # in the gap of the north row, clock, reset and scan in the gap of the south row.
