@@ -56,10 +56,15 @@ set_clock_uncertainty -setup 80 $threshold_clocks
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set ports [unbuffered_ports $block]
-puts "eco: setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps on extracted wires,\
-    [llength $ports] ports without a buffer"
 
-if {$setup < 0 || $hold < 0 || [llength $ports]} {
+# scan_en is held low in the functional mode, so its buffer tree is judged for slew with it free.
+unset_case_analysis [get_ports scan_en]
+set slew_misses [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps on extracted wires,\
+    [llength $ports] ports without a buffer, $slew_misses slew misses"
+
+if {$setup < 0 || $hold < 0 || [llength $ports] || $slew_misses} {
     # PORT BUFFERS AND REPAIR
     set before [cell_states $block]
     remove_fillers
@@ -71,6 +76,9 @@ if {$setup < 0 || $hold < 0 || [llength $ports]} {
             -buffer_name ${name}_port -net_name ${name}_port]
     }
     set_dont_touch [concat [clock_cells] $port_buffers]
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 2
     repair_timing -hold -hold_margin 2
     unset_dont_touch [concat [clock_cells] $port_buffers]
