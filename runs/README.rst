@@ -11,6 +11,7 @@ run                           stage reached  WNS (ps)   TNS      hold (ps)   ove
 05 mutants, bridge fix        function       n/a        n/a      n/a         n/a             n/a    n/a
 06 slice first route         sign-off       +3.8       0        +10.4       none            150    4,138       
 07 top first route           sign-off       +32.3      0        +8.9        none            0      1,918 top cells
+08 slice sign-off            sign-off PASS  +1.5       0        +12.0       none            0      4,136       
 ============================  =============  =========  =======  ==========  ==============  =====  ===============
 
 Timing is at SS with 5% derates and 30 ps setup uncertainty; hold is the
