@@ -1,31 +1,31 @@
 name,figure,value
 ldr_slice,bench_events_per_kcycle,1000
 ldr_slice,bench_request_latency,11
-ldr_slice,cell_area_um2,4137.88
+ldr_slice,cell_area_um2,4136.08
 ldr_slice,core_area_um2,12706.3
 ldr_slice,die_area_um2,13416.4
 ldr_slice,excepted_endpoints,1452
 ldr_slice,exceptions,17
-ldr_slice,hold_slack_ns,0.010389
+ldr_slice,hold_slack_ns,0.011971
 ldr_slice,max_delays_ns,15.952
 ldr_slice,period_ns,0.952
-ldr_slice,power_mw,128.446
-ldr_slice,setup_slack_ns,0.003809
+ldr_slice,power_mw,128.604
+ldr_slice,setup_slack_ns,0.001517
 ldr_slice,synth_cells,26108
 ldr_slice,timed_endpoints,15543
-ldr_slice,wire_length_um,244183
+ldr_slice,wire_length_um,244656
 ldr_top,bench_events_per_kcycle,1000
 ldr_top,bench_request_latency,11
-ldr_top,cell_area_um2,1917.68
+ldr_top,cell_area_um2,1903.59
 ldr_top,core_area_um2,91458.7
 ldr_top,die_area_um2,92787.8
 ldr_top,excepted_endpoints,1660
 ldr_top,exceptions,17
-ldr_top,hold_slack_ns,0.008861
+ldr_top,hold_slack_ns,0.009324
 ldr_top,max_delays_ns,15.952
 ldr_top,period_ns,0.952
-ldr_top,power_mw,539.873
-ldr_top,setup_slack_ns,0.032276
-ldr_top,synth_cells,5790
+ldr_top,power_mw,540.622
+ldr_top,setup_slack_ns,0.041844
+ldr_top,synth_cells,5783
 ldr_top,timed_endpoints,12938
-ldr_top,wire_length_um,198983
+ldr_top,wire_length_um,195036

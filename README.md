@@ -11,44 +11,41 @@ stream. Kit: ASAP7, 1.05 GHz (952 ps).
 
 ![Top routed: 2 x 2 hardened slices, the queue and table column east](doc/images/ldr_top_routed.png)
 
-**Status: not signed off.** Both levels run from RTL to GDS at full size, and
-the whole sign-off command has run on both. The slice fails `routing`, `lvs`
-and `ir`; the top fails `ir`, `drc` (four markers inside each slice copy from
-the slice's router violations) and `levels` (the slice is not passed). Every
-failing item is listed in `signoff/pending` with its figure. RTL freeze is
-declared at commit 1f28671 (see below). The ECN-aware ECO and the hand-off
-views of both revisions are not done.
+**Status: not signed off as a whole.** The slice is signed off; the top is open
+on one item. Both levels run from RTL to GDS at full size. The whole sign-off run of `ldr_slice` says
+`SIGNOFF PASS` (run 08). The top's run passes 28 checks, `levels` among them, and fails only the static drop on VSS (2.62% against 2.5%), which `signoff/pending` lists. RTL freeze is declared at commit 1f28671
+(see below). The ECN-aware ECO and the hand-off views of both revisions are not
+done.
 
 ## Targets and results
 
-Layout and sign-off figures are from the whole sign-off runs (`signoff run
-signoff/ldr_slice.toml` and `signoff/ldr_top.toml`, with `--record`) on the
-layouts that `make eco-slice views-slice eco-top` built from commit 6fdc29c;
-the RTL and flow inputs are unchanged up to the commit that adds this README.
-Records are in `runs/` (06 slice, 07 top); `runs/signoff.csv` holds the
-recorded figures.
+Figures are from the whole sign-off runs (`signoff run signoff/ldr_slice.toml`
+and `signoff/ldr_top.toml`, with `--record`) on the layouts that `make
+eco-slice views-slice eco-top` built at four threads from commit 53b1261; the
+RTL and flow inputs are unchanged up to the commit that adds this README.
+Records are in `runs/` (08 slice, 09 top; 06 and 07 are the first runs);
+`runs/signoff.csv` holds the recorded figures.
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
-| setup, SS, every mode | >= 0 at 952 ps | +3.8 ps | +32.3 ps | 06, 07 |
-| hold, SS and FF | >= 0 | +10.4 ps (FF) | +8.9 ps | 06, 07 |
-| flat timing across the hierarchy | >= 0 | | setup +2.2 ps, hold +9.3 ps (FF), both modes | 07 |
-| threshold next-value slack | >= 50 ps after routing | +84.7 ps | | 06 |
-| utilization | 62% (slice) | 62.1% | 66.3% | 06, 07 |
-| outline | slice 1.4:1 E-W, top 1 to 1.4, channels <= 12 um | core 132.2 x 96.1 um (1.38), die 13,416 um2 | die 359.1 x 258.4 um (1.39), channels 10.15 and 9.72 um | 06, 07 |
-| SLVT share | <= 28% | 25.9% | 6.2% | 06, 07 |
-| clock insertion / skew | balanced across levels | 268 ps / 31 ps | 466 ps / 24 ps; slices' flops 0 to 26 ps off the top's mean | 06, 07 |
-| cells | plan 62,000 slice, 25,000 top | 25,851 logic, 32,071 placed | 5,785 logic, 109,189 all levels | 06, 07 |
-| router violations | 0 | 150 (open) | 0 | 06, 07 |
-| DRC, LVS | clean | DRC pass (sampled windows), LVS 16 shorts (open) | DRC 4 V4 markers inside the slices (open), LVS pass | 06, 07 |
-| static IR drop | 0.5% slice, 2.5% top | 1.09% VDD, 0.89% VSS (open) | 2.57% VDD, 2.87% VSS (open) | 06, 07 |
-| power | | 128.4 mW, 114.2 mW of it in the register files | 539.9 mW | 06, 07 |
+| setup, SS, every mode | >= 0 at 952 ps | +1.5 ps | +41.8 ps | 08, 09 |
+| hold, SS and FF | >= 0 | +12.0 ps (FF) | +9.3 ps | 08, 09 |
+| flat timing across the hierarchy | >= 0 | | setup +3.8 ps, hold +9.6 ps (FF), both modes | 09 |
+| threshold next-value slack | >= 50 ps after routing | +97.7 ps | | 08 |
+| utilization | 62% (slice) | 62.1% | 66.3% | 08, 09 |
+| outline | slice 1.4:1 E-W, top 1 to 1.4, channels <= 12 um | core 132.2 x 96.1 um (1.38), die 13,416 um2 | die 359.1 x 258.4 um (1.39), channels 9.94 and 9.72 um | 08, 09 |
+| SLVT share | <= 28% | 25.8% | 9.7% | 08, 09 |
+| clock insertion / skew | balanced across levels | 295 ps / 28 ps | 510 ps / 28 ps; slices' flops 14 to 23 ps early at SS, 2 to 7 ps late at FF | 08, 09 |
+| cells | plan 62,000 slice, 25,000 top | 25,851 logic, 32,137 placed | 5,778 logic, 11,698 placed | 08, 09 |
+| router violations, DRC, LVS | clean | 0, pass, pass | 0, pass, pass | 08, 09 |
+| static IR drop | 0.5% slice, 2.5% top | 0.42% VDD, 0.46% VSS | 2.30% VDD, 2.62% VSS (VSS open) | 08, 09 |
+| power | | 128.6 mW, 114.2 mW of it in the register files | 540.6 mW, each slice at its own run's power | 08, 09 |
 | events per 1,000 cycles | >= 1000 | | 1000 | sign-off bench |
 | request latency | <= 17 cycles | | 11 | sign-off bench |
-| mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | 28 of 30, 20 of 20 | run 05 |
-| coverage | 90% lines and branches | 100%, 100% | 99.7%, 100% | 06, 07 |
-| gate simulation, equivalence | pass | pass | pass | 06, 07 |
-| scan shift | every chain | 16 chains | 68 chains | own check |
+| mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | 28 of 30, 20 of 20 | 08, 09 |
+| coverage | 90% lines and branches | 100%, 100% | 99.7%, 100% | 08, 09 |
+| gate simulation, equivalence | pass | pass | pass | 08, 09 |
+| scan shift | every chain | 16 chains | 68 chains | own check, 09 |
 
 The slice synthesizes to 25,900 logic cells at 16 lanes, the most that the
 plan accepts, against the plan's estimate of 62,000; the top's own logic is
@@ -57,16 +54,13 @@ floorplans are sized from the measured area.
 
 ## Open items
 
-- Slice routing does not converge: 142 violations after the ECO, at the
-  register files' pin ends and in two congested spots of the band. They give
-  the slice's LVS shorts and the V4 markers that the top's DRC sees inside
-  each slice.
-- Static drop: the register files draw 8.8 mW each in the workload (Liberty
-  power plus the locked 3 mW), against the 3 mW the plan assumed, and the
-  slice's grid below its M5 pins and the top's feed over the slices are not
-  sized for it.
-- The slice's DRC passed on the windows that the deck sampled; the top's run
-  found markers inside the slices on others.
+- The top's static drop on VSS is 2.62% against 2.5%, inside slice 2: the
+  top feeds each slice's 128.6 mW over M6 straps onto its M5 pins.
+- The slice's VSS drop keeps 8% of margin, at the two filter macros, and its
+  first detailed route still meets about 150 violations at two channel mouths,
+  which one clean-up round clears; a larger netlist change may need more room.
+- The register files draw 8.8 mW each in the workload (Liberty power plus the
+  locked 3 mW) against the 3 mW the plan assumed.
 - The ECN-aware ECO and the hand-off views of both revisions.
 
 ## RTL freeze
