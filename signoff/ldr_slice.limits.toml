@@ -29,3 +29,9 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
+
+# Outline at RTL freeze: 62% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 13280
+max = 13420

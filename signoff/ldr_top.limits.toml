@@ -86,3 +86,9 @@ min = 1000
 [[goal]]
 figure = "bench_max_request_latency"
 max = 17
+
+# Outline at RTL freeze: the slice array, channels and the east column
+[[goal]]
+figure = "die_area_um2"
+min = 91860
+max = 92800
