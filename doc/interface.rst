@@ -437,3 +437,44 @@ Scan
 ``scan_en`` selects the shift path of every scanned flop and opens every clock
 gate. ``scan_mode`` hands the reset pins straight to the logic. Chains never
 cross a slice boundary or mix clocks. In functional use both are 0.
+
+ECO revision
+------------
+
+The ECO revision makes the threshold aware of ECN marks. Ports, timing and
+every rule above stay as they are, except for the two steps and the register
+below. In the base revision ECN_LIMIT reads 0 and ignores writes.
+
+=======  ==================  =====  ======  ===============================================
+index    name                bits   reset   meaning
+=======  ==================  =====  ======  ===============================================
+0x00A    ECN_LIMIT           8      0xFF    the rising step is halved on paths whose ECN fraction exceeds this
+=======  ==================  =====  ======  ===============================================
+
+ECN_LIMIT resets to 0xFF. ``ecn_frac`` never exceeds 255, so after a reset no
+path halves its step and the threshold rises as in the base revision until
+software sets a limit. A write stores ``reg_wdata[7:0]``, and a read returns
+the value in bits 7:0.
+
+Step 5 of the ACK processing leaves out the offsets whose packets the ACK
+reports with ECN echo. Offset ``k`` takes no part in ``R`` when
+``0 <= k - delta <= 15`` and both ``sack[k - delta]`` and ``ecn[k - delta]``
+are set. Offsets acknowledged by ``k < delta`` carry no echo and still count.
+``h_old``, the samples, the window advance and the ECN fraction of step 7 are
+unchanged, so a marked packet still counts in ``ecn_frac`` and still ends the
+decay of step 8 as a new packet.
+
+Step 8 uses the rising step ``S = THR_STEP``, or ``S = THR_STEP >> 1`` when
+``ecn_frac > ECN_LIMIT``. The compare is strict, so a fraction equal to the
+limit keeps the full step. It uses ``ecn_frac`` before this ACK, the value
+that step 7 starts from, not ``ecn_frac'``. The halved step rounds down (a
+step of 1 becomes 0, a step of 7 becomes 3). The rising case is then
+``thr' = min(THR_MAX, max(THR_MIN, thr + S))``. With ECN_LIMIT at 255 no path
+halves its step, and at 0 every path with a nonzero fraction does. The decay
+is unchanged.
+
+A write to ECN_LIMIT lands at one edge of ``clk``, like the other settings.
+Each ACK uses one value of the limit, the old or the new one, for both the
+compare and the step. ACKs accepted within ten cycles of the write may see
+either value, and later ACKs see the new one. The write has no other effect on
+ACKs already in the pipeline.
