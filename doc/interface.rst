@@ -457,12 +457,16 @@ software sets a limit. A write stores ``reg_wdata[7:0]``, and a read returns
 the value in bits 7:0.
 
 Step 5 of the ACK processing leaves out the offsets whose packets the ACK
-reports with ECN echo. Offset ``k`` takes no part in ``R`` when
-``0 <= k - delta <= 15`` and both ``sack[k - delta]`` and ``ecn[k - delta]``
-are set. Offsets acknowledged by ``k < delta`` carry no echo and still count.
-``h_old``, the samples, the window advance and the ECN fraction of step 7 are
-unchanged, so a marked packet still counts in ``ecn_frac`` and still ends the
-decay of step 8 as a new packet.
+reports with ECN echo. With ``j = (k - delta) mod 16``, the bitmap bit that
+falls on the ring slot of offset ``k``, offset ``k`` takes no part in ``R``
+when both ``sack[j]`` and ``ecn[j]`` are set. The threshold of step 8 uses
+this ``R``. For an ACK that keeps the rules for the neighbours these are
+exactly the offsets that it reports with ECN echo. An offset acknowledged by
+``k < delta`` has its bit ``j`` name a PSN 16 higher, which the transport has
+not sent yet, so that bit is clear and the offset still counts. ``h_old``,
+the samples, the window advance and the ECN fraction of step 7 are unchanged,
+so a marked packet still counts in ``ecn_frac``, and as a new packet it still
+lets the threshold decay.
 
 Step 8 uses the rising step ``S = THR_STEP``, or ``S = THR_STEP >> 1`` when
 ``ecn_frac > ECN_LIMIT``. The compare is strict, so a fraction equal to the
