@@ -49,3 +49,19 @@ check-targets:
 check-targets-bad:
 	python3 scripts/check_targets.py --slice-def tests/cases/check_targets_bad/ldr_slice.def \
 		--levels ldr_slice --only outline,slvt,layers
+
+# ECO REVISION: MACROS, OUTLINE AND GRID KEPT
+# Sign-off's frozen check holds pins, outline and the clock tree. Macro placement and the
+# special wiring of the supplies are compared here, since its placement item also counts
+# every standard cell that the ECO moves.
+.PHONY: check-frozen-eco check-frozen-bad
+ECO_SLICE ?= $(BUILD)/eco/slice
+ECO_TOP ?= $(BUILD)/eco/ldr_top
+
+check-frozen-eco:
+	python3 scripts/check_frozen.py --start $(SLICE)/final.def --final $(ECO_SLICE)/final.def
+	python3 scripts/check_frozen.py --start $(TOP)/final.def --final $(ECO_TOP)/final.def --macro 'fake.*' --macro ldr_slice
+
+# One macro moved and one strap gone. It must fail.
+check-frozen-bad:
+	! python3 scripts/check_frozen.py --start tests/cases/frozen_bad/start.def --final tests/cases/frozen_bad/final.def

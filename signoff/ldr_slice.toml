@@ -1,13 +1,8 @@
-include = "signoff/ldr_slice.limits.toml"
-design = "designs/ldr_slice.json"
+include = ["signoff/ldr_slice.limits.toml", "signoff/ldr_slice.$variant.toml"]
 
 [vars]
 build = "build"
-
-[files]
-synth = "$build/slice/synth.v"
-def = "$build/slice/final.def"
-gds = "$build/slice/final.gds"
+variant = "base"
 
 [[mode]]
 name = "func"

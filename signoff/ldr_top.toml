@@ -1,13 +1,8 @@
-include = ["signoff/ldr_top.limits.toml", "$build/ldr_top/bumps.toml"]
-design = "design.json"
+include = ["signoff/ldr_top.limits.toml", "signoff/ldr_top.$variant.toml", "$build/ldr_top/bumps.toml"]
 
 [vars]
 build = "build"
-
-[files]
-synth = "$build/ldr_top/synth.v"
-def = "$build/ldr_top/final.def"
-gds = "$build/ldr_top/final.gds"
+variant = "base"
 
 [[mode]]
 name = "func"
@@ -16,12 +11,6 @@ sdc = ["sdc/ldr_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["sdc/ldr_top_shift.sdc"]
-
-[[macro]]
-name = "ldr_slice"
-lef = "$build/slice/views/ldr_slice.lef"
-gds = "$build/slice/final.gds"
-lib = { slow = "$build/slice/views/ldr_slice_SS.lib", typical = "$build/slice/views/ldr_slice_TT.lib", fast = "$build/slice/views/ldr_slice_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

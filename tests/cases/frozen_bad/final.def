@@ -1,0 +1,17 @@
+VERSION 5.8 ;
+DESIGN ldr_slice ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 136512 98280 ) ;
+COMPONENTS 3 ;
+    - u_ring_b0.u_macro fakeregfile_128x64 + FIXED ( 2296 2160 ) N ;
+    - u_filter_m0.u_macro fakeregfile_128x64 + FIXED ( 95596 63600 ) FN ;
+    - _00001_ INVx1_ASAP7_75t_R + PLACED ( 50000 50000 ) N ;
+END COMPONENTS
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M5 576 + SHAPE STRIPE ( 0 10000 ) ( 136512 10000 )
+      NEW M5 576 + SHAPE STRIPE ( 0 30000 ) ( 136512 30000 ) ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED M5 576 + SHAPE STRIPE ( 0 20000 ) ( 136512 20000 ) ;
+END SPECIALNETS
+END DESIGN
