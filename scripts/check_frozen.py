@@ -31,6 +31,12 @@ def read_def(path, macro_patterns):
             raise ValueError("%s: macro %s has no placement" % (path, name))
         macros[name] = (master,) + place.groups()
 
+    pins = []
+    for statement in section(text, "PINS").split(";")[1:]:
+        words = " ".join(statement.split())
+        if words.startswith("- "):
+            pins.append(words)
+
     # Special wiring, net by net, as a set of normalized statements
     grid = {}
     body = section(text, "SPECIALNETS")
@@ -38,13 +44,22 @@ def read_def(path, macro_patterns):
         net = block.split()[0]
         shapes = re.split(r"\+ ROUTED|\bNEW\b", block.split(";")[0])[1:]
         grid[net] = sorted(" ".join(shape.split()) for shape in shapes)
-    return die.group(0), macros, grid
+    return die.group(0), macros, pins, grid
 
 
 def compare(start, final, macro_patterns):
-    die_start, macros_start, grid_start = read_def(start, macro_patterns)
-    die_final, macros_final, grid_final = read_def(final, macro_patterns)
+    die_start, macros_start, pins_start, grid_start = read_def(start, macro_patterns)
+    die_final, macros_final, pins_final, grid_final = read_def(final, macro_patterns)
     problems = []
+
+    # Pins in file order, so that a change of order along an edge shows too
+    if not pins_start:
+        problems.append("pins: no pin found in %s" % start)
+    elif pins_start != pins_final:
+        changed = [before for before, after in zip(pins_start, pins_final) if before != after]
+        problems.append("pins: %d of %d differ (first: %s)" % (
+            max(len(changed), abs(len(pins_start) - len(pins_final))), len(pins_start),
+            changed[0] if changed else "count"))
 
     if die_start != die_final:
         problems.append("outline: %s became %s" % (die_start, die_final))
@@ -66,7 +81,7 @@ def compare(start, final, macro_patterns):
             problems.append("grid %s: %d shapes removed, %d added (first: %s)" % (
                 net, len(before - after), len(after - before),
                 sorted(before ^ after)[0]))
-    return problems, len(macros_start), sum(len(shapes) for shapes in grid_start.values())
+    return problems, len(pins_start), len(macros_start), sum(len(shapes) for shapes in grid_start.values())
 
 
 def main():
@@ -77,7 +92,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        problems, macros, shapes = compare(args.start, args.final, args.macro or [r"fake.*"])
+        problems, pins, macros, shapes = compare(args.start, args.final, args.macro or [r"fake.*"])
     except (OSError, ValueError) as error:
         print("check_frozen: FAIL %s" % error)
         return 1
@@ -86,7 +101,7 @@ def main():
     if problems:
         print("check_frozen: FAIL %d differences" % len(problems))
         return 1
-    print("check_frozen: PASS outline, %d macros and %d grid shapes unchanged" % (macros, shapes))
+    print("check_frozen: PASS outline, %d pins, %d macros and %d grid shapes unchanged" % (pins, macros, shapes))
     return 0
 
 
