@@ -65,3 +65,8 @@ check-frozen-eco:
 # One macro moved and one strap gone. It must fail.
 check-frozen-bad:
 	! python3 scripts/check_frozen.py --start tests/cases/frozen_bad/start.def --final tests/cases/frozen_bad/final.def
+
+# ECO REVISION: FLAT TIMING
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	$(call flat_timing,$(ECO_TOP)/final.v,$(ECO_SLICE)/final.v,$(ECO_TOP)/final.spef,$(ECO_SLICE)/final.spef,$(FLAT_MODES),$(FLAT_PENDING),$(BUILD)/flat_timing_eco)

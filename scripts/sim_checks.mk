@@ -205,3 +205,11 @@ equiv-slice-bad:
 	else \
 		cat $(EQUIV_BAD)/result.txt; echo "EQUIV_SLICE_BAD FAIL: the proof did not run on the bad input"; exit 1; \
 	fi
+
+# ECO REVISION: FOUR-STATE RESET CHECK
+# The same bench on the patched copy of the RTL.
+ECO_SOURCE_RTL ?= $(BUILD)/eco/src/rtl
+.PHONY: xprop-eco
+xprop-eco:
+	@test -d $(ECO_SOURCE_RTL) || { echo "XPROP FAIL: no patched RTL in $(ECO_SOURCE_RTL)"; exit 1; }
+	@$(call xprop,$(ECO_SOURCE_RTL),$(CHECKS)/xprop_eco)
