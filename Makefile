@@ -218,8 +218,9 @@ $(SLICE)/%.png: $(SLICE)/%.def flow/slice/image.tcl
 	LEF_FILES="$(SLICE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -threads $(THREADS) flow/slice/image.tcl > $(SLICE)/image_$*.log 2>&1
 
+EARLY_SLICE_OUT ?= $(BUILD)/signoff/ldr_slice_early
 early-slice: $(SLICE)/placed.def
-	signoff run signoff/ldr_slice.toml --early $<
+	signoff run signoff/ldr_slice.toml --early $< --out $(EARLY_SLICE_OUT)
 
 clean-slice:
 	rm -rf $(SLICE)

@@ -71,7 +71,19 @@ slice_function=$!
 
 # LAYOUT AT FULL SIZE, THROUGH DETAILED ROUTING
 step flow_slice make THREADS=$THREADS eco-slice views-slice image-slice
+
+# EARLY SIGN-OFF ON EACH PLACED LEVEL
+# Constraints in every mode and corner, and the tap rule, on the placement that this run built.
+# The bad input is the same placement without its taps, and it must fail on them.
+step early_slice make EARLY_SLICE_OUT=build/signoff/ci_slice_early early-slice
+step early_bad_case python3 tests/cases/early_no_taps/generate.py build/slice/placed.def \
+  build/cases/early_no_taps/placed.def
+step_fails early_bad_input signoff run signoff/ldr_slice.toml --early build/cases/early_no_taps/placed.def \
+  --out build/signoff/ci_slice_early_bad
+step early_bad_input_taps grep -q '^FAIL  placement' "$LOGS/early_bad_input.log"
+
 step flow_top make THREADS=$THREADS eco-top image-top
+step early_top make EARLY_TOP_OUT=build/signoff/ci_top_early early-top
 
 signoff run signoff/ldr_top.toml --only lock,design,bench,coverage,mutants -j 3 \
   --out build/signoff/ci_top > "$LOGS/signoff_top_function.log" 2>&1 &

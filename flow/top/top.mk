@@ -149,8 +149,9 @@ $(TOP)/%.png: $(TOP)/%.def flow/top/image.tcl
 	LEF_FILES="$(TOP_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -threads $(THREADS) flow/top/image.tcl > $(TOP)/image.log 2>&1
 
+EARLY_TOP_OUT ?= $(BUILD)/signoff/ldr_top_early
 early-top: $(TOP)/placed.def
-	signoff run signoff/ldr_top.toml --early $<
+	signoff run signoff/ldr_top.toml --early $< --out $(EARLY_TOP_OUT)
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --slice $(SLICE)/placed.def --top $(TOP)/placed.def --lef $(SLICE_LEF)

@@ -108,7 +108,9 @@ The test command, which CI runs from a clean checkout:
 It runs lint, the reference-model tests, the reduced-lane bench, the
 four-state reset run, sign-off's lock, design, bench, coverage and mutant
 checks at both levels, the flow at full size to GDS at both levels, sign-off's
-placement, macro, grid, routing, constraint and slack checks on both routed
+early constraint and tap checks on each placed level (`make early-slice
+early-top`), sign-off's placement, macro, grid, routing, constraint and slack
+checks on both routed
 levels (a failure that `signoff/pending` does not list fails CI), the
 equivalence proofs, scan shift, flat timing and the target checks, each with
 its bad input. Stages: `make synth-slice floorplan-slice place-slice cts-slice
@@ -116,6 +118,10 @@ route-slice finish-slice eco-slice views-slice` and the same with `-top`.
 `make signoff` builds both levels and runs the whole sign-off on the slice,
 then the top, then the own checks. `make model` runs the Murphi models
 (outside CI, needs the Debian package rumur).
+
+`.ci/run` installs the Debian packages of the shell tools and pytest where they
+are missing, so a machine that has them needs no network, and it stops at once
+when one of the installed EDA tools below is absent.
 
 Tools needed: the installed sign-off command `signoff` (the project's
 sign-off), the synthesis, layout, simulation and equivalence tools named in
