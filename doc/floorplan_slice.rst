@@ -49,6 +49,53 @@ The plan estimated 62,000 cells and a core of about 161 x 115. The RTL came out
 at under half that, so the slice is smaller and its band narrower than planned.
 The outline is worked out again from every synthesis.
 
+Tolerances
+~~~~~~~~~~
+
+The delivered die can meet 1.4:1 and 62% only to within the outline's grid
+steps and the cells that the flow adds after synthesis. ``scripts/check_targets.py``
+holds the final slice to the bounds derived here.
+
+The core width *W* is rounded up to two sites and the height to eight rows
+after the half track, so *W*/1.4 <= *H* < *W*/1.4 + 2.16. The die adds 4.32 to
+the width and 2.16 to the height. Its aspect therefore lies between the two
+cases of an exact height and a height one full step over:
+
+.. math::
+
+   1.4\,\frac{W + 4.32}{W + 6.048} \;\le\; \frac{W + 4.32}{H + 2.16} \;\le\; 1.4\,\frac{W + 4.32}{W + 3.024}
+
+At *W* = 132.192 this gives 1.3825 to 1.4134, and the check takes 1.382 to
+1.414. The width step (0.108) is already inside this range, since the height is
+worked out from the rounded width. The bounds move by about 0.00013 per um of
+width, so they hold for a core within 4 um of today's (about 6% of its area).
+The delivered die is 136.512 x 98.280, aspect 1.389: the height step took 1.70
+of its 2.16.
+
+Utilization moves for three reasons:
+
+* The rounding makes the core larger than planned, by up to 2.16/*H* in height
+  and 0.108/*W* in width (2.3% together). This lowers utilization by up to
+  1.4 points.
+* The taps are not in the planned sum. 3,512 of them (0.029 um2 each) add 0.8
+  points.
+* The 20% of growth covers the scan flops, the clock tree and the repair and
+  hold buffers. Each point of growth moves utilization by
+  0.62 *A*\ :sub:`cells` / (1.2 *A*\ :sub:`cells` + 13 *A*\ :sub:`macro`),
+  which is 0.27 points with 3,404 um2 of synthesized cells. The growth came out
+  at 19% on the first routed run and 21.5% on run 08, and we allow 15 to 25%.
+
+==========================  ==========  ==========
+case                        lowest      highest
+==========================  ==========  ==========
+growth                      15%         25%
+rounding of the core        +2.3%       none
+utilization                 60.1%       64.2%
+==========================  ==========  ==========
+
+Run 08 has 62.1%: 4,136 um2 of cells, 102 um2 of taps and 3,652 um2 of register
+files in a core of 12,706 um2, which is 1.8% larger than planned.
+
 Macro slots
 -----------
 

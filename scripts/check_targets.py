@@ -13,7 +13,9 @@ NAME = "CHECK_TARGETS"
 GROUPS = ("outline", "channels", "slvt", "clock", "latency", "layers", "clock_slew")
 
 # TARGETS
-SLICE_CORE_ASPECT = (1.26, 1.54)     # 1.4:1 within 10%, long side east-west
+# The slice's outline steps are derived in doc/floorplan_slice.rst (Tolerances).
+SLICE_DIE_ASPECT = (1.382, 1.414)    # 1.4:1, width over height, long side east-west
+SLICE_UTILIZATION = (60.1, 64.2)     # percent of the core, planned 62
 SLVT_SHARE = 28.0                    # percent of each level's cells
 CLOCK_PERIOD = 952.0                 # ps, clk
 # The mean clock arrival at each slice's registers must stay within 5% of the period of the
@@ -149,17 +151,18 @@ def check_outline(results, level, design, masters):
         return
     core = core_of(design)
     width, height = core[2] - core[0], core[3] - core[1]
+    die = design["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    aspect = die_width / die_height
     if level == "ldr_slice":
-        aspect = width / height
-        low, high = SLICE_CORE_ASPECT
+        low, high = SLICE_DIE_ASPECT
         results.record("outline", level, low <= aspect <= high,
-                       "core %.3f x %.3f um, aspect %.3f east-west (%.2f to %.2f)" % (width, height, aspect, low, high))
+                       "die %.3f x %.3f um, aspect %.3f east-west (%.3f to %.3f), core %.3f x %.3f um"
+                       % (die_width, die_height, aspect, low, high, width, height))
     else:
-        die = design["die"]
-        aspect = (die[2] - die[0]) / (die[3] - die[1])
         low, high = floorplan.TOP["aspect"]
         results.record("outline", level, low <= aspect <= high, "die %.3f x %.3f um, aspect %.3f (%.2f to %.2f)"
-                       % (die[2] - die[0], die[3] - die[1], aspect, low, high))
+                       % (die_width, die_height, aspect, low, high))
 
     # Cells, taps and macros count, fill does not.
     used = 0.0
@@ -174,9 +177,9 @@ def check_outline(results, level, design, masters):
                 max(0.0, min(box[3], core[3]) - max(box[1], core[1]))
         used += area
     utilization = 100.0 * used / (width * height)
-    low, high = (floorplan.SLICE if level == "ldr_slice" else floorplan.TOP)["utilization"]
+    low, high = SLICE_UTILIZATION if level == "ldr_slice" else floorplan.TOP["utilization"]
     results.record("outline", level, low <= utilization <= high,
-                   "utilization %.1f%% of the core, cells, taps and macros (%.0f to %.0f%%)" % (utilization, low, high))
+                   "utilization %.1f%% of the core, cells, taps and macros (%.1f to %.1f%%)" % (utilization, low, high))
 
 
 def check_slvt(results, level, design, masters):

@@ -31,7 +31,7 @@ flat-timing-bad:
 	$(call flat_timing,$(FLAT_BAD_CASE)/ldr_top.v,$(FLAT_BAD_CASE)/ldr_slice.v,$(FLAT_BAD_CASE)/ldr_top.spef,$(FLAT_BAD_CASE)/ldr_slice.spef,func:$(FLAT_BAD_CASE)/ldr_top_func.sdc,$(FLAT_BAD_CASE)/pending,$(BUILD)/flat_timing_bad)
 
 # TARGETS OUTSIDE SIGN-OFF
-.PHONY: check-targets check-targets-bad
+.PHONY: check-targets check-targets-bad check-targets-outline-bad
 
 TARGET_SLICE_DEF ?= $(SLICE)/final.def
 TARGET_TOP_DEF ?= $(TOP)/final.def
@@ -49,6 +49,12 @@ check-targets:
 check-targets-bad:
 	python3 scripts/check_targets.py --slice-def tests/cases/check_targets_bad/ldr_slice.def \
 		--levels ldr_slice --only outline,slvt,layers
+
+# The same small slice two rows short, which makes its die 1.50:1 at 68.5%. It must fail on its
+# outline.
+check-targets-outline-bad:
+	python3 scripts/check_targets.py --slice-def tests/cases/check_targets_bad/ldr_slice_outline.def \
+		--levels ldr_slice --only outline
 
 # ECO REVISION: MACROS, OUTLINE AND GRID KEPT
 # Sign-off's frozen check holds pins, outline and the clock tree. Macro placement and the

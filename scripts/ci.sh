@@ -115,6 +115,7 @@ finish_job signoff_slice_function $slice_function
 finish_job signoff_top_function $top_function
 step targets make check-targets "TARGET_BENCH_LOGS=build/signoff/ci_top/bench/run.*.log"
 step_fails targets_bad_input make check-targets-bad
+step_fails targets_outline_bad_input make check-targets-outline-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -11,6 +11,7 @@ import check_targets  # noqa: E402
 import flat_timing  # noqa: E402
 
 BAD_DEF = os.path.join(ROOT, "tests", "cases", "check_targets_bad", "ldr_slice.def")
+OUTLINE_DEF = os.path.join(ROOT, "tests", "cases", "check_targets_bad", "ldr_slice_outline.def")
 
 
 def run(*words):
@@ -25,7 +26,7 @@ def test_bad_slice_fails_on_its_m6_wire_alone():
     assert code == 1
     failures = [line for line in lines if line.startswith("FAIL")]
     assert len(failures) == 1
-    assert failures[0].startswith("FAIL layers ldr_slice") and "M6 1 (chain_15)" in failures[0]
+    assert failures[0].startswith("FAIL layers ldr_slice") and "M6 1 (chain_44)" in failures[0]
     assert lines[-1].startswith("CHECK_TARGETS FAIL: ")
 
 
@@ -36,6 +37,15 @@ def test_slice_with_the_wire_on_m5_passes(tmp_path):
     code, lines = run("--slice-def", str(good), "--levels", "ldr_slice", "--only", "outline,slvt,layers")
     assert code == 0
     assert lines[-1] == "CHECK_TARGETS PASS"
+
+
+# OUTLINE
+def test_short_slice_fails_on_aspect_and_utilization():
+    code, lines = run("--slice-def", OUTLINE_DEF, "--levels", "ldr_slice", "--only", "outline,slvt,layers")
+    assert code == 1
+    failures = [line for line in lines if line.startswith("FAIL")]
+    assert len(failures) == 2
+    assert "aspect 1.500" in failures[0] and "utilization 68.5%" in failures[1]
 
 
 def test_a_via_counts_both_its_metals():

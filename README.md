@@ -33,7 +33,7 @@ Records are in `runs/` (08 slice, 09 top; 06 and 07 are the first runs);
 | flat timing across the hierarchy | >= 0 | | setup +3.8 ps, hold +9.6 ps (FF), both modes | 09 |
 | threshold next-value slack | >= 50 ps after routing | +97.7 ps | | 08 |
 | utilization | 62% (slice) | 62.1% | 66.3% | 08, 09 |
-| outline | slice 1.4:1 E-W, top 1 to 1.4, channels <= 12 um | core 132.2 x 96.1 um (1.38), die 13,416 um2 | die 359.1 x 258.4 um (1.39), channels 9.94 and 9.72 um | 08, 09 |
+| outline | slice 1.4:1 E-W, top 1 to 1.4, channels <= 12 um | die 136.5 x 98.3 um (1.389, within 1.382 to 1.414), 13,416 um2 | die 359.1 x 258.4 um (1.39), channels 9.94 and 9.72 um | 08, 09 |
 | SLVT share | <= 28% | 25.8% | 9.7% | 08, 09 |
 | clock insertion / skew | balanced across levels | 295 ps / 28 ps | 510 ps / 28 ps; slices' flops 14 to 23 ps early at SS, 2 to 7 ps late at FF | 08, 09 |
 | cells | plan 62,000 slice, 25,000 top | 25,851 logic, 32,137 placed | 5,778 logic, 11,698 placed | 08, 09 |
