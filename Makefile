@@ -52,6 +52,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
 
 # CONTENT STAMPS
 # Each stage has a stamp that holds a hash of its inputs and settings. The stamp is rewritten

@@ -14,8 +14,8 @@ stream. Kit: ASAP7, 1.05 GHz (952 ps).
 **Status: not signed off as a whole.** The slice is signed off; the top is open
 on one item. Both levels run from RTL to GDS at full size. The whole sign-off run of `ldr_slice` says
 `SIGNOFF PASS` (run 08). The top's run passes 28 checks, `levels` among them, and fails only the static drop on VSS (2.62% against 2.5%), which `signoff/pending` lists. RTL freeze is declared at commit 1f28671
-(see below). The ECN-aware ECO and the hand-off views of both revisions are not
-done.
+(see below). The ECN-aware ECO is not done. The hand-off views of the base
+revision are built by `make handoff`, and those of the ECO revision are not.
 
 ## Targets and results
 
@@ -61,7 +61,7 @@ floorplans are sized from the measured area.
   which one clean-up round clears; a larger netlist change may need more room.
 - The register files draw 8.8 mW each in the workload (Liberty power plus the
   locked 3 mW) against the 3 mW the plan assumed.
-- The ECN-aware ECO and the hand-off views of both revisions.
+- The ECN-aware ECO and the hand-off views of its revision.
 
 ## RTL freeze
 
@@ -116,7 +116,10 @@ equivalence proofs, scan shift, flat timing and the target checks, each with
 its bad input. Stages: `make synth-slice floorplan-slice place-slice cts-slice
 route-slice finish-slice eco-slice views-slice` and the same with `-top`.
 `make signoff` builds both levels and runs the whole sign-off on the slice,
-then the top, then the own checks. `make model` runs the Murphi models
+then the top, then the own checks. `make handoff REVISION=base` collects each level's
+hand-off views (GDS, abstract, Liberty and SPEF per corner, netlist, SDC per
+mode, pin order per edge and ECO files) under `build/handoff/base/`, as
+`doc/integration.rst` describes. `make model` runs the Murphi models
 (outside CI, needs the Debian package rumur).
 
 `.ci/run` installs the Debian packages of the shell tools and pytest where they
