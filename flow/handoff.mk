@@ -17,6 +17,9 @@ else
 $(error REVISION is base or eco, not $(REVISION))
 endif
 
+# The bumps come from the top's floorplan, which an ECO leaves in place.
+HANDOFF_BUMP_SOURCE ?= $(TOP)
+
 HANDOFF = $(BUILD)/handoff/$(REVISION)
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
@@ -65,7 +68,8 @@ $(1): $(2)
 	cp $$< $$@
 endef
 
-HANDOFF_COPIES = $(call handoff_files,ldr_slice,$(HANDOFF_SLICE_SOURCE)) $(call handoff_files,ldr_top,$(HANDOFF_TOP_SOURCE))
+HANDOFF_COPIES = $(call handoff_files,ldr_slice,$(HANDOFF_SLICE_SOURCE)) $(call handoff_files,ldr_top,$(HANDOFF_TOP_SOURCE)) \
+	$(foreach rail,VDD VSS,$(HANDOFF)/ldr_top/ldr_top_bumps_$(rail).vsrc<$(HANDOFF_BUMP_SOURCE)/bumps_$(rail).vsrc)
 $(foreach pair,$(HANDOFF_COPIES),$(eval $(call copy_rule,$(firstword $(subst <, ,$(pair))),$(lastword $(subst <, ,$(pair))))))
 
 # PIN ORDER
