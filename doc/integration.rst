@@ -1,22 +1,104 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``ldr_top``. The ports and the
-register map are in the interface note. The block has one instance on the
-chip.
+``ldr_top`` is one hard macro of 359.1 x 258.39 um with four ``ldr_slice``
+blocks inside it. It has two clocks, two asynchronous resets, one supply pair
+and 68 scan chains. These notes are for the chip team that places it. The
+ports and the register map are in the interface note.
+
+Figures come from the sign-off runs of the base revision, run 08 (slice) and
+run 09 (top). Figures marked *estimate* rest on the slice's abstract and timing
+views, or on the register files and SRAMs, which have typical models only.
 
 Neighbours
 ----------
 
 * The packet pipeline sits next to the west edge and drives ``sr_*`` and
-  ``ack_*`` of all four ports. It must register them close to the edge: the
-  block's budget assumes 430 ps outside for each event input and each ready
-  output.
+  ``ack_*`` of all four ports. It must register them close to the edge.
 * The transmit scheduler is across the die, east of the block. It sees
-  ``rq_valid`` and ``rq_data`` 475 ps after the block's clock, and returns
-  ``rq_credit`` with the same budget.
-* The register master sits north, on ``reg_clk`` at 200 MHz, with 2.0 ns each
-  way.
+  ``rq_valid``, ``rq_data`` and ``rq_online`` and returns ``rq_credit``.
+* The register master sits north, on ``reg_clk``.
+
+Clocks
+------
+
+Both clocks enter at the middle of the south edge and are asynchronous to each
+other. Every crossing inside the block goes through the register handshake.
+
+=========  ===========  =========  =============================================
+clock      frequency    period     use
+=========  ===========  =========  =============================================
+clk        1.05 GHz     952 ps     events, requests and all path state
+reg_clk    200 MHz      5,000 ps   register port
+=========  ===========  =========  =============================================
+
+The insertion delay is the mean clock arrival at the registers, from the pin of
+``ldr_top``. The top's tree is balanced to the slices' own trees, so one figure
+serves the whole block.
+
+=========  ======  ===========  ==========  =====================================
+clock      corner  ``ldr_top``  ldr_slice   note
+                                alone
+=========  ======  ===========  ==========  =====================================
+clk        SS      510 ps       295 ps      skew 28 ps at both levels
+clk        TT      357 ps       208 ps
+clk        FF      271 ps       160 ps
+reg_clk    SS      284 ps       123 ps
+reg_clk    TT      201 ps       89 ps
+reg_clk    FF      154 ps       70 ps
+=========  ======  ===========  ==========  =====================================
+
+Flat timing across both levels (run 09) puts the slices' registers 14 to 23 ps
+before the top's at SS and 2 to 7 ps after them at FF. The register files sit
+on the same tree as the flops. Their arrivals at SS and FF are *estimates*,
+since their timing is typical at every corner.
+
+Port budgets
+------------
+
+Each budget is the part of the period that the chip owns outside the block,
+counted from the mean clock arrival at the block's registers. The chip's
+registers at the far end must therefore be clocked with the insertion delays
+above. Every minimum delay is 0. Inputs are driven by a ``BUFx4_ASAP7_75t_R``
+and outputs see 10 fF. The uncertainty is 30 ps for setup and 8 ps for hold.
+
+=======================================================  ====  =======  ========  ========
+ports                                                    dir   clock    outside   inside
+=======================================================  ====  =======  ========  ========
+``sr_valid``, ``sr_data``, ``ack_valid``, ``ack_data``   in    clk      430 ps    522 ps
+``sr_ready``, ``ack_ready``                              out   clk      430 ps    522 ps
+``rq_credit``                                            in    clk      475 ps    477 ps
+``rq_valid``, ``rq_data``, ``rq_online``                 out   clk      475 ps    477 ps
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``  in    reg_clk  2,000 ps  3,000 ps
+``reg_ack``, ``reg_rdata``                               out   reg_clk  2,000 ps  3,000 ps
+``scan_en``, ``scan_mode``, ``scan_in`` of clk chains    in    clk      430 ps    522 ps
+``scan_out`` of clk chains                               out   clk      430 ps    522 ps
+``scan_in``, ``scan_out`` of chains 15, 31, 47, 63, 67   both  reg_clk  2,000 ps  3,000 ps
+=======================================================  ====  =======  ========  ========
+
+Setup has +41.8 ps at SS in the top's run (an *estimate*, on the slice's views)
+and +3.8 ps in flat timing, which is the reference. Hold has +9.3 ps in the
+top's run and +9.6 ps at FF in flat timing.
+
+The SDC of each mode is handed off as written. Both source the sign-off
+command's ``sdc.tcl`` for ``at_mean_arrival``, which the chip's timer needs as
+well, or the chip team must replace those two lines with its own clock
+reference.
+
+Resets
+------
+
+* ``rst_n`` resets ``clk`` logic and ``reg_rst_n`` the register domain, both
+  levels. Both are active low and asynchronous at the pins, and each enters a
+  synchronizer in every level.
+* Each is held low for at least 8 cycles of its clock, alone or together, and
+  both clocks must run while either reset is low.
+* A pin's wire to the first synchronizer stage is bounded to one period of its
+  clock (952 ps and 5,000 ps). Hold does not apply there.
+* ``sr_ready`` and ``ack_ready`` rise at most 140 cycles after ``rst_n`` rises,
+  once the path state is initialized. Until then no record or ACK is taken.
+* When the block is reset alone, ``rq_online`` falls. The scheduler must then
+  treat every slot as free again (see below).
 
 Scheduler rules
 ---------------
@@ -26,47 +108,130 @@ returned:
 
 * ``rq_credit`` stays low while the scheduler sees ``rq_online`` low.
 * From the first edge at which it sees ``rq_online`` high, it returns each free
-  slot exactly once, one per cycle, then one credit for each slot that it frees.
+  slot once, one per cycle, then one credit for each slot that it frees.
 * It returns at most 255 credits in all.
-* When the block is reset alone, ``rq_online`` falls, and the scheduler must
-  treat every slot as free again and repeat the rule above once ``rq_online``
-  rises.
 
 The scheduler may hold a replay slot for up to 17 cycles after the ACK that
 caused the request. The block's own latency is 11 cycles without contention.
 
-Clocks and resets
------------------
-
-* ``clk`` at 1.05 GHz and ``reg_clk`` at 200 MHz, asynchronous. Both must run
-  while either reset is low.
-* ``rst_n`` and ``reg_rst_n`` are active low, asynchronous at the pins, and
-  each is held low for at least 8 cycles of its clock. They may be applied
-  alone or together.
-* ``sr_ready`` and ``ack_ready`` rise at most 140 cycles after ``rst_n`` rises,
-  once the path state is initialized. Until then the packet pipeline must
-  expect no record or ACK to be taken.
-
-Test
+Scan
 ----
 
 ``scan_mode`` bypasses the reset synchronizers and ``scan_en`` selects shift.
-The block has 68 chains: 16 in each slice and 4 in the top's own logic. Shift
-runs at 100 MHz on both clocks. In functional use both inputs are tied low.
+Shift runs at 100 MHz on both clocks, with the shift SDC. In functional use
+both inputs are tied low. No chain mixes clocks, and every flop inverts its
+data, so a chain's output is its input inverted once per flop.
 
-Physical
---------
+===================  ==============  ========  ===================
+chains               level           clock     flops each
+===================  ==============  ========  ===================
+16p to 16p+14        slice p         clk       196 or 197
+16p+15               slice p         reg_clk   64
+64 to 66             top             clk       827 or 828
+67                   top             reg_clk   168
+===================  ==============  ========  ===================
 
-* Pins: events west, requests and credit east, register port north, clock,
-  reset and scan south.
-* Signals use M1 to M7. M8 and M9 carry power and must be joined to the chip's
-  mesh at the bump array described in the top's floorplan note.
-* The four slices are placed R0. They must not be mirrored, since mirroring
-  would move their event or register edges.
+The longest chain takes 828 shift cycles, 8.3 us at 100 MHz.
 
-Views
+Pins
+----
+
+Signal pins use M4 to M7 at the edges. The order of each edge is generated with
+the hand-off views (``pins/ldr_top_<edge>.txt``, see below). Each line gives the
+pin's place from the south or west end, its direction, layer and centre in um.
+``scripts/pin_order.py`` writes these files from the final DEF and fails if the
+abstract does not hold the same pins at the same places.
+
+=======  ====  =======  ======================================================
+edge     pins  layers   pins
+=======  ====  =======  ======================================================
+west     528   M4, M6   ``sr_*`` and ``ack_*`` of all four ports
+east     99    M4       ``rq_*``
+north    83    M5       register port
+south    142   M5, M7   clocks, resets, scan controls and all 68 chains
+=======  ====  =======  ======================================================
+
+Each bus runs in bit order from the south or west end. On the west edge the
+ports lie at the heights of their slices' event pins, ports 0 and 2 on M4 and
+ports 1 and 3 on M6 above them, so the two ports of a slice row overlap in
+height. On the south edge the scan pins lie under the slices' own scan pins,
+so the chains of the two slices of a column interleave in the same way.
+
+Power
 -----
 
-The hand-off views of each revision are built by ``make views``: GDS, LEF,
-Liberty for the slow, typical and fast corners, the netlist, SPEF and the SDC
-of each mode, for both levels. The views are not built yet (see the README).
+The block has one supply pair, VDD and VSS, at 0.7 V. Its grid has rails on M1
+and M2, straps on M5 to M7, and M8 and M9 straps of 1.6 um every 7.0 um with
+VDD and VSS 3.5 um apart. M8 and M9 carry supply only, so the chip must not run
+signals over the block on them. The slices take M1 to M5, with their supply
+pins on M5, which the top joins from M6.
+
+The chip joins the block at M9, through the bump array of the top's floorplan
+note: 70 bumps per rail, 35 um apart, the rails staggered by 17.5 um, each
+with a 16 um pad inside the die. The bump centres are handed off as
+``ldr_top_bumps_VDD.vsrc`` and ``ldr_top_bumps_VSS.vsrc`` (x and y of the
+centre, pad size in um, and the voltage, one bump a line). The block's
+analysis feeds every bump ideally at the M9 straps under its pad, so the drop
+above the bumps belongs to the chip.
+
+Static drop is shared as follows, in percent of 0.7 V:
+
+===========  ====================================  ======  ==============  ============
+level        from, to                              limit   VDD, VSS        run
+===========  ====================================  ======  ==============  ============
+chip         package to the bumps                  chip's  not analysed
+ldr_top      bumps to its cells and slice pins     2.5     2.30, 2.62      09, estimate
+ldr_slice    M5 pins to its cells and macros       0.5     0.42, 0.46      08, estimate
+===========  ====================================  ======  ==============  ============
+
+The top's VSS drop misses its limit inside slice 2 and is open. Both drop
+figures are *estimates*, because 114.2 mW of each slice's 128.6 mW is drawn by
+the register files, whose power comes from a typical model. The block draws
+540.6 mW in the bench's workload (an *estimate* for the same reason).
+
+Hand-off views
+--------------
+
+``make handoff REVISION=base`` builds the views of both levels under
+``build/handoff/base/<level>/``, and ``MANIFEST.txt`` beside them lists every
+file with its checksum and the commit. Each level has:
+
+=================================================  ===============================================
+file                                               content
+=================================================  ===============================================
+``<level>.gds``                                    final layout, cells and macros merged
+``<level>.lef``                                    abstract with pins and blockages
+``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``       timing model per corner
+``<level>.v``                                      final netlist
+``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``    parasitics per corner name
+``<level>_func.sdc``, ``<level>_shift.sdc``        constraints of each mode
+``pins/<level>_<edge>.txt``                        pin order of each edge
+``eco/``                                           the revision's ECO files, or ``NONE.txt``
+=================================================  ===============================================
+
+The top adds its bump lists. Each timing model is written in a session of its
+own from the routed layout and its SPEF. Note the following about the views:
+
+* The kit has one set of extraction rules, so the three SPEF files of a level
+  are the same extraction under each corner's name.
+* The register files and SRAMs have typical timing at every corner, so every
+  timing model that contains them is an *estimate* at SS and FF.
+* The timing models leave out exceptions given with ``-through`` or ``-to``.
+  A model can be tighter than the block on paths that those exceptions relax.
+* The kit ships no layout for the register files and SRAMs, which stay empty
+  cells in the GDS.
+* The base revision has no ECO files.
+
+ECO revision
+------------
+
+The ECN-aware revision is a functional ECO on the base layout. It makes
+``ECN_LIMIT`` (register 0x00A of each slice, 8 bits, which reads 0 in the base
+revision) take effect, and it changes the threshold's next value in two ways,
+by a comparison with that limit and by a halved step. The base revision keeps
++97.7 ps on that path (run 08) for these changes, against the 50 ps that the
+plan asks. Its views are built with ``make handoff REVISION=eco`` from
+``build/eco/slice`` and ``build/eco/ldr_top``, with its ECO files in ``eco/``.
+Its figures (insertion delays, budgets met, drop and the pin lists) will be
+filled in here once that revision is signed off. No pin, clock or supply
+change is planned.
