@@ -1,0 +1,707 @@
+ECO revision of the bench, the reference models and their tests: ECN_LIMIT, step 5 without ECN-echoed offsets, the halved rising step, and the ecn_* runs.
+
+diff --git a/model/ldr_ref.py b/model/ldr_ref.py
+index ea58c93..fd70102 100644
+--- a/model/ldr_ref.py
++++ b/model/ldr_ref.py
+@@ -63,14 +63,13 @@ SLICE_REGISTERS = {
+     0x007: ("THR_DECAY", 6, 0x01),
+     0x008: ("PROBE_MARGIN", 4, 1),
+     0x009: ("REPLAY_TIMEOUT", 16, 0x1000),
+-    0x00A: ("ECN_LIMIT", 8, 0),
++    0x00A: ("ECN_LIMIT", 8, 0xFF),
+     0x010: ("SEND_OVERRUN_COUNT", 16, 0),
+     0x011: ("ACK_OUTSIDE_COUNT", 16, 0),
+     0x012: ("REQUEST_DROP_COUNT", 16, 0),
+ }
+ 
+ COUNTERS = ("SEND_OVERRUN_COUNT", "ACK_OUTSIDE_COUNT", "REQUEST_DROP_COUNT")
+-RESERVED = ("ECN_LIMIT",)
+ 
+ 
+ class SliceRegisters:
+@@ -96,7 +95,7 @@ class SliceRegisters:
+         name, width, _ = entry
+         if name in COUNTERS:
+             self.values[name] = 0
+-        elif name not in RESERVED:
++        else:
+             self.values[name] = data & ((1 << width) - 1)
+ 
+     def count(self, name):
+@@ -278,10 +277,14 @@ class Slice:
+                 sent = self.ring[path][(state.base + k) % WINDOW]
+                 result.samples.append(stamp_age(stamp, sent))
+ 
+-        # reordering depth
++        # reordering depth, without the offsets whose ring slot the ACK reports with ECN echo
+         h_old = state.recv.bit_length() - 1
++        marked = sack & ecn
+         reorder = 0
+         for k in range(WINDOW):
++            lane = (k - delta) % WINDOW
++            if marked >> lane & 1:
++                continue
+             if new >> k & 1 and not state.repl >> k & 1 and k < h_old:
+                 reorder = max(reorder, h_old - k)
+ 
+@@ -294,6 +297,7 @@ class Slice:
+         state.hw = max(max(hw_pre, ack_hi) - advance, 0)
+ 
+         # filter
++        ecn_before = state.ecn_frac
+         if result.samples:
+             latest = result.samples[-1]
+             first = state.min_rtt == STAMP_MASK
+@@ -307,16 +311,18 @@ class Slice:
+                 spread = min(abs(error), 0x3FFF)
+                 state.rttvar = state.rttvar + shift_floor(spread - state.rttvar, regs["RTTVAR_GAIN"])
+         if sack:
+-            marked = popcount(sack & ecn)
+-            fraction = min(255, (256 * marked) // popcount(sack))
++            fraction = min(255, (256 * popcount(marked)) // popcount(sack))
+             state.ecn_frac = state.ecn_frac + shift_floor(fraction - state.ecn_frac, regs["ECN_GAIN"])
+         if reorder > 0:
+             state.reorder = reorder
+ 
+-        # threshold
++        # threshold, with the rising step halved on a path marked above ECN_LIMIT
+         whole = state.thr >> 2
++        step = regs["THR_STEP"]
++        if ecn_before > regs["ECN_LIMIT"]:
++            step >>= 1
+         if reorder > whole:
+-            state.thr = min(regs["THR_MAX"], max(regs["THR_MIN"], state.thr + regs["THR_STEP"]))
++            state.thr = min(regs["THR_MAX"], max(regs["THR_MIN"], state.thr + step))
+         elif new:
+             state.thr = min(regs["THR_MAX"], max(regs["THR_MIN"], max(state.thr - regs["THR_DECAY"], 0)))
+ 
+diff --git a/tb/README.rst b/tb/README.rst
+index 6570252..d9d5b70 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -109,7 +109,7 @@ overrun and outside in one ACK                The overrun may or may not be coun
+ Runs
+ ----
+ 
+-All twelve runs take about 8 seconds together in Verilator, after a build of
++The twelve runs of the base revision take about 8 seconds together in Verilator, after a build of
+ about 40 seconds. Six of them end with directed cases, scripted event by event,
+ once their random part has drained. A case that depends on the path's state
+ between its ACKs is placed clear of the path's next scrub event.
+@@ -186,8 +186,26 @@ plusargs                                                                   check
+ ``+test=random +seed=11``, ``+seed=12``, ``+seed=13``                      seven phases of random paths, losses, reordering, overruns,   all
+                                                                            outside ACKs, credit hold-ups, register writes, bank flips,
+                                                                            table writes and resets of either domain
++``+test=ecn_lanes +seed=21``                                               on every port, a late ACK of offsets 0 and 1 after offset 3,
++                                                                           with ECN echo on the deeper lane, on the shallower one, on
++                                                                           every lane, without sack, from ACKs two below, one below and
++                                                                           one above the base (bit 15 clear and set); the replay that
++                                                                           follows shows whether the threshold rose
++``+test=ecn_limit +seed=22``                                               ECN_GAIN 0 and fractions of 128, 85, 192 and 19 one below,
++                                                                           equal to and one above ECN_LIMIT; a late ACK whose own
++                                                                           fraction of 219 must not count
++``+test=ecn_ends +seed=23``                                                ECN_LIMIT 0 with fractions 0, 1 and 255, ECN_LIMIT 255 with
++                                                                           255; THR_STEP 1 and 7 at both limits
++``+test=ecn_write +seed=24``                                               marked traffic with reordering while ECN_LIMIT is written
++                                                                           at random; late ACKs 0 to 40 cycles into a write, either
++                                                                           value; the new value after the write
+ =========================================================================  ============================================================  ===========
+ 
++The four ``ecn_*`` runs belong to the ECO revision. Each case of the first
++three compares the replay bitmap that follows the late ACK with the value
++worked out by hand, besides the model, and fails if any request of the run was
++accepted loosely.
++
+ The run with the workload also gives the activity for power.
+ 
+ Reduced lane count
+@@ -240,7 +258,6 @@ Some path state is kept by the slice but read back by no port or register, so
+ the bench cannot check it:
+ 
+ * ``rttvar``, which feeds only its own update,
+-* ``ecn_frac``, which only the reserved ECN_LIMIT would use,
+ * ``reorder``, since the threshold rises on the hole depths.
+ 
+ The ring stamp of the send writer matters only while a ring write is enabled.
+diff --git a/tb/ldr_ref_pkg.sv b/tb/ldr_ref_pkg.sv
+index e981d90..d8f22ec 100644
+--- a/tb/ldr_ref_pkg.sv
++++ b/tb/ldr_ref_pkg.sv
+@@ -29,6 +29,7 @@ package ldr_ref_pkg;
+     bit [5:0]  thr_decay;
+     bit [3:0]  probe_margin;
+     bit [15:0] replay_timeout;
++    bit [7:0]  ecn_limit;
+   } regs_t;
+ 
+   typedef struct packed {
+@@ -96,7 +97,7 @@ package ldr_ref_pkg;
+   localparam regs_t REGS_RESET = '{
+     srtt_gain: 3'd3, rttvar_gain: 3'd2, ecn_gain: 3'd4,
+     thr_min: 6'h08, thr_max: 6'h30, thr_init: 6'h0C, thr_step: 6'h08, thr_decay: 6'h01,
+-    probe_margin: 4'd1, replay_timeout: 16'h1000
++    probe_margin: 4'd1, replay_timeout: 16'h1000, ecn_limit: 8'hFF
+   };
+ 
+   // A request can only be dropped when the slice's merge credits and FIFO are used up
+@@ -197,7 +198,7 @@ package ldr_ref_pkg;
+                                      bit [255:0] ring, bit [15:0] fresh, regs_t r);
+     step_t o;
+     path_t n;
+-    int hw_pre, delta, ack_hi, adv, h_old, reorder_depth, t, hw_next;
++    int hw_pre, delta, ack_hi, adv, h_old, reorder_depth, t, hw_next, rise;
+     bit [15:0] acked, fresh_mask, rm, sample, sample_last, sample_min;
+     bit have_sample, overrun;
+     o = '0;
+@@ -255,10 +256,13 @@ package ldr_ref_pkg;
+       end
+     end
+ 
+-    // 5 reordering
++    // 5 reordering, without the offsets whose ring slot the ACK reports with ECN echo
+     reorder_depth = 0;
+     h_old = top_bit(p.recv);
+     for (int k = 0; k < 16; k++) begin
++      int lane;
++      lane = (k - delta) & 15;
++      if (a.sack[lane] && a.ecn[lane]) continue;
+       if (fresh_mask[k] && !p.repl[k] && k < h_old && h_old - k > reorder_depth) reorder_depth = h_old - k;
+     end
+ 
+@@ -298,10 +302,12 @@ package ldr_ref_pkg;
+     end
+     if (reorder_depth > 0) n.reorder = 4'(reorder_depth);
+ 
+-    // 8 threshold
++    // 8 threshold, with the rising step halved on a path marked above ECN_LIMIT
+     t = int'(p.thr[5:2]);
++    rise = int'(r.thr_step);
++    if (p.ecn_frac > r.ecn_limit) rise = rise >> 1;
+     if (reorder_depth > t) begin
+-      n.thr = thr_clamp(int'(p.thr) + int'(r.thr_step), r);
++      n.thr = thr_clamp(int'(p.thr) + rise, r);
+     end else if (fresh_mask != 0) begin
+       int lowered;
+       lowered = int'(p.thr) - int'(r.thr_decay);
+@@ -473,6 +479,7 @@ package ldr_ref_pkg;
+     bit resimulated;                   // a drop changed the predictions
+     int kind_count[4];
+     int thr_raises;
++    int halved_raises;                 // raises on a path marked above ECN_LIMIT
+     int scrub_matches;                 // requests formed by scrub events, seen at the output
+     bit last_from_scrub;
+     int scrub_replays;
+@@ -601,6 +608,8 @@ package ldr_ref_pkg;
+       if (e.outstanding >= DROP_MIN_OUTSTANDING && !was_unset) drop_count.count(cycle, 0);
+       st[e.path] = o.next;
+       if (e.is_ack && !was_unset && !o.next.unset && o.next.thr > e.pre.thr && o.next.reorder != 0) thr_raises++;
++    if (e.is_ack && !was_unset && !o.next.unset && o.next.thr > e.pre.thr && e.pre.ecn_frac > e.regs.ecn_limit)
++      halved_raises++;
+       if (was_unset && !o.next.unset) reopens++;
+       if (o.next.unset && !was_unset && taint[e.path]) clear_taint(e.path, cycle);
+       if (o.has_req && !taint[e.path]) begin
+diff --git a/tb/ldr_tb.sv b/tb/ldr_tb.sv
+index 805fc8d..66d3a42 100644
+--- a/tb/ldr_tb.sv
++++ b/tb/ldr_tb.sv
+@@ -180,6 +180,7 @@ module ldr_tb;
+   int marker_replays[4];
+   int reg_reads = 0;
+   int reg_writes = 0;
++  bit [15:0] last_replay[4][256];      // bitmap of the latest replay of each path
+   bit print_latency = 0;
+ 
+   // HELPERS
+@@ -205,6 +206,7 @@ module ldr_tb;
+       7: n.thr_decay = v[5:0];
+       8: n.probe_margin = v[3:0];
+       9: n.replay_timeout = v[15:0];
++      10: n.ecn_limit = v[7:0];
+       default: ;
+     endcase
+     return n;
+@@ -222,6 +224,7 @@ module ldr_tb;
+       7: return 32'(r.thr_decay);
+       8: return 32'(r.probe_margin);
+       9: return 32'(r.replay_timeout);
++      10: return 32'(r.ecn_limit);
+       default: return 32'd0;
+     endcase
+   endfunction
+@@ -454,6 +457,7 @@ module ldr_tb;
+     end
+     if (port == replay_count_port && r.path == replay_count_path && kind == REQ_REPLAY) replay_count++;
+     if (r.path == marker_path && kind == REQ_REPLAY) marker_replays[port]++;
++    if (kind == REQ_REPLAY) last_replay[port][r.path] = bitmap;
+     last_out_port = port;
+     transport[port].replay_request(r);
+   endfunction
+@@ -663,7 +667,7 @@ module ldr_tb;
+     sel = addr[15:13];
+     if (sel < 4) begin
+       idx = addr[12:0];
+-      if (idx <= 9) begin
++      if (idx <= 'hA) begin
+         if (sh_unresolved[sel] && idx != sh_idx[sel])
+           fail($sformatf("bench: register %0h of slice %0d written before %0h was read back", idx, sel, sh_idx[sel]));
+         sh_alt[sel] = regs_set(sh_val[sel], idx, data);
+@@ -702,7 +706,7 @@ module ldr_tb;
+     sel = addr[15:13];
+     if (sel < 4) begin
+       idx = addr[12:0];
+-      if (idx <= 9) begin
++      if (idx <= 'hA) begin
+         if (!sh_unresolved[sel]) sh_win_end[sel] = ack_edge + 16;
+       end else if (idx >= 'h10 && idx <= 'h12) begin
+         counter_of(sel, idx).clear_end(ack_edge);
+@@ -735,7 +739,7 @@ module ldr_tb;
+   function automatic void write_abandoned(bit [15:0] addr, bit [31:0] data);
+     int sel, idx;
+     sel = addr[15:13];
+-    if (sel < 4 && addr[12:0] <= 9) begin
++    if (sel < 4 && addr[12:0] <= 'hA) begin
+       sh_unresolved[sel] = 1;
+     end else if (sel == 4 && addr[12:0] == 0) begin
+       bank_unresolved = 1;
+@@ -758,7 +762,7 @@ module ldr_tb;
+     end
+     if (sel < 4) begin
+       idx = addr[12:0];
+-      if (idx <= 9) begin
++      if (idx <= 'hA) begin
+         bit [31:0] now_value, other_value;
+         now_value = regs_get(sh_val[sel], idx);
+         other_value = regs_get(sh_alt[sel], idx);
+@@ -930,7 +934,7 @@ module ldr_tb;
+   endtask
+ 
+   function automatic bit model_affecting(bit [15:0] addr);
+-    if (addr[15:13] < 4) return addr[12:0] <= 9 || (addr[12:0] >= 'h10 && addr[12:0] <= 'h12);
++    if (addr[15:13] < 4) return addr[12:0] <= 'hA || (addr[12:0] >= 'h10 && addr[12:0] <= 'h12);
+     return addr[15:13] == 4 && addr[12:8] == 0 && (addr[7:0] == 0 || addr[7:0] == 4);
+   endfunction
+ 
+@@ -940,7 +944,7 @@ module ldr_tb;
+     bit done;
+     int req_edge, ack_edge;
+     if (model_affecting(addr)) begin
+-      if (addr[15:13] < 4 && addr[12:0] <= 9)
++      if (addr[15:13] < 4 && addr[12:0] <= 'hA)
+         while (sh_win_end[addr[15:13]] >= 0 && !sh_unresolved[addr[15:13]]) @(posedge reg_clk);
+       write_announce(addr, data);
+       repeat (lead) @(posedge reg_clk);
+@@ -1838,8 +1842,8 @@ module ldr_tb;
+     // Configuration under traffic: each field, bits above its width, then the value back
+     for (int p = 0; p < 4; p++) traffic(p, 0, 16, 1, 80, 70, 20000, 30, 80, 10);
+     for (int s = 0; s < 4; s++) begin
+-      for (int idx = 0; idx <= 9; idx++) begin
+-        if (s != 0 && idx != s + 2 && idx != 9) continue;
++      for (int idx = 0; idx <= 'hA; idx++) begin
++        if (s != 0 && idx != s + 2 && idx < 9) continue;
+         reg_rd(slice_reg(s, idx), keep);
+         reg_wr_rd(slice_reg(s, idx), rng.next());
+         reg_wr_rd(slice_reg(s, idx), keep);
+@@ -2120,7 +2124,7 @@ module ldr_tb;
+ 
+     // A request left from the random start must not have landed as a write
+     for (int s = 0; s < 4; s++)
+-      for (int idx = 0; idx <= 9; idx++) reg_rd(slice_reg(s, idx), value);
++      for (int idx = 0; idx <= 'hA; idx++) reg_rd(slice_reg(s, idx), value);
+     for (int idx = 0; idx <= 6; idx++) reg_rd(top_reg(idx), value);
+     for (int p = 0; p < 4; p++) begin
+       traffic(p, 8 * p, 16, 1, 80, 70, 20000, 30, 80, 10);
+@@ -2172,7 +2176,7 @@ module ldr_tb;
+   task automatic random_config(int s);
+     int idx;
+     bit [31:0] data;
+-    idx = rng.range(0, 9);
++    idx = rng.range(0, 10);
+     case (idx)
+       0, 1, 2: data = 32'(rng.range(0, 7));
+       3: data = 32'(rng.range(0, 16));
+@@ -2181,7 +2185,8 @@ module ldr_tb;
+       6: data = 32'(rng.range(0, 16));
+       7: data = 32'(rng.range(0, 4));
+       8: data = 32'(rng.range(0, 4));
+-      default: data = 32'(rng.range(128, 8192));
++      9: data = 32'(rng.range(128, 8192));
++      default: data = 32'(rng.range(0, 255));
+     endcase
+     reg_wr_rd(slice_reg(s, idx), data);
+   endtask
+@@ -2237,6 +2242,219 @@ module ldr_tb;
+     check_counters();
+   endtask
+ 
++  // ECN CASES
++  // Offset 3 arrives first and offsets 0 and 1 late, which raises the threshold from 2.75 unless
++  // the late ACK's ECN marks or the halved step prevent it. An ACK of offset 8 then leaves holes of
++  // depth 6, 4, 3, 2 and 1 above base + 2, and its replay shows the threshold: bitmap 0x1 at
++  // 4.x, 0x5 at 3.x, 0xD at 2.x.
++  task automatic ecn_case(int p, int path, int first_delta, bit [15:0] first_sack, bit [15:0] first_ecn,
++                          int late_delta, bit [15:0] late_sack, bit [15:0] late_ecn, bit [15:0] expected,
++                          int late_gap = 3, bit [15:0] other = 16'h0);
++    bit [23:0] base;
++    int t;
++    open_path(p, path, base, path % 16);
++    t = clear_of_scrub(p, path, edge_no + 2, 24 + late_gap);
++    for (int i = 0; i < 10; i++) script_record(p, t + i, path, base + 24'(i), stamp(p, t + i));
++    t += 12;
++    last_replay[p][path] = '0;
++    script_ack(p, t, path, base + 24'(first_delta), first_sack, first_ecn, stamp(p, t));
++    t += late_gap;
++    script_ack(p, t, path, base + 24'(late_delta), late_sack, late_ecn, stamp(p, t));
++    script_ack(p, t + 3, path, base + 24'd2, 16'h0040, 16'h0, stamp(p, t + 3));
++    script_ack(p, t + 6, path, base + 24'd18, 16'h0, 16'h0, stamp(p, t + 6));
++    wait_scripts(p, 30);
++    if (last_replay[p][path] != expected && (other == 0 || last_replay[p][path] != other))
++      fail($sformatf("port %0d path %0d: replay bitmap %h after the late ACK, expected %h%s", p, path,
++                     last_replay[p][path], expected, (other == 0) ? "" : $sformatf(" or %h", other)));
++  endtask
++
++  task automatic ecn_setting(int idx, bit [31:0] value);
++    for (int s = 0; s < 4; s++) reg_wr_rd(slice_reg(s, idx), value);
++    wait_cycles(30);
++  endtask
++
++  // Directed ECN runs are checked exactly: no path may be left to the loose check
++  task automatic ecn_exact_check(string run);
++    drain(2000);
++    check_counters();
++    if (out_loose != 0) fail($sformatf("%s run accepted %0d requests loosely", run, out_loose));
++    if (out_exact == 0) fail($sformatf("%s run checked no request", run));
++  endtask
++
++  // RUN: ECN MARKS IN THE REORDERING DEPTH
++  task automatic run_ecn_lanes();
++    start_up(0);
++    transport_quiet();
++    for (int p = 0; p < 4; p++) begin
++      int path;
++      path = 16 * p;
++      // The marked lane of offset 0 is left out, and offset 1 alone gives depth 2
++      ecn_case(p, path + 0, 0, 16'h0008, 16'h0, 0, 16'h0003, 16'h0001, 16'h000D);
++      // The same lanes seen from an ACK two below the base
++      ecn_case(p, path + 1, 0, 16'h0008, 16'h0, -2, 16'h000C, 16'h0004, 16'h000D);
++      // From one above, offset 0 is acknowledged by base_psn and its bit 15 is clear, so it counts
++      ecn_case(p, path + 2, 0, 16'h0008, 16'h0, 1, 16'h0001, 16'h0001, 16'h0001);
++      // With bits 15 set in sack and ecn, offset 0 shares the ring slot of the mark and is left out
++      ecn_case(p, path + 3, 0, 16'h0008, 16'h0, 1, 16'h8001, 16'h8001, 16'h000D);
++      // A mark on the shallower lane leaves the raise
++      ecn_case(p, path + 4, 0, 16'h0008, 16'h0, 0, 16'h0003, 16'h0002, 16'h0001);
++      // ECN echo without the sack bit is no mark
++      ecn_case(p, path + 5, 0, 16'h0008, 16'h0, 0, 16'h0003, 16'hFFFC, 16'h0001);
++      // Marks on every lane of an ACK one below: offsets 0 and 1 from bits 1 and 2
++      ecn_case(p, path + 6, 0, 16'h0008, 16'h0, -1, 16'h0006, 16'hFFFF, 16'h000D);
++    end
++    ecn_exact_check("ecn_lanes");
++  endtask
++
++  // RUN: ECN FRACTION AGAINST ECN_LIMIT
++  // With ECN_GAIN at 0 the first ACK sets ecn_frac to its own fraction F, from d marked or unmarked
++  // bits below the base and the bit of offset 3. The late ACK of the cases at and below the limit
++  // carries a fraction of 219, which must not count, since step 8 uses ecn_frac before the ACK.
++  task automatic run_ecn_limit();
++    int olds[4];
++    int marks[4];
++    start_up(0);
++    transport_quiet();
++    olds = '{1, 2, 3, 12};
++    marks = '{1, 1, 3, 1};
++    ecn_setting(2, 32'd0);
++    for (int p = 0; p < 4; p++) begin
++      int d, fraction;
++      bit [15:0] first_sack, first_ecn;
++      d = olds[p];
++      fraction = 256 * marks[p] / (d + 1);
++      first_sack = 16'((32'h1 << d) - 1) | 16'(32'h8 << d);
++      first_ecn = 16'((32'h1 << marks[p]) - 1);
++      for (int rel = -1; rel <= 1; rel++) begin
++        reg_wr_rd(slice_reg(p, 'hA), 32'(fraction - rel));
++        wait_cycles(30);
++        if (rel < 1)
++          ecn_case(p, 100 + 4 * p + rel + 1, -d, first_sack, first_ecn, -12, 16'h3FFF, 16'h0FFF, 16'h0001);
++        else
++          ecn_case(p, 100 + 4 * p + rel + 1, -d, first_sack, first_ecn, 0, 16'h0003, 16'h0, 16'h0005);
++      end
++    end
++    ecn_exact_check("ecn_limit");
++  endtask
++
++  // RUN: ECN_LIMIT AT 0 AND 255, AND THE ROUNDING OF THE HALVED STEP
++  task automatic run_ecn_ends();
++    start_up(0);
++    transport_quiet();
++    ecn_setting('hA, 32'd0);
++    for (int p = 0; p < 4; p++) begin
++      // No mark: the full step even at a limit of 0
++      ecn_case(p, 140 + p, 0, 16'h0008, 16'hFFF0, 0, 16'h0003, 16'h0, 16'h0001);
++      // One mark in 13 with ECN_GAIN 4 gives a fraction of 1
++      ecn_case(p, 144 + p, -12, 16'h8FFF, 16'h0001, 0, 16'h0003, 16'h0, 16'h0005);
++    end
++    ecn_setting(2, 32'd0);
++    for (int p = 0; p < 4; p++) ecn_case(p, 148 + p, -3, 16'h0047, 16'h0047, 0, 16'h0003, 16'h0, 16'h0005);
++    ecn_setting('hA, 32'd255);
++    for (int p = 0; p < 4; p++) ecn_case(p, 152 + p, -3, 16'h0047, 16'h0047, 0, 16'h0003, 16'h0, 16'h0001);
++
++    // A step of 1 halves to 0, which holds the threshold at 2.75 where the full step gives 3.0
++    ecn_setting(6, 32'd1);
++    for (int p = 0; p < 4; p++) ecn_case(p, 156 + p, -3, 16'h0047, 16'h0047, 0, 16'h0003, 16'h0, 16'h0005);
++    ecn_setting('hA, 32'd0);
++    for (int p = 0; p < 4; p++) ecn_case(p, 160 + p, -3, 16'h0047, 16'h0047, 0, 16'h0003, 16'h0, 16'h000D);
++
++    // A step of 7 halves to 3, from 2.0 to 2.75, where 4 would reach 3.0
++    ecn_setting(5, 32'd13);
++    ecn_setting(7, 32'd5);
++    ecn_setting(6, 32'd7);
++    for (int p = 0; p < 4; p++) ecn_case(p, 164 + p, -3, 16'h0047, 16'h0047, 0, 16'h0003, 16'h0, 16'h000D);
++    ecn_setting('hA, 32'd255);
++    for (int p = 0; p < 4; p++) ecn_case(p, 168 + p, -3, 16'h0047, 16'h0047, 0, 16'h0003, 16'h0, 16'h0005);
++    ecn_exact_check("ecn_ends");
++  endtask
++
++  // RUN: ECN_LIMIT WRITTEN UNDER TRAFFIC
++  // A late ACK placed 0 to 40 cycles after a write of ECN_LIMIT starts may see either value, and the
++  // case after the write must see the new one.
++  task automatic ecn_write_case(int p, int path, int delay);
++    bit [23:0] base;
++    int t;
++    open_path(p, path, base, path % 16);
++    t = clear_of_scrub(p, path, edge_no + 2, 140);
++    for (int i = 0; i < 10; i++) script_record(p, t + i, path, base + 24'(i), stamp(p, t + i));
++    t += 12;
++    last_replay[p][path] = '0;
++    script_ack(p, t, path, base - 24'd1, 16'h0011, 16'h0001, stamp(p, t));
++    while (edge_no < t + 2) wait_cycles(1);
++    fork
++      reg_wr(slice_reg(p, 'hA), 32'd0);
++      begin
++        wait (reg_req === 1'b1);
++        wait_cycles(delay);
++        t = edge_no + 2;
++        script_ack(p, t, path, base, 16'h0003, 16'h0, stamp(p, t));
++        script_ack(p, t + 3, path, base + 24'd2, 16'h0040, 16'h0, stamp(p, t + 3));
++        script_ack(p, t + 6, path, base + 24'd18, 16'h0, 16'h0, stamp(p, t + 6));
++        wait_scripts(p, 30);
++      end
++    join
++    if (last_replay[p][path] != 16'h0001 && last_replay[p][path] != 16'h0005)
++      fail($sformatf("port %0d path %0d: replay bitmap %h after a late ACK near an ECN_LIMIT write, expected 1 or 5",
++                     p, path, last_replay[p][path]));
++    reg_wr_rd(slice_reg(p, 'hA), 32'd255);
++    wait_cycles(30);
++  endtask
++
++  task automatic run_ecn_write();
++    bit [31:0] value;
++    bit traffic_done;
++    int halved;
++    start_up(0);
++    for (int s = 0; s < 4; s++) begin
++      reg_wr(slice_reg(s, 5), 32'h20);
++      reg_wr(slice_reg(s, 7), 32'h2);
++    end
++
++    // Marked traffic with reordering, and limits moved around the fractions it gives
++    for (int p = 0; p < 4; p++) begin
++      traffic(p, 32 * p, 8, 3, 70, 60, 20000, 30, 80, 100);
++      transport[p].ecn_pct = 30 + 15 * p;
++      transport[p].clock_on = 1;
++    end
++    traffic_done = 0;
++    fork
++      begin
++        wait_cycles(8000);
++        traffic_done = 1;
++      end
++      while (!traffic_done) begin
++        int s;
++        s = rng.range(0, 3);
++        case (rng.range(0, 3))
++          0: reg_wr_rd(slice_reg(s, 'hA), 32'd0);
++          1: reg_wr_rd(slice_reg(s, 'hA), 32'd255);
++          default: reg_wr_rd(slice_reg(s, 'hA), 32'(rng.range(40, 160)));
++        endcase
++        wait_cycles(rng.range(0, 150));
++      end
++    join
++    drain(20000);
++    check_counters();
++    halved = 0;
++    for (int p = 0; p < 4; p++) halved += slice_model[p].halved_raises;
++    $display("threshold raises with the halved step %0d", halved);
++    if (halved == 0) fail("ecn_write run saw no raise with the halved step");
++
++    // Late ACKs around the write, with a fraction of 128 against 255 before and 0 after
++    transport_quiet();
++    ecn_setting(2, 32'd0);
++    for (int p = 0; p < 4; p++)
++      for (int delay = 0; delay <= 40; delay += 4) ecn_write_case(p, 180 + delay / 4, delay);
++    for (int p = 0; p < 4; p++) begin
++      reg_wr_rd(slice_reg(p, 'hA), 32'd0);
++      wait_cycles(30);
++      ecn_case(p, 200, -1, 16'h0011, 16'h0001, 0, 16'h0003, 16'h0, 16'h0005);
++    end
++    drain(2000);
++    check_counters();
++  endtask
++
+   // START
+   initial begin
+     int unsigned watchdog_cycles;
+@@ -2308,6 +2526,10 @@ module ldr_tb;
+       "reset_reg":  run_reset_reg();
+       "reset_both": run_reset_both();
+       "random":     run_random();
++      "ecn_lanes":  run_ecn_lanes();
++      "ecn_limit":  run_ecn_limit();
++      "ecn_ends":   run_ecn_ends();
++      "ecn_write":  run_ecn_write();
+       default: fail($sformatf("unknown run %s", test_name));
+     endcase
+   endtask
+diff --git a/tests/test_ref_model.py b/tests/test_ref_model.py
+index 81359fd..c2a467b 100644
+--- a/tests/test_ref_model.py
++++ b/tests/test_ref_model.py
+@@ -483,3 +483,139 @@ def test_top_reset_with_credits_outstanding():
+     ack = lossy_path(top.slices[0], 5)
+     outputs = [top.clock(acks=[ack if edge == 0 else None, None, None, None]) for edge in range(12)]
+     assert [output.path for output in outputs if output] == [5]
++
++
++# ECN-AWARE THRESHOLD
++
++ECN_GAIN = 0x002
++THR_MIN = 0x003
++THR_MAX = 0x004
++THR_STEP = 0x006
++THR_DECAY = 0x007
++ECN_LIMIT = 0x00A
++OLD_BITS = 12
++MARKED_LATE = (-12, sack_of(range(14)), sack_of(range(12)))
++
++
++def late_hole_path(settings=(), base=100):
++    """Offset 3 of a fresh path acknowledged alone, which leaves the threshold at 2.75."""
++    block = make_slice()
++    for address, value in settings:
++        block.registers.write(address, value)
++    open_path(block, 0, base)
++    send(block, 0, base, 10, lambda psn: psn)
++    return block
++
++
++def late_ack(block, first, late, base=100):
++    """The first ACK, then a late ACK of offsets 0 and 1, then the threshold after it."""
++    delta, sack, ecn = first
++    block.take_ack(0, base + delta, sack, ecn, 500)
++    delta, sack, ecn = late
++    block.take_ack(0, base + delta, sack, ecn, 510)
++    return block.paths[0].thr
++
++
++def first_ack(olds, marks):
++    """olds bits below the base, marks of them with ECN echo, and the bit of offset 3."""
++    return (-olds, sack_of(range(olds)) | 1 << (olds + 3), sack_of(range(marks)))
++
++
++def test_ecn_limit_resets_to_255_and_keeps_eight_bits():
++    block = make_slice()
++    assert block.registers.read(ECN_LIMIT) == 0xFF
++    block.registers.write(ECN_LIMIT, 0x1234)
++    assert block.registers.read(ECN_LIMIT) == 0x34
++    block.reset()
++    assert block.registers.read(ECN_LIMIT) == 0xFF
++
++
++@pytest.mark.parametrize("late, thr", [
++    ((0, 0x0003, 0x0001), 10),         # marked offset 0 left out, decay from 11
++    ((-2, 0x000C, 0x0004), 10),        # the same lanes from two below the base
++    ((1, 0x0001, 0x0001), 19),         # offset 0 below base_psn, bit 15 clear: it counts
++    ((1, 0x8001, 0x8001), 10),         # bit 15 marked falls on the slot of offset 0
++    ((0, 0x0003, 0x0002), 19),         # the shallower lane marked
++    ((0, 0x0003, 0xFFFC), 19),         # ECN echo without sack
++    ((-1, 0x0006, 0xFFFF), 10),        # every lane marked
++    ((0, 0x0003, 0x0000), 19),
++])
++def test_marked_offsets_take_no_part_in_the_reordering_depth(late, thr):
++    block = late_hole_path()
++    assert late_ack(block, (0, 0x0008, 0), late) == thr
++
++
++def test_marked_packet_still_samples_decays_and_counts_in_the_fraction():
++    block = late_hole_path([(ECN_GAIN, 0)])
++    block.take_ack(0, 100, 0x0008, 0, 500)
++    result = block.take_ack(0, 100, 0x0003, 0x0003, 510)
++    state = block.paths[0]
++    assert result.samples == [510 - 100, 510 - 101]
++    assert state.reorder == 0 and state.thr == 10
++    assert state.ecn_frac == 255
++
++
++@pytest.mark.parametrize("olds, marks", [(1, 1), (2, 1), (3, 3), (12, 1)])
++@pytest.mark.parametrize("offset, thr", [(1, 19), (0, 19), (-1, 15)])
++def test_halved_step_only_above_the_limit(olds, marks, offset, thr):
++    fraction = 256 * marks // (olds + 1)
++    block = late_hole_path([(ECN_GAIN, 0), (ECN_LIMIT, fraction + offset)])
++    late = MARKED_LATE if offset >= 0 else (0, 0x0003, 0)
++    assert late_ack(block, first_ack(olds, marks), late) == thr
++
++
++def test_halved_step_uses_the_fraction_before_the_ack():
++    # at the limit before the late ACK, 219 after it: the full step
++    block = late_hole_path([(ECN_GAIN, 0), (ECN_LIMIT, 128)])
++    assert late_ack(block, first_ack(1, 1), MARKED_LATE) == 19
++    assert block.paths[0].ecn_frac == 219
++
++    # above the limit before, 0 after: the halved step
++    block = late_hole_path([(ECN_GAIN, 0), (ECN_LIMIT, 127)])
++    assert late_ack(block, first_ack(1, 1), (0, 0x0003, 0)) == 15
++    assert block.paths[0].ecn_frac == 0
++
++
++@pytest.mark.parametrize("step, full, halved", [(1, 12, 11), (7, 18, 14), (8, 19, 15), (0, 11, 11)])
++def test_halved_step_rounds_down(step, full, halved):
++    every_mark = (-3, 0x0047, 0x0047)
++    for limit, thr in ((255, full), (0, halved)):
++        block = late_hole_path([(ECN_GAIN, 0), (THR_STEP, step), (ECN_LIMIT, limit)])
++        assert late_ack(block, every_mark, (0, 0x0003, 0)) == thr
++
++
++def test_limit_of_zero_halves_any_nonzero_fraction():
++    # one mark in 13 with ECN_GAIN 4 gives a fraction of 1
++    block = late_hole_path([(ECN_LIMIT, 0)])
++    assert late_ack(block, (-OLD_BITS, 0x8FFF, 0x0001), (0, 0x0003, 0)) == 15
++    block = late_hole_path([(ECN_LIMIT, 0)])
++    assert late_ack(block, (0, 0x0008, 0xFFF0), (0, 0x0003, 0)) == 19
++
++
++def test_limit_of_255_never_halves():
++    block = late_hole_path([(ECN_GAIN, 0)])
++    assert late_ack(block, (-3, 0x0047, 0x0047), (0, 0x0003, 0)) == 19
++    assert block.registers.read(ECN_LIMIT) == 0xFF
++
++
++def test_halved_rise_is_clamped_exactly():
++    block = late_hole_path([(ECN_GAIN, 0), (ECN_LIMIT, 0), (THR_MAX, 13)])
++    assert late_ack(block, first_ack(1, 1), (0, 0x0003, 0)) == 13
++
++    block = late_hole_path([(ECN_GAIN, 0), (ECN_LIMIT, 0)])
++    block.take_ack(0, 99, 0x0011, 0x0001, 500)
++    block.registers.write(THR_MIN, 20)
++    block.take_ack(0, 100, 0x0003, 0, 510)
++    assert block.paths[0].thr == 20
++
++
++def test_halved_step_is_seen_by_the_next_loss_decision():
++    block = late_hole_path([(ECN_GAIN, 0), (ECN_LIMIT, 127)])
++    late_ack(block, first_ack(1, 1), (0, 0x0003, 0))
++    result = block.take_ack(0, 102, 0x0040, 0, 520)
++    assert (result.request.type, result.request.psn, result.request.bitmap) == (REPLAY, 102, 0x5)
++
++    block = late_hole_path([(ECN_GAIN, 0), (ECN_LIMIT, 128)])
++    late_ack(block, first_ack(1, 1), (0, 0x0003, 0))
++    result = block.take_ack(0, 102, 0x0040, 0, 520)
++    assert (result.request.type, result.request.psn, result.request.bitmap) == (REPLAY, 102, 0x1)
