@@ -77,7 +77,7 @@ index ea58c93..fd70102 100644
              state.thr = min(regs["THR_MAX"], max(regs["THR_MIN"], max(state.thr - regs["THR_DECAY"], 0)))
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 6570252..d9d5b70 100644
+index 6570252..af06617 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -109,7 +109,7 @@ overrun and outside in one ACK                The overrun may or may not be coun
@@ -89,7 +89,7 @@ index 6570252..d9d5b70 100644
  about 40 seconds. Six of them end with directed cases, scripted event by event,
  once their random part has drained. A case that depends on the path's state
  between its ACKs is placed clear of the path's next scrub event.
-@@ -186,8 +186,26 @@ plusargs                                                                   check
+@@ -186,8 +186,27 @@ plusargs                                                                   check
  ``+test=random +seed=11``, ``+seed=12``, ``+seed=13``                      seven phases of random paths, losses, reordering, overruns,   all
                                                                             outside ACKs, credit hold-ups, register writes, bank flips,
                                                                             table writes and resets of either domain
@@ -103,9 +103,10 @@ index 6570252..d9d5b70 100644
 +                                                                           fraction of 219 must not count
 +``+test=ecn_ends +seed=23``                                                ECN_LIMIT 0 with fractions 0, 1 and 255, ECN_LIMIT 255 with
 +                                                                           255; THR_STEP 1 and 7 at both limits
-+``+test=ecn_write +seed=24``                                               marked traffic with reordering while ECN_LIMIT is written
-+                                                                           at random; late ACKs 0 to 40 cycles into a write, either
-+                                                                           value; the new value after the write
++``+test=ecn_write +seed=24``                                               marked traffic with reordering and reopened paths while
++                                                                           ECN_LIMIT is written at random; late ACKs 0 to 60 cycles
++                                                                           into a write, either value while the write is open, the new
++                                                                           one after it; prints which value each ACK saw
  =========================================================================  ============================================================  ===========
  
 +The four ``ecn_*`` runs belong to the ECO revision. Each case of the first
@@ -116,7 +117,7 @@ index 6570252..d9d5b70 100644
  The run with the workload also gives the activity for power.
  
  Reduced lane count
-@@ -240,7 +258,6 @@ Some path state is kept by the slice but read back by no port or register, so
+@@ -240,7 +259,6 @@ Some path state is kept by the slice but read back by no port or register, so
  the bench cannot check it:
  
  * ``rttvar``, which feeds only its own update,
@@ -202,7 +203,7 @@ index e981d90..d8f22ec 100644
        if (o.next.unset && !was_unset && taint[e.path]) clear_taint(e.path, cycle);
        if (o.has_req && !taint[e.path]) begin
 diff --git a/tb/ldr_tb.sv b/tb/ldr_tb.sv
-index 805fc8d..66d3a42 100644
+index 805fc8d..b6cf137 100644
 --- a/tb/ldr_tb.sv
 +++ b/tb/ldr_tb.sv
 @@ -180,6 +180,7 @@ module ldr_tb;
@@ -330,7 +331,7 @@ index 805fc8d..66d3a42 100644
      endcase
      reg_wr_rd(slice_reg(s, idx), data);
    endtask
-@@ -2237,6 +2242,219 @@ module ldr_tb;
+@@ -2237,6 +2242,235 @@ module ldr_tb;
      check_counters();
    endtask
  
@@ -462,13 +463,13 @@ index 805fc8d..66d3a42 100644
 +  endtask
 +
 +  // RUN: ECN_LIMIT WRITTEN UNDER TRAFFIC
-+  // A late ACK placed 0 to 40 cycles after a write of ECN_LIMIT starts may see either value, and the
-+  // case after the write must see the new one.
-+  task automatic ecn_write_case(int p, int path, int delay);
++  // A late ACK placed 0 to 60 cycles after a write of ECN_LIMIT starts may see either value until the
++  // bench's window closes, and must see the new one after it.
++  task automatic ecn_write_case(int p, int path, int delay, inout string seen);
 +    bit [23:0] base;
 +    int t;
 +    open_path(p, path, base, path % 16);
-+    t = clear_of_scrub(p, path, edge_no + 2, 140);
++    t = clear_of_scrub(p, path, edge_no + 2, 160);
 +    for (int i = 0; i < 10; i++) script_record(p, t + i, path, base + 24'(i), stamp(p, t + i));
 +    t += 12;
 +    last_replay[p][path] = '0;
@@ -489,6 +490,7 @@ index 805fc8d..66d3a42 100644
 +    if (last_replay[p][path] != 16'h0001 && last_replay[p][path] != 16'h0005)
 +      fail($sformatf("port %0d path %0d: replay bitmap %h after a late ACK near an ECN_LIMIT write, expected 1 or 5",
 +                     p, path, last_replay[p][path]));
++    seen = {seen, (last_replay[p][path] == 16'h0005) ? "n" : "o"};
 +    reg_wr_rd(slice_reg(p, 'hA), 32'd255);
 +    wait_cycles(30);
 +  endtask
@@ -496,17 +498,20 @@ index 805fc8d..66d3a42 100644
 +  task automatic run_ecn_write();
 +    bit [31:0] value;
 +    bit traffic_done;
-+    int halved;
++    int raises, halved;
 +    start_up(0);
++
++    // Marked traffic with reordering, and limits moved around the fractions it gives. A hole at the
++    // depth of the threshold is not lost, and a decay of a whole packet lets it raise the threshold
++    // when it arrives.
 +    for (int s = 0; s < 4; s++) begin
 +      reg_wr(slice_reg(s, 5), 32'h20);
-+      reg_wr(slice_reg(s, 7), 32'h2);
++      reg_wr(slice_reg(s, 7), 32'h4);
 +    end
-+
-+    // Marked traffic with reordering, and limits moved around the fractions it gives
 +    for (int p = 0; p < 4; p++) begin
 +      traffic(p, 32 * p, 8, 3, 70, 60, 20000, 30, 80, 100);
 +      transport[p].ecn_pct = 30 + 15 * p;
++      transport[p].outside_ppm = 10000;
 +      transport[p].clock_on = 1;
 +    end
 +    traffic_done = 0;
@@ -528,16 +533,28 @@ index 805fc8d..66d3a42 100644
 +    join
 +    drain(20000);
 +    check_counters();
++    raises = 0;
 +    halved = 0;
-+    for (int p = 0; p < 4; p++) halved += slice_model[p].halved_raises;
-+    $display("threshold raises with the halved step %0d", halved);
++    for (int p = 0; p < 4; p++) begin
++      raises += slice_model[p].thr_raises;
++      halved += slice_model[p].halved_raises;
++    end
++    $display("threshold raises %0d, with the halved step %0d", raises, halved);
 +    if (halved == 0) fail("ecn_write run saw no raise with the halved step");
 +
 +    // Late ACKs around the write, with a fraction of 128 against 255 before and 0 after
 +    transport_quiet();
++    for (int p = 0; p < 4; p++) transport[p].outside_ppm = 0;
 +    ecn_setting(2, 32'd0);
-+    for (int p = 0; p < 4; p++)
-+      for (int delay = 0; delay <= 40; delay += 4) ecn_write_case(p, 180 + delay / 4, delay);
++    ecn_setting(5, 32'h0C);
++    ecn_setting(7, 32'h1);
++    ecn_setting('hA, 32'd255);
++    for (int p = 0; p < 4; p++) begin
++      string seen;
++      seen = "";
++      for (int delay = 0; delay <= 60; delay += 4) ecn_write_case(p, 180 + delay / 4, delay, seen);
++      $display("port %0d: late ACKs 0 to 60 cycles into the write saw the old (o) or new (n) limit: %s", p, seen);
++    end
 +    for (int p = 0; p < 4; p++) begin
 +      reg_wr_rd(slice_reg(p, 'hA), 32'd0);
 +      wait_cycles(30);
@@ -550,7 +567,7 @@ index 805fc8d..66d3a42 100644
    // START
    initial begin
      int unsigned watchdog_cycles;
-@@ -2308,6 +2526,10 @@ module ldr_tb;
+@@ -2308,6 +2542,10 @@ module ldr_tb;
        "reset_reg":  run_reset_reg();
        "reset_both": run_reset_both();
        "random":     run_random();
