@@ -1,3 +1,5 @@
+ECO revision of the slice RTL: ECN_LIMIT at 0x00A, ECN-echoed slots out of the reordering sample and the raise, and the halved rising step.
+
 diff --git a/rtl/ldr_discriminator.sv b/rtl/ldr_discriminator.sv
 index 214a665..c85152c 100644
 --- a/rtl/ldr_discriminator.sv
