@@ -6,7 +6,7 @@ import sys
 
 BUMP_PITCH = 35.0        # between bumps of one rail
 PAD = 16.0               # pad width, centred on the bump
-FEED_OFFSETS = (-6.0, 0.0, 6.0)
+FEED_STEP = 3.0          # between feed points along a strap under a pad
 LAYER = "M9"
 NETS = {"VDD": (0, 0), "VSS": (1, 1)}   # lattice parity in x and y
 
@@ -30,7 +30,7 @@ def read_def(path):
             if x1 != x2:
                 continue
             low, high = sorted((int(y1), int(y2)))
-            straps[net].append((int(x1) / units, low / units, high / units))
+            straps[net].append((int(x1) / units, int(width) / units, low / units, high / units))
     return die, straps
 
 
@@ -54,6 +54,15 @@ def main():
     start_x = die_x1 + (die_x2 - die_x1 - (count_x - 1) * step) / 2
     start_y = die_y1 + (die_y2 - die_y1 - (count_y - 1) * step) / 2
 
+    # Centre the lattice on a VDD strap, so that each pad covers whole straps of its own rail
+    # rather than the edge of one. The straps repeat at a fifth of the bump pitch, so one shift
+    # serves every bump of both rails.
+    first_vdd = min(straps["VDD"], key=lambda strap: abs(strap[0] - start_x))
+    start_x = first_vdd[0]
+    last_x = start_x + (count_x - 1) * step
+    if start_x - PAD / 2 < die_x1 or last_x + PAD / 2 > die_x2:
+        sys.exit("bumps: pads centred on the straps leave the die (%.3f to %.3f)" % (start_x, last_x))
+
     bumps = {net: [] for net in NETS}
     points = {net: [] for net in NETS}
     for net, (parity_x, parity_y) in NETS.items():
@@ -62,12 +71,13 @@ def main():
                 x = start_x + i * step
                 y = start_y + j * step
                 bumps[net].append((x, y))
-                for strap_x, low, high in straps[net]:
-                    if abs(strap_x - x) > PAD / 2:
+                for strap_x, width, low, high in straps[net]:
+                    if abs(strap_x - x) + width / 2 > PAD / 2:
                         continue
-                    for offset in FEED_OFFSETS:
-                        if low <= y + offset <= high:
-                            points[net].append((strap_x, y + offset))
+                    reach = int((PAD / 2 - width / 2) / FEED_STEP)
+                    for k in range(-reach, reach + 1):
+                        if low <= y + k * FEED_STEP <= high:
+                            points[net].append((strap_x, y + k * FEED_STEP))
         if not points[net]:
             sys.exit("bumps: no %s strap lies under a %s bump" % (LAYER, net))
 
