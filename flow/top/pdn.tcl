@@ -8,8 +8,11 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
+
+# The slices' current runs down M7 and M6 into their M5 pins, so M6 straps come every 2.7 um and
+# M7 straps every 5.4 um. M6 stays 0.288 um wide, the only width that the wide V5 cut fills.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.9 -pitch 7.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.9 -pitch 7.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
