@@ -92,12 +92,13 @@ Power grid
 
 * M1 and M2 rails on the cell rows, M5 straps of 0.12 um every 5.4 um where
   there are rows. The slices block M1 to M5.
-* M6 straps of 0.288 um every 5.4 um and M7 straps of 0.544 um every 10.8 um
+* M6 straps of 0.288 um every 2.7 um and M7 straps of 0.544 um every 5.4 um
   over the whole die, slices included. The slice's M5 supply pins join the M6
   straps through a macro grid that adds only the M5 to M6 vias, and the SRAMs'
-  M4 bars join the M5 straps the same way.
-* Over a slice the M6 straps take about 14% of the M6 tracks and the M7
-  straps about 12% of the M7 tracks. The crossing event bus of one port takes
+  M4 bars join the M5 straps the same way. M6 stays at 0.288 um, the only
+  width that the wide V5 cut of the kit fills.
+* Over a slice the M6 straps take about 28% of the M6 tracks and the M7
+  straps about 24% of the M7 tracks. The crossing event bus of one port takes
   9% of the M6 tracks over its slice and the request bus of a slice 4%.
 * M8 and M9 straps of 1.6 um every 7.0 um, VDD and VSS 3.5 um apart, carry
   the supply down from the bumps.
@@ -111,14 +112,20 @@ Bumps
 
 Each rail has its own bumps 35 um apart in x and y, and the two rails are
 staggered by 17.5 um in both directions, so that a VSS bump sits in the middle
-of four VDD bumps. The array is centred on the die and keeps each 16 um pad
-inside it, which gives 70 bumps on each rail. A bump feeds the M9 straps of
-its rail under its pad, at its centre row and 6 um above and below it.
-``flow/top/bumps.py`` reads the M9 straps from the floorplan DEF and writes
-these feed points to ``build/ldr_top/bumps.toml`` (630 on each rail with the
-present die), which the sign-off configuration includes as its power sources,
-and the bump centres to one source file a rail for the flow's own grid
-analysis.
+of four VDD bumps. The array is centred on the die in y and keeps each 16 um
+pad inside it, which gives 70 bumps on each rail. In x the array is moved by
+less than half a strap pitch so that every bump sits on the centre line of an
+M9 strap of its own rail. The bump pitch is five strap pitches and the
+stagger two and a half, so each 16 um pad then covers three whole straps of
+its rail, at 0 and 7 um either side. A pad that sat 0.72 um off the straps,
+as before, left one of its three straps half outside.
+
+A bump feeds each of its three straps at five points 3 um apart along the
+pad. ``flow/top/bumps.py`` reads the M9 straps from the floorplan DEF and
+writes these feed points to ``build/ldr_top/bumps.toml`` (1,050 on each rail
+with the present die), which the sign-off configuration includes as its power
+sources, and the bump centres to one source file a rail for the flow's own
+grid analysis. It stops if a pad would leave the die.
 
 Power
 -----
@@ -225,12 +232,12 @@ limit of the slice's view.
 =========================  ==================
 figure                     value
 =========================  ==================
-wire (M2 to M7)            195,394 um
-on M6 and M7               65,287 and 31,350 um
-vias                       116,174
+wire (M2 to M7)            196,983 um
+on M6 and M7               62,681 and 33,997 um
+vias                       117,618
 router violations          0
-setup WNS after routing    +21.7 ps (flow), +30.7 ps (sign-off)
-hold WNS after routing     +8.6 ps (flow), +8.7 ps (sign-off)
+setup WNS after routing    +53.1 ps (flow), +40.5 ps (sign-off)
+hold WNS after routing     +10.1 ps (flow), +9.9 ps (sign-off)
 SLVT share                 7.9% of the top's cells
 cells                      12,123, of them 1,328 for hold
 =========================  ==================

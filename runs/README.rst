@@ -13,6 +13,7 @@ run                           stage reached  WNS (ps)   TNS      hold (ps)   ove
 07 top first route           sign-off       +32.3      0        +8.9        none            0      1,918 top cells
 08 slice sign-off            sign-off PASS  +1.5       0        +12.0       none            0      4,136       
 09 top sign-off              sign-off open  +41.8      0        +9.3        none            0      1,904 top cells
+10 top drop                  sign-off part  +40.5      0        +9.9        none            0      1,928 top cells
 ============================  =============  =========  =======  ==========  ==============  =====  ===============
 
 Timing is at SS with 5% derates and 30 ps setup uncertainty; hold is the

@@ -11,9 +11,9 @@ stream. Kit: ASAP7, 1.05 GHz (952 ps).
 
 ![Top routed: 2 x 2 hardened slices, the queue and table column east](doc/images/ldr_top_routed.png)
 
-**Status: not signed off as a whole.** The slice is signed off; the top is open
-on one item. Both levels run from RTL to GDS at full size. The whole sign-off run of `ldr_slice` says
-`SIGNOFF PASS` (run 08). The top's run passes 28 checks, `levels` among them, and fails only the static drop on VSS (2.62% against 2.5%), which `signoff/pending` lists. RTL freeze is declared at commit 1f28671
+**Status: not signed off as a whole.** The slice is signed off; the top needs a
+whole sign-off run on its new grid. Both levels run from RTL to GDS at full size. The whole sign-off run of `ldr_slice` says
+`SIGNOFF PASS` (run 08). The top's run 09 passed 28 checks, `levels` among them, and failed only the static drop on VSS (2.62% against 2.5%). Run 10 closes it in the top's grid (1.63% VSS, 1.41% VDD), judged so far by the placement, macros, grid, routing, slack, power and drop groups. RTL freeze is declared at commit 1f28671
 (see below). The ECN-aware ECO is not done. The hand-off views of the base
 revision are built by `make handoff`, and those of the ECO revision are not.
 
@@ -24,7 +24,9 @@ and `signoff/ldr_top.toml`, with `--record`) on the layouts that `make
 eco-slice views-slice eco-top` built at four threads from commit 53b1261; the
 RTL and flow inputs are unchanged up to the commit that adds this README.
 Records are in `runs/` (08 slice, 09 top; 06 and 07 are the first runs);
-`runs/signoff.csv` holds the recorded figures.
+`runs/signoff.csv` holds the recorded figures. The top's static drop is from
+run 10, whose grid and bumps changed after run 09 and which ran the placement,
+macros, grid, routing, slack, power and drop groups only, without `--record`.
 
 | target | limit | slice | top | run |
 |---|---|---|---|---|
@@ -38,7 +40,7 @@ Records are in `runs/` (08 slice, 09 top; 06 and 07 are the first runs);
 | clock insertion / skew | balanced across levels | 295 ps / 28 ps | 510 ps / 28 ps; slices' flops 14 to 23 ps early at SS, 2 to 7 ps late at FF | 08, 09 |
 | cells | plan 62,000 slice, 25,000 top | 25,851 logic, 32,137 placed | 5,778 logic, 11,698 placed | 08, 09 |
 | router violations, DRC, LVS | clean | 0, pass, pass | 0, pass, pass | 08, 09 |
-| static IR drop | 0.5% slice, 2.5% top | 0.42% VDD, 0.46% VSS | 2.30% VDD, 2.62% VSS (VSS open) | 08, 09 |
+| static IR drop | 0.5% slice, 2.5% top | 0.42% VDD, 0.46% VSS | 1.41% VDD, 1.63% VSS | 08, 10 |
 | power | | 128.6 mW, 114.2 mW of it in the register files | 540.6 mW, each slice at its own run's power | 08, 09 |
 | events per 1,000 cycles | >= 1000 | | 1000 | sign-off bench |
 | request latency | <= 17 cycles | | 11 | sign-off bench |
@@ -54,8 +56,7 @@ floorplans are sized from the measured area.
 
 ## Open items
 
-- The top's static drop on VSS is 2.62% against 2.5%, inside slice 2: the
-  top feeds each slice's 128.6 mW over M6 straps onto its M5 pins.
+- The top's whole sign-off run on the grid of run 10, with drc and lvs.
 - The slice's VSS drop keeps 8% of margin, at the two filter macros, and its
   first detailed route still meets about 150 violations at two channel mouths,
   which one clean-up round clears; a larger netlist change may need more room.
