@@ -105,13 +105,24 @@ static drop VDD / VSS      1.41% (9.9 mV) / 1.63% (11.4 mV)
   PASS  ir           2 of 2 items passed, 491 s
   SIGNOFF PARTIAL ldr_top (not signed off): 7 passed; not run: lock, design, ...
 
+``--only drc`` (``--out topir_drc``) passes its three items, on 188 of the
+die's 936 windows, and ``--only lvs`` (``--out topir_lvs``) passes its seven.
+The project's own ``make check-floorplan`` and
+``make flat-timing`` pass. Flat setup at SS, however, is now +0.6 ps against
++3.8 ps in run 09, on a path inside slice 1 (``u_main_reset.second_q`` to
+``u_events.ecn_q[2]``, the same path as before). The rebuilt clock tree
+reaches the top's flops 7.6 ps later on average at SS (550.5 against
+542.9 ps) and the slices' flops 3 to 4 ps later, so the slices' flops sit 19
+to 27 ps ahead of the top's. Why a path inside a slice lost 3.2 ps was not
+traced. Flat hold is +10.1 ps at FF.
+
 What is not checked
 -------------------
 
-Only the groups above ran on the new layout. The whole run, with drc, lvs,
-gatesim, equiv and levels, has not been repeated since run 09, and the drc
-deck has not seen the denser M6 and M7 straps. The rebuilt split is our own
-reading of the current map and is not a sign-off figure.
+Only the groups above ran on the new layout. The whole run, with gatesim,
+equiv, clocks, electrical and levels, has not been repeated since run 09, and
+drc saw a fifth of the die. The rebuilt
+split is our own reading of the current map and is not a sign-off figure.
 
 The analysis draws each slice's current at the centre and end stubs of its
 pin straps, not along them as the slice's cells do. The end stubs are the

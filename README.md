@@ -32,7 +32,7 @@ macros, grid, routing, slack, power and drop groups only, without `--record`.
 |---|---|---|---|---|
 | setup, SS, every mode | >= 0 at 952 ps | +1.5 ps | +41.8 ps | 08, 09 |
 | hold, SS and FF | >= 0 | +12.0 ps (FF) | +9.3 ps | 08, 09 |
-| flat timing across the hierarchy | >= 0 | | setup +3.8 ps, hold +9.6 ps (FF), both modes | 09 |
+| flat timing across the hierarchy | >= 0 | | setup +0.6 ps, hold +10.1 ps (FF), both modes | 10 |
 | threshold next-value slack | >= 50 ps after routing | +97.7 ps | | 08 |
 | utilization | 62% (slice) | 62.1% | 66.3% | 08, 09 |
 | outline | slice 1.4:1 E-W, top 1 to 1.4, channels <= 12 um | die 136.5 x 98.3 um (1.389, within 1.382 to 1.414), 13,416 um2 | die 359.1 x 258.4 um (1.39), channels 9.94 and 9.72 um | 08, 09 |
@@ -56,7 +56,9 @@ floorplans are sized from the measured area.
 
 ## Open items
 
-- The top's whole sign-off run on the grid of run 10, with drc and lvs.
+- The top's whole sign-off run on the grid of run 10.
+- Flat setup inside slice 1 has +0.6 ps on the top of run 10, against +3.8 ps
+  before, after the clock tree was rebuilt on the new grid.
 - The slice's VSS drop keeps 8% of margin, at the two filter macros, and its
   first detailed route still meets about 150 violations at two channel mouths,
   which one clean-up round clears; a larger netlist change may need more room.
