@@ -11,7 +11,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.27 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -extend_to_boundary
+set strap_pitch 5.4
+set strap_offset 1.5
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset \
+    -extend_to_boundary
 
 # CHANNEL STRAPS
 # The rows of a macro channel are shorter than two strap pitches, and the clock feed buffers at
@@ -31,6 +34,31 @@ dict for {west east} $channel_columns {
         add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -offset $offset -pitch 5.4 \
             -number_of_straps 1 -extend_to_boundary
     }
+}
+
+# STATE MACRO STRAPS
+# The filter and window macros lie in the strap pitch so that a single pair crosses each, 2.8 um
+# from the pin edge and 5.3 um from the far edge, and their centres saw the slice's worst drop.
+# A second pair halves the far gap. The macros of a state pair share their columns with the
+# row below, so one full-height pair serves a filter and a window macro.
+set macro_width 8.36
+foreach slot {filter_m0 filter_m1} {
+    lassign [dict get $macro_slots $slot] x0 y0 orient
+    set x1 [expr {$x0 + $macro_width}]
+    set over {}
+    for {set start [expr {$core_x + $strap_offset}]} {$start < $x1} {set start [expr {$start + $strap_pitch}]} {
+        if {$start >= $x0 && $start + $pair_width <= $x1} {
+            lappend over $start
+        }
+    }
+    if {$orient in {MY R180}} {
+        set middle [expr {($x0 + [tcl::mathfunc::min {*}$over]) / 2}]
+    } else {
+        set middle [expr {($x1 + [tcl::mathfunc::max {*}$over] + $pair_width) / 2}]
+    }
+    set offset [format %.3f [expr {$middle - $pair_width / 2 - $core_x}]]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $offset \
+        -number_of_straps 1 -extend_to_boundary
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
