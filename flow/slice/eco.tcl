@@ -46,11 +46,15 @@ proc unbuffered_ports {block} {
 # of threshold keeps the cell's footprint and wires, so it is done here on the extracted wires,
 # where the slack is known best.
 set slvt_share 0.26
-set slvt_margin 10
+set slvt_margin 15
 source flow/slice/vt_recover.tcl
 
 # CHECK
 # The threshold's next value counts as failing below 50 ps, which the ECN-aware revision needs.
+# The layout must keep 15 ps of setup and 8 ps of hold for that revision, and repair aims 2 ps
+# beyond both for the wires that it routes again.
+set setup_aim 15
+set hold_aim 8
 set threshold_clocks [get_pins -quiet u_discriminator.a4_thr*/CLK]
 set_clock_uncertainty -setup 80 $threshold_clocks
 set setup [worst_slack -max]
@@ -64,7 +68,7 @@ set_case_analysis 0 [get_ports scan_en]
 puts "eco: setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps on extracted wires,\
     [llength $ports] ports without a buffer, $slew_misses slew misses"
 
-if {$setup < 0 || $hold < 0 || [llength $ports] || $slew_misses} {
+if {$setup < $setup_aim || $hold < $hold_aim || [llength $ports] || $slew_misses} {
     # PORT BUFFERS AND REPAIR
     set before [cell_states $block]
     remove_fillers
@@ -79,8 +83,8 @@ if {$setup < 0 || $hold < 0 || [llength $ports] || $slew_misses} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 2
-    repair_timing -hold -hold_margin 2
+    repair_timing -setup -setup_margin [expr {$setup_aim + 2}]
+    repair_timing -hold -hold_margin [expr {$hold_aim + 2}]
     unset_dont_touch [concat [clock_cells] $port_buffers]
     detailed_placement
     check_placement -verbose

@@ -17,6 +17,12 @@ source flow/slice/scan_stitch.tcl
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $density
 
+# PORT BUFFERS
+# Every switching port gets its buffer here, so that hold and setup repair see its delay. Added
+# after routing, the buffers gave the input paths 20 ps of hold at FF that the hold buffers already
+# gave them, and took 45 ps of setup at SS.
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+
 # REPAIR
 # scan_en is constant in the functional mode and would keep all its loads. It is freed for the
 # repair of slew and load, so that it gets a buffer tree for shift, and held again for timing.

@@ -30,21 +30,23 @@ global_route -congestion_report_file $results/route_congestion.rpt -verbose
 # The threshold's next value gets 60 ps more setup uncertainty while it is repaired, so that it
 # keeps the 50 ps that the ECN-aware revision needs after routing. An incremental route after the
 # repair sent nets round the new cells' crowding and lost 130 ps, so each round routes afresh.
+# The margins are the slack that the finished layout must keep for the ECN-aware ECO, 15 ps of
+# setup at SS and 8 ps of hold, with 2 ps more hold for what extraction moves.
 estimate_parasitics -global_routing
 set threshold_clocks [get_pins -quiet u_discriminator.a4_thr*/CLK]
 set_clock_uncertainty -setup 90 $threshold_clocks
 set_dont_touch [clock_cells]
 repair_design
 for {set round 1} {$round <= 3} {incr round} {
-    repair_timing -setup -setup_margin 5
-    repair_timing -hold -hold_margin 3
+    repair_timing -setup -setup_margin 15
+    repair_timing -hold -hold_margin 10
     detailed_placement
     file delete -force $results/route_congestion.rpt
     global_route -congestion_report_file $results/route_congestion.rpt
     estimate_parasitics -global_routing
     set setup [worst_slack -max]
     puts "global route repair, round $round: setup WNS [format %.1f $setup] ps, hold WNS [format %.1f [worst_slack -min]] ps"
-    if {$setup >= 0} break
+    if {$setup >= 15} break
 }
 unset_dont_touch [clock_cells]
 set_clock_uncertainty -setup 30 $threshold_clocks

@@ -40,8 +40,8 @@ if {$slvt > $allowed} {
 }
 
 # SWAPS TO LVT
-# The cells with the most slack go first, each only while its output keeps more than
-# slvt_margin, and one that would miss is swapped back at once.
+# The cells with the most slack go first, and a swap stands only while the cell's output keeps
+# more than slvt_margin.
 set swapped 0
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     if {$slvt - $swapped <= $allowed} break
@@ -52,7 +52,7 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     set twin [$db findMaster [regsub {_SL$} [$fast getName] _L]]
     if {$twin eq "NULL"} continue
     $inst swapMaster $twin
-    if {[output_slack $inst] <= 0} {
+    if {[output_slack $inst] <= $slvt_margin} {
         $inst swapMaster $fast
         continue
     }
