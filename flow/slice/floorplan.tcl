@@ -50,8 +50,31 @@ foreach box $channels {
     [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
 }
 
-# TAPS
+# CHANNEL MOUTHS
+# The macro nets of a channel turn into the band at its mouth, and the read multiplexers
+# crowded the rows there, where the first detailed route left more nets than tracks on M2 to M4.
+# A soft blockage eight rows deep in front of each mouth, a little wider than the channel,
+# leaves those rows to the wires. It is soft because the band's taps fall under it, and the
+# legality check fails on taps under a partial blockage.
+set mouth_depth 2.16
+set mouth_flank 1.5
+set core_middle [expr {([lindex $core_area 1] + [lindex $core_area 3]) / 2}]
 lassign $macro_halo halo_x halo_y
+foreach box $channels {
+    lassign $box x0 y0 x1 y1
+    if {$y0 > $core_middle} {
+        set top [expr {$y0 - $halo_y}]
+        set bottom [expr {$top - $mouth_depth}]
+    } else {
+        set bottom [expr {$y1 + $halo_y}]
+        set top [expr {$bottom + $mouth_depth}]
+    }
+    lassign [lmap value [list [expr {$x0 - $mouth_flank}] $bottom [expr {$x1 + $mouth_flank}] $top] {ord::microns_to_dbu $value}] \
+        bx0 by0 bx1 by1
+    [odb::dbBlockage_create $block $bx0 $by0 $bx1 $by1] setSoft
+}
+
+# TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo_x -halo_width_y $halo_y
 

@@ -76,6 +76,8 @@ if {$setup < -10} {
 # tracks in the band (286 violations against 49). The ECO repairs what timing loses.
 detailed_route -output_drc $results/route_drc.rpt -verbose 1 -no_timing
 set violations [detailed_route_num_drvs]
+file copy -force $results/route_drc.rpt $results/route_drc_first.rpt
+puts "first detailed route: $violations violations"
 
 # CLEAN-UP
 # The last violations sat where nets turn round the end macros' corners and at a few register
