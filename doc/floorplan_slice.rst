@@ -159,7 +159,10 @@ Channels
 Every net of a macro leaves through its channel into the band, up to 420 in a
 bank channel. On the first placement the placer filled the channels with logic,
 and global routing then crowded at their mouths. Soft blockages over all seven
-channels keep logic out, and leave them to the macro nets and to repair buffers.
+channels keep logic out, and leave them to the macro nets and to repair buffers. A second soft blockage,
+eight rows deep and 1.5 wider than the channel on each side, lies in the band in
+front of each channel's mouth, where the read multiplexers had crowded the rows
+that the macro nets cross.
 
 =======================  ===============  ==============
 figure of the placement  without          with blockages
@@ -212,6 +215,9 @@ M5       straps 0.12 wide, pairs 0.072 apart, pitch 5.4, to the     M2 to M5
          die edge, where they become the slice's pins
 M5       one more pair 0.3 inside each end of the rows of every     M2 to M5
          macro channel, also to the die edge
+M5       one more pair over each state macro column, halfway       M2 to M5
+         between the filter macro's far edge and the strap over
+         it, also to the die edge
 M5/M4    the same M5 straps cross each macro and drop onto its M4   M4 to M5
          supply bars (one every 0.768)
 =======  ========================================================  ==========
@@ -256,7 +262,9 @@ Placement
 Placement is timed at the slow corner with the functional constraints: 5% derates
 on cells and nets, 10% on the register files, 30 ps of setup uncertainty and
 ideal clocks. ``scan_en`` is held low by those constraints, so the flow frees it
-while slew and load are repaired, and it gets a buffer tree for shift. Repair first works without SLVT and then with
+while slew and load are repaired, and it gets a buffer tree for shift. Every
+switching port gets a BUFx4 before the first repair, so that setup and hold repair
+see its delay. Repair first works without SLVT and then with
 it, and SLVT is then given back to LVT wherever a cell keeps 15 ps of slack, down
 to 22% of the cells.
 
@@ -343,7 +351,8 @@ The flow routes in this order:
 
 * A global route, then repair of slew, setup and hold on the global routes
   (up to three rounds, each followed by a fresh global route), with the clock
-  cells held.
+  cells held. Repair aims at 15 ps of setup and 10 ps of hold, the headroom that
+  the ECN-aware ECO needs.
 * A gate: no gcell edge over capacity and a setup WNS of at least -10 ps.
   Otherwise the stage stops.
 * Detailed routing on four threads, without timing. With timing, the router
@@ -424,8 +433,9 @@ three thresholds. The kit ships no GDS for ``fakeregfile_128x64``, so each
 register file is an empty cell, and ``flow/gds_merge.py`` names it in its log.
 
 The ECO stage always runs on the finished layout with its SPEF. It gives SLVT
-back to LVT where a cell keeps 10 ps, down to 26%, which needs no new wires.
-Where setup, hold or the threshold's 50 ps still fail, or a port meets logic
+back to LVT down to 26%, and a swap stands only where the cell keeps 15 ps, which
+needs no new wires. Where setup misses 15 ps, hold misses 8 ps, the threshold's
+50 ps fail, or a port meets logic
 without a buffer (sign-off wants one at every port that switches), it removes
 the fillers, puts a BUFx4 on each such port, repairs timing, legalizes, destroys
 the wires of every net whose cells were added, moved or resized, routes them
@@ -466,4 +476,9 @@ state macros (``u_filter_m1`` for VDD, ``u_filter_m0`` for VSS), which are
 crossed by a single strap of each net. A second pair over every macro would
 lower those, but a macro grid of its own M5 straps cut the core straps at the
 macro edges and left the macros apart from the rest of the grid, so the flow
-keeps the core straps over the macros.
+keeps the core straps over the macros. The state pairs now get one more core pair
+each, halfway between the far edge of the filter macro and the strap over it. The
+same pair crosses the window macro below, so the slice has 102 pin shapes per net
+instead of 96. The sign-off run on that grid gave 0.40% (2.79 mV) on VDD at
+``u_ring_b1_m1`` and 0.42% (2.94 mV) on VSS at ``u_ring_b2_m0``. The filter macros
+are no longer the worst points.
