@@ -129,7 +129,7 @@ window_m0, m1      95.404      1.080       R180 and MX at 113.748
   pairs.
 * The corner below the next-send macro is free of macros and takes the event
   input registers and the send writer next to the west pins.
-* Rows stop 1.08 beside and 0.54 below each macro.
+* Rows stop 1.08 beside, above and below each macro.
 
 The mirrored macros (MY and R180) have their pins on the east edge, and the
 macro width (8.36) puts that edge 8 nm off the M5 tracks that the upright ones
@@ -402,6 +402,25 @@ and 61.9 to 63.1), and one clean-up round cleared them. None lay at a register
 file pin. Those channel mouths are the tightest places of the route and are where
 a larger change of the netlist would show first.
 
+Port buffers at placement and the higher repair aims (see Placement and the
+ECO) changed the placement, and the first call then met 1,183 violations. They
+lay at the same corners and at the north-east corner of ``u_ring_b3_m1``
+(x 70), signal against signal on M2 to M4 over read multiplexers. Each of two
+changes halved the count, and together they let the first call close:
+
+===========================================  ==========
+change                                       first call
+===========================================  ==========
+port buffers and repair aims                 1,183
+mouth blockages                              534
+rows 1.08 clear of the macros, no mouths     573
+both                                         0
+===========================================  ==========
+
+A second strap pair over the ring banks' mirrored macros (see Power) brought
+back 163 violations with the pair in the wider gap and 396 with it on the far
+side, so those macros keep a single pair.
+
 Figures of the routed run, on four threads:
 
 ==================================  =========================
@@ -480,5 +499,7 @@ keeps the core straps over the macros. The state pairs now get one more core pai
 each, halfway between the far edge of the filter macro and the strap over it. The
 same pair crosses the window macro below, so the slice has 102 pin shapes per net
 instead of 96. The sign-off run on that grid gave 0.40% (2.79 mV) on VDD at
-``u_ring_b1_m1`` and 0.42% (2.94 mV) on VSS at ``u_ring_b2_m0``. The filter macros
-are no longer the worst points.
+``u_ring_b1_m1`` and 0.42% (2.93 mV) on VSS at ``u_ring_b0_m0``. The filter macros
+are no longer the worst points. The mirrored ring macros are also crossed by a
+single pair, but a second pair there crosses the band beside the channel mouths
+and breaks the first detailed route (see Routing).
