@@ -53,6 +53,8 @@ include tools/tools.mk
 -include scripts/sim_checks.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
+-include flow/eco/eco.mk
+-include flow/eco/top.mk
 
 # CONTENT STAMPS
 # Each stage has a stamp that holds a hash of its inputs and settings. The stamp is rewritten
