@@ -11,7 +11,8 @@ ECO_LAYOUT_ENV = $(patsubst RESULTS=%,RESULTS=$(ECO_SLICE),$(SLICE_LAYOUT_ENV))
 
 $(shell mkdir -p $(ECO_SLICE))
 
-.PHONY: eco-rtl eco-synth eco-derive
+.PHONY: eco-rtl eco-synth eco-derive eco-slice eco-views-slice equiv-eco-slice equiv-eco-slice-bad \
+	scan-shift-eco
 
 # PATCHED SOURCES
 # Every patch in eco/ applies in name order, and one that does not apply stops the stage. The
@@ -55,3 +56,83 @@ $(ECO_SLICE)/edits.json $(ECO_SLICE)/edits.tcl &: $(ECO_SLICE)/derive.hash
 		--new $(ECO_SLICE)/synth.v --top ldr_slice --liberty $(SLICE_LIBS_SS) -o $@)
 
 eco-derive: $(ECO_SLICE)/edits.json
+
+# LAYOUT
+# The patch is placed and routed on the base revision's routed database, and the GDS is merged
+# as the base revision's.
+SETTINGS_apply = $(SETTINGS_eco)
+$(ECO_SLICE)/apply.hash: $(SLICE)/final.def $(SLICE)/final.spef $(ECO_SLICE)/edits.tcl flow/eco/apply.tcl \
+	flow/slice/save.tcl flow/slice/read.tcl flow/slice/clock_tree.tcl flow/slice/report.tcl \
+	flow/gds_merge.py sdc/ldr_slice_func.sdc FORCE
+
+ECO_SLICE_FINAL = $(addprefix $(ECO_SLICE)/final.,def odb v spef gds)
+$(ECO_SLICE_FINAL) $(ECO_SLICE)/eco_figures.txt &: $(ECO_SLICE)/apply.hash
+	$(call run_stage,$(ECO_SLICE),apply,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) BASE=$(SLICE) \
+		EDITS=$(ECO_SLICE)/edits.tcl $(LAYOUT) flow/eco/apply.tcl)
+	$(call run_stage,$(ECO_SLICE),apply_gds,$(call gds_merge,$(ECO_SLICE)/final.def,$(SLICE_LEFS),$(ASAP7_GDS),\
+		fakeregfile_128x64,$(ECO_SLICE)/final.gds))
+
+eco-slice: $(ECO_SLICE)/final.gds
+
+# VIEWS FOR THE TOP
+# Made as the base revision's views, one session a corner, from the ECO's final layout.
+ECO_VIEWS = $(ECO_SLICE)/views
+ECO_VIEW_INPUTS = $(ECO_SLICE)/final.def $(ECO_SLICE)/final.spef $(ECO_VIEWS)/ldr_slice.sdc \
+	flow/slice/views.tcl flow/slice/read.tcl
+eco_view = $(call run_stage,$(ECO_SLICE),views_$(1),$(ECO_LAYOUT_ENV) LIBERTY="$(SLICE_LIBS_$(1))" \
+	VIEW_CORNER=$(1) VIEW_SOURCE=$(ECO_SLICE)/final.odb VIEW_SPEF=$(ECO_SLICE)/final.spef \
+	SDC_FILE=$(ECO_VIEWS)/ldr_slice.sdc $(LAYOUT) flow/slice/views.tcl)
+
+$(ECO_VIEWS)/ldr_slice.sdc: sdc/ldr_slice_func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(ECO_VIEWS)/ldr_slice.lef $(ECO_VIEWS)/ldr_slice_SS.lib &: $(ECO_VIEW_INPUTS)
+	$(call eco_view,SS)
+$(ECO_VIEWS)/ldr_slice_FF.lib: $(ECO_VIEW_INPUTS)
+	$(call eco_view,FF)
+$(ECO_VIEWS)/ldr_slice_TT.lib: $(ECO_VIEW_INPUTS)
+	$(call eco_view,TT)
+
+$(ECO_VIEWS)/ldr_slice.v: $(ECO_SLICE)/final.v
+	cp $< $@
+$(ECO_VIEWS)/ldr_slice.spef: $(ECO_SLICE)/final.spef
+	cp $< $@
+
+eco-views-slice: $(addprefix $(ECO_VIEWS)/ldr_slice,.lef _SS.lib _FF.lib _TT.lib .v .spef)
+
+# EQUIVALENCE OF THE ECO NETLIST WITH THE PATCHED RTL
+EQUIV_ECO_SLICE = $(CHECKS)/equiv_eco_slice
+
+$(EQUIV_ECO_SLICE)/synth/synth.v: $(ECO_RTL_LIST) $(ECO)/rtl.hash sdc/ldr_slice_func.sdc tools/synth.tcl \
+	tools/equiv/synth_stages.tcl
+	@rm -rf $(EQUIV_ECO_SLICE)/synth $(EQUIV_ECO_SLICE)/in/stages
+	@mkdir -p $(EQUIV_ECO_SLICE)/synth $(EQUIV_ECO_SLICE)/in
+	$(call run_stage,$(EQUIV_ECO_SLICE)/synth,synth,DESIGN=ldr_slice RTL_LIST=$(ECO_RTL_LIST) \
+		SDC_FILE=sdc/ldr_slice_func.sdc RESULTS=$(EQUIV_ECO_SLICE)/synth STAGES=$(EQUIV_ECO_SLICE)/in/stages \
+		LIBERTY="$(SLICE_LIBS_SYNTH)" LEF_FILES="$(SLICE_LEFS)" DONT_USE="$(DONT_USE_SYNTH)" \
+		THREADS=$(THREADS) $(call synthesize_stages,$(EQUIV_ECO_SLICE)/synth))
+
+equiv-eco-slice:
+	@mkdir -p $(CHECKS); $(call prepare_check,EQUIV_ECO_SLICE,$(EQUIV_ECO_SLICE)/synth/synth.v,synthesis with stages failed)
+	@$(call equiv,EQUIV_ECO_SLICE,ldr_slice,$(ECO_RTL_LIST),$(EQUIV_SLICE_LIBS),$(ECO_SLICE)/final.v,$(EQUIV_ECO_SLICE))
+
+# The base revision's netlist against the patched RTL. The proof must not pass.
+EQUIV_ECO_BAD = $(CHECKS)/equiv_eco_slice_bad
+equiv-eco-slice-bad:
+	@mkdir -p $(CHECKS); $(call prepare_check,EQUIV_ECO_SLICE_BAD,$(EQUIV_ECO_SLICE)/synth/synth.v,synthesis with stages failed)
+	@rm -rf $(EQUIV_ECO_BAD); mkdir -p $(EQUIV_ECO_BAD)/in; cp -r $(EQUIV_ECO_SLICE)/in/stages $(EQUIV_ECO_BAD)/in/
+	@if ($(call equiv,EQUIV_ECO_SLICE,ldr_slice,$(ECO_RTL_LIST),$(EQUIV_SLICE_LIBS),$(SLICE)/final.v,$(EQUIV_ECO_BAD))) \
+		> $(EQUIV_ECO_BAD)/result.txt; then \
+		cat $(EQUIV_ECO_BAD)/result.txt; echo "EQUIV_ECO_SLICE_BAD FAIL: the base netlist passed as the ECO"; exit 1; \
+	elif grep -Eq "exit ($(EQUIV_DIFFERENT)|$(EQUIV_UNDECIDED))," $(EQUIV_ECO_BAD)/result.txt; then \
+		cat $(EQUIV_ECO_BAD)/result.txt; echo "EQUIV_ECO_SLICE_BAD PASS (the proof fails on the base netlist)"; \
+	else \
+		cat $(EQUIV_ECO_BAD)/result.txt; echo "EQUIV_ECO_SLICE_BAD FAIL: the proof did not run on the bad input"; exit 1; \
+	fi
+
+# SCAN SHIFT THROUGH THE ECO NETLIST
+# The chain lengths after the new flops are taken from the layout stage's log.
+scan-shift-eco:
+	@mkdir -p $(CHECKS); $(call prepare_check,SCAN_SHIFT,$(CHECKS)/cells.v,no cell models)
+	@$(call scan_shift,ldr_slice,ldr_slice,$(ECO_SLICE)/final.v,$(ECO_SLICE)/apply.log,$(CHECKS)/scan_eco_slice)
