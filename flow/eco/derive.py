@@ -178,7 +178,8 @@ def cut_value(key, seed, mask):
     return int.from_bytes(numpy.packbits(bits, bitorder='little').tobytes(), 'little') & mask
 
 
-def simulate(netlist, seed):
+def simulate(netlist, seed, zero=()):
+    """Values of every net as a function of the net name. Registers named in zero hold 0."""
     mask = (1 << WIDTH) - 1
     library = netlist.library
     values = {"1'b0": 0, "1'b1": mask}
@@ -187,7 +188,8 @@ def simulate(netlist, seed):
     for name, (master, pins) in netlist.cells.items():
         kind = netlist.kind(name)
         if kind == 'flop':
-            state = library.state(master, cut_value(('register', register_key(name)), seed, mask), mask)
+            key = register_key(name)
+            state = library.state(master, 0 if key in zero else cut_value(('register', key), seed, mask), mask)
             for pin in library.outputs(master):
                 names, function = library.function(master, pin, mask)
                 if pin in pins:
@@ -247,10 +249,11 @@ def endpoints(netlist):
 # PATCH
 
 class Patch:
-    def __init__(self, base, new, seed):
+    def __init__(self, base, new, seed, rewire):
         self.base, self.new = base, new
         self.mask = (1 << WIDTH) - 1
         self.seed = seed
+        self.rewire = rewire
         self.base_value = simulate(base, seed)
         self.new_value = simulate(new, seed)
         self.added, self.nets, self.connect, self.removed = {}, [], [], []
@@ -259,7 +262,12 @@ class Patch:
         self.count = 0
         self.base_registers = base.registers()
 
-        # Base nets by their value; ports and clock nets are left out.
+        self.original = {name: [master, dict(pins)] for name, (master, pins) in base.cells.items()}
+        self.index_base()
+
+    def index_base(self):
+        """Base nets by their value, ports and clock nets left out, and the loads of each net."""
+        base = self.base
         clock_nets = {net for name, (master, pins) in base.cells.items() for pin, net in pins.items()
                       if base.library.cells.get(master, {'pins': {}})['pins'].get(pin, {}).get('clock') == 'true'}
         self.table = {}
@@ -285,6 +293,12 @@ class Patch:
                 self.load_count[net] = self.load_count.get(net, 0) + 1
         return name
 
+    @staticmethod
+    def skewed(word):
+        """A word with few ones or few zeros says little, so such a net is copied, not matched."""
+        ones = bin(word).count('1')
+        return min(ones, WIDTH - ones) < WIDTH // 256
+
     def pick(self, candidates):
         return min(candidates, key=lambda net: (self.load_count.get(net, 0), net))
 
@@ -303,8 +317,7 @@ class Patch:
                 self.made[('tie', constant)] = net
             self.made[new_net] = self.made[('tie', constant)]
             return self.made[new_net]
-        # A word with few ones or few zeros says little, so such a net is copied, not matched.
-        skewed = min(bin(word).count('1'), WIDTH - bin(word).count('1')) < WIDTH // 256
+        skewed = self.skewed(word)
         if word in self.table and not skewed:
             net = self.pick(self.table[word])
         elif (~word & self.mask) in self.table and not skewed:
@@ -330,6 +343,83 @@ class Patch:
         self.made[new_net] = net
         return net
 
+    def compare(self, base_ends, new_ends):
+        changed = []
+        for key, (name, pin, net) in sorted(new_ends.items(), key=lambda item: str(item[0])):
+            if key in base_ends:
+                if self.base_value(base_ends[key][2]) == self.new_value(net):
+                    continue
+            elif key[0] != 'register':
+                raise SystemExit(f'{key} is new and is not a register')
+            changed.append(key)
+        return changed
+
+    def substitute(self, changed, base_ends):
+        """Rewires the base cones at the first nets that the change reaches.
+
+        With the new registers held at 0 the new netlist mostly computes the old functions, so a new
+        net that differs from every base net but then equals one marks where the change enters an
+        old cone. The new cell is copied there and takes over that base net's loads in the changed
+        cones, and the rest of the old cone carries the change on to the registers."""
+        base, new = self.base, self.new
+        new_registers = {key for key in new.registers() if key not in self.base_registers}
+        old_value = simulate(new, self.seed, zero=new_registers)
+
+        cone, stack = set(), [base_ends[key][2] for key in changed if key in base_ends]
+        while stack:
+            driver = base.driver.get(base.resolve(stack.pop()))
+            if driver is None or driver[0] != 'cell' or base.kind(driver[1]) != 'logic' or driver[1] in cone:
+                continue
+            cone.add(driver[1])
+            master, pins = base.cells[driver[1]]
+            stack.extend(net for pin, net in pins.items() if base.pin_direction(master, pin) == 'input')
+        cone_nets = {net for name in cone for pin, net in base.cells[name][1].items()
+                     if base.pin_direction(base.cells[name][0], pin) == 'output'}
+
+        pairs = {}
+        for net, driver in new.driver.items():
+            if driver[0] != 'cell' or new.kind(driver[1]) != 'logic':
+                continue
+            word, old = self.new_value(net), old_value(net)
+            if word == old or word in self.table or self.skewed(old):
+                continue
+            candidates = [b for b in self.table.get(old, []) if b in cone_nets]
+            if candidates:
+                pairs[net] = candidates
+
+        def single_input(net):
+            driver = base.driver.get(net)
+            master = base.cells[driver[1]][0]
+            return sum(base.pin_direction(master, pin) == 'input' for pin in base.cells[driver[1]][1]) == 1
+
+        moves = []
+        for net in sorted(pairs):
+            master, pins = new.cells[new.driver[net][1]]
+            if any(new.resolve(source) in pairs for pin, source in pins.items()
+                   if new.pin_direction(master, pin) == 'input'):
+                continue
+            sources = [b for b in pairs[net] if not single_input(b)] or pairs[net]
+            old_net = min(sources)
+            target = self.base_net(net)
+            for name, pin in base.loads.get(old_net, []):
+                if name in cone:
+                    moves.append((name, pin, old_net, target))
+        for name, pin, old_net, target in moves:
+            base.cells[name][1][pin] = target
+            self.connect.append({'inst': name, 'pin': pin, 'net': target})
+            if old_net not in self.old_nets:
+                self.old_nets.append(old_net)
+        for name, cell in self.added.items():
+            base.cells[name] = [cell['master'], dict(cell['pins'])]
+        for flop in self.flops:
+            base.cells[flop['name']] = [flop['master'], {flop['output']: flop['net']}]
+        base.index()
+        self.base_value = simulate(base, self.seed)
+        self.index_base()
+        self.made = {}
+        print(f'rewired {len(moves)} pins at {len({move[2] for move in moves})} base nets, '
+              f'{len(self.added)} cells so far')
+
     def disconnect(self, net):
         self.load_count[net] = self.load_count.get(net, 0) - 1
         if net in self.old_nets:
@@ -341,7 +431,7 @@ class Patch:
         base_ends = endpoints(base)
         new_ends = endpoints(new)
         self.old_nets = []
-        changed, missing = [], [key for key in base_ends if key not in new_ends and key[0] != 'port']
+        missing = [key for key in base_ends if key not in new_ends and key[0] != 'port']
 
         # NEW REGISTERS
         # They are cut points of the cones, so they exist before any cone is copied.
@@ -371,14 +461,11 @@ class Patch:
                                'data': pins['D'], 'peers': peers})
 
         # CHANGED ENDPOINTS
-        for key, (name, pin, net) in sorted(new_ends.items(), key=lambda item: str(item[0])):
-            if key in base_ends:
-                base_name, base_pin, base_net = base_ends[key]
-                if self.base_value(base_net) == self.new_value(net):
-                    continue
-            elif key[0] != 'register':
-                raise SystemExit(f'{key} is new and is not a register')
-            changed.append(key)
+        changed = self.compare(base_ends, new_ends)
+        if self.rewire:
+            self.substitute(changed, base_ends)
+            base_ends = endpoints(base)
+            changed = self.compare(base_ends, new_ends)
         for flop in self.flops:
             flop['data'] = self.base_net(flop['data'])
         for key in changed:
@@ -408,18 +495,25 @@ class Patch:
             driver = base.driver.get(net)
             if driver is None or driver[0] != 'cell' or base.kind(driver[1]) != 'logic' or driver[1] in dead:
                 continue
-            dead.append(driver[1])
             master, pins = base.cells[driver[1]]
+            outputs = [pins[pin] for pin in pins if base.pin_direction(master, pin) == 'output']
+            if any(self.load_count.get(output, 0) > 0 or output in base.outputs for output in outputs):
+                continue
+            dead.append(driver[1])
             for pin, source in pins.items():
                 if base.pin_direction(master, pin) == 'input':
                     self.load_count[source] = self.load_count.get(source, 0) - 1
                     queue.append(source)
-        self.removed = dead
+        self.removed = [name for name in dead if name not in self.added]
+        for name in dead:
+            self.added.pop(name, None)
+        self.connect = [edit for edit in self.connect if edit['inst'] not in dead]
         return changed, missing
 
     def check(self, seed):
         """The base netlist with the patch applied, simulated from other random words against the new one."""
         base = self.base
+        base.cells = {name: [master, dict(pins)] for name, (master, pins) in self.original.items()}
         for name in self.removed:
             del base.cells[name]
         for edit in self.connect:
@@ -459,10 +553,19 @@ def main():
     args = parser.parse_args()
 
     library = Library(args.liberty)
-    base = Netlist(args.base, args.top, library)
     new = Netlist(args.new, args.top, library)
-    patch = Patch(base, new, SEED)
-    changed, missing = patch.build()
+
+    # The rewired patch is tried first, and the plain copy of every changed cone where the
+    # rewiring leaves an endpoint wrong.
+    for rewire in (True, False):
+        base = Netlist(args.base, args.top, library)
+        patch = Patch(base, new, SEED, rewire)
+        changed, missing = patch.build()
+        wrong = patch.check(SEED + 1)
+        if not wrong or not rewire:
+            break
+        print(f'the rewired patch leaves {len(wrong)} endpoints wrong, such as {wrong[0]}; '
+              f'the changed cones are copied instead')
     for key in missing:
         print(f'warning: {key} is in the base netlist only and stays')
 
@@ -478,11 +581,8 @@ def main():
         'remove': [odb_name(name) for name in patch.removed],
         'changed': [' '.join(str(part) for part in key) for key in changed],
     }
-    connect = patch.connect
-
-    wrong = patch.check(SEED + 1)
     print(f'changed endpoints {len(changed)}, new registers {len(patch.flops)}, cells added {len(patch.added)}, '
-          f'cells removed {len(patch.removed)}, reconnected pins {len(connect)}')
+          f'cells removed {len(patch.removed)}, reconnected pins {len(patch.connect)}')
     for key in changed[:40]:
         print(f'  changed {" ".join(str(part) for part in key)}')
     if wrong:

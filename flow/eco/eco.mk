@@ -53,7 +53,7 @@ $(ECO_SLICE)/derive.hash: $(SLICE)/final.v $(ECO_SLICE)/synth.v flow/eco/derive.
 
 $(ECO_SLICE)/edits.json $(ECO_SLICE)/edits.tcl &: $(ECO_SLICE)/derive.hash
 	$(call run_stage,$(ECO_SLICE),derive,python3 flow/eco/derive.py --base $(SLICE)/final.v \
-		--new $(ECO_SLICE)/synth.v --top ldr_slice --liberty $(SLICE_LIBS_SS) -o $@)
+		--new $(ECO_SLICE)/synth.v --top ldr_slice --liberty $(SLICE_LIBS_SS) -o $(ECO_SLICE)/edits.json)
 
 eco-derive: $(ECO_SLICE)/edits.json
 
