@@ -325,26 +325,65 @@ set hold [tcl::mathfunc::min [worst_slack -min -scene SS] [worst_slack -min -sce
 puts "eco: setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps after the edits"
 report_checks -path_delay max -scene SS -format full_clock_expanded -fields {slew cap fanout}
 if {$setup < 0 || $hold < 0} {
-    # Repair may size and buffer only the new cells and the nets that the patch touched.
+    # Repair may size and buffer only the new cells and the drivers of the nets that the patch
+    # touched, and their slews come first, since a reused net can gain many loads. The clock tree
+    # stays as it is. Repair works on placement estimates, because the new nets have no extracted
+    # wires and looked too fast without them.
+    set free {}
+    foreach name $touched {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                dict set free [[$pin getInst] getName] 1
+            }
+        }
+    }
+    set new_names {}
+    foreach inst $added {
+        dict set new_names [$inst getName] 1
+    }
     set frozen {}
     foreach inst [$block getInsts] {
-        if {[lsearch -exact $added $inst] < 0 && ![string match FILLER* [[$inst getMaster] getName]]} {
-            lappend frozen [get_cells [$inst getName]]
-        }
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match FILLER* $master] || [string match TAPCELL* $master] || [dict exists $new_names $name]} continue
+        set clock [expr {[string match clkbuf_* $name] || [string match *_clk_feed $name] || [string match ICG* $master]}]
+        if {[dict exists $free $name] && !$clock && ![[$inst getMaster] isBlock]} continue
+        lappend frozen [get_cells $name]
     }
     set before_repair [llength [$block getInsts]]
     set_dont_touch $frozen
-    if {$setup < 0} {
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    if {[worst_slack -max -scene SS] < 0} {
         repair_timing -setup -setup_margin 2
     }
-    if {$hold < 0} {
+    if {[worst_slack -min -scene SS] < 0 || [worst_slack -min -scene FF] < 0} {
         repair_timing -hold -hold_margin 2
     }
     unset_dont_touch $frozen
+    read_spef $::env(BASE)/final.spef
+
+    # Only the new, resized and added cells move in legalization.
+    set statuses {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict exists $new_names $name]} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        lappend statuses $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
     detailed_placement
+    foreach {inst status} $statuses {
+        $inst setPlacementStatus $status
+    }
     puts "eco: repair added [expr {[llength [$block getInsts]] - $before_repair}] cells"
     foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
             foreach net [signal_nets $inst] {
                 lappend touched [$net getName]
             }
