@@ -1,6 +1,7 @@
 # SETTINGS
 # The ECO revision is built from a patched copy of the sources, on the base revision's routed
-# slice, which stays as make builds it.
+# slice, which stays as make builds it. eco-slice is the base revision's own repair stage, so the
+# revision's layout target is eco-slice-revision.
 ECO = $(BUILD)/eco
 ECO_SRC = $(ECO)/src
 ECO_SLICE = $(ECO)/slice
@@ -11,7 +12,7 @@ ECO_LAYOUT_ENV = $(patsubst RESULTS=%,RESULTS=$(ECO_SLICE),$(SLICE_LAYOUT_ENV))
 
 $(shell mkdir -p $(ECO_SLICE))
 
-.PHONY: eco-rtl eco-synth eco-derive eco-slice eco-views-slice equiv-eco-slice equiv-eco-slice-bad \
+.PHONY: eco-rtl eco-synth eco-derive eco-slice-revision eco-views-slice equiv-eco-slice equiv-eco-slice-bad \
 	scan-shift-eco
 
 # PATCHED SOURCES
@@ -72,7 +73,7 @@ $(ECO_SLICE_FINAL) $(ECO_SLICE)/eco_figures.txt &: $(ECO_SLICE)/apply.hash
 	$(call run_stage,$(ECO_SLICE),apply_gds,$(call gds_merge,$(ECO_SLICE)/final.def,$(SLICE_LEFS),$(ASAP7_GDS),\
 		fakeregfile_128x64,$(ECO_SLICE)/final.gds))
 
-eco-slice: $(ECO_SLICE)/final.gds
+eco-slice-revision: $(ECO_SLICE)/final.gds
 
 # VIEWS FOR THE TOP
 # Made as the base revision's views, one session a corner, from the ECO's final layout.
