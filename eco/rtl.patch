@@ -1,10 +1,10 @@
 ECO revision of the slice RTL: ECN_LIMIT at 0x00A, ECN-echoed slots out of the reordering sample and the raise, and the halved rising step.
 
 diff --git a/rtl/ldr_discriminator.sv b/rtl/ldr_discriminator.sv
-index 214a665..c85152c 100644
+index 214a665..4d2357d 100644
 --- a/rtl/ldr_discriminator.sv
 +++ b/rtl/ldr_discriminator.sv
-@@ -25,6 +25,8 @@ module ldr_discriminator
+@@ -25,14 +25,19 @@ module ldr_discriminator
    input  logic [15:0]     a3_next_wrap,
    input  logic [15:0]     a3_deep,
    input  logic [15:0]     a3_stale,
@@ -13,15 +13,18 @@ index 214a665..c85152c 100644
  
    // Registers
    input  logic [5:0]      thr_min,
-@@ -33,6 +35,7 @@ module ldr_discriminator
+   input  logic [5:0]      thr_max,
+   input  logic [5:0]      thr_init,
    input  logic [5:0]      thr_step,
++  input  logic [7:0]      half_floor,       // THR_MIN - THR_STEP / 2
++  input  logic [7:0]      half_ceiling,     // THR_MAX - THR_STEP / 2
    input  logic [5:0]      thr_decay,
    input  logic [3:0]      probe_margin,
 +  input  logic            halve_step,       // the event entering A3 rises by half a step
  
    input  logic            room,             // the request FIFO can take one more
    output logic            loop_opens,
-@@ -177,7 +180,7 @@ module ldr_discriminator
+@@ -177,7 +182,7 @@ module ldr_discriminator
  
    assign whole             = a3_hit ? a4_thr[5:2] : a3_thr[5:2];
    assign old_top           = 8'(high) - 8'sd1;
@@ -30,7 +33,7 @@ index 214a665..c85152c 100644
    assign earliest          = lowest_offset(candidate, wrap);
    assign earliest_plus_one = offset_plus_one(earliest, offset);
    assign depth             = 4'(high - earliest_plus_one);
-@@ -185,14 +188,16 @@ module ldr_discriminator
+@@ -185,14 +190,16 @@ module ldr_discriminator
    // THRESHOLD SETTINGS
    // The settings and the clamp bounds moved by each step are held one cycle, so that no sum of two
    // settings lies in front of a4_thr. A write then takes effect one cycle later, for all at once.
@@ -49,7 +52,7 @@ index 214a665..c85152c 100644
    logic [6:0]        lower_floor;      // THR_MIN + THR_DECAY
    logic [6:0]        lower_ceiling;    // THR_MAX + THR_DECAY
  
-@@ -200,11 +205,11 @@ module ldr_discriminator
+@@ -200,11 +207,11 @@ module ldr_discriminator
      held_min       <= thr_min;
      held_max       <= thr_max;
      held_init      <= thr_init;
@@ -59,12 +62,12 @@ index 214a665..c85152c 100644
      held_floor_set <= thr_min != 6'd0;
 -    raise_floor    <= 8'(thr_min) - 8'(thr_step);
 -    raise_ceiling  <= 8'(thr_max) - 8'(thr_step);
-+    raise_floor    <= halve_step ? 8'(thr_min) - 8'(thr_step[5:1]) : 8'(thr_min) - 8'(thr_step);
-+    raise_ceiling  <= halve_step ? 8'(thr_max) - 8'(thr_step[5:1]) : 8'(thr_max) - 8'(thr_step);
++    raise_floor    <= halve_step ? half_floor : 8'(thr_min) - 8'(thr_step);
++    raise_ceiling  <= halve_step ? half_ceiling : 8'(thr_max) - 8'(thr_step);
      lower_floor    <= {1'b0, thr_min} + {1'b0, thr_decay};
      lower_ceiling  <= {1'b0, thr_max} + {1'b0, thr_decay};
    end
-@@ -366,6 +371,8 @@ module ldr_discriminator
+@@ -366,6 +373,8 @@ module ldr_discriminator
    // The depths are in slot order, so they hold as the window advances. They are read only while the
    // path stays open after a valid event, and the one such event that holds the window, an ACK below
    // it, acknowledges nothing, so the merged slots equal the received ones.
@@ -73,7 +76,7 @@ index 214a665..c85152c 100644
    logic [15:0][3:0] hole_depth;
  
    always_comb begin
-@@ -374,7 +381,7 @@ module ldr_discriminator
+@@ -374,7 +383,7 @@ module ldr_discriminator
        for (int t = 0; t < 16; t++) begin
          if (merged_top[t]) hole_depth[s] = hole_depth[s] | 4'(t - s);
        end
@@ -172,20 +175,22 @@ index 9f52a9b..98a804b 100644
    always_ff @(posedge clk) begin
      a4_srtt     <= srtt_next;
 diff --git a/rtl/ldr_reg_port.sv b/rtl/ldr_reg_port.sv
-index f8210d2..0465ee4 100644
+index f8210d2..0d1cc03 100644
 --- a/rtl/ldr_reg_port.sv
 +++ b/rtl/ldr_reg_port.sv
-@@ -25,7 +25,8 @@ module ldr_reg_port (
+@@ -25,7 +25,10 @@ module ldr_reg_port (
    output logic [5:0]  thr_step,
    output logic [5:0]  thr_decay,
    output logic [3:0]  probe_margin,
 -  output logic [15:0] replay_timeout
 +  output logic [15:0] replay_timeout,
-+  output logic [7:0]  ecn_limit
++  output logic [7:0]  ecn_limit,
++  output logic [7:0]  half_floor,       // THR_MIN - THR_STEP / 2
++  output logic [7:0]  half_ceiling      // THR_MAX - THR_STEP / 2
  );
  
    localparam logic [12:0] SRTT_GAIN          = 13'h000;
-@@ -38,6 +39,7 @@ module ldr_reg_port (
+@@ -38,6 +41,7 @@ module ldr_reg_port (
    localparam logic [12:0] THR_DECAY          = 13'h007;
    localparam logic [12:0] PROBE_MARGIN       = 13'h008;
    localparam logic [12:0] REPLAY_TIMEOUT     = 13'h009;
@@ -193,23 +198,44 @@ index f8210d2..0465ee4 100644
    localparam logic [12:0] SEND_OVERRUN_COUNT = 13'h010;
    localparam logic [12:0] ACK_OUTSIDE_COUNT  = 13'h011;
    localparam logic [12:0] REQUEST_DROP_COUNT = 13'h012;
-@@ -68,6 +70,7 @@ module ldr_reg_port (
+@@ -48,6 +52,16 @@ module ldr_reg_port (
+   assign write = access_valid & access_write;
+ 
+   // SETTINGS
++  // The bounds moved by half a step load with the settings that they follow, so that they always
++  // equal the settings' own difference and an ACK never sees a mix of old and new values.
++  logic [5:0] min_next;
++  logic [5:0] max_next;
++  logic [5:1] half_next;
++
++  assign min_next  = (access_addr == THR_MIN)  ? access_wdata[5:0] : thr_min;
++  assign max_next  = (access_addr == THR_MAX)  ? access_wdata[5:0] : thr_max;
++  assign half_next = (access_addr == THR_STEP) ? access_wdata[5:1] : thr_step[5:1];
++
+   // The gate stays open in reset so the reset values load
+   ldr_clock_gate u_gate (
+     .clk         (clk),
+@@ -68,6 +82,9 @@ module ldr_reg_port (
        thr_decay      <= 6'h01;
        probe_margin   <= 4'd1;
        replay_timeout <= 16'h1000;
 +      ecn_limit      <= 8'hFF;
++      half_floor     <= 8'h08 - 8'h04;
++      half_ceiling   <= 8'h30 - 8'h04;
      end else begin
        if (access_addr == SRTT_GAIN)      srtt_gain      <= access_wdata[2:0];
        if (access_addr == RTTVAR_GAIN)    rttvar_gain    <= access_wdata[2:0];
-@@ -79,6 +82,7 @@ module ldr_reg_port (
+@@ -79,6 +96,9 @@ module ldr_reg_port (
        if (access_addr == THR_DECAY)      thr_decay      <= access_wdata[5:0];
        if (access_addr == PROBE_MARGIN)   probe_margin   <= access_wdata[3:0];
        if (access_addr == REPLAY_TIMEOUT) replay_timeout <= access_wdata[15:0];
 +      if (access_addr == ECN_LIMIT)      ecn_limit      <= access_wdata[7:0];
++      half_floor   <= 8'(min_next) - 8'(half_next);
++      half_ceiling <= 8'(max_next) - 8'(half_next);
      end
    end
  
-@@ -106,7 +110,6 @@ module ldr_reg_port (
+@@ -106,7 +126,6 @@ module ldr_reg_port (
    end
  
    // READ DATA
@@ -217,7 +243,7 @@ index f8210d2..0465ee4 100644
    always_comb begin
      case (access_addr)
        SRTT_GAIN:          access_rdata = {29'd0, srtt_gain};
-@@ -119,6 +122,7 @@ module ldr_reg_port (
+@@ -119,6 +138,7 @@ module ldr_reg_port (
        THR_DECAY:          access_rdata = {26'd0, thr_decay};
        PROBE_MARGIN:       access_rdata = {28'd0, probe_margin};
        REPLAY_TIMEOUT:     access_rdata = {16'd0, replay_timeout};
@@ -226,28 +252,32 @@ index f8210d2..0465ee4 100644
        ACK_OUTSIDE_COUNT:  access_rdata = {16'd0, ack_outside_q};
        REQUEST_DROP_COUNT: access_rdata = {16'd0, request_drop_q};
 diff --git a/rtl/ldr_slice.sv b/rtl/ldr_slice.sv
-index 5968129..e10ba49 100644
+index 5968129..cd5228b 100644
 --- a/rtl/ldr_slice.sv
 +++ b/rtl/ldr_slice.sv
-@@ -83,6 +83,7 @@ module ldr_slice
+@@ -83,6 +83,9 @@ module ldr_slice
    logic [5:0]  thr_decay;
    logic [3:0]  probe_margin;
    logic [15:0] replay_timeout;
 +  logic [7:0]  ecn_limit;
++  logic [7:0]  half_floor;
++  logic [7:0]  half_ceiling;
    logic        a4_send_overrun;
    logic        a4_ack_outside;
    logic        a4_request_drop;
-@@ -128,7 +129,8 @@ module ldr_slice
+@@ -128,7 +131,10 @@ module ldr_slice
      .thr_step           (thr_step),
      .thr_decay          (thr_decay),
      .probe_margin       (probe_margin),
 -    .replay_timeout     (replay_timeout)
 +    .replay_timeout     (replay_timeout),
-+    .ecn_limit          (ecn_limit)
++    .ecn_limit          (ecn_limit),
++    .half_floor         (half_floor),
++    .half_ceiling       (half_ceiling)
    );
  
    // INITIALIZATION SWEEP
-@@ -189,6 +191,7 @@ module ldr_slice
+@@ -189,6 +195,7 @@ module ldr_slice
    logic [3:0]  a1_ring_select;
    logic [23:0] a1_base_psn;
    logic [15:0] a1_sack_slot;
@@ -255,7 +285,7 @@ index 5968129..e10ba49 100644
    logic [15:0] a1_stamp;
    logic [4:0]  a1_sack_count;
    logic [4:0]  a1_ecn_count;
-@@ -216,6 +219,7 @@ module ldr_slice
+@@ -216,6 +223,7 @@ module ldr_slice
      .a1_ring_select    (a1_ring_select),
      .a1_base_psn       (a1_base_psn),
      .a1_sack_slot      (a1_sack_slot),
@@ -263,7 +293,7 @@ index 5968129..e10ba49 100644
      .a1_stamp          (a1_stamp),
      .a1_sack_count     (a1_sack_count),
      .a1_ecn_count      (a1_ecn_count),
-@@ -463,6 +467,10 @@ module ldr_slice
+@@ -463,6 +471,10 @@ module ldr_slice
    // A2 AND A3 STATE
    logic              a2_valid;
    logic              a2_ack;
@@ -274,7 +304,7 @@ index 5968129..e10ba49 100644
    logic              a3_valid;
    logic              a3_ack;
    logic [7:0]        a3_path;
-@@ -494,6 +502,7 @@ module ldr_slice
+@@ -494,6 +506,7 @@ module ldr_slice
      .a1_path          (a1_path),
      .a1_base_psn      (a1_base_psn),
      .a1_sack_slot     (a1_sack_slot),
@@ -282,7 +312,7 @@ index 5968129..e10ba49 100644
      .window_word_m0   (window_read_m0),
      .window_word_m1   (window_read_m1),
      .filter_word_m0   (filter_read_m0),
-@@ -507,8 +516,11 @@ module ldr_slice
+@@ -507,8 +520,11 @@ module ldr_slice
      .loop_opens       (loop_opens),
      .a2_valid         (a2_valid),
      .a2_ack           (a2_ack),
@@ -294,7 +324,7 @@ index 5968129..e10ba49 100644
      .a3_valid         (a3_valid),
      .a3_ack           (a3_ack),
      .a3_path          (a3_path),
-@@ -527,6 +539,7 @@ module ldr_slice
+@@ -527,6 +543,7 @@ module ldr_slice
      .a3_next_mask     (a3_next_mask),
      .a3_next_wrap     (a3_next_wrap),
      .a3_deep          (a3_deep),
@@ -302,7 +332,7 @@ index 5968129..e10ba49 100644
      .a3_stale         (a3_stale)
    );
  
-@@ -540,6 +553,7 @@ module ldr_slice
+@@ -540,6 +557,7 @@ module ldr_slice
    logic        a4_request;
    logic        a5_request_valid;
    logic [54:0] a5_request;
@@ -310,7 +340,7 @@ index 5968129..e10ba49 100644
  
    ldr_discriminator u_discriminator (
      .clk              (clk),
-@@ -563,12 +577,15 @@ module ldr_slice
+@@ -563,12 +581,17 @@ module ldr_slice
      .a3_next_wrap     (a3_next_wrap),
      .a3_deep          (a3_deep),
      .a3_stale         (a3_stale),
@@ -320,13 +350,15 @@ index 5968129..e10ba49 100644
      .thr_max          (thr_max),
      .thr_init         (thr_init),
      .thr_step         (thr_step),
++    .half_floor       (half_floor),
++    .half_ceiling     (half_ceiling),
      .thr_decay        (thr_decay),
      .probe_margin     (probe_margin),
 +    .halve_step       (halve_step),
      .room             (room),
      .loop_opens       (loop_opens),
      .loop_opening     (loop_opening),
-@@ -601,6 +618,8 @@ module ldr_slice
+@@ -601,6 +624,8 @@ module ldr_slice
      .lane_sample   (lane_sample),
      .a2_early_srtt    (a2_early_srtt),
      .a2_early_min_rtt (a2_early_min_rtt),
@@ -335,7 +367,7 @@ index 5968129..e10ba49 100644
      .a3_hit        (a3_filter_hit),
      .a3_srtt       (a3_filter.srtt),
      .a3_rttvar     (a3_filter.rttvar),
-@@ -614,6 +633,8 @@ module ldr_slice
+@@ -614,6 +639,8 @@ module ldr_slice
      .srtt_gain     (srtt_gain),
      .rttvar_gain   (rttvar_gain),
      .ecn_gain      (ecn_gain),

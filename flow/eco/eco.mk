@@ -19,7 +19,7 @@ $(shell mkdir -p $(ECO_SLICE))
 # Every patch in eco/ applies in name order, and one that does not apply stops the stage. The
 # file list names the patched copy, since the sources' own list names rtl/ in the checkout.
 $(ECO)/rtl.hash: $(shell find $(ECO_SOURCES) -type f -not -path '*/__pycache__/*' 2>/dev/null) \
-	$(ECO_PATCHES) FORCE
+	$(ECO_PATCHES) eco/bench_runs.txt flow/eco/design_json.py FORCE
 
 $(ECO_RTL_LIST): $(ECO)/rtl.hash
 	@if [ -z "$(ECO_PATCHES)" ]; then echo "no patch in eco/"; exit 1; fi
@@ -31,6 +31,10 @@ $(ECO_RTL_LIST): $(ECO)/rtl.hash
 		patch -p1 -s --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || \
 			{ echo "$$patch does not apply"; exit 1; }; \
 	done
+	python3 flow/eco/design_json.py --design designs/ldr_slice.json --source $(ECO_SRC) \
+		--runs eco/bench_runs.txt --out $(ECO_SRC)/designs/ldr_slice.json
+	python3 flow/eco/design_json.py --design design.json --source $(ECO_SRC) \
+		--runs eco/bench_runs.txt --out $(ECO_SRC)/design.json
 	sed -e 's@^rtl/@$(ECO_SRC)/rtl/@' $(ECO_SRC)/rtl/ldr_slice.f > $@
 
 eco-rtl: $(ECO_RTL_LIST)
@@ -137,3 +141,8 @@ equiv-eco-slice-bad:
 scan-shift-eco:
 	@mkdir -p $(CHECKS); $(call prepare_check,SCAN_SHIFT,$(CHECKS)/cells.v,no cell models)
 	@$(call scan_shift,ldr_slice,ldr_slice,$(ECO_SLICE)/final.v,$(ECO_SLICE)/apply.log,$(CHECKS)/scan_eco_slice)
+
+# REFERENCE MODEL OF THE ECO REVISION
+.PHONY: model-eco
+model-eco: $(ECO_RTL_LIST)
+	cd $(ECO_SRC) && python3 -m pytest -q tests/test_ref_model.py
