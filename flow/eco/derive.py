@@ -404,6 +404,46 @@ class Patch:
             for name, pin in base.loads.get(old_net, []):
                 if name in cone:
                     moves.append((name, pin, old_net, target))
+        # A move whose new net already depends on the load's own output would close a loop: such
+        # loads keep their old net, and the plain copy then serves their endpoints.
+        added_driver = {}
+        for cell_name, cell in self.added.items():
+            for pin, net in cell['pins'].items():
+                if base.library.direction(cell['master'], pin) == 'output':
+                    added_driver[net] = cell_name
+
+        def fan_in(net):
+            cells, stack, seen = set(), [net], set()
+            while stack:
+                current = stack.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                if current in added_driver:
+                    cell = self.added[added_driver[current]]
+                    stack.extend(source for pin, source in cell['pins'].items()
+                                 if base.library.direction(cell['master'], pin) != 'output')
+                    continue
+                driver = base.driver.get(base.resolve(current))
+                if driver is None or driver[0] != 'cell' or base.kind(driver[1]) != 'logic':
+                    continue
+                cells.add(driver[1])
+                master, pins = base.cells[driver[1]]
+                stack.extend(source for pin, source in pins.items() if base.pin_direction(master, pin) == 'input')
+            return cells
+
+        reach = {}
+        kept = []
+        for move in moves:
+            name, pin, old_net, target = move
+            if target not in reach:
+                reach[target] = fan_in(target)
+            if name in reach[target]:
+                continue
+            kept.append(move)
+        if len(kept) < len(moves):
+            print(f'{len(moves) - len(kept)} rewired pins would close a loop and keep their nets')
+        moves = kept
         for name, pin, old_net, target in moves:
             base.cells[name][1][pin] = target
             self.connect.append({'inst': name, 'pin': pin, 'net': target})
