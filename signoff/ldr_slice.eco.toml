@@ -13,8 +13,8 @@ gds = "$build/eco/slice/final.gds"
 [frozen]
 start = "$build/slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_reg_port.ecn_limit*", "u_events.a1_ecn_slot*", "u_state.a2_ecn_slot*", "u_state.a3_ecn_slot*"]
-reason = "the ECO's new flops (ECN_LIMIT and the ECN slot mask of A1 to A3) join existing clock-tree leaves"
+except = ["u_reg_port.ecn_limit*", "u_reg_port.half_floor*", "u_reg_port.half_ceiling*", "u_events.a1_ecn_slot*", "u_state.a2_ecn_slot*", "u_state.a3_ecn_slot*"]
+reason = "the ECO's new flops (ECN_LIMIT, the bounds of the halved step and the ECN slot mask of A1 to A3) join existing clock-tree leaves"
 
 # Disturbance of the ECO
 [[goal]]

@@ -156,6 +156,9 @@ foreach inst $added {
     }
     $inst setPlacementStatus PLACED
 }
+# The new cells start in clusters around their nets, so each keeps two sites free at both sides.
+# Without that the router met over 200 violations where the rotator and the step choice landed.
+set_placement_padding -instances [lmap inst $added {$inst getName}] -left 2 -right 2
 set statuses {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $added $inst] < 0} {
@@ -429,6 +432,26 @@ for {set attempt 1} {1} {incr attempt} {
     global_route -end_incremental
 }
 
+# CLEAN-UP ROUNDS
+# Nets named in the remaining markers lose their wires and are routed again, four times at most.
+proc marker_nets {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        lappend names $name
+    }
+    return [lsort -unique $names]
+}
+for {set round 1} {$round <= 4 && [detailed_route_num_drvs] > 0} {incr round} {
+    set names [marker_nets $results/apply_drc.rpt]
+    global_route -start_incremental
+    puts "eco: clean-up round $round, [destroy_wires $block $names] nets of [detailed_route_num_drvs] markers lose their wires"
+    global_route -end_incremental
+    detailed_route -output_drc $results/apply_drc.rpt -verbose 1
+}
+
 # ANTENNAS
 for {set round 1} {$round <= 3} {incr round} {
     set antennas [check_antennas]
@@ -489,5 +512,6 @@ puts $handle "hold_wns_SS_before_ps [format %.1f [lindex $timing_before 1]]"
 puts $handle "hold_wns_FF_before_ps [format %.1f [lindex $timing_before 2]]"
 close $handle
 
-set stage final
+# The base revision's repair stage then works on this layout's extracted wires.
+set stage finish
 source flow/slice/save.tcl
