@@ -1,19 +1,19 @@
 name,figure,value
 ldr_slice,bench_events_per_kcycle,1000
 ldr_slice,bench_request_latency,11
-ldr_slice,cell_area_um2,4136.08
+ldr_slice,cell_area_um2,4117.28
 ldr_slice,core_area_um2,12706.3
 ldr_slice,die_area_um2,13416.4
 ldr_slice,excepted_endpoints,1452
 ldr_slice,exceptions,17
-ldr_slice,hold_slack_ns,0.011971
+ldr_slice,hold_slack_ns,0.015981
 ldr_slice,max_delays_ns,15.952
 ldr_slice,period_ns,0.952
-ldr_slice,power_mw,128.604
-ldr_slice,setup_slack_ns,0.001517
+ldr_slice,power_mw,128.594
+ldr_slice,setup_slack_ns,0.024778
 ldr_slice,synth_cells,26108
 ldr_slice,timed_endpoints,15543
-ldr_slice,wire_length_um,244656
+ldr_slice,wire_length_um,243959
 ldr_top,bench_events_per_kcycle,1000
 ldr_top,bench_request_latency,11
 ldr_top,cell_area_um2,1903.59

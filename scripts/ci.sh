@@ -63,6 +63,16 @@ step lanes make lanes
 step xprop make xprop
 step xprop_bad_input make xprop-bad
 
+# ECO REVISION: PATCHED SOURCES, ITS MODEL AND ITS BENCH
+# The revision's layout is an ECO on the routed base and runs in make signoff, not here.
+step eco_sources make eco-rtl
+step eco_model make model-eco
+step xprop_eco make xprop-eco
+step frozen_bad_input make check-frozen-bad
+signoff run signoff/ldr_slice.toml -D variant=eco --only lock,design,bench -j 2 \
+  --out build/signoff/ci_slice_eco > "$LOGS/signoff_slice_eco_function.log" 2>&1 &
+eco_function=$!
+
 # Bench, coverage and mutants run beside the layout. The top's configuration reads the bump
 # list that its floorplan writes, so its run starts once the top is built.
 signoff run signoff/ldr_slice.toml --only lock,design,bench,coverage,mutants -j 3 \
@@ -113,6 +123,7 @@ step_fails floorplan_bad_input python3 scripts/check_floorplan.py \
 
 finish_job signoff_slice_function $slice_function
 finish_job signoff_top_function $top_function
+finish_job signoff_slice_eco_function $eco_function
 step targets make check-targets "TARGET_BENCH_LOGS=build/signoff/ci_top/bench/run.*.log"
 step_fails targets_bad_input make check-targets-bad
 step_fails targets_outline_bad_input make check-targets-outline-bad

@@ -15,7 +15,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="the base revision's description")
     parser.add_argument("--source", required=True, help="the patched copy, from the project's root")
-    parser.add_argument("--runs", help="file of extra bench runs, one plusargs string a line")
+    parser.add_argument("--runs", help="file of the bench runs, one plusargs string a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -25,10 +25,8 @@ def main():
     bench["files"] = [moved(path, args.source) for path in bench["files"]]
     design["model"] = moved(design["model"], args.source)
     if args.runs:
-        for line in open(args.runs):
-            line = line.strip()
-            if line and not line.startswith("#"):
-                bench["plusargs"].append(line)
+        runs = [line.strip() for line in open(args.runs)]
+        bench["plusargs"] = [line for line in runs if line and not line.startswith("#")]
 
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     with open(args.out, "w") as out:
