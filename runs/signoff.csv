@@ -16,16 +16,16 @@ ldr_slice,timed_endpoints,15543
 ldr_slice,wire_length_um,243959
 ldr_top,bench_events_per_kcycle,1000
 ldr_top,bench_request_latency,11
-ldr_top,cell_area_um2,1903.59
+ldr_top,cell_area_um2,1925.52
 ldr_top,core_area_um2,91458.7
 ldr_top,die_area_um2,92787.8
 ldr_top,excepted_endpoints,1660
 ldr_top,exceptions,17
-ldr_top,hold_slack_ns,0.009324
+ldr_top,hold_slack_ns,0.010673
 ldr_top,max_delays_ns,15.952
 ldr_top,period_ns,0.952
-ldr_top,power_mw,540.622
-ldr_top,setup_slack_ns,0.041844
-ldr_top,synth_cells,5783
+ldr_top,power_mw,540.408
+ldr_top,setup_slack_ns,0.077021
+ldr_top,synth_cells,5771
 ldr_top,timed_endpoints,12938
-ldr_top,wire_length_um,195036
+ldr_top,wire_length_um,200971
