@@ -55,12 +55,18 @@ own-checks:
 own-checks-eco:
 	$(call own_checks,$(OWN_CHECKS_ECO))
 
-# The slice's run goes first: the base top and the ECO slice then run side by side.
+# The slice's run goes first. The base top, the ECO revision and the own checks of the base then
+# run side by side, and the ECO's own checks last.
+.PHONY: signoff-eco
+signoff-eco:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-eco-slice || failed=1; \
+	$(MAKE) --no-print-directory signoff-eco-top || failed=1; \
+	$(MAKE) --no-print-directory own-checks-eco || failed=1; \
+	exit $$failed
+
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-slice || failed=1; \
-	$(MAKE) --no-print-directory -j2 signoff-top signoff-eco-slice || failed=1; \
-	$(MAKE) --no-print-directory signoff-eco-top || failed=1; \
-	$(MAKE) --no-print-directory own-checks || failed=1; \
-	$(MAKE) --no-print-directory own-checks-eco || failed=1; \
+	$(MAKE) --no-print-directory -j3 signoff-top signoff-eco own-checks || failed=1; \
 	exit $$failed

@@ -77,14 +77,16 @@ $(addprefix $(ECO_SLICE)/finish.,def odb v spef) $(ECO_SLICE)/eco_figures.txt &:
 
 # REPAIR ON EXTRACTED WIRES
 # The base revision's own last stage: setup, hold and slew repair of the patched layout, then
-# the final layout and its GDS.
+# clean-up rounds of the router on its markers, the final layout and its GDS.
 $(ECO_SLICE)/repair.hash: $(ECO_SLICE)/finish.def $(ECO_SLICE)/finish.spef flow/slice/eco.tcl flow/slice/save.tcl \
 	flow/slice/read.tcl flow/slice/clock_tree.tcl flow/slice/vt_recover.tcl flow/slice/report.tcl \
-	flow/gds_merge.py sdc/ldr_slice_func.sdc FORCE
+	flow/eco/cleanup.tcl flow/gds_merge.py sdc/ldr_slice_func.sdc FORCE
 
 ECO_SLICE_FINAL = $(addprefix $(ECO_SLICE)/final.,def odb v spef gds)
 $(ECO_SLICE_FINAL) &: $(ECO_SLICE)/repair.hash
+	rm -f $(ECO_SLICE)/eco_drc.rpt
 	$(call run_stage,$(ECO_SLICE),repair,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/slice/eco.tcl)
+	$(call run_stage,$(ECO_SLICE),cleanup,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/eco/cleanup.tcl)
 	$(call run_stage,$(ECO_SLICE),apply_gds,$(call gds_merge,$(ECO_SLICE)/final.def,$(SLICE_LEFS),$(ASAP7_GDS),\
 		fakeregfile_128x64,$(ECO_SLICE)/final.gds))
 
