@@ -55,9 +55,16 @@ own-checks:
 own-checks-eco:
 	$(call own_checks,$(OWN_CHECKS_ECO))
 
-# The slice's run goes first. The base top, the ECO revision and the own checks of the base then
-# run side by side, and the ECO's own checks last.
-.PHONY: signoff-eco
+# The slice's run goes first. The base top with the base's own checks, which read the top's bench
+# logs, then runs beside the ECO revision, whose own checks come last. The ECO top takes over the
+# base top's layout, which is built long before the ECO slice is signed off.
+.PHONY: signoff-base-rest signoff-eco
+signoff-base-rest:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-top || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	exit $$failed
+
 signoff-eco:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-eco-slice || failed=1; \
@@ -68,5 +75,5 @@ signoff-eco:
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-slice || failed=1; \
-	$(MAKE) --no-print-directory -j3 signoff-top signoff-eco own-checks || failed=1; \
+	$(MAKE) --no-print-directory -j2 signoff-base-rest signoff-eco || failed=1; \
 	exit $$failed
