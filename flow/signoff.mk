@@ -23,7 +23,7 @@ signoff-top: eco-top
 	@$(MAKE) --no-print-directory signoff-slice-done
 	@$(call signoff_run,ldr_top,base,ldr_top)
 
-signoff-eco-slice: eco-revision-slice eco-views-slice
+signoff-eco-slice: eco-slice-revision eco-views-slice
 	@$(call signoff_run,ldr_slice,eco,ldr_slice_eco)
 
 signoff-eco-top: eco-top-revision
