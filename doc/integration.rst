@@ -6,9 +6,10 @@ blocks inside it. It has two clocks, two asynchronous resets, one supply pair
 and 68 scan chains. These notes are for the chip team that places it. The
 ports and the register map are in the interface note.
 
-Figures come from the sign-off runs of the base revision, run 08 (slice) and
-run 09 (top). Figures marked *estimate* rest on the slice's abstract and timing
-views, or on the register files and SRAMs, which have typical models only.
+Figures come from the release run of the base revision, run 13, which signed
+off both levels. Figures marked *estimate* rest on the slice's abstract and
+timing views, or on the register files and SRAMs, which have typical models
+only.
 
 Neighbours
 ----------
@@ -40,16 +41,16 @@ serves the whole block.
 clock      corner  ``ldr_top``  ldr_slice   note
                                 alone
 =========  ======  ===========  ==========  =====================================
-clk        SS      510 ps       295 ps      skew 28 ps at both levels
-clk        TT      357 ps       208 ps
-clk        FF      271 ps       160 ps
-reg_clk    SS      284 ps       123 ps
-reg_clk    TT      201 ps       89 ps
-reg_clk    FF      154 ps       70 ps
+clk        SS      453 ps       278 ps      skew 23 ps at the top, 17 ps in the slice
+clk        TT      321 ps       196 ps
+clk        FF      246 ps       150 ps
+reg_clk    SS      292 ps       122 ps
+reg_clk    TT      213 ps       88 ps
+reg_clk    FF      167 ps       70 ps
 =========  ======  ===========  ==========  =====================================
 
-Flat timing across both levels (run 09) puts the slices' registers 14 to 23 ps
-before the top's at SS and 2 to 7 ps after them at FF. The register files sit
+Flat timing across both levels (run 13) puts the slices' registers 6 to 12 ps
+before the top's at SS and 1 to 13 ps after them at FF. The register files sit
 on the same tree as the flops. Their arrivals at SS and FF are *estimates*,
 since their timing is typical at every corner.
 
@@ -76,9 +77,9 @@ ports                                                    dir   clock    outside 
 ``scan_in``, ``scan_out`` of chains 15, 31, 47, 63, 67   both  reg_clk  2,000 ps  3,000 ps
 =======================================================  ====  =======  ========  ========
 
-Setup has +41.8 ps at SS in the top's run (an *estimate*, on the slice's views)
-and +3.8 ps in flat timing, which is the reference. Hold has +9.3 ps in the
-top's run and +9.6 ps at FF in flat timing.
+Setup has +77.0 ps at SS in the top's run (an *estimate*, on the slice's views)
+and +16.8 ps in flat timing, which is the reference. Hold has +10.7 ps in the
+top's run and +11.2 ps at FF in flat timing.
 
 The SDC of each mode is handed off as written. Both source the sign-off
 command's ``sdc.tcl`` for ``at_mean_arrival``, which the chip's timer needs as
@@ -180,14 +181,16 @@ Static drop is shared as follows, in percent of 0.7 V:
 level        from, to                              limit   VDD, VSS        run
 ===========  ====================================  ======  ==============  ============
 chip         package to the bumps                  chip's  not analysed
-ldr_top      bumps to its cells and slice pins     2.5     2.30, 2.62      09, estimate
-ldr_slice    M5 pins to its cells and macros       0.5     0.42, 0.46      08, estimate
+ldr_top      bumps to its cells and slice pins     2.5     1.35, 1.57      13, estimate
+ldr_slice    M5 pins to its cells and macros       0.5     0.40, 0.42      13, estimate
 ===========  ====================================  ======  ==============  ============
 
-The top's VSS drop misses its limit inside slice 2 and is open. Both drop
-figures are *estimates*, because 114.2 mW of each slice's 128.6 mW is drawn by
-the register files, whose power comes from a typical model. The block draws
-540.6 mW in the bench's workload (an *estimate* for the same reason).
+The top's figure is taken from the bumps to every cell, the slices' cells
+included, so it already holds the slices' share. Both rails stay under 2.0%
+against the 3% that the chip allows a rail. Both drop figures are
+*estimates*, because 114.2 mW of each slice's 128.6 mW is drawn by the register
+files, whose power comes from a typical model. The block draws 540.4 mW in the
+bench's workload (an *estimate* for the same reason).
 
 Hand-off views
 --------------
@@ -225,13 +228,17 @@ own from the routed layout and its SPEF. Note the following about the views:
 ECO revision
 ------------
 
-The ECN-aware revision is a functional ECO on the base layout. It makes
-``ECN_LIMIT`` (register 0x00A of each slice, 8 bits, which reads 0 in the base
-revision) take effect, and it changes the threshold's next value in two ways,
-by a comparison with that limit and by a halved step. The base revision keeps
-+97.7 ps on that path (run 08) for these changes, against the 50 ps that the
-plan asks. Its views are built with ``make handoff REVISION=eco`` from
-``build/eco/slice`` and ``build/eco/ldr_top``, with its ECO files in ``eco/``.
-Its figures (insertion delays, budgets met, drop and the pin lists) will be
-filled in here once that revision is signed off. No pin, clock or supply
-change is planned.
+The ECN-aware revision is a functional ECO on the base layout, built with
+``make eco-slice-revision eco-top-revision`` and handed off with ``make handoff
+REVISION=eco``. It makes ``ECN_LIMIT`` (register 0x00A of each slice, 8 bits,
+reset 0xFF, which reads 0 in the base revision) take effect, leaves ECN-echoed
+slots out of the reordering sample, and halves the threshold's rising step on
+paths whose ECN fraction exceeds the limit. The interface note states the
+rules. The top's layout, pins, outline, macros, grid and clock tree are those of
+the base revision, and so are the slice's outline, pins, macros and grid. The
+slice's new flops hang on existing clock-tree leaves and join the existing 16
+chains, which grow by up to 18 flops (chain 12, to at most 215).
+
+The ECO revision is not signed off: it misses setup at SS inside the slice, and
+its router leaves markers (runs 12 and 13). Its views must not be used for
+timing closure at the chip until it is.
