@@ -13,6 +13,9 @@ HANDOFF_TOP_ECO ?=
 else ifeq ($(REVISION),eco)
 HANDOFF_SLICE_SOURCE ?= $(BUILD)/eco/slice
 HANDOFF_TOP_SOURCE ?= $(BUILD)/eco/ldr_top
+HANDOFF_SLICE_ECO ?= eco/rtl.patch eco/bench.patch eco/bench_runs.txt eco/README.rst flow/eco/eco.mk \
+	flow/eco/derive.py flow/eco/apply.tcl flow/eco/cleanup.tcl flow/eco/design_json.py flow/slice/eco.tcl
+HANDOFF_TOP_ECO ?= flow/eco/top.mk
 else
 $(error REVISION is base or eco, not $(REVISION))
 endif
