@@ -14,6 +14,11 @@ run                           stage reached  WNS (ps)   TNS      hold (ps)   ove
 08 slice sign-off            sign-off PASS  +1.5       0        +12.0       none            0      4,136       
 09 top sign-off              sign-off open  +41.8      0        +9.3        none            0      1,904 top cells
 10 top drop                  sign-off part  +40.5      0        +9.9        none            0      1,928 top cells
+11 slice closure             sign-off part  +24.8      0        +16.0       none            0      4,117       
+12 ECO first runs             route          -32.3      -169.2   n/a         none            30     n/a
+13 release, base slice        sign-off PASS  +24.8      0        +16.0       none            0      4,117       
+13 release, base top          sign-off PASS  +77.0      0        +10.7       none            0      1,926 top cells
+13 release, ECO slice         sign-off fail  -72.9      -1042    +12.1       none            33     4,266       
 ============================  =============  =========  =======  ==========  ==============  =====  ===============
 
 Timing is at SS with 5% derates and 30 ps setup uncertainty; hold is the

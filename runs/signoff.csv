@@ -14,6 +14,20 @@ ldr_slice,setup_slack_ns,0.024778
 ldr_slice,synth_cells,26108
 ldr_slice,timed_endpoints,15543
 ldr_slice,wire_length_um,243959
+ldr_slice_eco,bench_events_per_kcycle,1000
+ldr_slice_eco,bench_request_latency,11
+ldr_slice_eco,cell_area_um2,4266.37
+ldr_slice_eco,core_area_um2,12706.3
+ldr_slice_eco,die_area_um2,13416.4
+ldr_slice_eco,excepted_endpoints,1596
+ldr_slice_eco,exceptions,17
+ldr_slice_eco,hold_slack_ns,0.012138
+ldr_slice_eco,max_delays_ns,15.952
+ldr_slice_eco,period_ns,0.952
+ldr_slice_eco,power_mw,129.035
+ldr_slice_eco,setup_slack_ns,-0.072904
+ldr_slice_eco,synth_cells,26126
+ldr_slice_eco,wire_length_um,274950
 ldr_top,bench_events_per_kcycle,1000
 ldr_top,bench_request_latency,11
 ldr_top,cell_area_um2,1925.52

@@ -11,60 +11,100 @@ stream. Kit: ASAP7, 1.05 GHz (952 ps).
 
 ![Top routed: 2 x 2 hardened slices, the queue and table column east](doc/images/ldr_top_routed.png)
 
-**Status: not signed off as a whole.** The slice is signed off; the top needs a
-whole sign-off run on its new grid. Both levels run from RTL to GDS at full size. The whole sign-off run of `ldr_slice` says
-`SIGNOFF PASS` (run 08). The top's run 09 passed 28 checks, `levels` among them, and failed only the static drop on VSS (2.62% against 2.5%). Run 10 closes it in the top's grid (1.63% VSS, 1.41% VDD), judged so far by the placement, macros, grid, routing, slack, power and drop groups. RTL freeze is declared at commit 1f28671
-(see below). The ECN-aware ECO is not done. The hand-off views of the base
-revision are built by `make handoff`, and those of the ECO revision are not.
+**Status: the base revision is signed off; the design as a whole is not.**
+Release 1.0 is the `make signoff` run of run 13, on a clean checkout of commit
+fb060c0. In it the base revision passes the whole sign-off with its release
+bars at both levels (`SIGNOFF PASS ldr_slice`, `SIGNOFF PASS ldr_top`), and
+every own check of that revision passes. The ECN-aware ECO revision is built
+from the base's routed slice and proved equivalent to its RTL, but it misses
+setup at SS, keeps router violations, and adds far more than the 200 cells
+that the requirements allow per slice, so it is not signed off (see below and
+`signoff/pending`).
 
 ## Targets and results
 
-Figures are from the whole sign-off runs (`signoff run signoff/ldr_slice.toml`
-and `signoff/ldr_top.toml`, with `--record`) on the layouts that `make
-eco-slice views-slice eco-top` built at four threads from commit 53b1261; the
-RTL and flow inputs are unchanged up to the commit that adds this README.
-Records are in `runs/` (08 slice, 09 top; 06 and 07 are the first runs);
-`runs/signoff.csv` holds the recorded figures. The top's static drop is from
-run 10, whose grid and bumps changed after run 09 and which ran the placement,
-macros, grid, routing, slack, power and drop groups only, without `--record`.
+Figures of the base revision are from run 13 (`make signoff` on a clean
+checkout of fb060c0, four threads): `build/signoff/ldr_slice` and
+`build/signoff/ldr_top` and the own checks' logs; `runs/13_release.rst` keeps
+the report lines and `runs/signoff.csv` the recorded figures.
 
-| target | limit | slice | top | run |
-|---|---|---|---|---|
-| setup, SS, every mode | >= 0 at 952 ps | +1.5 ps | +41.8 ps | 08, 09 |
-| hold, SS and FF | >= 0 | +12.0 ps (FF) | +9.3 ps | 08, 09 |
-| flat timing across the hierarchy | >= 0 | | setup +0.6 ps, hold +10.1 ps (FF), both modes | 10 |
-| threshold next-value slack | >= 50 ps after routing | +97.7 ps | | 08 |
-| utilization | 62% (slice) | 62.1% | 66.3% | 08, 09 |
-| outline | slice 1.4:1 E-W, top 1 to 1.4, channels <= 12 um | die 136.5 x 98.3 um (1.389, within 1.382 to 1.414), 13,416 um2 | die 359.1 x 258.4 um (1.39), channels 9.94 and 9.72 um | 08, 09 |
-| SLVT share | <= 28% | 25.8% | 9.7% | 08, 09 |
-| clock insertion / skew | balanced across levels | 295 ps / 28 ps | 510 ps / 28 ps; slices' flops 14 to 23 ps early at SS, 2 to 7 ps late at FF | 08, 09 |
-| cells | plan 62,000 slice, 25,000 top | 25,851 logic, 32,137 placed | 5,778 logic, 11,698 placed | 08, 09 |
-| router violations, DRC, LVS | clean | 0, pass, pass | 0, pass, pass | 08, 09 |
-| static IR drop | 0.5% slice, 2.5% top | 0.42% VDD, 0.46% VSS | 1.41% VDD, 1.63% VSS | 08, 10 |
-| power | | 128.6 mW, 114.2 mW of it in the register files | 540.6 mW, each slice at its own run's power | 08, 09 |
-| events per 1,000 cycles | >= 1000 | | 1000 | sign-off bench |
-| request latency | <= 17 cycles | | 11 | sign-off bench |
-| mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | 28 of 30, 20 of 20 | 08, 09 |
-| coverage | 90% lines and branches | 100%, 100% | 99.7%, 100% | 08, 09 |
-| gate simulation, equivalence | pass | pass | pass | 08, 09 |
-| scan shift | every chain | 16 chains | 68 chains | own check, 09 |
+| target | limit | slice | top |
+|---|---|---|---|
+| verdict, with release bars | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, `levels` among them |
+| setup, SS, every mode | >= 0 at 952 ps | +24.8 ps | +77.0 ps |
+| hold, SS and FF | >= 0 | +16.0 ps (FF), +34.6 ps (SS) | +10.7 ps (FF), +36.9 ps (SS) |
+| flat timing across the hierarchy | >= 0 | | setup +16.8 ps, hold +11.2 ps (FF), both modes |
+| threshold next-value slack | >= 50 ps after routing | +110.4 ps (sign-off), +95.7 ps (flow) | |
+| utilization | 62% (slice) | 62.0% (60.1 to 64.2% allowed) | 66.3% |
+| outline | slice 1.4:1 E-W, top 1 to 1.4, channels <= 12 um | die 136.5 x 98.3 um (1.389), 13,416 um2 | die 359.1 x 258.4 um (1.390), 92,788 um2, channels 9.94 and 9.72 um |
+| SLVT share | <= 28% | 25.9% | 8.1% |
+| clock insertion / skew (clk, SS) | balanced across levels | 277.5 ps / 17.3 ps | 453.3 ps / 22.8 ps; slices' flops 6 to 12 ps early at SS, 1 to 13 ps late at FF (flat) |
+| cells | plan 62,000 slice, 25,000 top | 25,851 logic, 31,963 placed | 5,766 logic, 12,163 placed; 109,170 over all levels |
+| router violations, DRC, LVS | clean | 0, pass, pass | 0, pass, pass |
+| static IR drop | 3% a rail, shared 0.5% slice, 2.5% top | 0.40% VDD, 0.42% VSS | 1.35% VDD, 1.57% VSS (slices' share included) |
+| power (workload, TT) | | 128.6 mW, 114.2 mW of it in the register files | 540.4 mW |
+| events per 1,000 cycles | >= 1000 | | 1000 |
+| request latency | <= 17 cycles | | 11 |
+| mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | 28 of 30, 20 of 20 |
+| coverage | 90% lines and branches | 100%, 100% | 99.7%, 100% |
+| gate simulation, equivalence, RTL | pass | pass | pass |
+| scan shift (own check) | every chain | 16 chains | 68 chains |
+| first detailed route (flow) | converges | 0 violations, no clean-up round | 0 |
 
 The slice synthesizes to 25,900 logic cells at 16 lanes, the most that the
 plan accepts, against the plan's estimate of 62,000; the top's own logic is
 5,800 against 25,000. Nothing was padded to reach the estimates, and the
-floorplans are sized from the measured area.
+floorplans are sized from the measured area. Figures that rest on the register
+files' and SRAMs' typical-only models (power, drop, their timing arcs) are
+estimates.
+
+### ECO revision
+
+The ECO revision adds ECN_LIMIT (register 0x00A), leaves ECN-echoed slots out
+of the reordering sample, and halves the threshold's rising step on paths whose
+ECN fraction exceeds the limit (`doc/interface.rst`, section "ECO revision").
+The RTL, model and bench changes are patches in `eco/` that make applies to a
+copy; `make eco-slice-revision` puts the change on the base's routed slice and
+`make eco-top-revision` takes the base top over with the ECO slice. The top's
+own netlist does not change: sign-off's frozen check finds no change of its
+ports, netlist, logic or clock tree, and the own check finds its outline,
+pins, macros and supply wiring unchanged. Figures are from run 13 (see
+`runs/12_eco_first.rst` and `runs/13_release.rst`):
+
+| target | limit | ECO slice | ECO top |
+|---|---|---|---|
+| verdict, with release bars | SIGNOFF PASS | FAIL: slack, routing, lvs, electrical, goals, mutants, record | ECO_TOP_VERDICT |
+| setup, SS | >= 0 | -72.9 ps, 38 endpoints | ECO_TOP_SETUP |
+| hold | >= 0 | +12.1 ps | ECO_TOP_HOLD |
+| cells added or resized | <= 200 a slice | 2,582 (1,758 added, 824 resized) | 0 (netlist unchanged) |
+| cells moved | <= 400 a slice | 247 | 0 |
+| frozen pins, order, outline, clock tree | unchanged | pass (72 new flops on existing leaves) | pass (ports, netlist, logic, clock tree) |
+| macros, supply wiring, outline (own check) | unchanged | pass | pass |
+| equivalence with the patched RTL | pass | pass (sign-off and own proof) | ECO_TOP_EQUIV |
+| bench, coverage | pass, 90% | pass (16 of 16 items, 12 runs), 100% / 100% | ECO_TOP_BENCH |
+| mutants | 85% of 30, 70% of 20 | 24 of 30, 19 of 20 | ECO_TOP_MUTANTS |
+| router violations | 0 | 33 (15 shorts) | ECO_TOP_ROUTER |
+| threshold next-value path | >= 0 after the ECO | the failing paths end at the step registers in front of it | |
+| scan shift (own check) | 16 chains | pass, chains grow by up to 18 flops | |
+| flat timing (own check) | >= 0 | -84.7 ps at SS inside the slices | |
+
+The base revision's threshold path kept +95.7 ps (flow) for this change; the
+step's choice was moved one cycle ahead of it so that the path itself gains no
+logic, and the miss now sits in that choice (run 12).
 
 ## Open items
 
-- The top's whole sign-off run on the grid of run 10.
-- Flat setup inside slice 1 has +0.6 ps on the top of run 10, against +3.8 ps
-  before, after the clock tree was rebuilt on the new grid.
-- The slice's VSS drop keeps 8% of margin, at the two filter macros, and its
-  first detailed route still meets about 150 violations at two channel mouths,
-  which one clean-up round clears; a larger netlist change may need more room.
+- The ECO revision is not signed off. It misses setup at SS on the halved
+  step's choice for an ACK that directly follows another ACK of its path,
+  which compares the ECN fraction that the ACK ahead is still computing. Its
+  router leaves markers where the new cells cluster, and it adds far more
+  than 200 cells per slice, because the base revision does not carry the
+  ECN-echo bitmap in slot order (run 12). These stand in `signoff/pending`.
 - The register files draw 8.8 mW each in the workload (Liberty power plus the
   locked 3 mW) against the 3 mW the plan assumed.
-- The ECN-aware ECO and the hand-off views of its revision.
+- The first detailed route of the slice converged with one placement (0
+  violations); the record of run 11 shows how sensitive that count is to the
+  placement at the channel mouths.
 
 ## RTL freeze
 
@@ -85,6 +125,13 @@ the hierarchy (`make flat-timing`), the targets that sign-off does not measure
 four-state run in which no control output is unknown after reset
 (`make xprop`), equivalence of each level's last netlist with its RTL
 (`make equiv-slice equiv-top`) and the floorplan check (`make check-floorplan`).
+The ECO revision has its own set (`make own-checks-eco`): the patched
+reference model's tests, the equivalence proof of the ECO netlist with the
+patched RTL, scan shift through its chains, the four-state run on the patched
+RTL (not on its netlist), flat timing, and a comparison of each level's
+outline, pins, macro placement and supply wiring with the base layout
+(`make check-frozen-eco`), which sign-off's frozen check does not separate from
+the cells that the ECO moves.
 
 ## Layout
 
@@ -97,7 +144,10 @@ four-state run in which no control output is unknown after reset
 - `sdc/`: constraints by level and mode. `flow/`: layout scripts by level.
   `scripts/`: CI and the own checks. `tools/`: the tool layer (see
   `tools/README.rst`).
-- `signoff/`: sign-off configurations, the locked limits and the pending list.
+- `eco/`: the ECO revision's RTL and bench patches and its bench runs;
+  `flow/eco/` holds its derivation, layout and clean-up scripts.
+- `signoff/`: sign-off configurations (one per level, with a file per
+  revision), the locked limits and the pending list.
 - `doc/`: the plan, the interface specification, the design review, the
   floorplan notes, the model note and integration notes.
 - `runs/`: the run table and records, and the recorded sign-off figures.
@@ -109,7 +159,8 @@ The test command, which CI runs from a clean checkout:
     make ci
 
 It runs lint, the reference-model tests, the reduced-lane bench, the
-four-state reset run, sign-off's lock, design, bench, coverage and mutant
+four-state reset run, the ECO revision's patched sources, model tests,
+four-state run and bench, sign-off's lock, design, bench, coverage and mutant
 checks at both levels, the flow at full size to GDS at both levels, sign-off's
 early constraint and tap checks on each placed level (`make early-slice
 early-top`), sign-off's placement, macro, grid, routing, constraint and slack
@@ -118,10 +169,14 @@ levels (a failure that `signoff/pending` does not list fails CI), the
 equivalence proofs, scan shift, flat timing and the target checks, each with
 its bad input. Stages: `make synth-slice floorplan-slice place-slice cts-slice
 route-slice finish-slice eco-slice views-slice` and the same with `-top`.
-`make signoff` builds both levels and runs the whole sign-off on the slice,
-then the top, then the own checks. `make handoff REVISION=base` collects each level's
-hand-off views (GDS, abstract, Liberty and SPEF per corner, netlist, SDC per
-mode, pin order per edge and ECO files) under `build/handoff/base/`, as
+`make signoff` builds both revisions of both levels and runs the whole
+sign-off of each with its release bars (`-D variant=eco` selects the ECO
+revision's configuration), then the own checks. The ECO revision's stages are
+`make eco-rtl eco-synth eco-derive eco-slice-revision eco-views-slice
+eco-top-revision`; the base revision's RTL and scripts stay as they are.
+`make handoff REVISION=base` and `REVISION=eco` collect each level's hand-off
+views (GDS, abstract, Liberty and SPEF per corner, netlist, SDC per mode, pin
+order per edge and ECO files) under `build/handoff/`, as
 `doc/integration.rst` describes. `make model` runs the Murphi models
 (outside CI, needs the Debian package rumur).
 
