@@ -89,7 +89,7 @@ The record check of the ECO slice had no row to compare with; its figures were
 then recorded from the same layout (``--only bench,size,placement,routing,
 power,slack,exceptions --record``).
 
-ECO_TOP_RESULT
+The ECO top's run (`make signoff-run-eco-top`) was in progress when this record was written.
 
 What was not run
 ----------------
