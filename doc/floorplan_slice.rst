@@ -8,6 +8,13 @@ edge to the request pins on the east edge. This note derives the outline, the
 macro slots, the pin order and the power grid, and gives the figures of the first
 placement of the full RTL. All sizes are in um.
 
+The signed-off layout is that of the release run (run 13, the same as run 11):
+die 136.512 x 98.28 (13,416 um2, aspect 1.389), utilization 62.0%, SLVT 25.9%,
+setup +24.8 ps and hold +16.0 ps at sign-off, drop 0.40% on VDD and 0.42% on
+VSS, power 128.6 mW and a first detailed route with no violation. Figures
+further down name the run that gave them, and the earlier ones show how the
+floorplan got there.
+
 Outline
 -------
 

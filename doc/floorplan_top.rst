@@ -6,9 +6,15 @@ logic around them: the merge, replay queue, connection table and request
 output in a column east of the array, and the register hub in a band north of
 it. The outline, macro origins and pin places are worked out by
 ``flow/top/floorplan.py`` from the slice's abstract LEF and the SRAM LEFs, so
-they follow the slice whenever its outline changes. The figures below are
-those of the latest run, with the routed slice's abstract of 136.296 x
-98.280 um.
+they follow the slice whenever its outline changes. Some figures below come
+from an earlier slice abstract of 136.296 x 98.280 um, and each names its
+run.
+
+The signed-off layout is that of the release run (run 13): die 359.1 x 258.39
+(92,788 um2, aspect 1.390), channels 9.94 and 9.72, utilization 66.3%, SLVT
+8.1%, setup +77.0 ps and hold +10.7 ps at sign-off, flat setup +16.8 ps and
+hold +11.2 ps, drop 1.35% on VDD and 1.57% on VSS with the slices included,
+and 540.4 mW. Figures further down name the run that gave them.
 
 Outline
 -------
