@@ -43,3 +43,17 @@ ldr_top,setup_slack_ns,0.077021
 ldr_top,synth_cells,5771
 ldr_top,timed_endpoints,12938
 ldr_top,wire_length_um,200971
+ldr_top_eco,bench_events_per_kcycle,1000
+ldr_top_eco,bench_request_latency,11
+ldr_top_eco,cell_area_um2,1925.52
+ldr_top_eco,core_area_um2,91458.7
+ldr_top_eco,die_area_um2,92787.8
+ldr_top_eco,excepted_endpoints,1660
+ldr_top_eco,exceptions,17
+ldr_top_eco,hold_slack_ns,0.006219
+ldr_top_eco,max_delays_ns,15.952
+ldr_top_eco,period_ns,0.952
+ldr_top_eco,power_mw,542.173
+ldr_top_eco,setup_slack_ns,0.076206
+ldr_top_eco,synth_cells,5771
+ldr_top_eco,wire_length_um,200971
