@@ -89,12 +89,29 @@ The record check of the ECO slice had no row to compare with; its figures were
 then recorded from the same layout (``--only bench,size,placement,routing,
 power,slack,exceptions --record``).
 
-The ECO top's run (`make signoff-run-eco-top`) was in progress when this record was written.
+The ECO top's first run found only the ECO slice's SS view, since the race had
+also kept the slice's TT and FF views from being built; ``make handoff
+REVISION=eco`` built them, and ``make signoff-run-eco-top`` ran again:
+
+::
+
+    SIGNOFF FAIL ldr_top_eco (not signed off): 27 passed; failed: drc, slack, levels, record
+    fail min_period/func/SS: -0.085586 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss
+    fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (129.78, 72.16) in ldr_top
+    fail ldr_slice: build/signoff/ldr_slice_eco/report.json says FAIL
+    frozen: pass ports, netlist, logic, clock_tree (0 changes)
+
+The top's own netlist and layout are those of the base revision; the failures
+come from the ECO slice (its setup miss as a minimum period of its view, one of
+its router markers in the top's drc windows). Setup on the top's own paths is
++76.2 ps and hold +6.2 ps at FF on the ECO slice's views; its bench, mutants
+(27 of 30, 19 of 20), equivalence and drop pass. Both revisions' hand-off views
+were then built from this clone (``make handoff REVISION=base`` and
+``REVISION=eco``, 34 and 43 files).
 
 What was not run
 ----------------
 
-- The hand-off views were not built in this run (``make handoff`` is not part of
-  ``make signoff``); they were built with ``make handoff REVISION=base`` during
-  development.
+- ``make handoff`` is not part of ``make signoff``; it ran separately in the same
+  clone, as above.
 - The reduced-lane benches of the ECO revision were not run.

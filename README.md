@@ -73,17 +73,17 @@ pins, macros and supply wiring unchanged. Figures are from run 13 (see
 
 | target | limit | ECO slice | ECO top |
 |---|---|---|---|
-| verdict, with release bars | SIGNOFF PASS | FAIL: slack, routing, lvs, electrical, goals, mutants, record | run 13, in progress at this commit |
-| setup, SS | >= 0 | -72.9 ps, 38 endpoints | run 13, in progress at this commit |
-| hold | >= 0 | +12.1 ps | run 13, in progress at this commit |
+| verdict, with release bars | SIGNOFF PASS | FAIL: slack, routing, lvs, electrical, goals, mutants, record | FAIL: slack (slice view), drc (slice marker), levels, record; 27 pass |
+| setup, SS | >= 0 | -72.9 ps, 38 endpoints | min period -85.6 ps at the slice's clock pin (the slice's miss); top paths +76.2 ps |
+| hold | >= 0 | +12.1 ps | +6.2 ps (FF) |
 | cells added or resized | <= 200 a slice | 2,582 (1,758 added, 824 resized) | 0 (netlist unchanged) |
 | cells moved | <= 400 a slice | 247 | 0 |
 | frozen pins, order, outline, clock tree | unchanged | pass (72 new flops on existing leaves) | pass (ports, netlist, logic, clock tree) |
 | macros, supply wiring, outline (own check) | unchanged | pass | pass |
-| equivalence with the patched RTL | pass | pass (sign-off and own proof) | run 13, in progress at this commit |
-| bench, coverage | pass, 90% | pass (16 of 16 items, 12 runs), 100% / 100% | run 13, in progress at this commit |
-| mutants | 85% of 30, 70% of 20 | 24 of 30, 19 of 20 | run 13, in progress at this commit |
-| router violations | 0 | 33 (15 shorts) | run 13, in progress at this commit |
+| equivalence with the patched RTL | pass | pass (sign-off and own proof) | pass (netlist unchanged) |
+| bench, coverage | pass, 90% | pass (16 of 16 items, 12 runs), 100% / 100% | pass |
+| mutants | 85% of 30, 70% of 20 | 24 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| router violations | 0 | 33 (15 shorts) | 0 at the top |
 | threshold next-value path | >= 0 after the ECO | the failing paths end at the step registers in front of it | |
 | scan shift (own check) | 16 chains | pass, chains grow by up to 18 flops | |
 | flat timing (own check) | >= 0 | -84.7 ps at SS inside the slices | |
