@@ -13,7 +13,8 @@ stream. Kit: ASAP7, 1.05 GHz (952 ps).
 
 **Status: the base revision is signed off; the design as a whole is not.**
 Release 1.0 is the `make signoff` run of run 13, on a clean checkout of commit
-fb060c0. In it the base revision passes the whole sign-off with its release
+fb060c0 (its ECO runs were made on d23b269 in the same clone, after a fix of
+`make signoff` that run 13 describes). In it the base revision passes the whole sign-off with its release
 bars at both levels (`SIGNOFF PASS ldr_slice`, `SIGNOFF PASS ldr_top`), and
 every own check of that revision passes. The ECN-aware ECO revision is built
 from the base's routed slice and proved equivalent to its RTL, but it misses
