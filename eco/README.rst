@@ -10,9 +10,9 @@ Design
 ------
 
 The patch is shaped for an ECO on the routed base layout. Every change sits at
-the D input of a register where the function allows it, so that the cones of
-``a4_thr`` and ``a4_over_whole`` keep their function and the threshold loop
-gains no logic.
+the D input of a register where the function allows it. The threshold loop
+(``a4_thr`` and ``a4_over_whole``) gains one select, fed by compares that start
+at registers.
 
 * ECN_LIMIT (0x00A) is a new setting in the register port, reset to 0xFF and
   read back in bits 7:0.
@@ -24,11 +24,14 @@ gains no logic.
   to the marked slots of the event behind, the only event that reads it.
 * Stored reorder: the reordering candidates in A4 leave out the marked slots
   of ``a3_ecn_slot``, which changes the cone of ``a4_reorder`` only.
-* Halved step: ``held_step``, ``raise_floor`` and ``raise_ceiling`` choose
-  between the full and the halved step one cycle ahead, for the event that
-  enters A3 at that edge. The choice uses the fraction that this event will
-  see in A4: the filter's next value of the event ahead on a bypass hit, else
-  its own early value.
+* Halved step: each bypass case of the threshold compares its own fraction
+  before this ACK with ECN_LIMIT. Both fractions are registers
+  (``a3_ecn_frac`` from the state, ``a4_ecn_frac`` left by the ACK ahead), so
+  the compare runs beside the threshold arithmetic. The rising result is
+  formed with the full step and with the halved step, whose bounds
+  ``half_floor`` and ``half_ceiling`` are held beside ``raise_floor`` and
+  ``raise_ceiling``, and the compare selects between them. The threshold loop
+  gains one select.
 
 Registers
 ---------
@@ -43,8 +46,9 @@ register                            bits   change
 ``u_state.a3_deep``                 16     marked slots cleared
 ``u_discriminator.a4_hole_depth``   64     marked slots of the next event at 0
 ``u_discriminator.a4_reorder``      4      marked slots left out
-``u_discriminator.held_step``       6      full or halved step
-``u_discriminator.raise_floor``     8      bound moved by that step
-``u_discriminator.raise_ceiling``   8      bound moved by that step
+``u_discriminator.a4_thr``          6      halved rising step
+``u_discriminator.a4_over_whole``   16     the same, as depths
+``u_discriminator.half_floor``      8      new, THR_MIN - (THR_STEP >> 1)
+``u_discriminator.half_ceiling``    8      new, THR_MAX - (THR_STEP >> 1)
 ``u_bridge.rdata_hold_q``           8      ECN_LIMIT read back
 ==================================  =====  ==============================
