@@ -24,14 +24,20 @@ at registers.
   to the marked slots of the event behind, the only event that reads it.
 * Stored reorder: the reordering candidates in A4 leave out the marked slots
   of ``a3_ecn_slot``, which changes the cone of ``a4_reorder`` only.
-* Halved step: each bypass case of the threshold compares its own fraction
-  before this ACK with ECN_LIMIT. Both fractions are registers
-  (``a3_ecn_frac`` from the state, ``a4_ecn_frac`` left by the ACK ahead), so
-  the compare runs beside the threshold arithmetic. The rising result is
-  formed with the full step and with the halved step, whose bounds
-  ``half_floor`` and ``half_ceiling`` are held beside ``raise_floor`` and
-  ``raise_ceiling``, and the compare selects between them. The threshold loop
-  gains one select.
+* Halved step: the base threshold cone stays as it is (``thr_full`` and
+  ``over_full``). Beside it, the halved result is formed from the threshold
+  before this ACK (after the bypass choice) with ``THR_STEP >> 1`` and its
+  bounds ``half_floor`` and ``half_ceiling``, held beside ``raise_floor`` and
+  ``raise_ceiling``. The fraction before this ACK (``a4_ecn_frac`` on a bypass
+  hit, else ``a3_ecn_frac``, both registers) is compared with ECN_LIMIT, and
+  the raise decision ANDed with the compare selects the halved result last, in
+  front of ``a4_thr`` and ``a4_over_whole``.
+* Masks at the D inputs: ``a3_deep`` and ``a4_hole_depth`` keep their base
+  value as a net (``deep``, ``hole_depth``) and the marked slots are cleared
+  behind it.
+
+The nets that keep the base function carry a ``keep`` attribute, so that
+synthesis writes them and the derivation finds them in the base netlist.
 
 Registers
 ---------

@@ -58,88 +58,63 @@
      lower_floor    <= {1'b0, thr_min} + {1'b0, thr_decay};
      lower_ceiling  <= {1'b0, thr_max} + {1'b0, thr_decay};
    end
-@@ -278,6 +292,21 @@
-   logic [5:0] thr_early;
-   logic [5:0] thr_ahead;
- 
-+  // HALVED STEP
-+  // Each bypass case compares its own fraction before this ACK, a register, with ECN_LIMIT, and
-+  // both rising results are formed, so that the compare runs beside the threshold arithmetic and
-+  // only selects between them.
-+  logic       halve_early;
-+  logic       halve_ahead;
-+  logic [5:0] half_up_early;
-+  logic [5:0] half_up_ahead;
-+
-+  assign half_step     = {1'b0, held_step[5:1]};
-+  assign halve_early   = a3_ecn_frac > ecn_limit;
-+  assign halve_ahead   = a4_ecn_frac > ecn_limit;
-+  assign half_up_early = raise(a3_thr, half_step, held_min, held_max, half_floor, half_ceiling);
-+  assign half_up_ahead = raise(a4_thr, half_step, held_min, held_max, half_floor, half_ceiling);
-+
-   assign raise_early = normal_early & (|(acked_early & a3_deep));
-   assign raise_ahead = normal_ahead & (|(acked_ahead & deep_ahead));
-   assign lower_early = normal_early & ~raise_early & (|fresh_early);
-@@ -289,9 +318,11 @@
-   assign down_early  = lower(a3_thr, held_decay, held_min, held_max, held_floor_set, lower_floor, lower_ceiling);
-   assign down_ahead  = lower(a4_thr, held_decay, held_min, held_max, held_floor_set, lower_floor, lower_ceiling);
- 
--  assign thr_early = ({6{opening_early}} & held_init) | ({6{raise_early}} & up_early)
-+  assign thr_early = ({6{opening_early}} & held_init) | ({6{raise_early & ~halve_early}} & up_early)
-+                   | ({6{raise_early & halve_early}} & half_up_early)
-                    | ({6{lower_early}} & down_early) | ({6{hold_early}} & a3_thr);
--  assign thr_ahead = ({6{opening_ahead}} & held_init) | ({6{raise_ahead}} & up_ahead)
-+  assign thr_ahead = ({6{opening_ahead}} & held_init) | ({6{raise_ahead & ~halve_ahead}} & up_ahead)
-+                   | ({6{raise_ahead & halve_ahead}} & half_up_ahead)
-                    | ({6{lower_ahead}} & down_ahead) | ({6{hold_ahead}} & a4_thr);
- 
-   // Depths above the whole part of the next threshold
-@@ -303,6 +334,8 @@
-   logic [15:0] over_down_ahead;
-   logic [15:0] over_early;
-   logic [15:0] over_ahead;
-+  logic [15:0] over_half_early;
-+  logic [15:0] over_half_ahead;
- 
-   assign over_init       = 16'hFFFE << held_init[5:2];
-   assign over_a3         = 16'hFFFE << a3_thr[5:2];
-@@ -315,9 +348,16 @@
-   assign over_down_ahead = lower_over(a4_over_whole, a4_thr, held_decay, held_min[5:2], held_max[5:2], held_floor_set,
-                                       lower_floor, lower_ceiling);
- 
--  assign over_early = ({16{opening_early}} & over_init) | ({16{raise_early}} & over_up_early)
-+  assign over_half_early = raise_over(over_a3, a3_thr, half_step, held_min[5:2], held_max[5:2], half_floor,
-+                                      half_ceiling);
-+  assign over_half_ahead = raise_over(a4_over_whole, a4_thr, half_step, held_min[5:2], held_max[5:2], half_floor,
-+                                      half_ceiling);
-+
-+  assign over_early = ({16{opening_early}} & over_init) | ({16{raise_early & ~halve_early}} & over_up_early)
-+                    | ({16{raise_early & halve_early}} & over_half_early)
-                     | ({16{lower_early}} & over_down_early) | ({16{hold_early}} & over_a3);
--  assign over_ahead = ({16{opening_ahead}} & over_init) | ({16{raise_ahead}} & over_up_ahead)
-+  assign over_ahead = ({16{opening_ahead}} & over_init) | ({16{raise_ahead & ~halve_ahead}} & over_up_ahead)
-+                    | ({16{raise_ahead & halve_ahead}} & over_half_ahead)
+@@ -320,6 +334,27 @@
+   assign over_ahead = ({16{opening_ahead}} & over_init) | ({16{raise_ahead}} & over_up_ahead)
                      | ({16{lower_ahead}} & over_down_ahead) | ({16{hold_ahead}} & a4_over_whole);
  
++  // HALVED STEP
++  // The full-step result keeps a net of its own, and the halved one replaces it in front of the
++  // registers, so that the ECO leaves the base cone in place. The compare starts at registers and
++  // the bypass choice, beside the threshold arithmetic, and the raise decision selects last.
++  (* keep *) logic [5:0]  thr_full;
++  (* keep *) logic [15:0] over_full;
++  (* keep *) logic        raising;
++  logic [7:0]             ecn_before;
++  logic                   halve;
++  logic [5:0]             thr_half;
++  logic [15:0]            over_half;
++
++  assign thr_full   = a3_hit ? thr_ahead : thr_early;
++  assign over_full  = a3_hit ? over_ahead : over_early;
++  assign raising    = a3_hit ? raise_ahead : raise_early;
++  assign ecn_before = a3_hit ? a4_ecn_frac : a3_ecn_frac;
++  assign halve      = raising & (ecn_before > ecn_limit);
++  assign half_step  = {1'b0, held_step[5:1]};
++  assign thr_half   = raise(a3_hit ? a4_thr : a3_thr, half_step, held_min, held_max, half_floor, half_ceiling);
++  assign over_half  = 16'hFFFE << thr_half[5:2];
++
    // WINDOW ADVANCE
-@@ -366,6 +406,8 @@
+   logic [15:0] merged;
+   logic [15:0] merged_top;
+@@ -366,7 +401,9 @@
    // The depths are in slot order, so they hold as the window advances. They are read only while the
    // path stays open after a valid event, and the one such event that holds the window, an ACK below
    // it, acknowledges nothing, so the merged slots equal the received ones.
+-  logic [15:0][3:0] hole_depth;
 +  // Only the event behind reads them, so its ECN-marked slots are given depth 0 here, which is never
 +  // deep, and the raise decision of the loop stays as it is.
-   logic [15:0][3:0] hole_depth;
++  (* keep *) logic [15:0][3:0] hole_depth;
  
    always_comb begin
-@@ -374,7 +416,7 @@
-       for (int t = 0; t < 16; t++) begin
-         if (merged_top[t]) hole_depth[s] = hole_depth[s] | 4'(t - s);
-       end
--      if (!holes[s] || opening) hole_depth[s] = '0;
-+      if (!holes[s] || opening || a2_ecn_slot[s]) hole_depth[s] = '0;
-     end
+     for (int s = 0; s < 16; s++) begin
+@@ -418,14 +455,14 @@
+   always_ff @(posedge clk) begin
+     a4_path       <= a3_path;
+     a4_window     <= window_next;
+-    a4_thr        <= a3_hit ? thr_ahead : thr_early;
+-    a4_over_whole <= a3_hit ? over_ahead : over_early;
++    a4_thr        <= halve ? thr_half : thr_full;
++    a4_over_whole <= halve ? over_half : over_full;
+     a4_reorder    <= opening ? 4'd0 : ((normal && (|earliest)) ? depth : reorder);
+     a4_high       <= opening ? 5'd0 : ((normal || scrub) ? high_next : high);
+     a4_advance    <= normal ? advance : 5'd0;
+     a4_leave      <= normal ? run : 16'd0;
+     a4_hw_mask    <= opening ? 16'd0 : ((normal || scrub) ? (~run & offsets_below(offset, 8'(sent_top))) : hw_mask);
+-    a4_hole_depth <= hole_depth;
++    for (int s = 0; s < 16; s++) a4_hole_depth[s] <= a2_ecn_slot[s] ? 4'd0 : hole_depth[s];
+     request_bits  <= want_replay ? replay_mask : holes;
+     request_probe <= ~want_replay;
    end
- 
 --- a/rtl/ldr_event_input.sv
 +++ b/rtl/ldr_event_input.sv
 @@ -25,6 +25,7 @@
@@ -352,13 +327,30 @@
      a2_window      <= window_word[62:0];
      a2_filter      <= a1_path[7] ? filter_word_m1 : filter_word_m0;
      a2_next_valid  <= next_half[24];
-@@ -179,8 +183,9 @@
+@@ -130,6 +134,7 @@
+   logic [15:0]             top;
+   logic [4:0]              high;
+   logic [15:0][3:0]        early_offset;
++  (* keep *) logic [15:0]  deep;      // the ECN-marked slots are cleared behind it
+ 
+   always_comb begin
+     if (a2_hit_a4) begin
+@@ -158,6 +163,8 @@
+   assign early_offset  = slot_offsets(early_window.base[3:0]);
+   assign top           = highest_offset(early_window.recv, slots_below(early_window.base[3:0]));
+   assign high          = offset_plus_one(top, early_offset);
++  assign deep          = ~early_window.recv & ~early_window.repl
++                       & offsets_below(early_offset, 8'(high) - 8'sd1 - 8'(early_filter.thr[5:2]));
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_core_n) a3_valid <= 1'b0;
+@@ -179,8 +186,8 @@
      a3_acked         <= acked_slots(offset, 8'(ack_distance), a2_sack_slot);
      a3_acked_wrap    <= acked_slots(offset, 8'(ack_distance) - 8'sd16, a2_sack_slot);
      a3_hw_mask       <= offsets_below(early_offset, 8'(early_window.hw));
 -    a3_deep          <= ~early_window.recv & ~early_window.repl
-+    a3_deep          <= ~early_window.recv & ~early_window.repl & ~a2_ecn_slot
-                       & offsets_below(early_offset, 8'(high) - 8'sd1 - 8'(early_filter.thr[5:2]));
+-                      & offsets_below(early_offset, 8'(high) - 8'sd1 - 8'(early_filter.thr[5:2]));
++    a3_deep          <= deep & ~a2_ecn_slot;
 +    a3_ecn_slot      <= a2_ecn_slot;
      a3_next_mask     <= a2_next_valid ? offsets_below(offset, 8'(next_distance)) : 16'd0;
      a3_next_wrap     <= a2_next_valid ? offsets_below(offset, 8'(next_distance) - 8'sd16) : 16'd0;
