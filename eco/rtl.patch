@@ -58,19 +58,22 @@
      lower_floor    <= {1'b0, thr_min} + {1'b0, thr_decay};
      lower_ceiling  <= {1'b0, thr_max} + {1'b0, thr_decay};
    end
-@@ -320,6 +334,27 @@
+@@ -320,6 +334,32 @@
    assign over_ahead = ({16{opening_ahead}} & over_init) | ({16{raise_ahead}} & over_up_ahead)
                      | ({16{lower_ahead}} & over_down_ahead) | ({16{hold_ahead}} & a4_over_whole);
  
 +  // HALVED STEP
 +  // The full-step result keeps a net of its own, and the halved one replaces it in front of the
-+  // registers, so that the ECO leaves the base cone in place. The compare starts at registers and
-+  // the bypass choice, beside the threshold arithmetic, and the raise decision selects last.
++  // registers, so that the ECO leaves the base cone in place. Both halved sums start at registers,
++  // ahead of the bypass choice. The compare starts at registers and the bypass choice, beside the
++  // threshold arithmetic, and the raise decision selects last.
 +  (* keep *) logic [5:0]  thr_full;
 +  (* keep *) logic [15:0] over_full;
 +  (* keep *) logic        raising;
 +  logic [7:0]             ecn_before;
 +  logic                   halve;
++  (* keep *) logic [5:0]  half_early;
++  (* keep *) logic [5:0]  half_ahead;
 +  logic [5:0]             thr_half;
 +  logic [15:0]            over_half;
 +
@@ -80,13 +83,15 @@
 +  assign ecn_before = a3_hit ? a4_ecn_frac : a3_ecn_frac;
 +  assign halve      = raising & (ecn_before > ecn_limit);
 +  assign half_step  = {1'b0, held_step[5:1]};
-+  assign thr_half   = raise(a3_hit ? a4_thr : a3_thr, half_step, held_min, held_max, half_floor, half_ceiling);
++  assign half_early = raise(a3_thr, half_step, held_min, held_max, half_floor, half_ceiling);
++  assign half_ahead = raise(a4_thr, half_step, held_min, held_max, half_floor, half_ceiling);
++  assign thr_half   = a3_hit ? half_ahead : half_early;
 +  assign over_half  = 16'hFFFE << thr_half[5:2];
 +
    // WINDOW ADVANCE
    logic [15:0] merged;
    logic [15:0] merged_top;
-@@ -366,7 +401,9 @@
+@@ -366,7 +406,9 @@
    // The depths are in slot order, so they hold as the window advances. They are read only while the
    // path stays open after a valid event, and the one such event that holds the window, an ACK below
    // it, acknowledges nothing, so the merged slots equal the received ones.
@@ -97,7 +102,7 @@
  
    always_comb begin
      for (int s = 0; s < 16; s++) begin
-@@ -418,14 +455,14 @@
+@@ -418,14 +460,14 @@
    always_ff @(posedge clk) begin
      a4_path       <= a3_path;
      a4_window     <= window_next;

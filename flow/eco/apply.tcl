@@ -13,6 +13,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set fillers [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 source $::env(EDITS)
+source flow/eco/keepout.tcl
 
 proc cell_states {block} {
     set states [dict create]
@@ -121,8 +122,9 @@ foreach name [lsort -unique $touched] {
 puts "eco: [llength $added] cells added, [llength [dict get $edits remove]] removed, $emptied nets left empty"
 
 # PLACEMENT
-# Each new cell starts at the mean of the cells on its nets, the ones placed so far, and only the
-# new cells move in legalization.
+# Each new cell starts at the mean of the drivers of its inputs and the loads of its outputs, the
+# ones placed so far. A base net gives way to one of its alternatives, a net of the same
+# function, whose driver lies nearer: run 12 took a repeater's net across the die for the rotator.
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] 1
@@ -130,43 +132,225 @@ foreach inst [$block getInsts] {
 foreach inst $added {
     dict unset placed [$inst getName]
 }
-for {set pass 0} {$pass < 4} {incr pass} {
-    foreach inst $added {
-        set xs {}
-        set ys {}
-        foreach net [signal_nets $inst] {
-            if {[llength [$net getITerms]] > 40} continue
-            foreach pin [$net getITerms] {
-                set other [$pin getInst]
-                if {$other eq $inst || ![dict exists $placed [$other getName]]} continue
-                lassign [$other getLocation] x y
-                lappend xs $x
-                lappend ys $y
-            }
+set choices_of {}
+dict for {net others} [dict get $edits alternatives] {
+    foreach name [concat [list $net] $others] {
+        dict set choices_of $name [concat [list $net] $others]
+    }
+}
+
+proc net_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getInst]
         }
-        if {[llength $xs]} {
-            $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    }
+    return ""
+}
+
+proc mean_location {inst placed} {
+    set xs {}
+    set ys {}
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set others {}
+        if {[$pin isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load getInst] ne $inst} {
+                    lappend others [$load getInst]
+                }
+            }
+            if {[llength $others] > 40} continue
+        } else {
+            set others [list [net_driver $net]]
+        }
+        foreach other $others {
+            if {$other eq "" || ![dict exists $placed [$other getName]]} continue
+            lassign [$other getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} {
+        return ""
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+set swapped 0
+for {set pass 0} {$pass < 6} {incr pass} {
+    foreach inst $added {
+        set location [mean_location $inst $placed]
+        if {$location ne ""} {
+            $inst setLocation {*}$location
             dict set placed [$inst getName] 1
         }
     }
+    if {$pass < 1 || $pass > 3} continue
+    foreach inst $added {
+        if {![dict exists $placed [$inst getName]]} continue
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$pin isOutputSignal]} continue
+            set name [$net getName]
+            if {![dict exists $choices_of $name]} continue
+            set choices [dict get $choices_of $name]
+            set best $name
+            set best_distance ""
+            foreach choice $choices {
+                set other [$block findNet $choice]
+                if {$other eq "NULL"} continue
+                set driver [net_driver $other]
+                if {$driver eq ""} continue
+                set d [distance [$inst getLocation] [$driver getLocation]]
+                if {$best_distance eq "" || $d < $best_distance} {
+                    set best $choice
+                    set best_distance $d
+                }
+            }
+            if {$best ne $name} {
+                $pin disconnect
+                $pin connect [$block findNet $best]
+                lappend touched $name $best
+                incr swapped
+            }
+        }
+    }
 }
+puts "eco: $swapped input pins moved to a nearer net of the same function"
 foreach inst $added {
     if {![dict exists $placed [$inst getName]]} {
         error "new cell [$inst getName] has no placed neighbour"
     }
     $inst setPlacementStatus PLACED
 }
-# The new cells start in clusters around their nets, so each keeps two sites free at both sides.
-# Without that the router met over 200 violations where the rotator and the step choice landed.
+
+# SPREADING
+# The means of many new cells fall on the same few nets, and run 12 piled them there, which
+# left router markers in those spots. The core is cut into bins of 20 rows square, and each new
+# cell goes to the nearest bin, from its mean, where new cells take at most a fifth of the free
+# area and all cells at most 90%. The macros with their halo and the blockages of the base
+# count as full.
+set core [$block getCoreArea]
+set bin_size [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set columns [expr {int(ceil(double([$core xMax] - [$core xMin]) / $bin_size))}]
+set bin_rows [expr {int(ceil(double([$core yMax] - [$core yMin]) / $bin_size))}]
+set bin_fill 0.90
+set bin_share 0.20
+
+proc bin_box {core bin_size column row} {
+    set x0 [expr {[$core xMin] + $column * $bin_size}]
+    set y0 [expr {[$core yMin] + $row * $bin_size}]
+    list $x0 $y0 [expr {min($x0 + $bin_size, [$core xMax])}] [expr {min($y0 + $bin_size, [$core yMax])}]
+}
+
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set w [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+    set h [expr {min($ay1, $by1) - max($ay0, $by0)}]
+    expr {$w > 0 && $h > 0 ? double($w) * $h : 0.0}
+}
+
+set keepouts [keepout_boxes $block]
+array set capacity {}
+array set used {}
+array set patch_used {}
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $bin_rows} {incr row} {
+        set box [bin_box $core $bin_size $column $row]
+        set free [overlap $box $box]
+        foreach keepout $keepouts {
+            set free [expr {$free - [overlap $box $keepout]}]
+        }
+        set capacity($column,$row) [expr {max($free, 0.0)}]
+        set used($column,$row) 0.0
+        set patch_used($column,$row) 0.0
+    }
+}
+set new_names {}
+foreach inst $added {
+    dict set new_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set column [expr {min($columns - 1, max(0, ([$box xMin] - [$core xMin]) / $bin_size))}]
+    set row [expr {min($bin_rows - 1, max(0, ([$box yMin] - [$core yMin]) / $bin_size))}]
+    set used($column,$row) [expr {$used($column,$row) + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+}
+
+set spread 0
+foreach inst $added {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth] + 4 * 54) * [$master getHeight]}]
+    lassign [$inst getLocation] x y
+    set home_column [expr {min($columns - 1, max(0, ($x - [$core xMin]) / $bin_size))}]
+    set home_row [expr {min($bin_rows - 1, max(0, ($y - [$core yMin]) / $bin_size))}]
+    set best ""
+    for {set ring 0} {$ring < 12 && $best eq ""} {incr ring} {
+        set best_distance ""
+        for {set column [expr {$home_column - $ring}]} {$column <= $home_column + $ring} {incr column} {
+            for {set row [expr {$home_row - $ring}]} {$row <= $home_row + $ring} {incr row} {
+                if {max(abs($column - $home_column), abs($row - $home_row)) != $ring} continue
+                if {$column < 0 || $row < 0 || $column >= $columns || $row >= $bin_rows} continue
+                if {$used($column,$row) + $area > $bin_fill * $capacity($column,$row)} continue
+                if {$patch_used($column,$row) + $area > $bin_share * $capacity($column,$row)} continue
+                lassign [bin_box $core $bin_size $column $row] x0 y0 x1 y1
+                set px [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+                set py [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+                # A point in a keep-out moves to the free sample of the bin nearest to the mean.
+                if {[inside_keepout $keepouts $px $py]} {
+                    set point ""
+                    for {set i 0} {$i < 5} {incr i} {
+                        for {set j 0} {$j < 5} {incr j} {
+                            set sx [expr {$x0 + ($x1 - $x0) * (2 * $i + 1) / 10}]
+                            set sy [expr {$y0 + ($y1 - $y0) * (2 * $j + 1) / 10}]
+                            if {[inside_keepout $keepouts $sx $sy]} continue
+                            set d [expr {abs($sx - $x) + abs($sy - $y)}]
+                            if {$point eq "" || $d < [lindex $point 2]} {
+                                set point [list $sx $sy $d]
+                            }
+                        }
+                    }
+                    if {$point eq ""} continue
+                    lassign $point px py
+                }
+                set d [expr {abs($px - $x) + abs($py - $y)}]
+                if {$best eq "" || $d < $best_distance} {
+                    set best [list $column $row $px $py]
+                    set best_distance $d
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no bin with room near [$inst getName]"
+    }
+    lassign $best column row px py
+    set used($column,$row) [expr {$used($column,$row) + $area}]
+    set patch_used($column,$row) [expr {$patch_used($column,$row) + $area}]
+    if {$column != $home_column || $row != $home_row} {
+        incr spread
+    }
+    $inst setLocation [expr {int($px)}] [expr {int($py)}]
+}
+puts "eco: $spread of [llength $added] new cells spread to a bin beside their mean"
+
+# LEGALIZATION
+# Two free sites at both sides of each new cell keep its pins reachable.
 set_placement_padding -instances [lmap inst $added {$inst getName}] -left 2 -right 2
 set statuses {}
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $added $inst] < 0} {
+    if {![dict exists $new_names [$inst getName]]} {
         lappend statuses $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
 }
+set held [hold_keepouts $block]
 detailed_placement
+release_keepouts $held
 foreach {inst status} $statuses {
     $inst setPlacementStatus $status
 }
@@ -357,17 +541,30 @@ if {$setup < 0 || $hold < 0} {
     }
     set before_repair [llength [$block getInsts]]
     set_dont_touch $frozen
+    set touched_names {}
+    foreach name $touched {
+        dict set touched_names $name 1
+    }
+    set fixed_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $touched_names [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend fixed_nets $net
+    }
     estimate_parasitics -placement
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
     if {[worst_slack -max -scene SS] < 0} {
-        repair_timing -setup -setup_margin 2
+        repair_timing -setup -setup_margin 2 -skip_cell_moves -skip_placing_again
     }
     if {[worst_slack -min -scene SS] < 0 || [worst_slack -min -scene FF] < 0} {
-        repair_timing -hold -hold_margin 2
+        repair_timing -hold -hold_margin 2 -skip_cell_moves -skip_placing_again
     }
     unset_dont_touch $frozen
+    foreach net $fixed_nets {
+        $net setDoNotTouch 0
+    }
     read_spef $::env(BASE)/final.spef
 
     # Only the new, resized and added cells move in legalization.
@@ -498,6 +695,13 @@ dict for {name length} $wires_after {
         incr rerouted
     }
 }
+set handle [open $results/eco_cells.txt w]
+dict for {name state} $after {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+        puts $handle $name
+    }
+}
+close $handle
 set handle [open $results/eco_figures.txt w]
 puts $handle "cells_added [dict get $counts added]"
 puts $handle "cells_removed [dict get $counts removed]"

@@ -259,6 +259,7 @@ class Patch:
         self.added, self.nets, self.connect, self.removed = {}, [], [], []
         self.flops = []
         self.made = {}
+        self.alternatives = {}
         self.count = 0
         self.base_registers = base.registers()
 
@@ -300,7 +301,13 @@ class Patch:
         return min(ones, WIDTH - ones) < WIDTH // 256
 
     def pick(self, candidates):
-        return min(candidates, key=lambda net: (self.load_count.get(net, 0), net))
+        """The least loaded of the base nets with one function. The others are kept as its
+        alternatives, so that the layout can take the one whose driver lies nearest."""
+        net = min(candidates, key=lambda net: (self.load_count.get(net, 0), net))
+        others = sorted(other for other in candidates if other != net and not other.startswith('eco_'))
+        if others and not net.startswith('eco_'):
+            self.alternatives[net] = others
+        return net
 
     def base_net(self, new_net):
         """A base net with the new net's function, made from new cells where none exists."""
@@ -620,6 +627,8 @@ def main():
                     for edit in patch.connect],
         'remove': [odb_name(name) for name in patch.removed],
         'changed': [' '.join(str(part) for part in key) for key in changed],
+        'alternatives': {odb_name(net): [odb_name(other) for other in others]
+                         for net, others in sorted(patch.alternatives.items())},
     }
     print(f'changed endpoints {len(changed)}, new registers {len(patch.flops)}, cells added {len(patch.added)}, '
           f'cells removed {len(patch.removed)}, reconnected pins {len(patch.connect)}')

@@ -67,25 +67,25 @@ eco-derive: $(ECO_SLICE)/edits.json
 # as the base revision's.
 SETTINGS_apply = $(SETTINGS_eco)
 SETTINGS_repair = $(SETTINGS_eco)
-$(ECO_SLICE)/apply.hash: $(SLICE)/final.def $(SLICE)/final.spef $(ECO_SLICE)/edits.tcl flow/eco/apply.tcl \
+$(ECO_SLICE)/apply.hash: $(SLICE)/final.def $(SLICE)/final.spef $(ECO_SLICE)/edits.tcl flow/eco/apply.tcl flow/eco/keepout.tcl \
 	flow/slice/save.tcl flow/slice/read.tcl flow/slice/clock_tree.tcl flow/slice/report.tcl \
 	flow/gds_merge.py sdc/ldr_slice_func.sdc FORCE
 
-$(addprefix $(ECO_SLICE)/finish.,def odb v spef) $(ECO_SLICE)/eco_figures.txt &: $(ECO_SLICE)/apply.hash
+$(addprefix $(ECO_SLICE)/finish.,def odb v spef) $(ECO_SLICE)/eco_figures.txt $(ECO_SLICE)/eco_cells.txt &: $(ECO_SLICE)/apply.hash
 	$(call run_stage,$(ECO_SLICE),apply,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) BASE=$(SLICE) \
 		EDITS=$(ECO_SLICE)/edits.tcl $(LAYOUT) flow/eco/apply.tcl)
 
 # REPAIR ON EXTRACTED WIRES
-# The base revision's own last stage: setup, hold and slew repair of the patched layout, then
-# clean-up rounds of the router on its markers, the final layout and its GDS.
-$(ECO_SLICE)/repair.hash: $(ECO_SLICE)/finish.def $(ECO_SLICE)/finish.spef flow/slice/eco.tcl flow/slice/save.tcl \
-	flow/slice/read.tcl flow/slice/clock_tree.tcl flow/slice/vt_recover.tcl flow/slice/report.tcl \
-	flow/eco/cleanup.tcl flow/gds_merge.py sdc/ldr_slice_func.sdc FORCE
+# Setup, hold and slew repair confined to the patch's cells and nets, then clean-up rounds of the
+# router on its markers, the final layout and its GDS.
+$(ECO_SLICE)/repair.hash: $(ECO_SLICE)/finish.def $(ECO_SLICE)/finish.spef $(ECO_SLICE)/eco_cells.txt \
+	flow/eco/repair.tcl flow/eco/keepout.tcl flow/slice/save.tcl flow/slice/read.tcl flow/slice/clock_tree.tcl \
+	flow/slice/report.tcl flow/eco/cleanup.tcl flow/gds_merge.py sdc/ldr_slice_func.sdc FORCE
 
 ECO_SLICE_FINAL = $(addprefix $(ECO_SLICE)/final.,def odb v spef gds)
 $(ECO_SLICE_FINAL) &: $(ECO_SLICE)/repair.hash
 	rm -f $(ECO_SLICE)/eco_drc.rpt
-	$(call run_stage,$(ECO_SLICE),repair,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/slice/eco.tcl)
+	$(call run_stage,$(ECO_SLICE),repair,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/eco/repair.tcl)
 	$(call run_stage,$(ECO_SLICE),cleanup,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/eco/cleanup.tcl)
 	$(call run_stage,$(ECO_SLICE),apply_gds,$(call gds_merge,$(ECO_SLICE)/final.def,$(SLICE_LEFS),$(ASAP7_GDS),\
 		fakeregfile_128x64,$(ECO_SLICE)/final.gds))

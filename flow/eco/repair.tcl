@@ -1,0 +1,262 @@
+source flow/slice/read.tcl
+read_db $::env(RESULTS)/finish.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_thread_count $::env(THREADS)
+source flow/slice/clock_tree.tcl
+source flow/eco/keepout.tcl
+read_spef $::env(RESULTS)/finish.spef
+set results $::env(RESULTS)
+set block [ord::get_db_block]
+set fillers [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
+proc read_words {path} {
+    set handle [open $path]
+    set words [regexp -all -inline {\S+} [read $handle]]
+    close $handle
+    return $words
+}
+
+proc signal_nets {inst} {
+    set nets {}
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc cell_states {block} {
+    set states [dict create]
+    foreach inst [$block getInsts] {
+        set nets {}
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    }
+    return $states
+}
+
+proc destroy_wires {block names} {
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+proc marker_nets {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        lappend names $name
+    }
+    return [lsort -unique $names]
+}
+
+proc slew_misses {} {
+    unset_case_analysis [get_ports scan_en]
+    set count [sta::max_slew_violation_count]
+    set_case_analysis 0 [get_ports scan_en]
+    return $count
+}
+
+proc threshold_slack {} {
+    set paths [find_timing_paths -to [get_pins {u_discriminator.a4_thr*/D u_discriminator.a4_over_whole*/D}] \
+        -path_delay max -scene SS -sort_by_slack -group_path_count 1]
+    format %.1f [get_property [lindex $paths 0] slack]
+}
+
+proc timing_figures {} {
+    list [worst_slack -max -scene SS] [worst_slack -min -scene SS] [worst_slack -min -scene FF] [slew_misses]
+}
+
+# THE PATCH
+# The cells that the ECO added or resized, and the nets on their pins. Repair may change these
+# cells, the drivers and loads of these nets and the nets themselves; every other cell and net of
+# the base stays as it is.
+set patch_cells [read_words $results/eco_cells.txt]
+set patch_nets {}
+foreach name $patch_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach net [signal_nets $inst] {
+        dict set patch_nets [$net getName] 1
+    }
+}
+set free {}
+dict for {name _} $patch_nets {
+    foreach pin [[$block findNet $name] getITerms] {
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] && [lsearch -exact $patch_cells [$inst getName]] < 0} continue
+        dict set free [$inst getName] 1
+    }
+}
+foreach cell [clock_cells] {
+    dict unset free [get_full_name $cell]
+}
+
+# CHECK
+# The margins cover the difference between the flow's extraction and sign-off's.
+set setup_aim 5
+set hold_aim 5
+lassign [timing_figures] setup hold_ss hold_ff slews
+set hold [expr {min($hold_ss, $hold_ff)}]
+set threshold_before [threshold_slack]
+puts "repair: setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold_ss] ps SS and [format %.1f $hold_ff] ps FF,\
+    $slews slew misses, threshold [expr {$threshold_before}] ps on extracted wires;\
+    [dict size $free] cells and [dict size $patch_nets] nets free"
+
+set counts [dict create added 0 resized 0 rerouted 0 markers_first 0 markers_left 0]
+if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
+    set before [cell_states $block]
+    remove_fillers
+    global_route -start_incremental
+
+    # REPAIR INSIDE THE PATCH
+    set fixed_cells {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $free [$inst getName]]} continue
+        $inst setDoNotTouch 1
+        lappend fixed_cells $inst
+    }
+    set fixed_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $patch_nets [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend fixed_nets $net
+    }
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    if {[worst_slack -max -scene SS] < $setup_aim} {
+        repair_timing -setup -setup_margin [expr {$setup_aim + 2}] -skip_cell_moves -skip_placing_again
+    }
+    if {min([worst_slack -min -scene SS], [worst_slack -min -scene FF]) < $hold_aim} {
+        repair_timing -hold -hold_margin [expr {$hold_aim + 2}] -skip_cell_moves -skip_placing_again
+    }
+    foreach object [concat $fixed_nets $fixed_cells] {
+        $object setDoNotTouch 0
+    }
+    set strays 0
+    foreach inst $fixed_cells {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            incr strays
+        }
+    }
+    if {$strays} {
+        error "repair changed $strays cells outside the patch"
+    }
+
+    # LEGALIZATION
+    # Only new and resized cells move, outside the base's keep-outs.
+    set statuses {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        lappend statuses $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    set held [hold_keepouts $block]
+    detailed_placement
+    release_keepouts $held
+    foreach {inst status} $statuses {
+        $inst setPlacementStatus $status
+    }
+    check_placement -verbose
+
+    # WIRES OF THE CHANGED NETS
+    set touched {}
+    dict for {name state} [cell_states $block] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        if {![dict exists $before $name]} {
+            dict incr counts added
+        } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+            dict incr counts resized
+        }
+        lappend touched {*}[lindex $state 2]
+        if {[dict exists $before $name]} {
+            lappend touched {*}[lindex [dict get $before $name] 2]
+        }
+    }
+    set touched [lsort -unique [lsearch -all -inline -not -exact $touched ""]]
+    dict set counts rerouted [destroy_wires $block $touched]
+    puts "repair: [dict get $counts added] cells added, [dict get $counts resized] resized,\
+        [dict get $counts rerouted] nets lose their wires"
+    global_route -end_incremental
+
+    # ROUTE
+    # A pin without access (DRT-1231) on a net that the repair did not touch: the nets of the cells
+    # that the message names lose their wires too, and the route runs again.
+    set report $results/eco_drc.rpt
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $report -verbose 1} message]} break
+        if {$attempt >= 3 || ![string match *1231* $message]} {
+            error "detailed route: $message"
+        }
+        set names {}
+        foreach word [regexp -all -inline {\S+} $message] {
+            set inst [$block findInst [string trim $word "'\",."]]
+            if {$inst ne "NULL"} {
+                lappend names {*}[lmap net [signal_nets $inst] {$net getName}]
+            }
+        }
+        global_route -start_incremental
+        puts "repair: DRT-1231, [destroy_wires $block $names] more nets lose their wires"
+        global_route -end_incremental
+    }
+    dict set counts markers_first [detailed_route_num_drvs]
+
+    # CLEAN-UP ROUNDS
+    for {set round 1} {$round <= 4 && [detailed_route_num_drvs] > 0} {incr round} {
+        set names [marker_nets $report]
+        global_route -start_incremental
+        puts "repair: clean-up round $round, [destroy_wires $block $names] nets of\
+            [detailed_route_num_drvs] markers lose their wires"
+        global_route -end_incremental
+        detailed_route -output_drc $report -verbose 1
+    }
+    dict set counts markers_left [detailed_route_num_drvs]
+    if {[detailed_route_num_drvs] > $::env(ROUTE_VIOLATIONS)} {
+        write_db $results/repair_failed.odb
+        error "the ECO repair's detailed route left [detailed_route_num_drvs] violations, listed in $report"
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+} else {
+    puts "repair: nothing fails, the layout stays as it is"
+}
+
+set handle [open $results/repair_figures.txt w]
+puts $handle "setup_wns_SS_before_ps [format %.1f $setup]"
+puts $handle "hold_wns_SS_before_ps [format %.1f $hold_ss]"
+puts $handle "hold_wns_FF_before_ps [format %.1f $hold_ff]"
+puts $handle "slew_misses_before $slews"
+puts $handle "threshold_slack_before_ps $threshold_before"
+dict for {key value} $counts {
+    puts $handle "repair_$key $value"
+}
+close $handle
+
+set stage final
+source flow/slice/save.tcl
+puts "repair: threshold slack after [threshold_slack] ps"
