@@ -257,3 +257,145 @@ Found by the sign-off checks
        unknown request from a real one.
      - bench run ``reset_both`` (read-back of every setting after a
        random-start power-up)
+
+ECO revision
+------------
+
+The ECN-aware revision (rising step halved above ECN_LIMIT, ECN-echoed offsets
+left out of the reordering depth) was reviewed against the interface note,
+section "ECO revision", by an engineer who had no part in it. The review read
+the RTL patch, the patched bench and both reference models, and then ran
+directed cases on the patched sources in the simulator. The table keeps the
+same columns as above, and its last column says whether each row was shown by
+simulation or found by reasoning alone. Each case is reachable from the slice
+ports and the register port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - shown by
+   * - E1
+     - THR_MIN above THR_MAX. By step 8 every changed threshold is then
+       THR_MAX, but the clamps of the loop test the old threshold against the
+       bounds moved by the step and pick THR_MIN whenever the new value lies
+       below it and not above THR_MAX. Case 1: THR_MIN 0x30, THR_MAX 0x08,
+       THR_INIT 0x0C, ten records from the base, then ACKs of offsets 3, 4
+       and 5 three cycles apart. The second ACK decays the threshold from 2.0
+       to 12.0 instead of 2.0, and the third ACK sends no replay of offset 2
+       (bitmap 0x4 expected). Case 2: ECN_GAIN 0, ECN_LIMIT 0, a first ACK
+       with every sack bit marked (delta -3, sack and ecn 0x0047), then
+       THR_MIN 0x30 and THR_MAX 0x10 written, then the late ACK of offsets 0
+       and 1. The halved rise from 2.75 gives 12.0 instead of 4.0, and the ACK
+       of offset 8 that follows sends no replay of offset 0 (bitmap 0x1
+       expected). The halved step of the ECO copies the clamp of the full
+       one, so both rises and the decay are affected. The effect is that a
+       path stops asking for replays of holes up to 12 packets deep.
+     - fault (base revision, inherited by the ECO; needs THR_MIN > THR_MAX)
+     - Spec: THR_MIN must not exceed THR_MAX, and the threshold is free
+       otherwise. This keeps the frozen base. The RTL alternative is a held
+       flag ``held_min > held_max`` that selects the ceiling in ``raise``,
+       ``lower``, ``raise_over`` and ``lower_over``, which adds one more
+       select to the loop. The random register writes of the bench keep
+       THR_MIN at 16 or below and THR_MAX at 16 or above, so no run reaches
+       this case.
+     - simulation: both cases fail on all four ports with "requests never
+       came", the model expecting the replay
+   * - E2
+     - Every directed ECN case places the late ACK 3 cycles after the first,
+       and the ACK of offset 8 3 cycles after it. The late bypass at distance
+       1 (``halve_ahead`` on ``a4_ecn_frac``, and the hole depths that the
+       ACK ahead leaves with the marked slots of the event behind at 0), the
+       early bypass at 2 and 4 and the macro read at 5 are reached by random
+       traffic only. The ``ecn_write`` run with seed 24 predicts 36 raises, 6
+       of them with the halved step.
+     - weakness
+     - Bench: repeat the cases of ``ecn_lanes`` and ``ecn_limit`` with the
+       late ACK 1, 2, 4 and 5 cycles after the first (the ``late_gap``
+       argument of ``ecn_case`` exists but is never used).
+     - simulation: ten cases at each gap from 1 to 5 on all four ports, 400
+       requests checked exactly, all pass, so the RTL is right there
+   * - E3
+     - The reduced-lane builds are run by make on the base sources only. The
+       reduced-lane bench never writes ECN_LIMIT, so at its reset value 0xFF
+       no path halves its step, and its traffic (12 paths, 30 cycles of
+       jitter) gives no threshold raise at all at 4 or 8 lanes. The ECN
+       marks, the halved step and the raise itself are unchecked below 16
+       lanes.
+     - weakness
+     - Bench: run the reduced-lane bench on the patched sources as well, with
+       ECN_LIMIT and ECN_GAIN written at start-up and the jitter raised to
+       150 to 200 cycles.
+     - simulation: with those settings, 4 and 8 lanes, seeds 1 to 3 and
+       ECN_LIMIT 255, 0 and 60, up to 5 raises and 4 halved raises a run, all
+       requests as the model predicts
+   * - E4
+     - The ECO bench list drops ``reset_main`` and ``reset_reg`` to make room
+       for the four ECN runs. Each reset alone in mid-traffic, and an access
+       in the first cycle after it, is then tested only by the resets that
+       ``random`` with seed 11 draws, and ECN_LIMIT is never shown to keep
+       its value across ``reg_rst_n`` alone or to return to 0xFF after
+       ``rst_n`` alone.
+     - weakness
+     - Bench: fold ``ecn_lanes``, ``ecn_limit`` and ``ecn_ends`` into one run,
+       which brings both reset runs back within the twelve.
+     - simulation: ``reset_main`` (seed 7) and ``reset_reg`` (seed 8) pass on
+       the patched sources, and a directed run shows ECN_LIMIT 0x10 to 0x13
+       kept across ``reg_rst_n`` and back at 0xFF after ``rst_n``
+   * - E5
+     - The stored reordering depth is read by no port and by no logic of the
+       slice, since the threshold rises on the hole depths. ``a3_ecn_slot``
+       (16 flops) and its mask in the reordering candidates feed only
+       ``a4_reorder``, so no bench can check them and their mutants survive.
+       They also count against the disturbance, which is already far over the
+       200 cells allowed.
+     - note
+     - Spec: state that the stored depth is internal and free, and drop
+       ``a3_ecn_slot`` and its frozen exception from the patch. Otherwise
+       only the equivalence check covers it.
+     - reasoning
+   * - E6
+     - The directed part of ``ecn_write`` accepts bitmap 0x1 or 0x5 at every
+       delay, so "the new one after it" rests on the model. The model keeps
+       both values until 16 cycles after the acknowledge, which covers the
+       ACKs from about 30 cycles after the write lands. The interface note
+       promises the new value from 10 cycles. The landing edge is not seen at
+       the ports, so the bench cannot check it more closely.
+     - note
+     - None needed. The printed sequence (old up to 12 cycles after
+       ``reg_req`` rises, new from 16) agrees with the note.
+     - simulation (``ecn_write``, seeds 24, 41 and 42)
+
+The following edges were checked and found to hold:
+
+* ECN_LIMIT at 0 and 255. The compare is strict and ``ecn_frac`` never
+  exceeds 255, so 255 never halves, and 0 halves any fraction above 0.
+* A write of ECN_LIMIT in mid-traffic. Each ACK makes one compare, in A4, on
+  the live register, and the bypass choice only selects between the two
+  compares of that cycle. An ACK reaches A4 at most 6 edges after it is
+  accepted (4 lanes), and the held step settings take effect one edge later,
+  so ACKs accepted more than ten cycles after the write see the new value.
+  ``half_floor`` and ``half_ceiling`` are loaded from the same settings at the
+  same edge as ``held_step``, ``raise_floor`` and ``raise_ceiling``, so a
+  THR_STEP, THR_MIN or THR_MAX write never gives an ACK a mix of old and new
+  bounds.
+* Resets. ECN_LIMIT sits in the ``clk`` domain behind the core reset, and its
+  clock gate is held open in reset.
+* The opening ACK. It sets ``ecn_frac`` to 0 and gives zero hole depths, so
+  the ACK behind it at distance 1 neither halves nor raises.
+* ACKs below or above the window, and dropped ACKs of unset paths. They
+  change neither ``ecn_frac`` nor the threshold.
+* Offsets k < delta. The mask is kept by ring slot, and slot s carries bit
+  ``s - base_psn[3:0]``, which is ``(k - delta) mod 16`` for any base. It
+  therefore also holds after the ACK ahead has advanced the window.
+* The event behind. The A2 and A3 registers move every cycle, so the marks
+  that zero the hole depths in A3 are those of the event that reads them in
+  the next cycle. A scrub carries sack 0 and so has no marks. Below 16 lanes
+  a held ACK fills A2 with ``a2_valid`` low, and no event hits on it.
+* The early raise mask. ``a3_deep`` takes the marks of its own event in A2.
+* Both reference models follow the rule as written (lane ``(k - delta) mod 16``,
+  the fraction before the ACK, step shifted down), and the model tests pass.
