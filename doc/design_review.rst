@@ -263,8 +263,7 @@ ECO revision
 
 The ECN-aware revision (rising step halved above ECN_LIMIT, ECN-echoed offsets
 left out of the reordering depth) was reviewed against the interface note,
-section "ECO revision", by an engineer who had no part in it. The review read
-the RTL patch, the patched bench and both reference models, and then ran
+section "ECO revision". The review read the RTL patch, the patched bench and both reference models, and then ran
 directed cases on the patched sources in the simulator. The table keeps the
 same columns as above, and its last column says whether each row was shown by
 simulation or found by reasoning alone. Each case is reachable from the slice
@@ -308,7 +307,7 @@ ports and the register port.
    * - E2
      - Every directed ECN case places the late ACK 3 cycles after the first,
        and the ACK of offset 8 3 cycles after it. The late bypass at distance
-       1 (``halve_ahead`` on ``a4_ecn_frac``, and the hole depths that the
+       1 (the compare on ``a4_ecn_frac``, and the hole depths that the
        ACK ahead leaves with the marked slots of the event behind at 0), the
        early bypass at 2 and 4 and the macro read at 5 are reached by random
        traffic only. The ``ecn_write`` run with seed 24 predicts 36 raises, 6
@@ -374,9 +373,8 @@ The following edges were checked and found to hold:
 
 * ECN_LIMIT at 0 and 255. The compare is strict and ``ecn_frac`` never
   exceeds 255, so 255 never halves, and 0 halves any fraction above 0.
-* A write of ECN_LIMIT in mid-traffic. Each ACK makes one compare, in A4, on
-  the live register, and the bypass choice only selects between the two
-  compares of that cycle. An ACK reaches A4 at most 6 edges after it is
+* A write of ECN_LIMIT in mid-traffic. Each ACK makes one compare, in A4, of
+  its fraction after the bypass choice with the live register. An ACK reaches A4 at most 6 edges after it is
   accepted (4 lanes), and the held step settings take effect one edge later,
   so ACKs accepted more than ten cycles after the write see the new value.
   ``half_floor`` and ``half_ceiling`` are loaded from the same settings at the

@@ -298,7 +298,9 @@ At the top, ``reg_addr[15:13]`` selects slice 0 to 3 (the slice sees
 ``reg_addr[12:0]``) or the top's registers (4). Values 5 to 7 read 0.
 
 Slice registers, at ``reg_addr[12:0]``. Bits above a field's width read 0.
-Threshold values are in quarter packets.
+Threshold values are in quarter packets. THR_MIN must not exceed THR_MAX: with
+the floor above the ceiling the slice may clamp a changed threshold to THR_MIN,
+where step 8 gives THR_MAX.
 
 =======  ==================  =====  ======  ===============================================
 index    name                bits   reset   meaning
