@@ -1,4 +1,4 @@
-ECO revision of the bench, the reference models and their tests: ECN_LIMIT, step 5 without ECN-echoed offsets, the halved rising step, and the ecn_* runs.
+ECO revision of the bench, the reference models and their tests: ECN_LIMIT, step 5 without ECN-echoed offsets, the halved rising step, and the ecn run with its phases.
 
 diff --git a/model/ldr_ref.py b/model/ldr_ref.py
 index ea58c93..fd70102 100644
@@ -77,56 +77,67 @@ index ea58c93..fd70102 100644
              state.thr = min(regs["THR_MAX"], max(regs["THR_MIN"], max(state.thr - regs["THR_DECAY"], 0)))
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 6570252..af06617 100644
+index 6570252..2df04c3 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -109,7 +109,7 @@ overrun and outside in one ACK                The overrun may or may not be coun
- Runs
- ----
- 
--All twelve runs take about 8 seconds together in Verilator, after a build of
-+The twelve runs of the base revision take about 8 seconds together in Verilator, after a build of
- about 40 seconds. Six of them end with directed cases, scripted event by event,
- once their random part has drained. A case that depends on the path's state
- between its ACKs is placed clear of the path's next scrub event.
-@@ -186,8 +186,27 @@ plusargs                                                                   check
+@@ -186,8 +186,44 @@ plusargs                                                                   check
  ``+test=random +seed=11``, ``+seed=12``, ``+seed=13``                      seven phases of random paths, losses, reordering, overruns,   all
                                                                             outside ACKs, credit hold-ups, register writes, bank flips,
                                                                             table writes and resets of either domain
-+``+test=ecn_lanes +seed=21``                                               on every port, a late ACK of offsets 0 and 1 after offset 3,
-+                                                                           with ECN echo on the deeper lane, on the shallower one, on
-+                                                                           every lane, without sack, from ACKs two below, one below and
-+                                                                           one above the base (bit 15 clear and set); the replay that
-+                                                                           follows shows whether the threshold rose
-+``+test=ecn_limit +seed=22``                                               ECN_GAIN 0 and fractions of 128, 85, 192 and 19 one below,
-+                                                                           equal to and one above ECN_LIMIT; a late ACK whose own
-+                                                                           fraction of 219 must not count
-+``+test=ecn_ends +seed=23``                                                ECN_LIMIT 0 with fractions 0, 1 and 255, ECN_LIMIT 255 with
-+                                                                           255; THR_STEP 1 and 7 at both limits
-+``+test=ecn_write +seed=24``                                               marked traffic with reordering and reopened paths while
-+                                                                           ECN_LIMIT is written at random; late ACKs 0 to 60 cycles
-+                                                                           into a write, either value while the write is open, the new
-+                                                                           one after it; prints which value each ACK saw
++``+test=ecn +seed=21``                                                     the ECO revision's cases, in the phases below
  =========================================================================  ============================================================  ===========
  
-+The four ``ecn_*`` runs belong to the ECO revision. Each case of the first
-+three compares the replay bitmap that follows the late ACK with the value
-+worked out by hand, besides the model, and fails if any request of the run was
-+accepted loosely.
++ECO revision
++~~~~~~~~~~~~
++
++The ECO revision's bench keeps the runs above, but for the random seed 13,
++and gives the twelfth place to the ``ecn`` run (the list is in
++``eco/bench_runs.txt``). Its phases run in the order of the table below. Each
++phase after the first starts with a main reset of 8 cycles, so its settings
++and paths start at their reset values, and ``+phase=NAME`` runs one phase
++alone. All twelve runs take about 6 seconds together in Verilator.
++
++======  ====================================================================
++phase   checks
++======  ====================================================================
++lanes   on every port, a late ACK of offsets 0 and 1 after offset 3, with ECN
++        echo on the deeper lane, on the shallower one, on every lane, without
++        sack, from ACKs two below, one below and one above the base (bit 15
++        clear and set); the replay that follows shows whether the threshold
++        rose
++limit   ECN_GAIN 0 and fractions of 128, 85, 192 and 19 one below, equal to
++        and one above ECN_LIMIT; a late ACK whose own fraction of 219 must not
++        count
++ends    ECN_LIMIT 0 with fractions 0, 1 and 255, ECN_LIMIT 255 with 255;
++        THR_STEP 1 and 7 at both limits
++write   marked traffic with reordering and reopened paths while ECN_LIMIT is
++        written at random; late ACKs 0 to 60 cycles into a write, either
++        value while the write is open, the new one after it; prints which
++        value each ACK saw
++======  ====================================================================
++
++Every case of the first three phases compares the replay bitmap that follows
++its late ACK with the value worked out by hand, besides the model, and a phase
++fails if any of its requests was accepted loosely. Each phase prints its
++errors, and each fails on the base revision's RTL, which ignores ECN_LIMIT
++writes and reads it as 0.
 +
  The run with the workload also gives the activity for power.
  
  Reduced lane count
-@@ -240,7 +259,6 @@ Some path state is kept by the slice but read back by no port or register, so
+@@ -240,7 +276,8 @@ Some path state is kept by the slice but read back by no port or register, so
  the bench cannot check it:
  
  * ``rttvar``, which feeds only its own update,
 -* ``ecn_frac``, which only the reserved ECN_LIMIT would use,
- * ``reorder``, since the threshold rises on the hole depths.
+-* ``reorder``, since the threshold rises on the hole depths.
++* ``reorder``, since the threshold rises on the hole depths. In the ECO
++  revision the stored depth also leaves out the ECN-marked offsets, which
++  no output shows either.
  
  The ring stamp of the send writer matters only while a ring write is enabled.
 diff --git a/tb/ldr_ref_pkg.sv b/tb/ldr_ref_pkg.sv
-index e981d90..d8f22ec 100644
+index e981d90..39b5867 100644
 --- a/tb/ldr_ref_pkg.sv
 +++ b/tb/ldr_ref_pkg.sv
 @@ -29,6 +29,7 @@ package ldr_ref_pkg;
@@ -197,13 +208,13 @@ index e981d90..d8f22ec 100644
        if (e.outstanding >= DROP_MIN_OUTSTANDING && !was_unset) drop_count.count(cycle, 0);
        st[e.path] = o.next;
        if (e.is_ack && !was_unset && !o.next.unset && o.next.thr > e.pre.thr && o.next.reorder != 0) thr_raises++;
-+    if (e.is_ack && !was_unset && !o.next.unset && o.next.thr > e.pre.thr && e.pre.ecn_frac > e.regs.ecn_limit)
-+      halved_raises++;
++      if (e.is_ack && !was_unset && !o.next.unset && o.next.thr > e.pre.thr && e.pre.ecn_frac > e.regs.ecn_limit)
++        halved_raises++;
        if (was_unset && !o.next.unset) reopens++;
        if (o.next.unset && !was_unset && taint[e.path]) clear_taint(e.path, cycle);
        if (o.has_req && !taint[e.path]) begin
 diff --git a/tb/ldr_tb.sv b/tb/ldr_tb.sv
-index 805fc8d..b6cf137 100644
+index 805fc8d..a93711c 100644
 --- a/tb/ldr_tb.sv
 +++ b/tb/ldr_tb.sv
 @@ -180,6 +180,7 @@ module ldr_tb;
@@ -331,7 +342,7 @@ index 805fc8d..b6cf137 100644
      endcase
      reg_wr_rd(slice_reg(s, idx), data);
    endtask
-@@ -2237,6 +2242,235 @@ module ldr_tb;
+@@ -2237,6 +2242,278 @@ module ldr_tb;
      check_counters();
    endtask
  
@@ -366,17 +377,44 @@ index 805fc8d..b6cf137 100644
 +    wait_cycles(30);
 +  endtask
 +
-+  // Directed ECN runs are checked exactly: no path may be left to the loose check
-+  task automatic ecn_exact_check(string run);
-+    drain(2000);
-+    check_counters();
-+    if (out_loose != 0) fail($sformatf("%s run accepted %0d requests loosely", run, out_loose));
-+    if (out_exact == 0) fail($sformatf("%s run checked no request", run));
++  // ECN PHASES
++  // Every phase after the first starts from a main reset, so that its settings and paths start at
++  // their reset values. +phase=NAME runs one phase alone.
++  string phase_only = "";
++  int phases_run = 0;
++  int phase_exact;
++  int phase_loose;
++  int phase_errors;
++
++  function automatic bit phase_on(string name);
++    return phase_only == "" || phase_only == name;
++  endfunction
++
++  task automatic ecn_phase(string name);
++    if (phases_run != 0) begin
++      main_reset(8, rng.range(50, 950) / 1000.0);
++      wait_ready_up();
++    end
++    phases_run++;
++    phase_exact = out_exact;
++    phase_loose = out_loose;
++    phase_errors = bench_errors;
++    $display("phase %s from edge %0d", name, edge_no);
 +  endtask
 +
-+  // RUN: ECN MARKS IN THE REORDERING DEPTH
-+  task automatic run_ecn_lanes();
-+    start_up(0);
++  // Directed phases are checked exactly: no path may be left to the loose check
++  task automatic ecn_exact_check(string name);
++    drain(2000);
++    check_counters();
++    if (out_loose != phase_loose) fail($sformatf("%s phase accepted %0d requests loosely", name, out_loose - phase_loose));
++    if (out_exact == phase_exact) fail($sformatf("%s phase checked no request", name));
++    $display("phase %s: %0d requests checked exactly, %0d errors", name, out_exact - phase_exact,
++             bench_errors - phase_errors);
++  endtask
++
++  // PHASE: ECN MARKS IN THE REORDERING DEPTH
++  task automatic ecn_lanes();
++    ecn_phase("lanes");
 +    transport_quiet();
 +    for (int p = 0; p < 4; p++) begin
 +      int path;
@@ -396,17 +434,17 @@ index 805fc8d..b6cf137 100644
 +      // Marks on every lane of an ACK one below: offsets 0 and 1 from bits 1 and 2
 +      ecn_case(p, path + 6, 0, 16'h0008, 16'h0, -1, 16'h0006, 16'hFFFF, 16'h000D);
 +    end
-+    ecn_exact_check("ecn_lanes");
++    ecn_exact_check("lanes");
 +  endtask
 +
-+  // RUN: ECN FRACTION AGAINST ECN_LIMIT
++  // PHASE: ECN FRACTION AGAINST ECN_LIMIT
 +  // With ECN_GAIN at 0 the first ACK sets ecn_frac to its own fraction F, from d marked or unmarked
 +  // bits below the base and the bit of offset 3. The late ACK of the cases at and below the limit
 +  // carries a fraction of 219, which must not count, since step 8 uses ecn_frac before the ACK.
-+  task automatic run_ecn_limit();
++  task automatic ecn_limit();
 +    int olds[4];
 +    int marks[4];
-+    start_up(0);
++    ecn_phase("limit");
 +    transport_quiet();
 +    olds = '{1, 2, 3, 12};
 +    marks = '{1, 1, 3, 1};
@@ -427,12 +465,12 @@ index 805fc8d..b6cf137 100644
 +          ecn_case(p, 100 + 4 * p + rel + 1, -d, first_sack, first_ecn, 0, 16'h0003, 16'h0, 16'h0005);
 +      end
 +    end
-+    ecn_exact_check("ecn_limit");
++    ecn_exact_check("limit");
 +  endtask
 +
-+  // RUN: ECN_LIMIT AT 0 AND 255, AND THE ROUNDING OF THE HALVED STEP
-+  task automatic run_ecn_ends();
-+    start_up(0);
++  // PHASE: ECN_LIMIT AT 0 AND 255, AND THE ROUNDING OF THE HALVED STEP
++  task automatic ecn_ends();
++    ecn_phase("ends");
 +    transport_quiet();
 +    ecn_setting('hA, 32'd0);
 +    for (int p = 0; p < 4; p++) begin
@@ -459,10 +497,10 @@ index 805fc8d..b6cf137 100644
 +    for (int p = 0; p < 4; p++) ecn_case(p, 164 + p, -3, 16'h0047, 16'h0047, 0, 16'h0003, 16'h0, 16'h000D);
 +    ecn_setting('hA, 32'd255);
 +    for (int p = 0; p < 4; p++) ecn_case(p, 168 + p, -3, 16'h0047, 16'h0047, 0, 16'h0003, 16'h0, 16'h0005);
-+    ecn_exact_check("ecn_ends");
++    ecn_exact_check("ends");
 +  endtask
 +
-+  // RUN: ECN_LIMIT WRITTEN UNDER TRAFFIC
++  // PHASE: ECN_LIMIT WRITTEN UNDER TRAFFIC
 +  // A late ACK placed 0 to 60 cycles after a write of ECN_LIMIT starts may see either value until the
 +  // bench's window closes, and must see the new one after it.
 +  task automatic ecn_write_case(int p, int path, int delay, inout string seen);
@@ -495,11 +533,17 @@ index 805fc8d..b6cf137 100644
 +    wait_cycles(30);
 +  endtask
 +
-+  task automatic run_ecn_write();
++  task automatic ecn_write();
 +    bit [31:0] value;
 +    bit traffic_done;
 +    int raises, halved;
-+    start_up(0);
++    ecn_phase("write");
++    raises = 0;
++    halved = 0;
++    for (int p = 0; p < 4; p++) begin
++      raises -= slice_model[p].thr_raises;
++      halved -= slice_model[p].halved_raises;
++    end
 +
 +    // Marked traffic with reordering, and limits moved around the fractions it gives. A hole at the
 +    // depth of the threshold is not lost, and a decay of a whole packet lets it raise the threshold
@@ -533,14 +577,12 @@ index 805fc8d..b6cf137 100644
 +    join
 +    drain(20000);
 +    check_counters();
-+    raises = 0;
-+    halved = 0;
 +    for (int p = 0; p < 4; p++) begin
 +      raises += slice_model[p].thr_raises;
 +      halved += slice_model[p].halved_raises;
 +    end
 +    $display("threshold raises %0d, with the halved step %0d", raises, halved);
-+    if (halved == 0) fail("ecn_write run saw no raise with the halved step");
++    if (halved == 0) fail("write phase saw no raise with the halved step");
 +
 +    // Late ACKs around the write, with a fraction of 128 against 255 before and 0 after
 +    transport_quiet();
@@ -562,27 +604,36 @@ index 805fc8d..b6cf137 100644
 +    end
 +    drain(2000);
 +    check_counters();
++    $display("phase write: %0d errors", bench_errors - phase_errors);
++  endtask
++
++  // RUN: ECN-AWARE THRESHOLD
++  task automatic run_ecn();
++    void'($value$plusargs("phase=%s", phase_only));
++    start_up(0);
++    if (phase_on("lanes")) ecn_lanes();
++    if (phase_on("limit")) ecn_limit();
++    if (phase_on("ends")) ecn_ends();
++    if (phase_on("write")) ecn_write();
++    if (phases_run == 0) fail($sformatf("unknown phase %s", phase_only));
 +  endtask
 +
    // START
    initial begin
      int unsigned watchdog_cycles;
-@@ -2308,6 +2542,10 @@ module ldr_tb;
+@@ -2308,6 +2585,7 @@ module ldr_tb;
        "reset_reg":  run_reset_reg();
        "reset_both": run_reset_both();
        "random":     run_random();
-+      "ecn_lanes":  run_ecn_lanes();
-+      "ecn_limit":  run_ecn_limit();
-+      "ecn_ends":   run_ecn_ends();
-+      "ecn_write":  run_ecn_write();
++      "ecn":        run_ecn();
        default: fail($sformatf("unknown run %s", test_name));
      endcase
    endtask
 diff --git a/tests/test_ref_model.py b/tests/test_ref_model.py
-index 81359fd..c2a467b 100644
+index 81359fd..c8a7dcf 100644
 --- a/tests/test_ref_model.py
 +++ b/tests/test_ref_model.py
-@@ -483,3 +483,139 @@ def test_top_reset_with_credits_outstanding():
+@@ -483,3 +483,140 @@ def test_top_reset_with_credits_outstanding():
      ack = lossy_path(top.slices[0], 5)
      outputs = [top.clock(acks=[ack if edge == 0 else None, None, None, None]) for edge in range(12)]
      assert [output.path for output in outputs if output] == [5]
@@ -722,3 +773,4 @@ index 81359fd..c2a467b 100644
 +    late_ack(block, first_ack(1, 1), (0, 0x0003, 0))
 +    result = block.take_ack(0, 102, 0x0040, 0, 520)
 +    assert (result.request.type, result.request.psn, result.request.bitmap) == (REPLAY, 102, 0x1)
++

@@ -1,14 +1,15 @@
-# Bench runs of the ECO revision. The bench check takes at most 12, so the four ECN runs take
-# the places of reset_main, reset_reg and two random seeds, which reset_both and random cover.
+# Bench runs of the ECO revision, at most 12. The base revision's runs stay, but for the random
+# seed 13. The ecn run holds the ECN cases as phases in sequence, each after a main reset: lanes,
+# limit, ends and write. A new case goes into that run as a phase of its own.
 +test=workload +seed=1
 +test=latency +seed=2
 +test=losses +seed=3
 +test=distances +seed=4
 +test=credits +seed=5
 +test=registers +seed=6
++test=reset_main +seed=7
++test=reset_reg +seed=8
 +test=reset_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9
 +test=random +seed=11
-+test=ecn_lanes +seed=21
-+test=ecn_limit +seed=22
-+test=ecn_ends +seed=23
-+test=ecn_write +seed=24
++test=random +seed=12
++test=ecn +seed=21
