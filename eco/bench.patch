@@ -77,10 +77,10 @@ index ea58c93..fd70102 100644
              state.thr = min(regs["THR_MAX"], max(regs["THR_MIN"], max(state.thr - regs["THR_DECAY"], 0)))
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 6570252..2df04c3 100644
+index 6570252..80c427d 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -186,8 +186,44 @@ plusargs                                                                   check
+@@ -186,8 +186,48 @@ plusargs                                                                   check
  ``+test=random +seed=11``, ``+seed=12``, ``+seed=13``                      seven phases of random paths, losses, reordering, overruns,   all
                                                                             outside ACKs, credit hold-ups, register writes, bank flips,
                                                                             table writes and resets of either domain
@@ -110,13 +110,17 @@ index 6570252..2df04c3 100644
 +        count
 +ends    ECN_LIMIT 0 with fractions 0, 1 and 255, ECN_LIMIT 255 with 255;
 +        THR_STEP 1 and 7 at both limits
++bounds  the halved step against the clamp bounds: from 11.25 to the ceiling
++        of 12.0 and from 10.75 to 11.75 unclamped, at the reset THR_MIN,
++        THR_MAX and THR_STEP, and from 2.75 to a THR_MIN of 4.0 written
++        between the two ACKs
 +write   marked traffic with reordering and reopened paths while ECN_LIMIT is
 +        written at random; late ACKs 0 to 60 cycles into a write, either
 +        value while the write is open, the new one after it; prints which
 +        value each ACK saw
 +======  ====================================================================
 +
-+Every case of the first three phases compares the replay bitmap that follows
++Every case of the first four phases compares the replay bitmap that follows
 +its late ACK with the value worked out by hand, besides the model, and a phase
 +fails if any of its requests was accepted loosely. Each phase prints its
 +errors, and each fails on the base revision's RTL, which ignores ECN_LIMIT
@@ -125,7 +129,7 @@ index 6570252..2df04c3 100644
  The run with the workload also gives the activity for power.
  
  Reduced lane count
-@@ -240,7 +276,8 @@ Some path state is kept by the slice but read back by no port or register, so
+@@ -240,7 +280,8 @@ Some path state is kept by the slice but read back by no port or register, so
  the bench cannot check it:
  
  * ``rttvar``, which feeds only its own update,
@@ -214,7 +218,7 @@ index e981d90..39b5867 100644
        if (o.next.unset && !was_unset && taint[e.path]) clear_taint(e.path, cycle);
        if (o.has_req && !taint[e.path]) begin
 diff --git a/tb/ldr_tb.sv b/tb/ldr_tb.sv
-index 805fc8d..a93711c 100644
+index 805fc8d..84914e7 100644
 --- a/tb/ldr_tb.sv
 +++ b/tb/ldr_tb.sv
 @@ -180,6 +180,7 @@ module ldr_tb;
@@ -342,7 +346,7 @@ index 805fc8d..a93711c 100644
      endcase
      reg_wr_rd(slice_reg(s, idx), data);
    endtask
-@@ -2237,6 +2242,278 @@ module ldr_tb;
+@@ -2237,6 +2242,346 @@ module ldr_tb;
      check_counters();
    endtask
  
@@ -500,6 +504,73 @@ index 805fc8d..a93711c 100644
 +    ecn_exact_check("ends");
 +  endtask
 +
++  // PHASE: HALVED RISE AGAINST THE CLAMP BOUNDS
++  // THR_DECAY is 5 and ECN_LIMIT 0. A marked ACK of offset 12 decays the threshold from THR_INIT without
++  // losing the hole at offset 0, whose depth is 12, and a late ACK of offsets 0 and 1 raises it by the
++  // halved step of 1.0 against the ceiling of 12.0 at the reset settings. The next ACK, of offset 12
++  // above base + 2, decays it again, and a copy of that ACK then replays the holes deeper than the
++  // threshold: 0x3 at 2.x, 0x1 at 3.x. One case is clamped from 11.25 to 12.0, where the sum is 12.25,
++  // and the other rises unclamped from 10.75 to 11.75.
++  task automatic ceiling_case(int p, int path, bit [15:0] expected);
++    bit [23:0] base;
++    int t;
++    open_path(p, path, base, path % 16);
++    t = clear_of_scrub(p, path, edge_no + 2, 40);
++    for (int i = 0; i < 16; i++) script_record(p, t + i, path, base + 24'(i), stamp(p, t + i));
++    t += 18;
++    last_replay[p][path] = '0;
++    script_ack(p, t, path, base, 16'h1000, 16'h1000, stamp(p, t));
++    script_ack(p, t + 3, path, base, 16'h0003, 16'h0, stamp(p, t + 3));
++    script_ack(p, t + 6, path, base + 24'd2, 16'h1000, 16'h0, stamp(p, t + 6));
++    script_ack(p, t + 9, path, base + 24'd2, 16'h1000, 16'h0, stamp(p, t + 9));
++    script_ack(p, t + 12, path, base + 24'd18, 16'h0, 16'h0, stamp(p, t + 12));
++    wait_scripts(p, 30);
++    if (last_replay[p][path] != expected)
++      fail($sformatf("port %0d path %0d: replay bitmap %h after a halved rise near THR_MAX, expected %h", p, path,
++                     last_replay[p][path], expected));
++  endtask
++
++  // THR_MIN is raised between the first ACK and the late one of an ecn_case, so that the halved rise
++  // from 2.75 is lifted to the new floor: 4.0 gives bitmap 0x1, and 3.75 unclamped would give 0x5.
++  task automatic floor_case(int p, int path, bit [31:0] floor, bit [15:0] expected);
++    bit [23:0] base;
++    int t;
++    open_path(p, path, base, path % 16);
++    t = clear_of_scrub(p, path, edge_no + 2, 200);
++    for (int i = 0; i < 10; i++) script_record(p, t + i, path, base + 24'(i), stamp(p, t + i));
++    t += 12;
++    last_replay[p][path] = '0;
++    script_ack(p, t, path, base - 24'd1, 16'h0011, 16'h0001, stamp(p, t));
++    wait_scripts(p, 2);
++    reg_wr(slice_reg(p, 3), floor);
++    wait_cycles(30);
++    t = edge_no + 2;
++    script_ack(p, t, path, base, 16'h0003, 16'h0, stamp(p, t));
++    script_ack(p, t + 3, path, base + 24'd2, 16'h0040, 16'h0, stamp(p, t + 3));
++    script_ack(p, t + 6, path, base + 24'd18, 16'h0, 16'h0, stamp(p, t + 6));
++    wait_scripts(p, 30);
++    if (last_replay[p][path] != expected)
++      fail($sformatf("port %0d path %0d: replay bitmap %h after a halved rise below THR_MIN %0d, expected %h", p,
++                     path, last_replay[p][path], floor, expected));
++    reg_wr_rd(slice_reg(p, 3), 32'h08);
++    wait_cycles(30);
++  endtask
++
++  task automatic ecn_bounds();
++    ecn_phase("bounds");
++    transport_quiet();
++    ecn_setting('hA, 32'd0);
++    ecn_setting(7, 32'd5);
++    ecn_setting(5, 32'd50);
++    for (int p = 0; p < 4; p++) ceiling_case(p, 16 * p, 16'h0003);
++    ecn_setting(5, 32'd48);
++    for (int p = 0; p < 4; p++) ceiling_case(p, 16 * p + 1, 16'h0002);
++    ecn_setting(7, 32'd1);
++    ecn_setting(5, 32'h0C);
++    for (int p = 0; p < 4; p++) floor_case(p, 16 * p + 2, 32'd16, 16'h0001);
++    ecn_exact_check("bounds");
++  endtask
++
 +  // PHASE: ECN_LIMIT WRITTEN UNDER TRAFFIC
 +  // A late ACK placed 0 to 60 cycles after a write of ECN_LIMIT starts may see either value until the
 +  // bench's window closes, and must see the new one after it.
@@ -614,6 +685,7 @@ index 805fc8d..a93711c 100644
 +    if (phase_on("lanes")) ecn_lanes();
 +    if (phase_on("limit")) ecn_limit();
 +    if (phase_on("ends")) ecn_ends();
++    if (phase_on("bounds")) ecn_bounds();
 +    if (phase_on("write")) ecn_write();
 +    if (phases_run == 0) fail($sformatf("unknown phase %s", phase_only));
 +  endtask
@@ -621,7 +693,7 @@ index 805fc8d..a93711c 100644
    // START
    initial begin
      int unsigned watchdog_cycles;
-@@ -2308,6 +2585,7 @@ module ldr_tb;
+@@ -2308,6 +2653,7 @@ module ldr_tb;
        "reset_reg":  run_reset_reg();
        "reset_both": run_reset_both();
        "random":     run_random();
@@ -630,10 +702,10 @@ index 805fc8d..a93711c 100644
      endcase
    endtask
 diff --git a/tests/test_ref_model.py b/tests/test_ref_model.py
-index 81359fd..c8a7dcf 100644
+index 81359fd..d79b47e 100644
 --- a/tests/test_ref_model.py
 +++ b/tests/test_ref_model.py
-@@ -483,3 +483,140 @@ def test_top_reset_with_credits_outstanding():
+@@ -483,3 +483,167 @@ def test_top_reset_with_credits_outstanding():
      ack = lossy_path(top.slices[0], 5)
      outputs = [top.clock(acks=[ack if edge == 0 else None, None, None, None]) for edge in range(12)]
      assert [output.path for output in outputs if output] == [5]
@@ -774,3 +846,30 @@ index 81359fd..c8a7dcf 100644
 +    result = block.take_ack(0, 102, 0x0040, 0, 520)
 +    assert (result.request.type, result.request.psn, result.request.bitmap) == (REPLAY, 102, 0x1)
 +
++
++@pytest.mark.parametrize("init, before, after, first_replay, last_replay", [
++    (50, 45, 48, None, 0x3),           # 11.25 clamped to 12.0, where the sum is 12.25
++    (48, 43, 47, 0x1, 0x2),            # 10.75 to 11.75, unclamped
++])
++def test_halved_rise_against_the_reset_ceiling(init, before, after, first_replay, last_replay):
++    block = late_hole_path([(ECN_LIMIT, 0), (THR_DECAY, 5), (THR_INIT, init)])
++    send(block, 0, 110, 6, lambda psn: psn)
++    block.take_ack(0, 100, 0x1000, 0x1000, 500)
++    assert block.paths[0].thr == before and block.paths[0].repl == 0
++    block.take_ack(0, 100, 0x0003, 0, 510)
++    assert block.paths[0].thr == after
++    first = block.take_ack(0, 102, 0x1000, 0, 520)
++    assert (first.request.bitmap if first.request and first.request.type == REPLAY else None) == first_replay
++    second = block.take_ack(0, 102, 0x1000, 0, 530)
++    assert (second.request.type, second.request.bitmap) == (REPLAY, last_replay)
++
++
++@pytest.mark.parametrize("floor, thr, bitmap", [(16, 16, 0x1), (15, 15, 0x5)])
++def test_halved_rise_lifted_to_a_raised_floor(floor, thr, bitmap):
++    block = late_hole_path([(ECN_LIMIT, 0)])
++    block.take_ack(0, 99, 0x0011, 0x0001, 500)
++    block.registers.write(THR_MIN, floor)
++    block.take_ack(0, 100, 0x0003, 0, 510)
++    assert block.paths[0].thr == thr
++    result = block.take_ack(0, 102, 0x0040, 0, 520)
++    assert (result.request.type, result.request.bitmap) == (REPLAY, bitmap)
