@@ -77,10 +77,10 @@ index ea58c93..fd70102 100644
              state.thr = min(regs["THR_MAX"], max(regs["THR_MIN"], max(state.thr - regs["THR_DECAY"], 0)))
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 6570252..80c427d 100644
+index 6570252..2a3ddf1 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -186,8 +186,48 @@ plusargs                                                                   check
+@@ -186,8 +186,51 @@ plusargs                                                                   check
  ``+test=random +seed=11``, ``+seed=12``, ``+seed=13``                      seven phases of random paths, losses, reordering, overruns,   all
                                                                             outside ACKs, credit hold-ups, register writes, bank flips,
                                                                             table writes and resets of either domain
@@ -126,10 +126,23 @@ index 6570252..80c427d 100644
 +errors, and each fails on the base revision's RTL, which ignores ECN_LIMIT
 +writes and reads it as 0.
 +
++The ECO revision's ``reset_main`` run also times the release in scan mode
++against the releases in functional use before it (see the readings below).
++
  The run with the workload also gives the activity for power.
  
  Reduced lane count
-@@ -240,7 +280,8 @@ Some path state is kept by the slice but read back by no port or register, so
+@@ -221,6 +264,9 @@ Readings of the interface note
+   withdraws one as ``sr_ready`` rises.
+ * In the four-phase handshake ``reg_ack`` and its data stay until the master
+   lowers ``reg_req``.
++* In scan mode the release of ``rst_n`` skips the two-edge synchronizer, so
++  the initialization sweep starts, and the ready outputs rise, at least two
++  edges earlier than in functional use.
+ * A sample of 0xFFFF leaves ``min_rtt`` at 0xFFFF, so by step 7 the next sample
+   sets ``srtt`` directly again.
+ * A transfer whose ``reg_ack`` rises while ``rst_n`` is still low cannot have
+@@ -240,7 +286,8 @@ Some path state is kept by the slice but read back by no port or register, so
  the bench cannot check it:
  
  * ``rttvar``, which feeds only its own update,
@@ -218,10 +231,18 @@ index e981d90..39b5867 100644
        if (o.next.unset && !was_unset && taint[e.path]) clear_taint(e.path, cycle);
        if (o.has_req && !taint[e.path]) begin
 diff --git a/tb/ldr_tb.sv b/tb/ldr_tb.sv
-index 805fc8d..84914e7 100644
+index 805fc8d..c88bf4b 100644
 --- a/tb/ldr_tb.sv
 +++ b/tb/ldr_tb.sv
-@@ -180,6 +180,7 @@ module ldr_tb;
+@@ -98,6 +98,7 @@ module ldr_tb;
+   bit [3:0] ready_at_fall = '0;        // ports ready when rst_n fell
+   bit online_at_fall = 0;
+   bit scan_reset = 0;                  // the last rst_n pulse came in scan mode
++  int ready_delay[4];                  // edges from the rise of rst_n to each port's ready outputs
+ 
+   // SCHEDULER
+   int sched_cap = 64;
+@@ -180,6 +181,7 @@ module ldr_tb;
    int marker_replays[4];
    int reg_reads = 0;
    int reg_writes = 0;
@@ -229,7 +250,7 @@ index 805fc8d..84914e7 100644
    bit print_latency = 0;
  
    // HELPERS
-@@ -205,6 +206,7 @@ module ldr_tb;
+@@ -205,6 +207,7 @@ module ldr_tb;
        7: n.thr_decay = v[5:0];
        8: n.probe_margin = v[3:0];
        9: n.replay_timeout = v[15:0];
@@ -237,7 +258,7 @@ index 805fc8d..84914e7 100644
        default: ;
      endcase
      return n;
-@@ -222,6 +224,7 @@ module ldr_tb;
+@@ -222,6 +225,7 @@ module ldr_tb;
        7: return 32'(r.thr_decay);
        8: return 32'(r.probe_margin);
        9: return 32'(r.replay_timeout);
@@ -245,7 +266,7 @@ index 805fc8d..84914e7 100644
        default: return 32'd0;
      endcase
    endfunction
-@@ -454,6 +457,7 @@ module ldr_tb;
+@@ -454,6 +458,7 @@ module ldr_tb;
      end
      if (port == replay_count_port && r.path == replay_count_path && kind == REQ_REPLAY) replay_count++;
      if (r.path == marker_path && kind == REQ_REPLAY) marker_replays[port]++;
@@ -253,7 +274,15 @@ index 805fc8d..84914e7 100644
      last_out_port = port;
      transport[port].replay_request(r);
    endfunction
-@@ -663,7 +667,7 @@ module ldr_tb;
+@@ -506,6 +511,7 @@ module ldr_tb;
+           if (srdy[p] && ardy[p]) begin
+             wait_ready[p] = 0;
+             first_access_seen[p] = sval[p] && aval[p];
++            ready_delay[p] = edge_no - rst_rise_edge;
+           end else if (edge_no == rst_rise_edge + 141) begin
+             fail($sformatf("edge %0d: port %0d not ready 140 cycles after rst_n rose", edge_no, p));
+           end
+@@ -663,7 +669,7 @@ module ldr_tb;
      sel = addr[15:13];
      if (sel < 4) begin
        idx = addr[12:0];
@@ -262,7 +291,7 @@ index 805fc8d..84914e7 100644
          if (sh_unresolved[sel] && idx != sh_idx[sel])
            fail($sformatf("bench: register %0h of slice %0d written before %0h was read back", idx, sel, sh_idx[sel]));
          sh_alt[sel] = regs_set(sh_val[sel], idx, data);
-@@ -702,7 +706,7 @@ module ldr_tb;
+@@ -702,7 +708,7 @@ module ldr_tb;
      sel = addr[15:13];
      if (sel < 4) begin
        idx = addr[12:0];
@@ -271,7 +300,7 @@ index 805fc8d..84914e7 100644
          if (!sh_unresolved[sel]) sh_win_end[sel] = ack_edge + 16;
        end else if (idx >= 'h10 && idx <= 'h12) begin
          counter_of(sel, idx).clear_end(ack_edge);
-@@ -735,7 +739,7 @@ module ldr_tb;
+@@ -735,7 +741,7 @@ module ldr_tb;
    function automatic void write_abandoned(bit [15:0] addr, bit [31:0] data);
      int sel, idx;
      sel = addr[15:13];
@@ -280,7 +309,7 @@ index 805fc8d..84914e7 100644
        sh_unresolved[sel] = 1;
      end else if (sel == 4 && addr[12:0] == 0) begin
        bank_unresolved = 1;
-@@ -758,7 +762,7 @@ module ldr_tb;
+@@ -758,7 +764,7 @@ module ldr_tb;
      end
      if (sel < 4) begin
        idx = addr[12:0];
@@ -289,7 +318,7 @@ index 805fc8d..84914e7 100644
          bit [31:0] now_value, other_value;
          now_value = regs_get(sh_val[sel], idx);
          other_value = regs_get(sh_alt[sel], idx);
-@@ -930,7 +934,7 @@ module ldr_tb;
+@@ -930,7 +936,7 @@ module ldr_tb;
    endtask
  
    function automatic bit model_affecting(bit [15:0] addr);
@@ -298,7 +327,7 @@ index 805fc8d..84914e7 100644
      return addr[15:13] == 4 && addr[12:8] == 0 && (addr[7:0] == 0 || addr[7:0] == 4);
    endfunction
  
-@@ -940,7 +944,7 @@ module ldr_tb;
+@@ -940,7 +946,7 @@ module ldr_tb;
      bit done;
      int req_edge, ack_edge;
      if (model_affecting(addr)) begin
@@ -307,7 +336,7 @@ index 805fc8d..84914e7 100644
          while (sh_win_end[addr[15:13]] >= 0 && !sh_unresolved[addr[15:13]]) @(posedge reg_clk);
        write_announce(addr, data);
        repeat (lead) @(posedge reg_clk);
-@@ -1838,8 +1842,8 @@ module ldr_tb;
+@@ -1838,8 +1844,8 @@ module ldr_tb;
      // Configuration under traffic: each field, bits above its width, then the value back
      for (int p = 0; p < 4; p++) traffic(p, 0, 16, 1, 80, 70, 20000, 30, 80, 10);
      for (int s = 0; s < 4; s++) begin
@@ -318,7 +347,52 @@ index 805fc8d..84914e7 100644
          reg_rd(slice_reg(s, idx), keep);
          reg_wr_rd(slice_reg(s, idx), rng.next());
          reg_wr_rd(slice_reg(s, idx), keep);
-@@ -2120,7 +2124,7 @@ module ldr_tb;
+@@ -1969,6 +1975,7 @@ module ldr_tb;
+   task automatic run_reset_main();
+     int paths[$];
+     int first_access;
++    int functional_delay[4];
+     bit [31:0] value;
+     bit [31:0] written;
+     start_up(0);
+@@ -1981,6 +1988,7 @@ module ldr_tb;
+       transport[p].clock_on = 1;
+     end
+     first_access = 0;
++    for (int p = 0; p < 4; p++) functional_delay[p] = INF;
+     for (int i = 0; i < 4; i++) begin
+       wait_cycles(1200);
+       for (int p = 0; p < 4; p++) begin
+@@ -2008,6 +2016,7 @@ module ldr_tb;
+       end
+       wait_ready_up();
+       for (int p = 0; p < 4; p++) begin
++        if (ready_delay[p] < functional_delay[p]) functional_delay[p] = ready_delay[p];
+         if (first_access_seen[p]) first_access++;
+         transport[p].record_pct = 90;
+         transport[p].ack_pct = 80;
+@@ -2033,11 +2042,19 @@ module ldr_tb;
+     decoy_reset();
+     read_reset_sweep(10, 30, 1);
+ 
+-    // Scan mode hands rst_n straight to the logic
++    // Scan mode hands rst_n straight to the logic. Its release then skips the synchronizer, so the
++    // sweep starts and ends at least two edges earlier than in functional use.
+     scan_mode = 1'b1;
+     wait_cycles(20);
+     main_reset(8, rng.range(50, 950) / 1000.0);
+     wait_ready_up();
++    for (int p = 0; p < 4; p++) begin
++      $display("port %0d: ready %0d edges after rst_n rose in functional use, %0d in scan mode", p,
++               functional_delay[p], ready_delay[p]);
++      if (ready_delay[p] > functional_delay[p] - 2)
++        fail($sformatf("port %0d: ready %0d edges after rst_n rose in scan mode, %0d in functional use", p,
++                       ready_delay[p], functional_delay[p]));
++    end
+     read_reset_sweep(12, 30, 3);
+     for (int p = 0; p < 4; p++) begin
+       traffic(p, 16 * p, 16, 1, 90, 80, 20000, 30, 80, 10);
+@@ -2120,7 +2137,7 @@ module ldr_tb;
  
      // A request left from the random start must not have landed as a write
      for (int s = 0; s < 4; s++)
@@ -327,7 +401,7 @@ index 805fc8d..84914e7 100644
      for (int idx = 0; idx <= 6; idx++) reg_rd(top_reg(idx), value);
      for (int p = 0; p < 4; p++) begin
        traffic(p, 8 * p, 16, 1, 80, 70, 20000, 30, 80, 10);
-@@ -2172,7 +2176,7 @@ module ldr_tb;
+@@ -2172,7 +2189,7 @@ module ldr_tb;
    task automatic random_config(int s);
      int idx;
      bit [31:0] data;
@@ -336,7 +410,7 @@ index 805fc8d..84914e7 100644
      case (idx)
        0, 1, 2: data = 32'(rng.range(0, 7));
        3: data = 32'(rng.range(0, 16));
-@@ -2181,7 +2185,8 @@ module ldr_tb;
+@@ -2181,7 +2198,8 @@ module ldr_tb;
        6: data = 32'(rng.range(0, 16));
        7: data = 32'(rng.range(0, 4));
        8: data = 32'(rng.range(0, 4));
@@ -346,7 +420,7 @@ index 805fc8d..84914e7 100644
      endcase
      reg_wr_rd(slice_reg(s, idx), data);
    endtask
-@@ -2237,6 +2242,346 @@ module ldr_tb;
+@@ -2237,6 +2255,346 @@ module ldr_tb;
      check_counters();
    endtask
  
@@ -693,7 +767,7 @@ index 805fc8d..84914e7 100644
    // START
    initial begin
      int unsigned watchdog_cycles;
-@@ -2308,6 +2653,7 @@ module ldr_tb;
+@@ -2308,6 +2666,7 @@ module ldr_tb;
        "reset_reg":  run_reset_reg();
        "reset_both": run_reset_both();
        "random":     run_random();
