@@ -20,6 +20,7 @@ run                           stage reached  WNS (ps)   TNS      hold (ps)   ove
 13 release, base top          sign-off PASS  +77.0      0        +10.7       none            0      1,926 top cells
 13 release, ECO slice         sign-off fail  -72.9      -1042    +12.1       none            33     4,266       
 13 release, ECO top           sign-off fail  +76.2      0        +6.2        none            0      1,926 top cells
+14 ECO bench, mutants         function       n/a        n/a      n/a         n/a             n/a    n/a
 ============================  =============  =========  =======  ==========  ==============  =====  ===============
 
 Timing is at SS with 5% derates and 30 ps setup uncertainty; hold is the
