@@ -68,20 +68,26 @@ module xprop_tb;
   );
 
   // CONTROL OUTPUTS AT EVERY EDGE
-  // Checked at the edges of both clocks from the first edge after both resets have risen.
+  // Checked at the edges of both clocks from the first edge after both resets have risen. The
+  // slices' request valids and register acknowledges are checked as well, because the top's
+  // merge and hub take an unknown valid as low and would hide it.
   bit          out_of_reset;
   int unsigned edges_checked;
   int unsigned unknowns;
   int unsigned requests;
 
+  wire [3:0] slice_rq_valid = dut.slice_rq_valid;
+  wire [3:0] slice_reg_ack  = dut.down_ack[3:0];
+
   task automatic check_controls(string clock_name);
     if (!out_of_reset) return;
     edges_checked++;
-    if ($isunknown({sr_ready, ack_ready, rq_valid, rq_online, reg_ack})) begin
+    if ($isunknown({sr_ready, ack_ready, rq_valid, rq_online, reg_ack, slice_rq_valid, slice_reg_ack})) begin
       unknowns++;
       if (unknowns <= 20)
-        $display("XPROP ERROR: at %0t (%s edge) sr_ready %b ack_ready %b rq_valid %b rq_online %b reg_ack %b",
-                 $realtime, clock_name, sr_ready, ack_ready, rq_valid, rq_online, reg_ack);
+        $display("XPROP ERROR: at %0t (%s edge) sr_ready %b ack_ready %b rq_valid %b rq_online %b reg_ack %b slices %b %b",
+                 $realtime, clock_name, sr_ready, ack_ready, rq_valid, rq_online, reg_ack, slice_rq_valid,
+                 slice_reg_ack);
     end
   endtask
 
@@ -146,19 +152,14 @@ module xprop_tb;
   initial begin
     $timeformat(-9, 3, " ns", 0);
 
-    // Both resets at their minimum length, each counted on its own clock
-    fork
-      begin
-        repeat (RESET_CYCLES) @(posedge clk);
-        @(negedge clk);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (RESET_CYCLES) @(posedge reg_clk);
-        @(negedge reg_clk);
-        reg_rst_n = 1'b1;
-      end
-    join
+    // Both resets at their minimum length, in the power-up order
+    // rst_n stays low until reg_rst_n has been low for its minimum length. Released earlier, the
+    // clk domain takes the register domain's unknown request as a write to any setting.
+    repeat (RESET_CYCLES) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     out_of_reset = 1'b1;
 
     repeat (IDLE_CYCLES) @(posedge clk);
