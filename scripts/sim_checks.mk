@@ -89,14 +89,17 @@ scan-shift-bad:
 	fi
 
 # FOUR-STATE RESET CHECK
-# $(call xprop,RTL_FOLDER,FOLDER) runs the reset bench on the RTL under RTL_FOLDER, every
-# register and memory starting at X, and judges the run.
+# $(call xprop,RTL_FOLDER,FOLDER[,NETLIST]) runs the reset bench on the RTL under RTL_FOLDER, every
+# register and memory starting at X, and judges the run. With NETLIST the four slices are that
+# netlist, on the cell models from Liberty.
 XPROP_RTL = $(shell cat rtl/ldr_slice.f rtl/ldr_top.f)
 
 define xprop
 	rm -rf $(2); mkdir -p $(2); \
-	printf '%s\n' $(patsubst rtl/%,$(1)/%,$(XPROP_RTL)) $(CHECK_MODELS) tb/xprop_tb.sv > $(2)/files.f; \
-	timeout $(SIMULATE_TIMEOUT) $(call simulate_4state,$(2)/files.f,xprop_tb) > $(2)/sim.log 2>&1; \
+	printf '%s\n' $(patsubst rtl/%,$(1)/%,$(if $(3),$(filter-out rtl/ldr_slice.sv,$(XPROP_RTL)),$(XPROP_RTL))) \
+		$(CHECK_MODELS) $(if $(3),$(CHECKS)/cells.v $(3)) tb/xprop_tb.sv > $(2)/files.f; \
+	timeout $(SIMULATE_TIMEOUT) $(call $(if $(3),simulate_netlist,simulate_4state),$(2)/files.f,xprop_tb) \
+		> $(2)/sim.log 2>&1; \
 	status=$$?; \
 	done_line=$$(grep -m1 "^XPROP DONE" $(2)/sim.log); \
 	if [ $$status -eq 0 ] && echo "$$done_line" | grep -q " 0 unknown"; then \
@@ -213,3 +216,29 @@ ECO_SOURCE_RTL ?= $(BUILD)/eco/src/rtl
 xprop-eco:
 	@test -d $(ECO_SOURCE_RTL) || { echo "XPROP FAIL: no patched RTL in $(ECO_SOURCE_RTL)"; exit 1; }
 	@$(call xprop,$(ECO_SOURCE_RTL),$(CHECKS)/xprop_eco)
+
+# ECO REVISION: FOUR-STATE RESET CHECK ON THE LAYOUT NETLIST
+# The patched top around four copies of the ECO slice's final netlist.
+XPROP_ECO_NETLIST ?= $(ECO_SLICE)/final.v
+XPROP_ECO_NETLIST_BAD = $(CHECKS)/xprop_eco_netlist_bad
+.PHONY: xprop-eco-netlist xprop-eco-netlist-bad
+
+xprop-eco-netlist:
+	@mkdir -p $(CHECKS); $(call prepare_check,XPROP,$(CHECKS)/cells.v $(ECO_RTL_LIST),no cell models or patched RTL)
+	@test -f $(XPROP_ECO_NETLIST) || { echo "XPROP FAIL: no netlist $(XPROP_ECO_NETLIST)"; exit 1; }
+	@$(call xprop,$(ECO_SOURCE_RTL),$(CHECKS)/xprop_eco_netlist,$(XPROP_ECO_NETLIST))
+
+# The bad input ties off the reset term of the sweep's done flag in a copy of the netlist, the
+# fault of the RTL check's bad input. The check must fail on it.
+xprop-eco-netlist-bad:
+	@mkdir -p $(CHECKS); $(call prepare_check,XPROP_BAD,$(CHECKS)/cells.v $(ECO_RTL_LIST),no cell models or patched RTL)
+	@rm -rf $(XPROP_ECO_NETLIST_BAD); mkdir -p $(XPROP_ECO_NETLIST_BAD)
+	@python3 scripts/remove_reset.py --cells $(CHECKS)/cells.json --netlist $(XPROP_ECO_NETLIST) \
+		--flop u_sweep.done_q --reset u_main_reset -o $(XPROP_ECO_NETLIST_BAD)/final.v || \
+		{ echo "XPROP_BAD FAIL: no netlist with the reset removed"; exit 1; }
+	@if ($(call xprop,$(ECO_SOURCE_RTL),$(XPROP_ECO_NETLIST_BAD)/run,$(XPROP_ECO_NETLIST_BAD)/final.v)) \
+		> $(XPROP_ECO_NETLIST_BAD)/result.txt; then \
+		cat $(XPROP_ECO_NETLIST_BAD)/result.txt; echo "XPROP_BAD FAIL: the check passed a netlist with a reset removed"; exit 1; \
+	else \
+		cat $(XPROP_ECO_NETLIST_BAD)/result.txt; echo "XPROP_BAD PASS (the check fails on the removed reset)"; \
+	fi
