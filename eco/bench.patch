@@ -1,4 +1,4 @@
-ECO revision of the bench, the reference models and their tests: ECN_LIMIT, step 5 without ECN-echoed offsets, the halved rising step, and the ecn run with its phases.
+ECO revision of the bench, the reference models and their tests: ECN_LIMIT, step 5 without ECN-echoed offsets, the halved rising step, the ecn run with its phases, and an ECN phase in the reduced-lane bench.
 
 diff --git a/model/ldr_ref.py b/model/ldr_ref.py
 index ea58c93..fd70102 100644
@@ -77,7 +77,7 @@ index ea58c93..fd70102 100644
              state.thr = min(regs["THR_MAX"], max(regs["THR_MIN"], max(state.thr - regs["THR_DECAY"], 0)))
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 6570252..2a3ddf1 100644
+index 6570252..88c6ba3 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -186,8 +186,51 @@ plusargs                                                                   check
@@ -132,7 +132,25 @@ index 6570252..2a3ddf1 100644
  The run with the workload also gives the activity for power.
  
  Reduced lane count
-@@ -221,6 +264,9 @@ Readings of the interface note
+@@ -205,6 +248,17 @@ runs from the Makefile, at 8 and 4 lanes::
+     -f rtl/ldr_slice.f tb/models/*.sv tb/ldr_ref_pkg.sv tb/ldr_traffic_pkg.sv \
+     tb/ldr_slice_lanes_tb.sv
+ 
++In the ECO revision the bench checks that ECN_LIMIT reads 0xFF after reset,
++and ends its traffic with an ECN phase. Half of the packets are marked, and new
++paths open with THR_INIT at 0x20 and THR_DECAY at 4, so that late packets raise
++the threshold. ECN_LIMIT is 0 for 4,000 cycles, with every marked path above it,
++and then 100 with ECN_GAIN at 3. Each setting is written and read back while
++ACKs are held off, and the model takes it before they resume. The run fails if
++no raise took the halved step. Seed 1 gives 5 such raises at 8 lanes and 4 at 4
++lanes. The bypass case in which the ACK ahead left the fraction is not
++reached: with that select held at 0 the bench still passed at both lane counts
++on seeds 1 to 3. Only the 16-lane runs check it.
++
+ Readings of the interface note
+ ------------------------------
+ 
+@@ -221,6 +275,9 @@ Readings of the interface note
    withdraws one as ``sr_ready`` rises.
  * In the four-phase handshake ``reg_ack`` and its data stay until the master
    lowers ``reg_req``.
@@ -142,7 +160,7 @@ index 6570252..2a3ddf1 100644
  * A sample of 0xFFFF leaves ``min_rtt`` at 0xFFFF, so by step 7 the next sample
    sets ``srtt`` directly again.
  * A transfer whose ``reg_ack`` rises while ``rst_n`` is still low cannot have
-@@ -240,7 +286,8 @@ Some path state is kept by the slice but read back by no port or register, so
+@@ -240,7 +297,8 @@ Some path state is kept by the slice but read back by no port or register, so
  the bench cannot check it:
  
  * ``rttvar``, which feeds only its own update,
@@ -230,6 +248,95 @@ index e981d90..39b5867 100644
        if (was_unset && !o.next.unset) reopens++;
        if (o.next.unset && !was_unset && taint[e.path]) clear_taint(e.path, cycle);
        if (o.has_req && !taint[e.path]) begin
+diff --git a/tb/ldr_slice_lanes_tb.sv b/tb/ldr_slice_lanes_tb.sv
+index 0cb9275..acb8d46 100644
+--- a/tb/ldr_slice_lanes_tb.sv
++++ b/tb/ldr_slice_lanes_tb.sv
+@@ -157,9 +157,50 @@ module ldr_slice_lanes_tb #(
+     do @(posedge reg_clk); while (reg_ack !== 1'b0);
+   endtask
+ 
++  task automatic reg_write_word(input bit [12:0] addr, input bit [31:0] data);
++    @(posedge reg_clk);
++    reg_req <= 1'b1;
++    reg_write <= 1'b1;
++    reg_addr <= addr;
++    reg_wdata <= data;
++    do @(posedge reg_clk); while (reg_ack !== 1'b1);
++    reg_req <= 1'b0;
++    reg_write <= 1'b0;
++    do @(posedge reg_clk); while (reg_ack !== 1'b0);
++  endtask
++
++  // SETTINGS UNDER TRAFFIC
++  // ACKs are held off from before the writes until well after them, so that no ACK in the
++  // pipeline can see either value, and the model takes the new settings in that gap.
++  task automatic write_settings(input int indices[$], input int values[$]);
++    bit [31:0] value;
++    int ack_pct;
++    ack_pct = transport.ack_pct;
++    transport.ack_pct = 0;
++    repeat (40) @(negedge clk);
++    foreach (indices[i]) begin
++      reg_write_word(13'(indices[i]), 32'(values[i]));
++      reg_read(13'(indices[i]), value);
++      if (value != 32'(values[i])) fail($sformatf("register %0h reads %h after a write of %h", indices[i], value, values[i]));
++    end
++    repeat (40) @(negedge clk);
++    foreach (indices[i]) begin
++      case (indices[i])
++        2: model.regs.ecn_gain = 3'(values[i]);
++        5: model.regs.thr_init = 6'(values[i]);
++        7: model.regs.thr_decay = 6'(values[i]);
++        'hA: model.regs.ecn_limit = 8'(values[i]);
++        default: fail($sformatf("bench: register %0h is not modelled here", indices[i]));
++      endcase
++    end
++    transport.ack_pct = ack_pct;
++  endtask
++
+   task automatic finish_run();
+     $display("lanes %0d: %0d ACKs, %0d requests, %0d predicted, %0d drops, latency up to %0d",
+              LANES, acks_taken, requests_seen, model.requests_predicted, model.drops_resolved, max_latency);
++    $display("lanes %0d: threshold raises %0d, with the halved step %0d", LANES, model.thr_raises,
++             model.halved_raises);
+     if (bench_errors != 0) $display("BENCH FAIL: %0d errors", bench_errors);
+     else $display("BENCH PASS");
+     $finish;
+@@ -194,6 +235,8 @@ module ldr_slice_lanes_tb #(
+     #(20 * period_ns);
+     reg_rst_n = 1'b1;
+     repeat (200) @(negedge clk);
++    reg_read(13'hA, value);
++    if (value != 32'hFF) fail($sformatf("ECN_LIMIT reads %h after reset, expected ff", value));
+ 
+     // Full-rate ACKs, then a mix with idle cycles for scrubs
+     transport.rtt_min = 20;
+@@ -210,6 +253,24 @@ module ldr_slice_lanes_tb #(
+     transport.replay_loss_ppm = 200000;
+     repeat (6000) @(negedge clk);
+ 
++    // Marked traffic on new paths that open at a high threshold and decay fast, so that late
++    // packets raise it. First every marked path is above ECN_LIMIT, then only some are.
++    transport.rtt_min = 30;
++    transport.rtt_max = 80;
++    transport.jitter = 100;
++    transport.record_pct = 70;
++    transport.ack_pct = 60;
++    transport.loss_ppm = 20000;
++    transport.replay_loss_ppm = 0;
++    transport.ecn_pct = 50;
++    write_settings('{5, 7, 2, 'hA}, '{'h20, 4, 1, 0});
++    transport.use_paths(64, 8, 3);
++    repeat (4000) @(negedge clk);
++    write_settings('{2, 'hA}, '{3, 100});
++    transport.use_paths(128, 8, 3);
++    repeat (4000) @(negedge clk);
++    if (model.halved_raises == 0) fail("no threshold raise with the halved step");
++
+     // Drain, then the counters
+     transport.record_pct = 0;
+     transport.loss_ppm = 0;
 diff --git a/tb/ldr_tb.sv b/tb/ldr_tb.sv
 index 805fc8d..c88bf4b 100644
 --- a/tb/ldr_tb.sv

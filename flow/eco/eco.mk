@@ -159,3 +159,40 @@ scan-shift-eco:
 .PHONY: model-eco
 model-eco: $(ECO_RTL_LIST)
 	cd $(ECO_SRC) && python3 -m pytest -q tests/test_ref_model.py
+
+# REDUCED LANE COUNTS ON THE PATCHED SOURCES
+# The patched lane bench ends with an ECN phase. Both lane counts are rebuilt on every call.
+ECO_LANE_BENCH = $(addprefix $(ECO_SRC)/tb/,ldr_ref_pkg.sv ldr_traffic_pkg.sv ldr_slice_lanes_tb.sv)
+.PHONY: lanes-eco lanes-eco-bad
+
+# $(call eco_lanes,RTL_FILES,FOLDER) builds and runs the bench at each lane count.
+define eco_lanes
+	failed=0; for lanes in $(LANE_COUNTS); do \
+		mkdir -p $(2)/$$lanes; \
+		if ! $(VERILATOR_BUILD) --top-module ldr_slice_lanes_tb -GLANES=$$lanes --Mdir $(2)/$$lanes \
+			$(1) $(BENCH_MODELS) $(ECO_LANE_BENCH) > $(2)/$$lanes.build.log 2>&1; then \
+			echo "LANES_ECO FAIL: no build at $$lanes lanes, see $(2)/$$lanes.build.log"; failed=1; continue; \
+		fi; \
+		$(2)/$$lanes/Vldr_slice_lanes_tb +seed=1 > $(2)/$$lanes.log 2>&1; \
+		grep "^lanes" $(2)/$$lanes.log; \
+		if grep -qx "BENCH PASS" $(2)/$$lanes.log && ! grep -q "BENCH FAIL" $(2)/$$lanes.log; then \
+			echo "LANES_ECO PASS at $$lanes lanes"; \
+		else \
+			echo "LANES_ECO FAIL at $$lanes lanes: $$(grep -m1 "BENCH FAIL" $(2)/$$lanes.log)"; failed=1; \
+		fi; \
+	done; exit $$failed
+endef
+
+lanes-eco: $(ECO_RTL_LIST)
+	@$(call eco_lanes,$(shell cat $(ECO_RTL_LIST)),$(ECO)/lanes)
+
+# The bad input is the base RTL under the patched bench. It has neither ECN_LIMIT nor the ECN
+# handling, and the bench must fail on it at both lane counts.
+lanes-eco-bad: $(ECO_RTL_LIST)
+	@if ($(call eco_lanes,$(shell cat $(SLICE_RTL_LIST)),$(ECO)/lanes_bad)) > $(ECO)/lanes_bad.txt; then \
+		cat $(ECO)/lanes_bad.txt; echo "LANES_ECO_BAD FAIL: the bench passed the base RTL"; exit 1; \
+	elif [ $$(grep -c "^LANES_ECO FAIL at" $(ECO)/lanes_bad.txt) -eq $(words $(LANE_COUNTS)) ]; then \
+		cat $(ECO)/lanes_bad.txt; echo "LANES_ECO_BAD PASS (the bench fails on the base RTL at every lane count)"; \
+	else \
+		cat $(ECO)/lanes_bad.txt; echo "LANES_ECO_BAD FAIL: the bench did not run on the base RTL"; exit 1; \
+	fi
