@@ -41,7 +41,8 @@ signoff-eco-top: eco-top-revision
 	@$(MAKE) --no-print-directory signoff-run-eco-top
 
 OWN_CHECKS = flat-timing check-targets scan-shift xprop equiv-slice equiv-top check-floorplan
-OWN_CHECKS_ECO = model-eco equiv-eco-slice scan-shift-eco xprop-eco flat-timing-eco check-frozen-eco
+OWN_CHECKS_ECO = model-eco equiv-eco-slice scan-shift-eco xprop-eco xprop-eco-netlist lanes-eco flat-timing-eco \
+	check-frozen-eco
 
 # $(call own_checks,LIST) runs each check into its log.
 own_checks = @mkdir -p $(SIGNOFF_LOGS); failed=0; for check in $(1); do \

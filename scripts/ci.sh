@@ -68,6 +68,8 @@ step xprop_bad_input make xprop-bad
 step eco_sources make eco-rtl
 step eco_model make model-eco
 step xprop_eco make xprop-eco
+step lanes_eco make lanes-eco
+step lanes_eco_bad_input make lanes-eco-bad
 step frozen_bad_input make check-frozen-bad
 signoff run signoff/ldr_slice.toml -D variant=eco --only lock,design,bench -j 2 \
   --out build/signoff/ci_slice_eco > "$LOGS/signoff_slice_eco_function.log" 2>&1 &
