@@ -129,10 +129,14 @@ four-state run in which no control output is unknown after reset
 The ECO revision has its own set (`make own-checks-eco`): the patched
 reference model's tests, the equivalence proof of the ECO netlist with the
 patched RTL, scan shift through its chains, the four-state run on the patched
-RTL (not on its netlist), flat timing, and a comparison of each level's
-outline, pins, macro placement and supply wiring with the base layout
-(`make check-frozen-eco`), which sign-off's frozen check does not separate from
-the cells that the ECO moves.
+RTL and on the slice's final netlist (`make xprop-eco-netlist`), the 8- and
+4-lane benches on the patched sources with an ECN phase (`make lanes-eco`), flat
+timing, and a comparison of each level's outline, pins, macro placement and
+supply wiring with the base layout (`make check-frozen-eco`), which sign-off's
+frozen check does not separate from the cells that the ECO moves. CI runs the
+lane benches and their bad input. The netlist run needs the ECO layout, which
+CI does not build, so it runs under `make signoff`, and its bad input
+(`make xprop-eco-netlist-bad`) is run by hand.
 
 ## Layout
 
