@@ -551,10 +551,29 @@ if {$setup < 0 || $hold < 0} {
         $net setDoNotTouch 1
         lappend fixed_nets $net
     }
+    # Setup repair first on the new cells alone, and then with the drivers of the touched nets as
+    # well, so that as few base cells as possible change their size.
+    set drivers {}
+    foreach name [dict keys $free] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && ![dict exists $new_names $name]} {
+            $inst setDoNotTouch 1
+            lappend drivers $inst
+        }
+    }
     estimate_parasitics -placement
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
+    # The routed wires of run 15 came out up to 90 ps slower than this estimate on the new cones,
+    # which take detours round the filter macros. The new cells' sizes are free, so they take a
+    # margin for part of that.
+    if {[worst_slack -max -scene SS] < 20} {
+        repair_timing -setup -setup_margin 20 -skip_cell_moves -skip_placing_again
+    }
+    foreach inst $drivers {
+        $inst setDoNotTouch 0
+    }
     if {[worst_slack -max -scene SS] < 0} {
         repair_timing -setup -setup_margin 2 -skip_cell_moves -skip_placing_again
     }

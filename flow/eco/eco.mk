@@ -41,11 +41,15 @@ eco-rtl: $(ECO_RTL_LIST)
 
 # SYNTHESIS
 # The same stage as the base revision's, on the patched sources.
-$(ECO_SLICE)/synth.hash: $(ECO_RTL_LIST) $(ECO)/rtl.hash sdc/ldr_slice_func.sdc tools/synth.tcl FORCE
+# Its constraints leave out the base paths that synthesis can't meet, so that it builds the new
+# cones for the clock (sdc/ldr_slice_eco_synth.sdc).
+$(ECO_SLICE)/synth.hash: $(ECO_RTL_LIST) $(ECO)/rtl.hash sdc/ldr_slice_func.sdc sdc/ldr_slice_eco_synth.sdc \
+	tools/synth.tcl FORCE
 
 $(ECO_SLICE)/synth.v $(ECO_SLICE)/synth_area.txt &: $(ECO_SLICE)/synth.hash
+	cat sdc/ldr_slice_func.sdc sdc/ldr_slice_eco_synth.sdc > $(ECO_SLICE)/synth.sdc
 	$(call run_stage,$(ECO_SLICE),synth,DESIGN=ldr_slice RTL_LIST=$(ECO_RTL_LIST) \
-		SDC_FILE=sdc/ldr_slice_func.sdc RESULTS=$(ECO_SLICE) LIBERTY="$(SLICE_LIBS_SYNTH)" \
+		SDC_FILE=$(ECO_SLICE)/synth.sdc RESULTS=$(ECO_SLICE) LIBERTY="$(SLICE_LIBS_SYNTH)" \
 		LEF_FILES="$(SLICE_LEFS)" DONT_USE="$(DONT_USE_SYNTH)" THREADS=$(THREADS) $(call synthesize,$(ECO_SLICE)))
 
 eco-synth: $(ECO_SLICE)/synth.v

@@ -145,6 +145,9 @@ if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
+    # Repair on routed wires stops where a step costs more area than it gains, which left the
+    # reordering cone 17 ps short in run 15; the patch's few cells may cost more area.
+    set_opt_config -area_per_period 20
     if {[worst_slack -max -scene SS] < $setup_aim} {
         repair_timing -setup -setup_margin [expr {$setup_aim + 2}] -skip_cell_moves -skip_placing_again
     }
