@@ -77,10 +77,10 @@ index ea58c93..fd70102 100644
              state.thr = min(regs["THR_MAX"], max(regs["THR_MIN"], max(state.thr - regs["THR_DECAY"], 0)))
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 6570252..88c6ba3 100644
+index 8a5d2dd..26d3443 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -186,8 +186,51 @@ plusargs                                                                   check
+@@ -187,8 +187,51 @@ plusargs                                                                   check
  ``+test=random +seed=11``, ``+seed=12``, ``+seed=13``                      seven phases of random paths, losses, reordering, overruns,   all
                                                                             outside ACKs, credit hold-ups, register writes, bank flips,
                                                                             table writes and resets of either domain
@@ -132,9 +132,9 @@ index 6570252..88c6ba3 100644
  The run with the workload also gives the activity for power.
  
  Reduced lane count
-@@ -205,6 +248,17 @@ runs from the Makefile, at 8 and 4 lanes::
-     -f rtl/ldr_slice.f tb/models/*.sv tb/ldr_ref_pkg.sv tb/ldr_traffic_pkg.sv \
-     tb/ldr_slice_lanes_tb.sv
+@@ -211,6 +254,17 @@ sources, where the bench patch adds an ECN phase (see the patched copy of this
+ note). Its bad input, ``make lanes-eco-bad``, is the base RTL under the patched
+ bench, which must fail at both lane counts.
  
 +In the ECO revision the bench checks that ECN_LIMIT reads 0xFF after reset,
 +and ends its traffic with an ECN phase. Half of the packets are marked, and new
@@ -147,10 +147,10 @@ index 6570252..88c6ba3 100644
 +reached: with that select held at 0 the bench still passed at both lane counts
 +on seeds 1 to 3. Only the 16-lane runs check it.
 +
- Readings of the interface note
- ------------------------------
+ Four-state reset bench
+ ----------------------
  
-@@ -221,6 +275,9 @@ Readings of the interface note
+@@ -271,6 +325,9 @@ Readings of the interface note
    withdraws one as ``sr_ready`` rises.
  * In the four-phase handshake ``reg_ack`` and its data stay until the master
    lowers ``reg_req``.
@@ -160,7 +160,7 @@ index 6570252..88c6ba3 100644
  * A sample of 0xFFFF leaves ``min_rtt`` at 0xFFFF, so by step 7 the next sample
    sets ``srtt`` directly again.
  * A transfer whose ``reg_ack`` rises while ``rst_n`` is still low cannot have
-@@ -240,7 +297,8 @@ Some path state is kept by the slice but read back by no port or register, so
+@@ -290,7 +347,8 @@ Some path state is kept by the slice but read back by no port or register, so
  the bench cannot check it:
  
  * ``rttvar``, which feeds only its own update,
