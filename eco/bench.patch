@@ -77,10 +77,10 @@ index ea58c93..fd70102 100644
              state.thr = min(regs["THR_MAX"], max(regs["THR_MIN"], max(state.thr - regs["THR_DECAY"], 0)))
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 8a5d2dd..26d3443 100644
+index 8a5d2dd..b4cf18e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -187,8 +187,51 @@ plusargs                                                                   check
+@@ -187,8 +187,55 @@ plusargs                                                                   check
  ``+test=random +seed=11``, ``+seed=12``, ``+seed=13``                      seven phases of random paths, losses, reordering, overruns,   all
                                                                             outside ACKs, credit hold-ups, register writes, bank flips,
                                                                             table writes and resets of either domain
@@ -97,34 +97,38 @@ index 8a5d2dd..26d3443 100644
 +and paths start at their reset values, and ``+phase=NAME`` runs one phase
 +alone. All twelve runs take about 6 seconds together in Verilator.
 +
-+======  ====================================================================
-+phase   checks
-+======  ====================================================================
-+lanes   on every port, a late ACK of offsets 0 and 1 after offset 3, with ECN
-+        echo on the deeper lane, on the shallower one, on every lane, without
-+        sack, from ACKs two below, one below and one above the base (bit 15
-+        clear and set); the replay that follows shows whether the threshold
-+        rose
-+limit   ECN_GAIN 0 and fractions of 128, 85, 192 and 19 one below, equal to
-+        and one above ECN_LIMIT; a late ACK whose own fraction of 219 must not
-+        count
-+ends    ECN_LIMIT 0 with fractions 0, 1 and 255, ECN_LIMIT 255 with 255;
-+        THR_STEP 1 and 7 at both limits
-+bounds  the halved step against the clamp bounds: from 11.25 to the ceiling
-+        of 12.0 and from 10.75 to 11.75 unclamped, at the reset THR_MIN,
-+        THR_MAX and THR_STEP, and from 2.75 to a THR_MIN of 4.0 written
-+        between the two ACKs
-+write   marked traffic with reordering and reopened paths while ECN_LIMIT is
-+        written at random; late ACKs 0 to 60 cycles into a write, either
-+        value while the write is open, the new one after it; prints which
-+        value each ACK saw
-+======  ====================================================================
++=========  ====================================================================
++phase      checks
++=========  ====================================================================
++lanes      on every port, a late ACK of offsets 0 and 1 after offset 3, with ECN
++           echo on the deeper lane, on the shallower one, on every lane, without
++           sack, from ACKs two below, one below and one above the base (bit 15
++           clear and set); the replay that follows shows whether the threshold
++           rose
++limit      ECN_GAIN 0 and fractions of 128, 85, 192 and 19 one below, equal to
++           and one above ECN_LIMIT; a late ACK whose own fraction of 219 must not
++           count
++ends       ECN_LIMIT 0 with fractions 0, 1 and 255, ECN_LIMIT 255 with 255;
++           THR_STEP 1 and 7 at both limits
++bounds     the halved step against the clamp bounds: from 11.25 to the ceiling
++           of 12.0 and from 10.75 to 11.75 unclamped, at the reset THR_MIN,
++           THR_MAX and THR_STEP, and from 2.75 to a THR_MIN of 4.0 written
++           between the two ACKs
++write      marked traffic with reordering and reopened paths while ECN_LIMIT is
++           written at random; late ACKs 0 to 60 cycles into a write, either
++           value while the write is open, the new one after it; prints which
++           value each ACK saw
++distances  the lanes and limit cases with the late ACK 1, 2, 4 and 5 cycles
++           after the first, where it takes the first ACK's result from the
++           late bypass in A4 (1), the early state bypass (2 to 4) and the
++           state macro (5)
++=========  ====================================================================
 +
-+Every case of the first four phases compares the replay bitmap that follows
-+its late ACK with the value worked out by hand, besides the model, and a phase
-+fails if any of its requests was accepted loosely. Each phase prints its
-+errors, and each fails on the base revision's RTL, which ignores ECN_LIMIT
-+writes and reads it as 0.
++Every case of the directed phases (all but write) compares the replay bitmap
++that follows its late ACK with the value worked out by hand, besides the model,
++and a phase fails if any of its requests was accepted loosely. Each phase
++prints its errors, and each fails on the base revision's RTL, which ignores
++ECN_LIMIT writes and reads it as 0.
 +
 +The ECO revision's ``reset_main`` run also times the release in scan mode
 +against the releases in functional use before it (see the readings below).
@@ -132,7 +136,7 @@ index 8a5d2dd..26d3443 100644
  The run with the workload also gives the activity for power.
  
  Reduced lane count
-@@ -211,6 +254,17 @@ sources, where the bench patch adds an ECN phase (see the patched copy of this
+@@ -211,6 +258,18 @@ sources, where the bench patch adds an ECN phase (see the patched copy of this
  note). Its bad input, ``make lanes-eco-bad``, is the base RTL under the patched
  bench, which must fail at both lane counts.
  
@@ -145,12 +149,13 @@ index 8a5d2dd..26d3443 100644
 +no raise took the halved step. Seed 1 gives 5 such raises at 8 lanes and 4 at 4
 +lanes. The bypass case in which the ACK ahead left the fraction is not
 +reached: with that select held at 0 the bench still passed at both lane counts
-+on seeds 1 to 3. Only the 16-lane runs check it.
++on seeds 1 to 3. At 16 lanes the ``distances`` phase of the ``ecn`` run
++checks it.
 +
  Four-state reset bench
  ----------------------
  
-@@ -271,6 +325,9 @@ Readings of the interface note
+@@ -271,6 +330,9 @@ Readings of the interface note
    withdraws one as ``sr_ready`` rises.
  * In the four-phase handshake ``reg_ack`` and its data stay until the master
    lowers ``reg_req``.
@@ -160,7 +165,7 @@ index 8a5d2dd..26d3443 100644
  * A sample of 0xFFFF leaves ``min_rtt`` at 0xFFFF, so by step 7 the next sample
    sets ``srtt`` directly again.
  * A transfer whose ``reg_ack`` rises while ``rst_n`` is still low cannot have
-@@ -290,7 +347,8 @@ Some path state is kept by the slice but read back by no port or register, so
+@@ -290,7 +352,8 @@ Some path state is kept by the slice but read back by no port or register, so
  the bench cannot check it:
  
  * ``rttvar``, which feeds only its own update,
@@ -338,7 +343,7 @@ index 0cb9275..acb8d46 100644
      transport.record_pct = 0;
      transport.loss_ppm = 0;
 diff --git a/tb/ldr_tb.sv b/tb/ldr_tb.sv
-index 805fc8d..c88bf4b 100644
+index 805fc8d..3bd6f2d 100644
 --- a/tb/ldr_tb.sv
 +++ b/tb/ldr_tb.sv
 @@ -98,6 +98,7 @@ module ldr_tb;
@@ -527,7 +532,7 @@ index 805fc8d..c88bf4b 100644
      endcase
      reg_wr_rd(slice_reg(s, idx), data);
    endtask
-@@ -2237,6 +2255,346 @@ module ldr_tb;
+@@ -2237,6 +2255,377 @@ module ldr_tb;
      check_counters();
    endtask
  
@@ -598,27 +603,27 @@ index 805fc8d..c88bf4b 100644
 +  endtask
 +
 +  // PHASE: ECN MARKS IN THE REORDERING DEPTH
++  task automatic lanes_cases(int p, int path, int gap);
++    // The marked lane of offset 0 is left out, and offset 1 alone gives depth 2
++    ecn_case(p, path + 0, 0, 16'h0008, 16'h0, 0, 16'h0003, 16'h0001, 16'h000D, gap);
++    // The same lanes seen from an ACK two below the base
++    ecn_case(p, path + 1, 0, 16'h0008, 16'h0, -2, 16'h000C, 16'h0004, 16'h000D, gap);
++    // From one above, offset 0 is acknowledged by base_psn and its bit 15 is clear, so it counts
++    ecn_case(p, path + 2, 0, 16'h0008, 16'h0, 1, 16'h0001, 16'h0001, 16'h0001, gap);
++    // With bits 15 set in sack and ecn, offset 0 shares the ring slot of the mark and is left out
++    ecn_case(p, path + 3, 0, 16'h0008, 16'h0, 1, 16'h8001, 16'h8001, 16'h000D, gap);
++    // A mark on the shallower lane leaves the raise
++    ecn_case(p, path + 4, 0, 16'h0008, 16'h0, 0, 16'h0003, 16'h0002, 16'h0001, gap);
++    // ECN echo without the sack bit is no mark
++    ecn_case(p, path + 5, 0, 16'h0008, 16'h0, 0, 16'h0003, 16'hFFFC, 16'h0001, gap);
++    // Marks on every lane of an ACK one below: offsets 0 and 1 from bits 1 and 2
++    ecn_case(p, path + 6, 0, 16'h0008, 16'h0, -1, 16'h0006, 16'hFFFF, 16'h000D, gap);
++  endtask
++
 +  task automatic ecn_lanes();
 +    ecn_phase("lanes");
 +    transport_quiet();
-+    for (int p = 0; p < 4; p++) begin
-+      int path;
-+      path = 16 * p;
-+      // The marked lane of offset 0 is left out, and offset 1 alone gives depth 2
-+      ecn_case(p, path + 0, 0, 16'h0008, 16'h0, 0, 16'h0003, 16'h0001, 16'h000D);
-+      // The same lanes seen from an ACK two below the base
-+      ecn_case(p, path + 1, 0, 16'h0008, 16'h0, -2, 16'h000C, 16'h0004, 16'h000D);
-+      // From one above, offset 0 is acknowledged by base_psn and its bit 15 is clear, so it counts
-+      ecn_case(p, path + 2, 0, 16'h0008, 16'h0, 1, 16'h0001, 16'h0001, 16'h0001);
-+      // With bits 15 set in sack and ecn, offset 0 shares the ring slot of the mark and is left out
-+      ecn_case(p, path + 3, 0, 16'h0008, 16'h0, 1, 16'h8001, 16'h8001, 16'h000D);
-+      // A mark on the shallower lane leaves the raise
-+      ecn_case(p, path + 4, 0, 16'h0008, 16'h0, 0, 16'h0003, 16'h0002, 16'h0001);
-+      // ECN echo without the sack bit is no mark
-+      ecn_case(p, path + 5, 0, 16'h0008, 16'h0, 0, 16'h0003, 16'hFFFC, 16'h0001);
-+      // Marks on every lane of an ACK one below: offsets 0 and 1 from bits 1 and 2
-+      ecn_case(p, path + 6, 0, 16'h0008, 16'h0, -1, 16'h0006, 16'hFFFF, 16'h000D);
-+    end
++    for (int p = 0; p < 4; p++) lanes_cases(p, 16 * p, 3);
 +    ecn_exact_check("lanes");
 +  endtask
 +
@@ -626,28 +631,35 @@ index 805fc8d..c88bf4b 100644
 +  // With ECN_GAIN at 0 the first ACK sets ecn_frac to its own fraction F, from d marked or unmarked
 +  // bits below the base and the bit of offset 3. The late ACK of the cases at and below the limit
 +  // carries a fraction of 219, which must not count, since step 8 uses ecn_frac before the ACK.
++  int limit_olds[4] = '{1, 2, 3, 12};
++  int limit_marks[4] = '{1, 1, 3, 1};
++
++  // ECN_LIMIT of port p at rel below its fraction
++  task automatic limit_setting(int p, int rel);
++    reg_wr_rd(slice_reg(p, 'hA), 32'(256 * limit_marks[p] / (limit_olds[p] + 1) - rel));
++    wait_cycles(30);
++  endtask
++
++  task automatic limit_case(int p, int path, int rel, int gap);
++    int d;
++    bit [15:0] first_sack, first_ecn;
++    d = limit_olds[p];
++    first_sack = 16'((32'h1 << d) - 1) | 16'(32'h8 << d);
++    first_ecn = 16'((32'h1 << limit_marks[p]) - 1);
++    if (rel < 1)
++      ecn_case(p, path, -d, first_sack, first_ecn, -12, 16'h3FFF, 16'h0FFF, 16'h0001, gap);
++    else
++      ecn_case(p, path, -d, first_sack, first_ecn, 0, 16'h0003, 16'h0, 16'h0005, gap);
++  endtask
++
 +  task automatic ecn_limit();
-+    int olds[4];
-+    int marks[4];
 +    ecn_phase("limit");
 +    transport_quiet();
-+    olds = '{1, 2, 3, 12};
-+    marks = '{1, 1, 3, 1};
 +    ecn_setting(2, 32'd0);
 +    for (int p = 0; p < 4; p++) begin
-+      int d, fraction;
-+      bit [15:0] first_sack, first_ecn;
-+      d = olds[p];
-+      fraction = 256 * marks[p] / (d + 1);
-+      first_sack = 16'((32'h1 << d) - 1) | 16'(32'h8 << d);
-+      first_ecn = 16'((32'h1 << marks[p]) - 1);
 +      for (int rel = -1; rel <= 1; rel++) begin
-+        reg_wr_rd(slice_reg(p, 'hA), 32'(fraction - rel));
-+        wait_cycles(30);
-+        if (rel < 1)
-+          ecn_case(p, 100 + 4 * p + rel + 1, -d, first_sack, first_ecn, -12, 16'h3FFF, 16'h0FFF, 16'h0001);
-+        else
-+          ecn_case(p, 100 + 4 * p + rel + 1, -d, first_sack, first_ecn, 0, 16'h0003, 16'h0, 16'h0005);
++        limit_setting(p, rel);
++        limit_case(p, 100 + 4 * p + rel + 1, rel, 3);
 +      end
 +    end
 +    ecn_exact_check("limit");
@@ -859,6 +871,29 @@ index 805fc8d..c88bf4b 100644
 +    $display("phase write: %0d errors", bench_errors - phase_errors);
 +  endtask
 +
++  // PHASE: LANES AND LIMIT CASES AT OTHER DISTANCES
++  // The other phases place the late ACK 3 cycles after the first. Here it follows by 1, 2, 4 and 5
++  // cycles, so that it takes the first ACK's result from the late bypass in A4 (1), from the early
++  // state bypass (2 to 4) and from the state macro (5). The paths of one distance are 64 above
++  // those of the one before, the lanes cases from 16 * p and the limit cases from 16 * p + 8.
++  task automatic ecn_distances();
++    int gaps[4];
++    ecn_phase("distances");
++    transport_quiet();
++    gaps = '{1, 2, 4, 5};
++    for (int p = 0; p < 4; p++)
++      for (int g = 0; g < 4; g++) lanes_cases(p, 64 * g + 16 * p, gaps[g]);
++
++    ecn_setting(2, 32'd0);
++    for (int p = 0; p < 4; p++) begin
++      for (int rel = -1; rel <= 1; rel++) begin
++        limit_setting(p, rel);
++        for (int g = 0; g < 4; g++) limit_case(p, 64 * g + 16 * p + 8 + rel + 1, rel, gaps[g]);
++      end
++    end
++    ecn_exact_check("distances");
++  endtask
++
 +  // RUN: ECN-AWARE THRESHOLD
 +  task automatic run_ecn();
 +    void'($value$plusargs("phase=%s", phase_only));
@@ -868,13 +903,14 @@ index 805fc8d..c88bf4b 100644
 +    if (phase_on("ends")) ecn_ends();
 +    if (phase_on("bounds")) ecn_bounds();
 +    if (phase_on("write")) ecn_write();
++    if (phase_on("distances")) ecn_distances();
 +    if (phases_run == 0) fail($sformatf("unknown phase %s", phase_only));
 +  endtask
 +
    // START
    initial begin
      int unsigned watchdog_cycles;
-@@ -2308,6 +2666,7 @@ module ldr_tb;
+@@ -2308,6 +2697,7 @@ module ldr_tb;
        "reset_reg":  run_reset_reg();
        "reset_both": run_reset_both();
        "random":     run_random();
