@@ -315,7 +315,10 @@ ports and the register port.
      - weakness
      - Bench: repeat the cases of ``ecn_lanes`` and ``ecn_limit`` with the
        late ACK 1, 2, 4 and 5 cycles after the first (the ``late_gap``
-       argument of ``ecn_case`` exists but is never used).
+       argument of ``ecn_case`` exists but is never used). The distance
+       cases are now the ``distances`` phase of the ``ecn`` run. It also
+       fails when the bypass case compares ``a3_ecn_frac`` in place of
+       ``a4_ecn_frac``, which every other phase of the run passes.
      - simulation: ten cases at each gap from 1 to 5 on all four ports, 400
        requests checked exactly, all pass, so the RTL is right there
    * - E3
