@@ -87,3 +87,13 @@ signoff:
 	$(MAKE) --no-print-directory -j2 signoff-base-runs signoff-eco || failed=1; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
 	exit $$failed
+
+# RELEASE
+# The whole sign-off, then the hand-off of both revisions from the same build.
+.PHONY: release
+release:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff || failed=1; \
+	$(MAKE) --no-print-directory handoff REVISION=base || failed=1; \
+	$(MAKE) --no-print-directory handoff REVISION=eco || failed=1; \
+	exit $$failed

@@ -229,15 +229,15 @@ foreach inst $added {
 # SPREADING
 # The means of many new cells fall on the same few nets, and run 12 piled them there, which
 # left router markers in those spots. The core is cut into bins of 20 rows square, and each new
-# cell goes to the nearest bin, from its mean, where new cells take at most a fifth of the free
-# area and all cells at most 90%. The macros with their halo and the blockages of the base
-# count as full.
+# cell goes to the nearest bin, within three bins of its mean, where new cells take at most a
+# third of the free area and all cells at most 97%. The macros with their halo and the
+# blockages of the base count as full.
 set core [$block getCoreArea]
 set bin_size [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set columns [expr {int(ceil(double([$core xMax] - [$core xMin]) / $bin_size))}]
 set bin_rows [expr {int(ceil(double([$core yMax] - [$core yMin]) / $bin_size))}]
-set bin_fill 0.90
-set bin_share 0.20
+set bin_fill 0.97
+set bin_share 0.35
 
 proc bin_box {core bin_size column row} {
     set x0 [expr {[$core xMin] + $column * $bin_size}]
@@ -289,7 +289,7 @@ foreach inst $added {
     set home_column [expr {min($columns - 1, max(0, ($x - [$core xMin]) / $bin_size))}]
     set home_row [expr {min($bin_rows - 1, max(0, ($y - [$core yMin]) / $bin_size))}]
     set best ""
-    for {set ring 0} {$ring < 12 && $best eq ""} {incr ring} {
+    for {set ring 0} {$ring < 4 && $best eq ""} {incr ring} {
         set best_distance ""
         for {set column [expr {$home_column - $ring}]} {$column <= $home_column + $ring} {incr column} {
             for {set row [expr {$home_row - $ring}]} {$row <= $home_row + $ring} {incr row} {
@@ -325,8 +325,10 @@ foreach inst $added {
             }
         }
     }
+    # Beyond three rings the next room may lie across a macro, as it did for the halved bounds
+    # (30 um away), so such a cell stays at its mean.
     if {$best eq ""} {
-        error "no bin with room near [$inst getName]"
+        set best [list $home_column $home_row $x $y]
     }
     lassign $best column row px py
     set used($column,$row) [expr {$used($column,$row) + $area}]
@@ -504,9 +506,29 @@ foreach inst $added {
 }
 set touched [lsort -unique $touched]
 
+# GLOBAL ROUTE OF THE PATCH
+# Timing and repair go by the global routes, which see the detours of the new nets round the
+# filter macros. On placement estimates the first layout of run 15 looked 80 to 90 ps faster
+# than its extracted wires.
+proc destroy_wires {block names} {
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+puts "eco: [destroy_wires $block $touched] of [llength $touched] touched nets lose their wires"
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+
 # TIMING OF THE PATCH
-# Untouched nets keep their extracted parasitics and the new nets have none yet, so this check
-# misses the new wires. The reports on the extracted layout judge the result.
 set setup [worst_slack -max -scene SS]
 set hold [tcl::mathfunc::min [worst_slack -min -scene SS] [worst_slack -min -scene FF]]
 puts "eco: setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold] ps after the edits"
@@ -514,8 +536,7 @@ report_checks -path_delay max -scene SS -format full_clock_expanded -fields {sle
 if {$setup < 0 || $hold < 0} {
     # Repair may size and buffer only the new cells and the drivers of the nets that the patch
     # touched, and their slews come first, since a reused net can gain many loads. The clock tree
-    # stays as it is. Repair works on placement estimates, because the new nets have no extracted
-    # wires and looked too fast without them.
+    # stays as it is.
     set free {}
     foreach name $touched {
         set net [$block findNet $name]
@@ -561,21 +582,19 @@ if {$setup < 0 || $hold < 0} {
             lappend drivers $inst
         }
     }
-    estimate_parasitics -placement
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
-    # The routed wires of run 15 came out up to 90 ps slower than this estimate on the new cones,
-    # which take detours round the filter macros. The new cells' sizes are free, so they take a
-    # margin for part of that.
-    if {[worst_slack -max -scene SS] < 20} {
-        repair_timing -setup -setup_margin 20 -skip_cell_moves -skip_placing_again
+    # The new cells' sizes are free, so they take a margin for the step from global to detailed
+    # routes.
+    if {[worst_slack -max -scene SS] < 10} {
+        repair_timing -setup -setup_margin 10 -skip_cell_moves -skip_placing_again
     }
     foreach inst $drivers {
         $inst setDoNotTouch 0
     }
     if {[worst_slack -max -scene SS] < 0} {
-        repair_timing -setup -setup_margin 2 -skip_cell_moves -skip_placing_again
+        repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_placing_again
     }
     if {[worst_slack -min -scene SS] < 0 || [worst_slack -min -scene FF] < 0} {
         repair_timing -hold -hold_margin 2 -skip_cell_moves -skip_placing_again
@@ -584,7 +603,6 @@ if {$setup < 0 || $hold < 0} {
     foreach net $fixed_nets {
         $net setDoNotTouch 0
     }
-    read_spef $::env(BASE)/final.spef
 
     # Only the new, resized and added cells move in legalization.
     set statuses {}
@@ -595,7 +613,9 @@ if {$setup < 0 || $hold < 0} {
         lappend statuses $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
+    set held [hold_keepouts $block]
     detailed_placement
+    release_keepouts $held
     foreach {inst status} $statuses {
         $inst setPlacementStatus $status
     }
@@ -612,19 +632,6 @@ if {$setup < 0 || $hold < 0} {
 }
 
 # WIRES OF THE TOUCHED NETS
-proc destroy_wires {block names} {
-    set count 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
-        }
-    }
-    return $count
-}
 puts "eco: [destroy_wires $block $touched] of [llength $touched] touched nets lose their wires"
 global_route -end_incremental
 

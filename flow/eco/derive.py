@@ -277,6 +277,11 @@ class Patch:
                 continue
             if base.kind(driver[1]) in ('macro', 'gate') and base.cells[driver[1]][0].startswith('ICG'):
                 continue
+            # Hold buffers and the links of the scan chains carry a register's value too, but late
+            # and along the chain, so a new cell never takes its input from them.
+            loads = base.loads.get(net, [])
+            if driver[1].lstrip('\\').startswith('hold') or loads and all(pin == 'SI' for _, pin in loads):
+                continue
             self.table.setdefault(self.base_value(net), []).append(net)
         self.load_count = {net: len(loads) for net, loads in base.loads.items()}
 
