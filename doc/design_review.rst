@@ -377,8 +377,9 @@ The following edges were checked and found to hold:
 * ECN_LIMIT at 0 and 255. The compare is strict and ``ecn_frac`` never
   exceeds 255, so 255 never halves, and 0 halves any fraction above 0.
 * A write of ECN_LIMIT in mid-traffic. Each ACK makes one compare, in A4, of
-  its fraction after the bypass choice with the live register. An ACK reaches A4 at most 6 edges after it is
-  accepted (4 lanes), and the held step settings take effect one edge later,
+  its fraction after the bypass choice with the live register. An ACK reaches
+  A4 at most 6 edges after it is accepted (4 lanes), and the held step
+  settings take effect one edge later,
   so ACKs accepted more than ten cycles after the write see the new value.
   ``half_floor`` and ``half_ceiling`` are loaded from the same settings at the
   same edge as ``held_step``, ``raise_floor`` and ``raise_ceiling``, so a
@@ -400,3 +401,20 @@ The following edges were checked and found to hold:
 * The early raise mask. ``a3_deep`` takes the marks of its own event in A2.
 * Both reference models follow the rule as written (lane ``(k - delta) mod 16``,
   the fraction before the ACK, step shifted down), and the model tests pass.
+
+What was done with the findings:
+
+* E1: the interface note now says that THR_MIN must not exceed THR_MAX. The
+  base revision is frozen and keeps its clamp, and the ECO's halved step uses
+  the same one, so both revisions behave alike. The two cases are not in the
+  bench, since they would fail by design on both revisions.
+* E2: the ``distances`` phase of the ``ecn`` run.
+* E3: ``make lanes-eco`` runs the 8- and 4-lane benches on the patched sources
+  with an ECN phase (halved raises at both lane counts), and the base RTL is
+  its bad input.
+* E4: ``reset_main`` and ``reset_reg`` are back in the ECO bench (run 14).
+* E5: kept. The requirements have ECN-echoed lanes leave the reordering-depth
+  sample, and the stored depth is part of the filter state, so the patch keeps
+  the mask on the stored depth. Its mutants are listed as unobservable (run
+  14), and the equivalence proof covers it.
+* E6: no change.
