@@ -89,7 +89,10 @@ $(ECO_SLICE)/repair.hash: $(ECO_SLICE)/finish.def $(ECO_SLICE)/finish.spef $(ECO
 ECO_SLICE_FINAL = $(addprefix $(ECO_SLICE)/final.,def odb v spef gds)
 $(ECO_SLICE_FINAL) &: $(ECO_SLICE)/repair.hash
 	rm -f $(ECO_SLICE)/eco_drc.rpt
-	$(call run_stage,$(ECO_SLICE),repair,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/eco/repair.tcl)
+	$(call run_stage,$(ECO_SLICE),repair,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) REPAIR_SOURCE=finish REPAIR_ROUND=1 \
+		$(LAYOUT) flow/eco/repair.tcl)
+	$(call run_stage,$(ECO_SLICE),repair_2,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) REPAIR_SOURCE=final REPAIR_ROUND=2 \
+		$(LAYOUT) flow/eco/repair.tcl)
 	$(call run_stage,$(ECO_SLICE),cleanup,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/eco/cleanup.tcl)
 	$(call run_stage,$(ECO_SLICE),apply_gds,$(call gds_merge,$(ECO_SLICE)/final.def,$(SLICE_LEFS),$(ASAP7_GDS),\
 		fakeregfile_128x64,$(ECO_SLICE)/final.gds))

@@ -1,5 +1,8 @@
 source flow/slice/read.tcl
-read_db $::env(RESULTS)/finish.odb
+# The first round starts from the patched layout, a second from the first round's result.
+set source $::env(REPAIR_SOURCE)
+set round $::env(REPAIR_ROUND)
+read_db $::env(RESULTS)/$source.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -8,7 +11,7 @@ set_dont_use $::env(DONT_USE)
 set_thread_count $::env(THREADS)
 source flow/slice/clock_tree.tcl
 source flow/eco/keepout.tcl
-read_spef $::env(RESULTS)/finish.spef
+read_spef $::env(RESULTS)/$source.spef
 set results $::env(RESULTS)
 set block [ord::get_db_block]
 set fillers [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
@@ -91,6 +94,9 @@ proc timing_figures {} {
 # cells, the drivers and loads of these nets and the nets themselves; every other cell and net of
 # the base stays as it is.
 set patch_cells [read_words $results/eco_cells.txt]
+if {$round > 1} {
+    lappend patch_cells {*}[read_words $results/repair_cells_1.txt]
+}
 set patch_nets {}
 foreach name $patch_cells {
     set inst [$block findInst $name]
@@ -114,7 +120,9 @@ foreach cell [clock_cells] {
 
 # CHECK
 # The margins cover the difference between the flow's extraction and sign-off's.
-set setup_aim 5
+# Rerouting the repaired nets cost up to 25 ps on the routed wires (run 16), so the second round
+# aims further.
+set setup_aim [expr {$round > 1 ? 15 : 5}]
 set hold_aim 5
 lassign [timing_figures] setup hold_ss hold_ff slews
 set hold [expr {min($hold_ss, $hold_ff)}]
@@ -130,9 +138,28 @@ if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
     global_route -start_incremental
 
     # REPAIR INSIDE THE PATCH
+    # The patch's cells first, with every base cell in place and untouched; then the base cells on
+    # the patch's nets as well, within their footprints, so that no base cell moves.
+    set patch_names {}
+    foreach name $patch_cells {
+        dict set patch_names $name 1
+    }
     set fixed_cells {}
+    set base_free {}
+    set held_places {}
     foreach inst [$block getInsts] {
-        if {[dict exists $free [$inst getName]]} continue
+        set name [$inst getName]
+        if {![dict exists $patch_names $name] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held_places $inst
+        }
+        if {[dict exists $free $name]} {
+            if {![dict exists $patch_names $name]} {
+                $inst setDoNotTouch 1
+                lappend base_free $inst
+            }
+            continue
+        }
         $inst setDoNotTouch 1
         lappend fixed_cells $inst
     }
@@ -151,11 +178,24 @@ if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
     if {[worst_slack -max -scene SS] < $setup_aim} {
         repair_timing -setup -setup_margin [expr {$setup_aim + 2}] -skip_cell_moves -skip_placing_again
     }
+    foreach inst $base_free {
+        $inst setDoNotTouch 0
+    }
+    if {[worst_slack -max -scene SS] < $setup_aim} {
+        repair_timing -setup -setup_margin [expr {$setup_aim + 2}] -skip_cell_moves -skip_placing_again \
+            -match_cell_footprint
+    }
     if {min([worst_slack -min -scene SS], [worst_slack -min -scene FF]) < $hold_aim} {
-        repair_timing -hold -hold_margin [expr {$hold_aim + 2}] -skip_cell_moves -skip_placing_again
+        repair_timing -hold -hold_margin [expr {$hold_aim + 2}] -skip_cell_moves -skip_placing_again \
+            -match_cell_footprint
     }
     foreach object [concat $fixed_nets $fixed_cells] {
         $object setDoNotTouch 0
+    }
+    foreach inst $held_places {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
     }
     set strays 0
     foreach inst $fixed_cells {
@@ -169,12 +209,11 @@ if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
     }
 
     # LEGALIZATION
-    # Only new and resized cells move, outside the base's keep-outs.
+    # Only the patch's cells and the repair's new ones move, outside the base's keep-outs.
     set statuses {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name]} continue
-        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        if {![dict exists $before $name] || [dict exists $patch_names $name]} continue
         lappend statuses $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
@@ -249,7 +288,18 @@ if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
     puts "repair: nothing fails, the layout stays as it is"
 }
 
-set handle [open $results/repair_figures.txt w]
+set handle [open $results/repair_cells_$round.txt w]
+if {[info exists before]} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            puts $handle $name
+        }
+    }
+}
+close $handle
+
+set handle [open $results/repair_figures_$round.txt w]
 puts $handle "setup_wns_SS_before_ps [format %.1f $setup]"
 puts $handle "hold_wns_SS_before_ps [format %.1f $hold_ss]"
 puts $handle "hold_wns_FF_before_ps [format %.1f $hold_ff]"
