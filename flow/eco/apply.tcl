@@ -582,14 +582,6 @@ if {$setup < 0 || $hold < 0} {
             lappend drivers $inst
         }
     }
-    # Base cells hold their places while repair sizes the cells beside them: resizing shifted
-    # about 290 unchanged neighbours in the release run.
-    set held_places {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $new_names [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend held_places $inst
-    }
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
@@ -598,33 +590,26 @@ if {$setup < 0 || $hold < 0} {
     if {[worst_slack -max -scene SS] < 10} {
         repair_timing -setup -setup_margin 10 -skip_cell_moves -skip_placing_again
     }
-    # The drivers then change threshold or size within their footprint only, in place.
     foreach inst $drivers {
         $inst setDoNotTouch 0
-        $inst setPlacementStatus PLACED
     }
     if {[worst_slack -max -scene SS] < 0} {
-        repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_placing_again -match_cell_footprint
+        repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_placing_again
     }
     if {[worst_slack -min -scene SS] < 0 || [worst_slack -min -scene FF] < 0} {
-        repair_timing -hold -hold_margin 2 -skip_cell_moves -skip_placing_again -match_cell_footprint
+        repair_timing -hold -hold_margin 2 -skip_cell_moves -skip_placing_again
     }
     unset_dont_touch $frozen
-    foreach inst $held_places {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
     foreach net $fixed_nets {
         $net setDoNotTouch 0
     }
 
-    # Only the new and added cells move in legalization; a base cell changed only within its
-    # footprint.
+    # Only the new, resized and added cells move in legalization.
     set statuses {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name] || [dict exists $new_names $name]} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
         lappend statuses $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
