@@ -582,6 +582,16 @@ if {$setup < 0 || $hold < 0} {
             lappend drivers $inst
         }
     }
+    # The clock tree's cells stay in place while repair makes room beside the cells it sizes
+    # (a leaf buffer moved by 0.054 um in the release run, and the frozen tree check failed).
+    set clock_places {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {([string match clkbuf_* $name] || [string match *_clk_feed $name]) && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend clock_places $inst
+        }
+    }
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
@@ -600,16 +610,20 @@ if {$setup < 0 || $hold < 0} {
         repair_timing -hold -hold_margin 2 -skip_cell_moves -skip_placing_again
     }
     unset_dont_touch $frozen
+    foreach inst $clock_places {
+        $inst setPlacementStatus PLACED
+    }
     foreach net $fixed_nets {
         $net setDoNotTouch 0
     }
 
-    # Only the new, resized and added cells move in legalization.
+    # Only the new, resized and added cells move in legalization, never a cell of the clock tree.
     set statuses {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name] || [dict exists $new_names $name]} continue
-        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        set clock [expr {[string match clkbuf_* $name] || [string match *_clk_feed $name]}]
+        if {!$clock && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
         lappend statuses $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }

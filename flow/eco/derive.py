@@ -305,13 +305,34 @@ class Patch:
         ones = bin(word).count('1')
         return min(ones, WIDTH - ones) < WIDTH // 256
 
+    def source(self, net):
+        """The net that a chain of buffers and inverters starts from, and its inversion."""
+        inverted = False
+        for _ in range(64):
+            driver = self.base.driver.get(self.base.resolve(net))
+            if driver is None or driver[0] != 'cell':
+                break
+            master, pins = self.base.cells[driver[1]]
+            if master.startswith(('BUF', 'HB')) and 'A' in pins:
+                net = pins['A']
+            elif master.startswith('INV') and 'A' in pins:
+                net, inverted = pins['A'], not inverted
+            else:
+                break
+        return self.base.resolve(net), inverted
+
     def pick(self, candidates):
-        """The least loaded of the base nets with one function. The others are kept as its
-        alternatives, so that the layout can take the one whose driver lies nearest."""
+        """The least loaded of the base nets with one function. Those that the same net drives
+        through buffers and inverter pairs are kept as its alternatives, so that the layout can
+        take the one whose driver lies nearest. Nets that only simulate alike are not: they may
+        differ in a case that the random words miss."""
         net = min(candidates, key=lambda net: (self.load_count.get(net, 0), net))
-        others = sorted(other for other in candidates if other != net and not other.startswith('eco_'))
-        if others and not net.startswith('eco_'):
-            self.alternatives[net] = others
+        if not net.startswith('eco_'):
+            origin = self.source(net)
+            others = sorted(other for other in candidates
+                            if other != net and not other.startswith('eco_') and self.source(other) == origin)
+            if others:
+                self.alternatives[net] = others
         return net
 
     def base_net(self, new_net):
