@@ -605,6 +605,7 @@ class Patch:
 
 
 SEED = 1
+CHECK_SEEDS = (2, 17, 23, 31, 47)
 
 
 def tcl(value):
@@ -630,14 +631,21 @@ def main():
 
     # The rewired patch is tried first, and the plain copy of every changed cone where the
     # rewiring leaves an endpoint wrong.
+    # Each patch is checked on several sets of words: in the release run a rewired patch passed
+    # the one set that it was checked on and differed from the new netlist at a4_reorder[3] on two
+    # other sets, which sign-off's proof then found.
     for rewire in (True, False):
         base = Netlist(args.base, args.top, library)
         patch = Patch(base, new, SEED, rewire)
         changed, missing = patch.build()
-        wrong = patch.check(SEED + 1)
+        wrong = []
+        for seed in CHECK_SEEDS:
+            wrong = patch.check(seed)
+            if wrong:
+                break
         if not wrong or not rewire:
             break
-        print(f'the rewired patch leaves {len(wrong)} endpoints wrong, such as {wrong[0]}; '
+        print(f'the rewired patch leaves {len(wrong)} endpoints wrong on seed {seed}, such as {wrong[0]}; '
               f'the changed cones are copied instead')
     for key in missing:
         print(f'warning: {key} is in the base netlist only and stays')
