@@ -12,22 +12,25 @@ stream. Kit: ASAP7, 1.05 GHz (952 ps).
 ![Top routed: 2 x 2 hardened slices, the queue and table column east](doc/images/ldr_top_routed.png)
 
 **Status: the base revision is signed off; the design as a whole is not.**
-Release 1.0 is the `make signoff` run of run 13, on a clean checkout of commit
-fb060c0 (its ECO runs were made on d23b269 in the same clone, after a fix of
-`make signoff` that run 13 describes). In it the base revision passes the whole sign-off with its release
-bars at both levels (`SIGNOFF PASS ldr_slice`, `SIGNOFF PASS ldr_top`), and
-every own check of that revision passes. The ECN-aware ECO revision is built
-from the base's routed slice and proved equivalent to its RTL, but it misses
-setup at SS, keeps router violations, and adds far more than the 200 cells
-that the requirements allow per slice, so it is not signed off (see below and
+Release 1.1 is the `make release` run of run 16, on a clean checkout of commit
+b270136: both revisions of both levels built from RTL, the whole sign-off of
+each with its release bars, the own checks of both revisions, and the hand-off
+of both revisions from the same build. The base revision passes everything
+again with the figures of release 1.0 (`SIGNOFF PASS ldr_slice`, `SIGNOFF PASS
+ldr_top`, every own check). The ECN-aware ECO revision now meets setup and hold
+at sign-off and routes clean on the frozen base, but fails its proofs on the
+stored reordering depth, one moved clock buffer, three slew pins, the
+disturbance bound and the mutant bar, and the ECO top fails only on what it
+reads from that slice, so it is not signed off (see below and
 `signoff/pending`).
 
 ## Targets and results
 
-Figures of the base revision are from run 13 (`make signoff` on a clean
-checkout of fb060c0, four threads): `build/signoff/ldr_slice` and
-`build/signoff/ldr_top` and the own checks' logs; `runs/13_release.rst` keeps
-the report lines and `runs/signoff.csv` the recorded figures.
+Figures of the base revision are from run 16 (`make release` on a clean
+checkout of b270136, four threads), which repeats those of run 13 exactly:
+`build/signoff/ldr_slice` and `build/signoff/ldr_top` and the own checks'
+logs; `runs/16_release.rst` keeps the report lines and `runs/signoff.csv` the
+recorded figures.
 
 | target | limit | slice | top |
 |---|---|---|---|
@@ -66,41 +69,55 @@ of the reordering sample, and halves the threshold's rising step on paths whose
 ECN fraction exceeds the limit (`doc/interface.rst`, section "ECO revision").
 The RTL, model and bench changes are patches in `eco/` that make applies to a
 copy; `make eco-slice-revision` puts the change on the base's routed slice and
-`make eco-top-revision` takes the base top over with the ECO slice. The top's
-own netlist does not change: sign-off's frozen check finds no change of its
-ports, netlist, logic or clock tree, and the own check finds its outline,
-pins, macros and supply wiring unchanged. Figures are from run 13 (see
-`runs/12_eco_first.rst` and `runs/13_release.rst`):
+`make eco-top-revision` takes the base top over with the ECO slice. The base
+threshold cone stays in place and the halved result is selected in front of
+its registers, by a compare that starts at registers (run 15). The patch's
+cells are placed near their nets outside the base's keep-outs, and repair may
+change only the patch's cells, the drivers of its nets and those nets. The
+top's own netlist does not change: sign-off's frozen check finds no change of
+its ports, netlist, logic or clock tree. Figures are from run 16
+(`runs/16_release.rst`; the layout attempts before it are in
+`runs/15_eco_closure.rst`):
 
 | target | limit | ECO slice | ECO top |
 |---|---|---|---|
-| verdict, with release bars | SIGNOFF PASS | FAIL: slack, routing, lvs, electrical, goals, mutants, record | FAIL: slack (slice view), drc (slice marker), levels, record; 27 pass |
-| setup, SS | >= 0 | -72.9 ps, 38 endpoints | min period -85.6 ps at the slice's clock pin (the slice's miss); top paths +76.2 ps |
-| hold | >= 0 | +12.1 ps | +6.2 ps (FF) |
-| cells added or resized | <= 200 a slice | 2,582 (1,758 added, 824 resized) | 0 (netlist unchanged) |
-| cells moved | <= 400 a slice | 247 | 0 |
-| frozen pins, order, outline, clock tree | unchanged | pass (72 new flops on existing leaves) | pass (ports, netlist, logic, clock tree) |
-| macros, supply wiring, outline (own check) | unchanged | pass | pass |
-| equivalence with the patched RTL | pass | pass (sign-off and own proof) | pass (netlist unchanged) |
+| verdict, with release bars | SIGNOFF PASS | FAIL: equiv, rtl (`a4_reorder`), frozen (one clock buffer moved 0.054 um), electrical (3 slew pins), goals, mutants; 20 pass | FAIL: slack (the slice view's -12.9 ps), levels; 27 pass |
+| setup, SS | >= 0 | +9.1 ps | top paths +77.0 ps; min period at the slice's clock pin -12.9 ps (the view is written from the flow's extraction) |
+| hold, FF / SS | >= 0 | +11.3 / +22.4 ps | +5.4 ps (FF) |
+| threshold next-value path (flow) | >= 0 after the ECO | +39.1 ps (base +95.7 ps) | |
+| cells added or resized | <= 1,000 a slice, <= 200 resized | 1,273 (1,114 added, 159 resized) | 0 (netlist unchanged) |
+| cells moved | <= 400 a slice | 452 | 0 |
+| patch (derived) | hand count about 450 with 72 flops | 665 cells and 72 flops | |
+| router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass |
+| equivalence with the patched RTL | pass | FAIL on `a4_reorder[0..3]` (sign-off); own proof inconclusive | pass (netlist unchanged) |
 | bench, coverage | pass, 90% | pass (16 of 16 items, 12 runs), 100% / 100% | pass |
-| mutants | 85% of 30, 70% of 20 | 24 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| router violations | 0 | 33 (15 shorts) | 0 at the top |
-| threshold next-value path | >= 0 after the ECO | the failing paths end at the step registers in front of it | |
-| scan shift (own check) | 16 chains | pass, chains grow by up to 18 flops | |
-| flat timing (own check) | >= 0 | -84.7 ps at SS inside the slices | |
+| mutants | 85% of 30, 70% of 20 | 24 of 30, 19 of 20 | |
+| four-state run on the netlist, 8- and 4-lane benches (own checks) | pass | pass, pass | |
+| scan shift, frozen outline/pins/macros/supply (own checks) | pass | pass, pass | pass |
+| flat timing (own check) | >= 0 | -12.9 ps at SS inside the slices (flow extraction) | |
 
-The base revision's threshold path kept +95.7 ps (flow) for this change; the
-step's choice was moved one cycle ahead of it so that the path itself gains no
-logic, and the miss now sits in that choice (run 12).
+The equivalence failure comes from the derivation: its rewired patch passed
+its check on one set of random words and differs at `a4_reorder` on others.
+It is now checked on five sets and falls back to a plain copy of the changed
+cones, which passes all five; the clock tree's cells are now locked through
+repair, and the `depth7` phase catches the surviving mutant of the halved
+depths. Those three fixes came after the release run (commits 3abcab5, c43f41f
+and 3a57279); run 17 lays the slice out with them.
 
 ## Open items
 
-- The ECO revision is not signed off. It misses setup at SS on the halved
-  step's choice for an ACK that directly follows another ACK of its path,
-  which compares the ECN fraction that the ACK ahead is still computing. Its
-  router leaves markers where the new cells cluster, and it adds far more
-  than 200 cells per slice, because the base revision does not carry the
-  ECN-echo bitmap in slot order (run 12). These stand in `signoff/pending`.
+- The ECO revision is not signed off. In release 1.1 its slice fails the proofs
+  on the stored reordering depth, one moved clock buffer, three slew pins, the
+  mutant bar (24 of 30) and the disturbance bound, and its top fails only on
+  what it reads from the slice. These stand in `signoff/pending` with their
+  causes; run 17 records the layout made after the fixes above.
+- The disturbance stays over 1,000 cells changed whenever timing is met: the
+  patch alone is 737 cells (665 plus 72 flops), since the base revision does
+  not carry the ECN-echo bitmap in slot order, and repair of the new cones
+  adds 150 to 410 (runs 15 to 17).
+- THR_MIN above THR_MAX makes the clamp give THR_MIN where step 8 gives
+  THR_MAX, in both revisions (design review, finding E1). The interface note
+  now forbids that setting; the frozen base keeps its clamp.
 - The register files draw 8.8 mW each in the workload (Liberty power plus the
   locked 3 mW) against the 3 mW the plan assumed.
 - The first detailed route of the slice converged with one placement (0
@@ -176,7 +193,8 @@ its bad input. Stages: `make synth-slice floorplan-slice place-slice cts-slice
 route-slice finish-slice eco-slice views-slice` and the same with `-top`.
 `make signoff` builds both revisions of both levels and runs the whole
 sign-off of each with its release bars (`-D variant=eco` selects the ECO
-revision's configuration), then the own checks. The ECO revision's stages are
+revision's configuration), then the own checks; `make release` adds the
+hand-off of both revisions from the same build. The ECO revision's stages are
 `make eco-rtl eco-synth eco-derive eco-slice-revision eco-views-slice
 eco-top-revision`; the base revision's RTL and scripts stay as they are.
 `make handoff REVISION=base` and `REVISION=eco` collect each level's hand-off
