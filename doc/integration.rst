@@ -6,8 +6,8 @@ blocks inside it. It has two clocks, two asynchronous resets, one supply pair
 and 68 scan chains. These notes are for the chip team that places it. The
 ports and the register map are in the interface note.
 
-Figures come from the release run of the base revision, run 13, which signed
-off both levels. Figures marked *estimate* rest on the slice's abstract and
+Figures come from the release runs of the base revision, runs 13 and 16,
+which signed off both levels with the same figures. Figures marked *estimate* rest on the slice's abstract and
 timing views, or on the register files and SRAMs, which have typical models
 only.
 
@@ -239,6 +239,8 @@ the base revision, and so are the slice's outline, pins, macros and grid. The
 slice's new flops hang on existing clock-tree leaves and join the existing 16
 chains, which grow by up to 18 flops (chain 12, to at most 215).
 
-The ECO revision is not signed off: it misses setup at SS inside the slice, and
-its router leaves markers (runs 12 and 13). Its views must not be used for
-timing closure at the chip until it is.
+The ECO revision is not signed off. In release 1.1 (run 16) its slice meets
+setup (+9.1 ps at SS) and hold and routes clean, but sign-off's proofs find
+its stored reordering depth unlike the RTL, and its timing view carries the
+flow's -12.9 ps as a minimum period at the slice's clock pin. Its views must
+not be used for timing closure at the chip until it is signed off.
