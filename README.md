@@ -102,7 +102,8 @@ It is now checked on five sets and falls back to a plain copy of the changed
 cones, which passes all five; the clock tree's cells are now locked through
 repair, and the `depth7` phase catches the surviving mutant of the halved
 depths. Those three fixes came after the release run (commits 3abcab5, c43f41f
-and 3a57279); run 17 lays the slice out with them.
+and 3a57279). Run 17 laid the slice out again with them; its route needed more
+clean-up than run 16's, and it had no sign-off result when this was written.
 
 ## Open items
 
@@ -110,7 +111,8 @@ and 3a57279); run 17 lays the slice out with them.
   on the stored reordering depth, one moved clock buffer, three slew pins, the
   mutant bar (24 of 30) and the disturbance bound, and its top fails only on
   what it reads from the slice. These stand in `signoff/pending` with their
-  causes; run 17 records the layout made after the fixes above.
+  causes and the fixes made after the run; run 17, the layout with those
+  fixes, was not judged by sign-off.
 - The disturbance stays over 1,000 cells changed whenever timing is met: the
   patch alone is 737 cells (665 plus 72 flops), since the base revision does
   not carry the ECN-echo bitmap in slot order, and repair of the new cones
