@@ -44,11 +44,16 @@ slew misses before repair     18              10
 threshold next value          +17.9 ps        +7.1 ps
 ============================  ==============  ==============
 
-The plain copy routes worse than the rewired patch: its first repair round
-left 83 markers after four clean-up rounds (64, 97, 112 and 83), where run 16
-closed after two. The second round and the final clean-up were still running
-when this record was written, so run 17 has no sign-off result, and the
-pending list keeps the faults of run 16 with these fixes named beside them.
+The plain copy routes worse than the rewired patch. The first repair round on
+the routed wires took setup to -7.3 ps at SS (threshold +5.4 ps, hold +11.3 ps
+at FF), but its route left 75 markers after four clean-up rounds (64, 97, 112
+and 83 along the way), where run 16 closed after two. The second round then
+stopped at once: the round number and the clean-up loop shared one variable,
+so the first round had written its list of changed cells under the wrong
+name, and make removed the first round's layout with the failed target.
+Commit 8e5d0d1 separates the two. Run 17 therefore has no final layout and no
+sign-off result, and the pending list keeps the faults of run 16 with these
+fixes named beside them.
 
 Still open from this run:
 

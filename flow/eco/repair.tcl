@@ -1,7 +1,7 @@
 source flow/slice/read.tcl
 # The first round starts from the patched layout, a second from the first round's result.
 set source $::env(REPAIR_SOURCE)
-set round $::env(REPAIR_ROUND)
+set repair_round $::env(REPAIR_ROUND)
 read_db $::env(RESULTS)/$source.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -94,7 +94,7 @@ proc timing_figures {} {
 # cells, the drivers and loads of these nets and the nets themselves; every other cell and net of
 # the base stays as it is.
 set patch_cells [read_words $results/eco_cells.txt]
-if {$round > 1} {
+if {$repair_round > 1} {
     lappend patch_cells {*}[read_words $results/repair_cells_1.txt]
 }
 set patch_nets {}
@@ -122,7 +122,7 @@ foreach cell [clock_cells] {
 # The margins cover the difference between the flow's extraction and sign-off's.
 # Rerouting the repaired nets cost up to 25 ps on the routed wires (run 16), so the second round
 # aims further.
-set setup_aim [expr {$round > 1 ? 15 : 5}]
+set setup_aim [expr {$repair_round > 1 ? 15 : 5}]
 set hold_aim 5
 lassign [timing_figures] setup hold_ss hold_ff slews
 set hold [expr {min($hold_ss, $hold_ff)}]
@@ -268,10 +268,10 @@ if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
     dict set counts markers_first [detailed_route_num_drvs]
 
     # CLEAN-UP ROUNDS
-    for {set round 1} {$round <= 4 && [detailed_route_num_drvs] > 0} {incr round} {
+    for {set cleanup 1} {$cleanup <= 4 && [detailed_route_num_drvs] > 0} {incr cleanup} {
         set names [marker_nets $report]
         global_route -start_incremental
-        puts "repair: clean-up round $round, [destroy_wires $block $names] nets of\
+        puts "repair: clean-up round $cleanup, [destroy_wires $block $names] nets of\
             [detailed_route_num_drvs] markers lose their wires"
         global_route -end_incremental
         detailed_route -output_drc $report -verbose 1
@@ -288,7 +288,7 @@ if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
     puts "repair: nothing fails, the layout stays as it is"
 }
 
-set handle [open $results/repair_cells_$round.txt w]
+set handle [open $results/repair_cells_$repair_round.txt w]
 if {[info exists before]} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -299,7 +299,7 @@ if {[info exists before]} {
 }
 close $handle
 
-set handle [open $results/repair_figures_$round.txt w]
+set handle [open $results/repair_figures_$repair_round.txt w]
 puts $handle "setup_wns_SS_before_ps [format %.1f $setup]"
 puts $handle "hold_wns_SS_before_ps [format %.1f $hold_ss]"
 puts $handle "hold_wns_FF_before_ps [format %.1f $hold_ff]"
