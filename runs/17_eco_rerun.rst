@@ -51,7 +51,7 @@ and 83 along the way), where run 16 closed after two. The second round then
 stopped at once: the round number and the clean-up loop shared one variable,
 so the first round had written its list of changed cells under the wrong
 name, and make removed the first round's layout with the failed target.
-Commit 8e5d0d1 separates the two. Run 17 therefore has no final layout and no
+Commit 11b2745 separates the two. Run 17 therefore has no final layout and no
 sign-off result, and the pending list keeps the faults of run 16 with these
 fixes named beside them.
 
