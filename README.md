@@ -22,7 +22,9 @@ at sign-off and routes clean on the frozen base, but fails its proofs on the
 stored reordering depth, one moved clock buffer, three slew pins, the
 disturbance bound and the mutant bar, and the ECO top fails only on what it
 reads from that slice, so it is not signed off (see below and
-`signoff/pending`).
+`signoff/pending`). Clean clones passed `.ci/run` with an empty HOME on
+b270136, 3a57279 and 63cb6d9 (35 steps each, 28 to 35 minutes); later commits
+change only documents.
 
 ## Targets and results
 
