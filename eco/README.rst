@@ -67,15 +67,19 @@ ECO revision, and ``bench_runs.txt`` lists the bench's runs, which
 ``flow/eco/design_json.py`` writes into the patched design list. The sign-off
 bench takes at most 12 runs. We keep the base revision's runs but for the
 random seed 13, and the twelfth, ``+test=ecn``, holds every ECN case as a
-phase: lanes, limit, ends, bounds, write, distances and depth7. Each phase
+phase: lanes, limit, ends, bounds, write, distances, depth7 and slots. Each phase
 after the first starts with a main reset, so it sees the reset settings, and
 ``+phase=NAME`` runs one phase alone. A further case goes into this run as a
 phase of its own. The patched ``tb/README.rst`` describes the phases.
 
-Every phase but depth7 must fail on the base revision's RTL, which reads
-ECN_LIMIT as 0 and ignores its writes. We check that with the patched bench
-built on ``rtl/`` in place of the patched copy, one phase at a time. depth7
-checks the depths that a halved rise leaves for the ACK one cycle behind, at a
-threshold that the ceiling brings down to 6.0, where the full step gives the
-same result, so it passes on the base RTL. We check it instead against a copy
-of the patched RTL with bit 7 of those depths inverted, on which it fails.
+Every phase but depth7 and slots must fail on the base revision's RTL, which
+reads ECN_LIMIT as 0 and ignores its writes. We check that with the patched
+bench built on ``rtl/`` in place of the patched copy, one phase at a time.
+depth7 checks the depths that a halved rise leaves for the ACK one cycle
+behind, at a threshold that the ceiling brings down to 6.0, where the full step
+gives the same result, so it passes on the base RTL. We check it instead
+against a copy of the patched RTL with bit 7 of those depths inverted, on which
+it fails. slots fills a hole of depth 1 one cycle behind a decay to 2.75, once
+in each of the 16 slots, and has no ECN marks, so it too passes on the base RTL.
+It fails on a copy of the patched RTL with bit 1, 2 or 3 of the hole depth of
+any one slot inverted in front of ``a4_hole_depth``.

@@ -1,7 +1,7 @@
 # Bench runs of the ECO revision, at most 12. The base revision's runs stay, but for the random
 # seed 13. The ecn run holds the ECN cases as phases in sequence, each after a main reset: lanes,
-# limit, ends, bounds, write, distances and depth7. A new case goes into that run as a phase of
-# its own.
+# limit, ends, bounds, write, distances, depth7 and slots. A new case goes into that run as a
+# phase of its own.
 +test=workload +seed=1
 +test=latency +seed=2
 +test=losses +seed=3
