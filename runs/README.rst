@@ -28,6 +28,7 @@ run                           stage reached  WNS (ps)   TNS      hold (ps)   ove
 16 release, ECO slice         sign-off fail  +9.1       0        +11.3       none            0      4,219
 16 release, ECO top           sign-off fail  +77.0      0        +5.4        none            0      1,926 top cells
 17 ECO slice, release fixes   route (flow)   n/a        n/a      n/a         none            83+    n/a
+18 ECO bench, slots phase     function       n/a        n/a      n/a         n/a             n/a    n/a
 ============================  =============  =========  =======  ==========  ==============  =====  ===============
 
 Timing is at SS with 5% derates and 30 ps setup uncertainty; hold is the
