@@ -69,6 +69,21 @@ proc driver_location {net} {
 # BEFORE
 set timing_before [list [worst_slack -max -scene SS] [worst_slack -min -scene SS] [worst_slack -min -scene FF]]
 set before [cell_states $block]
+
+# Arrival at each alternative's driver, for the choice below.
+set arrival_of {}
+dict for {net others} [dict get $edits alternatives] {
+    foreach name [concat [list $net] $others] {
+        set object [$block findNet $name]
+        if {$object eq "NULL"} continue
+        foreach pin [$object getITerms] {
+            if {[$pin isOutputSignal]} {
+                set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max]
+                dict set arrival_of $name [expr {$arrival eq "" ? 0.0 : $arrival}]
+            }
+        }
+    }
+}
 set wires_before [wire_lengths $block]
 set touched {}
 
@@ -125,6 +140,9 @@ puts "eco: [llength $added] cells added, [llength [dict get $edits remove]] remo
 # Each new cell starts at the mean of the drivers of its inputs and the loads of its outputs, the
 # ones placed so far. A base net gives way to one of its alternatives, a net of the same
 # function, whose driver lies nearer: run 12 took a repeater's net across the die for the rotator.
+# The choice weighs the driver's arrival against the wire at 2 ps a micron, since in run 17 the
+# nearest choice for the reordering cone sat behind an inverter pair that cost 150 ps.
+set ps_per_dbu [expr {2.0 / [$block getDbUnitsPerMicron]}]
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] 1
@@ -203,7 +221,10 @@ for {set pass 0} {$pass < 6} {incr pass} {
                 if {$other eq "NULL"} continue
                 set driver [net_driver $other]
                 if {$driver eq ""} continue
-                set d [distance [$inst getLocation] [$driver getLocation]]
+                set d [expr {[distance [$inst getLocation] [$driver getLocation]] * $ps_per_dbu}]
+                if {[dict exists $arrival_of $choice]} {
+                    set d [expr {$d + [dict get $arrival_of $choice]}]
+                }
                 if {$best_distance eq "" || $d < $best_distance} {
                     set best $choice
                     set best_distance $d
@@ -225,6 +246,30 @@ foreach inst $added {
     }
     $inst setPlacementStatus PLACED
 }
+
+# LAST GATES
+# A new cell that drives a register's data pin goes to that register, so that the base cone that
+# fed the register keeps its wire: in a trial on global routes the threshold's last select sat
+# 30 um away and took 120 ps from a path that the base revision met with 95 ps to spare.
+set last_gates 0
+foreach inst $added {
+    foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+        set loads {}
+        foreach load [[$pin getNet] getITerms] {
+            if {[$load getInst] ne $inst} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        if {[[$load getMTerm] getName] ne "D" || ![[[$load getInst] getMaster] isSequential]} continue
+        if {![dict exists $placed [[$load getInst] getName]]} continue
+        $inst setLocation {*}[[$load getInst] getLocation]
+        incr last_gates
+    }
+}
+puts "eco: $last_gates new cells placed at the register that they feed"
 
 # SPREADING
 # The means of many new cells fall on the same few nets, and run 12 piled them there, which
@@ -582,48 +627,79 @@ if {$setup < 0 || $hold < 0} {
             lappend drivers $inst
         }
     }
-    # The clock tree's cells stay in place while repair makes room beside the cells it sizes
-    # (a leaf buffer moved by 0.054 um in the release run, and the frozen tree check failed).
-    set clock_places {}
+    # Every base cell stays where it stands while repair works: run 17's repair shifted 432
+    # unchanged cells (mostly by one site) while it made room beside the cells it sized, and the
+    # release run moved a clock-tree leaf buffer by 0.054 um. New cells alone are legalized after.
+    set held_places {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {([string match clkbuf_* $name] || [string match *_clk_feed $name]) && [$inst getPlacementStatus] eq "PLACED"} {
+        if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
-            lappend clock_places $inst
+            lappend held_places [$inst getName]
         }
+    }
+    proc held_insts {block names} {
+        set insts {}
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst ne "NULL"} {
+                lappend insts $inst
+            }
+        }
+        return $insts
     }
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
-    # The new cells' sizes are free, so they take a margin for the step from global to detailed
-    # routes.
+    # The new cells take a margin for the step from global to detailed routes. The drivers of the
+    # touched nets follow within their footprints, so that they stay in place.
     if {[worst_slack -max -scene SS] < 10} {
-        repair_timing -setup -setup_margin 10 -skip_cell_moves -skip_placing_again
+        repair_timing -setup -setup_margin 10 -skip_cell_moves -skip_placing_again -skip_last_gasp
     }
     foreach inst $drivers {
         $inst setDoNotTouch 0
     }
     if {[worst_slack -max -scene SS] < 0} {
-        repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_placing_again
+        repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_placing_again -skip_last_gasp \
+            -match_cell_footprint
+    }
+    puts "eco: setup WNS [format %.1f [worst_slack -max -scene SS]] ps with every base cell in place"
+    # What is left may shift base cells beside the repair's new ones, within the ECO's goal of 400
+    # moved cells. Locked, trials on global routes stayed 45 to 60 ps short; free, run 17 moved 432
+    # cells in this repair. The clock tree stays locked.
+    if {[worst_slack -max -scene SS] < 0} {
+        foreach inst [held_insts $block $held_places] {
+            set name [$inst getName]
+            if {![string match clkbuf_* $name] && ![string match *_clk_feed $name]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_placing_again -skip_last_gasp \
+            -match_cell_footprint
+        foreach inst [held_insts $block $held_places] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
     }
     if {[worst_slack -min -scene SS] < 0 || [worst_slack -min -scene FF] < 0} {
-        repair_timing -hold -hold_margin 2 -skip_cell_moves -skip_placing_again
+        repair_timing -hold -hold_margin 2 -skip_cell_moves -skip_placing_again -match_cell_footprint
     }
     unset_dont_touch $frozen
-    foreach inst $clock_places {
-        $inst setPlacementStatus PLACED
+    foreach inst [held_insts $block $held_places] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
     }
     foreach net $fixed_nets {
         $net setDoNotTouch 0
     }
 
-    # Only the new, resized and added cells move in legalization, never a cell of the clock tree.
+    # Only the new cells and the ones that repair added move in legalization. A base cell that
+    # repair sized kept its footprint, so it stays too.
     set statuses {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name] || [dict exists $new_names $name]} continue
-        set clock [expr {[string match clkbuf_* $name] || [string match *_clk_feed $name]}]
-        if {!$clock && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
         lappend statuses $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
@@ -634,6 +710,25 @@ if {$setup < 0 || $hold < 0} {
         $inst setPlacementStatus $status
     }
     puts "eco: repair added [expr {[llength [$block getInsts]] - $before_repair}] cells"
+    set resized_base 0
+    set moved_base 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        lassign [dict get $before $name] master location
+        if {$master ne [[$inst getMaster] getName]} {incr resized_base}
+        if {$location ne [$inst getLocation]} {incr moved_base}
+    }
+    puts "eco: after repair on global routes: setup WNS [format %.1f [worst_slack -max -scene SS]] ps,\
+        hold WNS [format %.1f [tcl::mathfunc::min [worst_slack -min -scene SS] [worst_slack -min -scene FF]]] ps,\
+        [expr {[llength [$block getInsts]] - [dict size $before]}] cells more than the base,\
+        $resized_base base cells resized, $moved_base moved"
+    # ECO_STOP=repair ends the stage here, to judge a repair on global routes before routing.
+    if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repair"} {
+        report_checks -path_delay max -scene SS -fields {slew cap fanout}
+        write_db $results/stop.odb
+        exit 0
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {

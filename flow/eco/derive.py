@@ -256,6 +256,10 @@ class Patch:
         self.rewire = rewire
         self.base_value = simulate(base, seed)
         self.new_value = simulate(new, seed)
+        # Other words that a match must agree on too, and those of the nets that the patch makes.
+        self.base_extra = [simulate(base, other) for other in PAIR_SEEDS]
+        self.new_extra = [simulate(new, other) for other in PAIR_SEEDS]
+        self.extra_made = {}
         self.added, self.nets, self.connect, self.removed = {}, [], [], []
         self.flops = []
         self.made = {}
@@ -305,6 +309,11 @@ class Patch:
         ones = bin(word).count('1')
         return min(ones, WIDTH - ones) < WIDTH // 256
 
+    def extra(self, net):
+        if net in self.extra_made:
+            return self.extra_made[net]
+        return tuple(value(net) for value in self.base_extra)
+
     def source(self, net):
         """The net that a chain of buffers and inverters starts from, and its inversion."""
         inverted = False
@@ -351,13 +360,18 @@ class Patch:
             self.made[new_net] = self.made[('tie', constant)]
             return self.made[new_net]
         skewed = self.skewed(word)
-        if word in self.table and not skewed:
-            net = self.pick(self.table[word])
-        elif (~word & self.mask) in self.table and not skewed:
+        want = tuple(value(new_net) for value in self.new_extra)
+        inverse = tuple(~other & self.mask for other in want)
+        same = [net for net in self.table.get(word, []) if self.extra(net) == want]
+        opposite = [net for net in self.table.get(~word & self.mask, []) if self.extra(net) == inverse]
+        if same and not skewed:
+            net = self.pick(same)
+        elif opposite and not skewed:
             master, input_pin, output_pin = INVERTER
             net = self.fresh_net()
-            self.add_cell(master, {input_pin: self.pick(self.table[~word & self.mask]), output_pin: net})
+            self.add_cell(master, {input_pin: self.pick(opposite), output_pin: net})
             self.table[word] = [net]
+            self.extra_made[net] = want
         else:
             driver = self.new.driver.get(new_net)
             if driver is None or driver[0] != 'cell' or self.new.kind(driver[1]) != 'logic':
@@ -373,14 +387,19 @@ class Patch:
                     connections[pin] = self.base_net(source)
             self.add_cell(master, {pin: value for pin, value in connections.items() if value is not None})
             self.table[word] = [net]
+            self.extra_made[net] = want
         self.made[new_net] = net
         return net
 
-    def compare(self, base_ends, new_ends):
+    def compare(self, base_ends, new_ends, seeds=()):
+        """Endpoints whose function changed. Each seed of seeds must agree too: after a rewiring an
+        endpoint can differ on rare words only."""
+        others = [(simulate(self.base, seed), simulate(self.new, seed)) for seed in seeds]
         changed = []
         for key, (name, pin, net) in sorted(new_ends.items(), key=lambda item: str(item[0])):
             if key in base_ends:
-                if self.base_value(base_ends[key][2]) == self.new_value(net):
+                if self.base_value(base_ends[key][2]) == self.new_value(net) and \
+                        all(base(base_ends[key][2]) == fresh(net) for base, fresh in others):
                     continue
             elif key[0] != 'register':
                 raise SystemExit(f'{key} is new and is not a register')
@@ -409,6 +428,9 @@ class Patch:
         cone_nets = {net for name in cone for pin, net in base.cells[name][1].items()
                      if base.pin_direction(base.cells[name][0], pin) == 'output'}
 
+        # A pair must hold on other words as well: the release run's rewiring matched a net of the
+        # reordering depth that differs on rare words only.
+        checks = [(simulate(new, seed, zero=new_registers), simulate(base, seed)) for seed in PAIR_SEEDS]
         pairs = {}
         for net, driver in new.driver.items():
             if driver[0] != 'cell' or new.kind(driver[1]) != 'logic':
@@ -416,7 +438,8 @@ class Patch:
             word, old = self.new_value(net), old_value(net)
             if word == old or word in self.table or self.skewed(old):
                 continue
-            candidates = [b for b in self.table.get(old, []) if b in cone_nets]
+            candidates = [b for b in self.table.get(old, []) if b in cone_nets
+                          and all(old_other(net) == base_other(b) for old_other, base_other in checks)]
             if candidates:
                 pairs[net] = candidates
 
@@ -488,6 +511,8 @@ class Patch:
             base.cells[flop['name']] = [flop['master'], {flop['output']: flop['net']}]
         base.index()
         self.base_value = simulate(base, self.seed)
+        self.base_extra = [simulate(base, other) for other in PAIR_SEEDS]
+        self.extra_made = {}
         self.index_base()
         self.made = {}
         print(f'rewired {len(moves)} pins at {len({move[2] for move in moves})} base nets, '
@@ -526,6 +551,9 @@ class Patch:
             names, function = base.library.function(scan_master, output, mask)
             net = self.fresh_net()
             self.table[function(*(state[n] for n in names))] = [net]
+            self.extra_made[net] = tuple(
+                function(*(base.library.state(scan_master, cut_value(('register', key), other, mask), mask)[n]
+                           for n in names)) for other in PAIR_SEEDS)
             peers = [self.base_registers[peer] for peer in clock_root.get(pins.get('CLK'), [])
                      if peer in self.base_registers]
             if not peers:
@@ -538,7 +566,7 @@ class Patch:
         if self.rewire:
             self.substitute(changed, base_ends)
             base_ends = endpoints(base)
-            changed = self.compare(base_ends, new_ends)
+            changed = self.compare(base_ends, new_ends, PAIR_SEEDS)
         for flop in self.flops:
             flop['data'] = self.base_net(flop['data'])
         for key in changed:
@@ -605,6 +633,7 @@ class Patch:
 
 
 SEED = 1
+PAIR_SEEDS = (3, 5)
 CHECK_SEEDS = (2, 17, 23, 31, 47)
 
 
@@ -629,11 +658,11 @@ def main():
     library = Library(args.liberty)
     new = Netlist(args.new, args.top, library)
 
-    # The rewired patch is tried first, and the plain copy of every changed cone where the
-    # rewiring leaves an endpoint wrong.
-    # Each patch is checked on several sets of words: in the release run a rewired patch passed
-    # the one set that it was checked on and differed from the new netlist at a4_reorder[3] on two
-    # other sets, which sign-off's proof then found.
+    # Both the rewired patch and the plain copy of every changed cone are built, and the smaller of
+    # those that pass is taken. Each is checked on several sets of words: in the release run a
+    # rewired patch passed the one set that it was checked on and differed from the new netlist at
+    # a4_reorder[3] on two other sets, which sign-off's proof then found.
+    passing = []
     for rewire in (True, False):
         base = Netlist(args.base, args.top, library)
         patch = Patch(base, new, SEED, rewire)
@@ -643,10 +672,16 @@ def main():
             wrong = patch.check(seed)
             if wrong:
                 break
-        if not wrong or not rewire:
-            break
-        print(f'the rewired patch leaves {len(wrong)} endpoints wrong on seed {seed}, such as {wrong[0]}; '
-              f'the changed cones are copied instead')
+        kind = 'rewired patch' if rewire else 'plain copy'
+        if wrong:
+            print(f'the {kind} leaves {len(wrong)} endpoints wrong on seed {seed}, such as {wrong[0]}')
+            continue
+        print(f'the {kind} passes with {len(patch.added)} cells')
+        passing.append((len(patch.added), not rewire, patch, changed, missing))
+    if not passing:
+        raise SystemExit('no patch equals the new netlist on every set of words')
+    _, _, patch, changed, missing = min(passing, key=lambda item: item[:2])
+    wrong = []
     for key in missing:
         print(f'warning: {key} is in the base netlist only and stays')
 
