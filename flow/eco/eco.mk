@@ -86,18 +86,34 @@ $(ECO_SLICE)/repair.hash: $(ECO_SLICE)/finish.def $(ECO_SLICE)/finish.spef $(ECO
 	flow/eco/repair.tcl flow/eco/keepout.tcl flow/slice/save.tcl flow/slice/read.tcl flow/slice/clock_tree.tcl \
 	flow/slice/report.tcl flow/eco/cleanup.tcl flow/gds_merge.py sdc/ldr_slice_func.sdc FORCE
 
+# A round whose rerouted nets lose more setup slack than its repair won (run 19: -37.0 ps to
+# -86.8 ps beside u_filter_m1) is run again from the same layout with slews and hold only, and a
+# second round that loses slack gives way to the first round's layout.
 ECO_SLICE_FINAL = $(addprefix $(ECO_SLICE)/final.,def odb v spef gds)
+eco_round = $(call run_stage,$(ECO_SLICE),$(4),$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) REPAIR_SOURCE=$(1) \
+	REPAIR_ROUND=$(2) REPAIR_SETUP=$(3) $(LAYOUT) flow/eco/repair.tcl)
+eco_setup = $$(awk '$$1 == "setup_wns_SS_ps" {print $$2}' $(ECO_SLICE)/$(1)_figures.txt)
+eco_lost = awk -v before=$(call eco_setup,$(1)) -v after=$(call eco_setup,final) 'BEGIN {exit !(after < before - 2)}'
+ECO_KEPT = final.def final.odb final.v final.spef final_*.rpt final_*.txt
+
 $(ECO_SLICE_FINAL) &: $(ECO_SLICE)/repair.hash
 	rm -f $(ECO_SLICE)/eco_drc.rpt
-	$(call run_stage,$(ECO_SLICE),repair,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) REPAIR_SOURCE=finish REPAIR_ROUND=1 \
-		$(LAYOUT) flow/eco/repair.tcl)
-	$(call run_stage,$(ECO_SLICE),repair_2,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) REPAIR_SOURCE=final REPAIR_ROUND=2 \
-		$(LAYOUT) flow/eco/repair.tcl)
+	$(call eco_round,finish,1,1,repair)
+	@if $(call eco_lost,finish); then echo "round 1 lost setup slack: again with slews and hold only"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-round-plain; fi
+	cd $(ECO_SLICE) && for file in $(ECO_KEPT); do cp $$file round_1$${file#final}; done
+	$(call eco_round,final,2,1,repair_2)
+	@if $(call eco_lost,round_1); then echo "round 2 lost setup slack: the first round's layout stays"; \
+		cd $(ECO_SLICE) && for file in $(ECO_KEPT); do cp round_1$${file#final} $$file; done; fi
 	$(call run_stage,$(ECO_SLICE),cleanup,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/eco/cleanup.tcl)
 	$(call run_stage,$(ECO_SLICE),apply_gds,$(call gds_merge,$(ECO_SLICE)/final.def,$(SLICE_LEFS),$(ASAP7_GDS),\
 		fakeregfile_128x64,$(ECO_SLICE)/final.gds))
 
 eco-slice-revision: $(ECO_SLICE)/final.gds
+
+.PHONY: eco-round-plain
+eco-round-plain:
+	$(call eco_round,finish,1,0,repair_plain)
 
 # VIEWS FOR THE TOP
 # Made as the base revision's views, one session a corner, from the ECO's final layout.

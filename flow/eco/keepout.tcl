@@ -17,6 +17,15 @@ proc keepout_boxes {block} {
         set box [$blockage getBBox]
         lappend boxes [list [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [expr {[$box yMax] + $halo}]]
     }
+    # Below the right edge of u_filter_m1 the base's M2 to M4 are full: run 19 placed 78 new cells
+    # there and its route left 127 of 143 markers in that corner, with detours of up to 27 fF on
+    # the patch's nets. New cells keep out of it.
+    set corner [$block findInst u_filter_m1.u_macro]
+    if {$corner ne "NULL"} {
+        set box [$corner getBBox]
+        lappend boxes [list [expr {[$box xMax] - [ord::microns_to_dbu 4.5]}] [expr {[$box yMin] - [ord::microns_to_dbu 5.0]}] \
+            [expr {[$box xMax] + [ord::microns_to_dbu 5.0]}] [expr {[$box yMin] + [ord::microns_to_dbu 2.5]}]]
+    }
     return $boxes
 }
 

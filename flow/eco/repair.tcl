@@ -175,13 +175,16 @@ if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
     # Repair on routed wires stops where a step costs more area than it gains, which left the
     # reordering cone 17 ps short in run 15; the patch's few cells may cost more area.
     set_opt_config -area_per_period 20
-    if {[worst_slack -max -scene SS] < $setup_aim} {
+    # REPAIR_SETUP=0 leaves setup as it is and mends slews and hold only, for a round whose
+    # setup repair lost more on the new wires than it gained.
+    set setup_repair [expr {![info exists ::env(REPAIR_SETUP)] || $::env(REPAIR_SETUP)}]
+    if {$setup_repair && [worst_slack -max -scene SS] < $setup_aim} {
         repair_timing -setup -setup_margin [expr {$setup_aim + 2}] -skip_cell_moves -skip_placing_again
     }
     foreach inst $base_free {
         $inst setDoNotTouch 0
     }
-    if {[worst_slack -max -scene SS] < $setup_aim} {
+    if {$setup_repair && [worst_slack -max -scene SS] < $setup_aim} {
         repair_timing -setup -setup_margin [expr {$setup_aim + 2}] -skip_cell_moves -skip_placing_again \
             -match_cell_footprint
     }
