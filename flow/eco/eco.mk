@@ -88,7 +88,8 @@ $(ECO_SLICE)/repair.hash: $(ECO_SLICE)/finish.def $(ECO_SLICE)/finish.spef $(ECO
 
 # A round whose rerouted nets lose more setup slack than its repair won (run 19: -37.0 ps to
 # -86.8 ps beside u_filter_m1) is run again from the same layout with slews and hold only, and a
-# second round that loses slack gives way to the first round's layout.
+# second round that fails or loses slack gives way to the first round's layout (run 19: 142 cells
+# added and 422 markers).
 ECO_SLICE_FINAL = $(addprefix $(ECO_SLICE)/final.,def odb v spef gds)
 eco_round = $(call run_stage,$(ECO_SLICE),$(4),$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) REPAIR_SOURCE=$(1) \
 	REPAIR_ROUND=$(2) REPAIR_SETUP=$(3) $(LAYOUT) flow/eco/repair.tcl)
@@ -102,8 +103,8 @@ $(ECO_SLICE_FINAL) &: $(ECO_SLICE)/repair.hash
 	@if $(call eco_lost,finish); then echo "round 1 lost setup slack: again with slews and hold only"; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-round-plain; fi
 	cd $(ECO_SLICE) && for file in $(ECO_KEPT); do cp $$file round_1$${file#final}; done
-	$(call eco_round,final,2,1,repair_2)
-	@if $(call eco_lost,round_1); then echo "round 2 lost setup slack: the first round's layout stays"; \
+	@if ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-round-second || $(call eco_lost,round_1); then \
+		echo "round 2 failed or lost setup slack: the first round's layout stays"; \
 		cd $(ECO_SLICE) && for file in $(ECO_KEPT); do cp round_1$${file#final} $$file; done; fi
 	$(call run_stage,$(ECO_SLICE),cleanup,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/eco/cleanup.tcl)
 	$(call run_stage,$(ECO_SLICE),apply_gds,$(call gds_merge,$(ECO_SLICE)/final.def,$(SLICE_LEFS),$(ASAP7_GDS),\
@@ -111,9 +112,11 @@ $(ECO_SLICE_FINAL) &: $(ECO_SLICE)/repair.hash
 
 eco-slice-revision: $(ECO_SLICE)/final.gds
 
-.PHONY: eco-round-plain
+.PHONY: eco-round-plain eco-round-second
 eco-round-plain:
 	$(call eco_round,finish,1,0,repair_plain)
+eco-round-second:
+	$(call eco_round,final,2,1,repair_2)
 
 # VIEWS FOR THE TOP
 # Made as the base revision's views, one session a corner, from the ECO's final layout.
