@@ -102,10 +102,12 @@ $(ECO_SLICE_FINAL) &: $(ECO_SLICE)/repair.hash
 	$(call eco_round,finish,1,1,repair)
 	@if $(call eco_lost,finish); then echo "round 1 lost setup slack: again with slews and hold only"; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-round-plain; fi
-	cd $(ECO_SLICE) && for file in $(ECO_KEPT); do cp $$file round_1$${file#final}; done
+	cd $(ECO_SLICE) && for file in $(ECO_KEPT); do cp $$file round_1$${file#final}; done && \
+		if [ -f eco_drc.rpt ]; then cp eco_drc.rpt round_1_drc.rpt; else rm -f round_1_drc.rpt; fi
 	@if ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-round-second || $(call eco_lost,round_1); then \
 		echo "round 2 failed or lost setup slack: the first round's layout stays"; \
-		cd $(ECO_SLICE) && for file in $(ECO_KEPT); do cp round_1$${file#final} $$file; done; fi
+		cd $(ECO_SLICE) && for file in $(ECO_KEPT); do cp round_1$${file#final} $$file; done && \
+		rm -f eco_drc.rpt && if [ -f round_1_drc.rpt ]; then cp round_1_drc.rpt eco_drc.rpt; fi; fi
 	$(call run_stage,$(ECO_SLICE),cleanup,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/eco/cleanup.tcl)
 	$(call run_stage,$(ECO_SLICE),apply_gds,$(call gds_merge,$(ECO_SLICE)/final.def,$(SLICE_LEFS),$(ASAP7_GDS),\
 		fakeregfile_128x64,$(ECO_SLICE)/final.gds))
