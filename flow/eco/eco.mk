@@ -224,3 +224,11 @@ lanes-eco-bad: $(ECO_RTL_LIST)
 	else \
 		cat $(ECO)/lanes_bad.txt; echo "LANES_ECO_BAD FAIL: the bench did not run on the base RTL"; exit 1; \
 	fi
+
+# PICTURE
+# The routed ECO slice, as the base slice's pictures are drawn; doc/images holds a copy.
+.PHONY: image-eco-slice
+image-eco-slice: $(ECO_SLICE)/final.png
+$(ECO_SLICE)/final.png: $(ECO_SLICE)/final.def flow/slice/image.tcl
+	LEF_FILES="$(SLICE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -threads $(THREADS) flow/slice/image.tcl > $(ECO_SLICE)/image_final.log 2>&1
