@@ -29,6 +29,8 @@ run                           stage reached  WNS (ps)   TNS      hold (ps)   ove
 16 release, ECO top           sign-off fail  +77.0      0        +5.4        none            0      1,926 top cells
 17 ECO slice, release fixes   route (flow)   n/a        n/a      n/a         none            83+    n/a
 18 ECO bench, slots phase     function       n/a        n/a      n/a         n/a             n/a    n/a
+19a ECO slice, base locked    route (flow)   -103.9     n/a      n/a         none            143    n/a
+19b ECO slice, corner kept    sign-off fail  -25.3      -67.3    +11.0       none            0      4,224
 ============================  =============  =========  =======  ==========  ==============  =====  ===============
 
 Timing is at SS with 5% derates and 30 ps setup uncertainty; hold is the
