@@ -83,18 +83,21 @@ $(addprefix $(ECO_SLICE)/finish.,def odb v spef) $(ECO_SLICE)/eco_figures.txt $(
 # Setup, hold and slew repair confined to the patch's cells and nets, then clean-up rounds of the
 # router on its markers, the final layout and its GDS.
 $(ECO_SLICE)/repair.hash: $(ECO_SLICE)/finish.def $(ECO_SLICE)/finish.spef $(ECO_SLICE)/eco_cells.txt \
-	flow/eco/repair.tcl flow/eco/keepout.tcl flow/slice/save.tcl flow/slice/read.tcl flow/slice/clock_tree.tcl \
+	flow/eco/repair.tcl flow/eco/last.tcl flow/eco/keepout.tcl flow/slice/save.tcl flow/slice/read.tcl \
+	flow/slice/clock_tree.tcl \
 	flow/slice/report.tcl flow/eco/cleanup.tcl flow/gds_merge.py sdc/ldr_slice_func.sdc FORCE
 
 # A round whose rerouted nets lose more setup slack than its repair won (run 19: -37.0 ps to
 # -86.8 ps beside u_filter_m1) is run again from the same layout with slews and hold only, and a
 # second round that fails or loses slack gives way to the first round's layout (run 19: 142 cells
-# added and 422 markers).
+# added and 422 markers). The last fixes (flow/eco/last.tcl) change a few nets and thresholds only,
+# and are kept unless they lose slack.
 ECO_SLICE_FINAL = $(addprefix $(ECO_SLICE)/final.,def odb v spef gds)
 eco_round = $(call run_stage,$(ECO_SLICE),$(4),$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) REPAIR_SOURCE=$(1) \
 	REPAIR_ROUND=$(2) REPAIR_SETUP=$(3) $(LAYOUT) flow/eco/repair.tcl)
 eco_setup = $$(awk '$$1 == "setup_wns_SS_ps" {print $$2}' $(ECO_SLICE)/$(1)_figures.txt)
 eco_lost = awk -v before=$(call eco_setup,$(1)) -v after=$(call eco_setup,final) 'BEGIN {exit !(after < before - 2)}'
+eco_lost_last = awk -v before=$(call eco_setup,final) -v after=$(call eco_setup,last) 'BEGIN {exit !(after < before - 2)}'
 ECO_KEPT = final.def final.odb final.v final.spef final_*.rpt final_*.txt
 
 $(ECO_SLICE_FINAL) &: $(ECO_SLICE)/repair.hash
@@ -108,17 +111,23 @@ $(ECO_SLICE_FINAL) &: $(ECO_SLICE)/repair.hash
 		echo "round 2 failed or lost setup slack: the first round's layout stays"; \
 		cd $(ECO_SLICE) && for file in $(ECO_KEPT); do cp round_1$${file#final} $$file; done && \
 		rm -f eco_drc.rpt && if [ -f round_1_drc.rpt ]; then cp round_1_drc.rpt eco_drc.rpt; fi; fi
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-last && ! $(call eco_lost_last); then \
+		cd $(ECO_SLICE) && for file in last.def last.odb last.v last.spef last_*.rpt last_*.txt; do \
+			cp $$file final$${file#last}; done; \
+	else echo "the last fixes failed or lost setup slack: the layout stays as it was"; fi
 	$(call run_stage,$(ECO_SLICE),cleanup,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/eco/cleanup.tcl)
 	$(call run_stage,$(ECO_SLICE),apply_gds,$(call gds_merge,$(ECO_SLICE)/final.def,$(SLICE_LEFS),$(ASAP7_GDS),\
 		fakeregfile_128x64,$(ECO_SLICE)/final.gds))
 
 eco-slice-revision: $(ECO_SLICE)/final.gds
 
-.PHONY: eco-round-plain eco-round-second
+.PHONY: eco-round-plain eco-round-second eco-last
 eco-round-plain:
 	$(call eco_round,finish,1,0,repair_plain)
 eco-round-second:
 	$(call eco_round,final,2,1,repair_2)
+eco-last:
+	$(call run_stage,$(ECO_SLICE),last,$(ECO_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/eco/last.tcl)
 
 # VIEWS FOR THE TOP
 # Made as the base revision's views, one session a corner, from the ECO's final layout.
