@@ -96,33 +96,80 @@ cells, resized 120 and left 422 markers at its first route; it was stopped, and
 the stage now keeps the first round's layout when a second round fails or
 loses slack (commits 865411c and 0718d67).
 
+Last fixes
+----------
+
+A last stage (``flow/eco/last.tcl``, commit 6965bdd) changes the routed slice
+as little as it can. A late pin fed by a buffer that has other loads moves to
+the buffer's input net, which changes two nets and no cell, and the driver of
+each slew pin takes the SLVT cell of its own footprint, which changes no wire::
+
+    last: remap6385/A1 from rebuffer3325 (BUFx3_ASAP7_75t_SL) to its input net net2392
+    last: 8 pins bypass their buffers
+    last: _46270_ INVx2_ASAP7_75t_R to INVx2_ASAP7_75t_SL for eco_172/A3
+    last: _45076_ INVx2_ASAP7_75t_R to INVx2_ASAP7_75t_SL for _46457_/B
+    last: setup WNS -39.9 ps at SS after, -46.4 ps before
+
+The 16 rerouted nets converged to 0 router violations. A second pass of the
+same stage gained 1.4 ps more and is not part of the flow.
+
 Sign-off
 --------
 
-``make signoff-run-eco-slice`` on that layout, with the pending list of run 16::
+A first sign-off run on the layout before the last fixes, with the pending
+list of run 16, read setup -25.3 ps at SS (3 endpoints), 4 slew pins at SS,
+1,251 cells changed and 88 moved, and passed the proofs, the frozen clock tree
+and the mutant bar (26 of 30), so the rows that said otherwise left
+``signoff/pending``. The layout with the last fixes was then signed off with
+``make signoff-run-eco-slice SIGNOFF_FLAGS=--record``, which writes the
+figures into ``runs/signoff.csv`` (a recording run can't take the release
+bars)::
 
-    PASS  frozen, lvs, drc, routing, grid, crossings, corners, macros, clocks, sdc
-    PASS  equiv, rtl        (apart from the pending rows that now pass)
-    FAIL  slack        setup/func/SS: -0.025297 ns, u_state.a3_hit$_DFF_P_/QN to
-                       u_discriminator.a4_reorder[3]$_DFFE_PP_/D; 3 of 7810 endpoints miss
-    FAIL  electrical   slew/func/SS: 4 pins over; worst eco_172/A3 0.3395 ns (at most 0.32)
-    PASS  mutants      86.667 % (at least 85), 26 of 30 caught
-    FAIL  goals        eco_cells_changed: 1251 (at most 1000)
-    figures: cells_added 1148, cells_removed 247, cells_resized 103, cells_moved 88, nets_rerouted 3848
+    FAIL  electrical   fail pending/slew/func/SS: nothing fails under the pending row ...: remove the row
+    FAIL  electrical   fail setup/func/SS: -0.017761 ns (at least 0), u_state.a3_hit$_DFF_P_/QN to
+                       u_discriminator.a4_reorder[3]$_DFFE_PP_/D; 3 of 7810 endpoints miss, by 0.04717 ns in all
+    PASS  mutants      2 of 2 items passed
+          fail eco_cells_changed: 1253 (at most 1000)
+    figures: setup_slack_ns=-0.017761 hold_slack_ns=0.011688 eco_cells_changed=1253 eco_cells_resized=105
+    SIGNOFF FAIL ldr_slice_eco (not signed off): 26 passed; failed: electrical; open: slack, goals
 
-The equivalence and RTL proofs, the frozen clock tree, the slews at TT and FF,
-the moved cells (88 against 400) and the mutant bar now pass, and the rows
-that said otherwise left ``signoff/pending``. Sign-off's extraction reads the
-reordering paths 21 ps better than the flow's (-25.3 ps against -46.4 ps).
+The slew pins now pass, and their rows left the pending list after this run,
+which is what the electrical failure names. Sign-off's extraction reads the
+reordering paths about 21 ps better than the flow's (-17.8 ps against
+-39.9 ps).
+
+================================  ==================  ==================
+figure (sign-off)                 run 16 (release)    run 19
+================================  ==================  ==================
+setup, SS                         +9.1 ps             -17.8 ps (3 ends)
+hold, FF                          +11.3 ps            +11.7 ps
+slew pins                         3                   0
+equivalence, RTL proofs           fail (a4_reorder)   pass
+frozen clock tree                 fail (0.054 um)     pass
+cells added / resized / moved     1,114 / 159 / 452   1,148 / 105 / 88
+mutants                           24 of 30            26 of 30
+router violations, DRC, LVS       0, pass, pass       0, pass, pass
+================================  ==================  ==================
 
 The own checks of the ECO revision (``make own-checks-eco``) pass but for flat
 timing: the equivalence proof of the ECO netlist with the patched RTL now
-passes (run 16: inconclusive), and ``flat-timing-eco`` reads -45.99 ps at SS
+passes (run 16: inconclusive), and ``flat-timing-eco`` reads -39.49 ps at SS
 inside the slices, on the flow's extraction of the slice.
 
 Still open:
 
-- Setup at SS, -25.3 ps on three bits of the stored reordering depth.
-- Four slew pins at SS on patch nets beside ``u_filter_m1``.
-- 1,251 cells added or resized against 1,000: the patch is 738 cells, and
-  repair added 410 with 103 base cells resized.
+- Setup at SS, -17.8 ps on three bits of the stored reordering depth. The
+  cone that the derivation copies is 28 cells deep from ``a3_hit``, and every
+  repair that reroutes nets beside ``u_filter_m1`` loses more than it wins.
+- 1,253 cells added or resized against 1,000: the patch is 738 cells, and
+  repair added 410 with 105 base cells resized.
+
+The ECO top on this slice's views (``make signoff-run-eco-top
+SIGNOFF_FLAGS=--record``): its netlist, logic and clock tree are unchanged,
+the top's own paths keep +77.0 ps, hold +5.2 ps at FF, DRC and LVS pass::
+
+    OPEN  slack        fail min_period/func/SS: -0.03991 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss
+    SIGNOFF OPEN ldr_top_eco (not signed off): 28 passed; open: slack, levels
+
+The slice's timing view is written from the flow's extraction, which reads the
+reordering paths at -39.9 ps where sign-off's reads -17.8 ps.

@@ -16,18 +16,21 @@ ldr_slice,timed_endpoints,15543
 ldr_slice,wire_length_um,243959
 ldr_slice_eco,bench_events_per_kcycle,1000
 ldr_slice_eco,bench_request_latency,11
-ldr_slice_eco,cell_area_um2,4266.37
+ldr_slice_eco,cell_area_um2,4223.46
 ldr_slice_eco,core_area_um2,12706.3
 ldr_slice_eco,die_area_um2,13416.4
-ldr_slice_eco,excepted_endpoints,1596
+ldr_slice_eco,eco_cells_changed,1253
+ldr_slice_eco,eco_cells_resized,105
+ldr_slice_eco,excepted_endpoints,1500
 ldr_slice_eco,exceptions,17
-ldr_slice_eco,hold_slack_ns,0.012138
+ldr_slice_eco,hold_slack_ns,0.011688
 ldr_slice_eco,max_delays_ns,15.952
 ldr_slice_eco,period_ns,0.952
-ldr_slice_eco,power_mw,129.035
-ldr_slice_eco,setup_slack_ns,-0.072904
-ldr_slice_eco,synth_cells,26126
-ldr_slice_eco,wire_length_um,274950
+ldr_slice_eco,power_mw,128.904
+ldr_slice_eco,setup_slack_ns,-0.017761
+ldr_slice_eco,synth_cells,24076
+ldr_slice_eco,timed_endpoints,15831
+ldr_slice_eco,wire_length_um,264278
 ldr_top,bench_events_per_kcycle,1000
 ldr_top,bench_request_latency,11
 ldr_top,cell_area_um2,1925.52
@@ -50,10 +53,11 @@ ldr_top_eco,core_area_um2,91458.7
 ldr_top_eco,die_area_um2,92787.8
 ldr_top_eco,excepted_endpoints,1660
 ldr_top_eco,exceptions,17
-ldr_top_eco,hold_slack_ns,0.006219
+ldr_top_eco,hold_slack_ns,0.005244
 ldr_top_eco,max_delays_ns,15.952
 ldr_top_eco,period_ns,0.952
-ldr_top_eco,power_mw,542.173
-ldr_top_eco,setup_slack_ns,0.076206
+ldr_top_eco,power_mw,541.647
+ldr_top_eco,setup_slack_ns,0.077021
 ldr_top_eco,synth_cells,5771
+ldr_top_eco,timed_endpoints,12938
 ldr_top_eco,wire_length_um,200971

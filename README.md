@@ -17,14 +17,13 @@ b270136: both revisions of both levels built from RTL, the whole sign-off of
 each with its release bars, the own checks of both revisions, and the hand-off
 of both revisions from the same build. The base revision passes everything
 again with the figures of release 1.0 (`SIGNOFF PASS ldr_slice`, `SIGNOFF PASS
-ldr_top`, every own check). The ECN-aware ECO revision now meets setup and hold
-at sign-off and routes clean on the frozen base, but fails its proofs on the
-stored reordering depth, one moved clock buffer, three slew pins, the
-disturbance bound and the mutant bar, and the ECO top fails only on what it
-reads from that slice, so it is not signed off (see below and
-`signoff/pending`). Clean clones passed `.ci/run` with an empty HOME on
-b270136, 3a57279 and 63cb6d9 (35 steps each, 28 to 35 minutes); later commits
-change only documents.
+ldr_top`, every own check). The ECN-aware ECO revision is not signed off. Its
+newest layout (run 19, after the release) passes the proofs, the frozen
+checks, the slews, the mutant bar, routing, DRC and LVS at sign-off, and fails
+only on setup (-17.8 ps at SS on three bits of the stored reordering depth)
+and on the disturbance bound (1,253 cells changed against 1,000); see below
+and `signoff/pending`. Clean clones passed `.ci/run` with an empty HOME on
+b270136, 3a57279 and 63cb6d9 (35 steps each, 28 to 35 minutes).
 
 ## Targets and results
 
@@ -77,48 +76,54 @@ its registers, by a compare that starts at registers (run 15). The patch's
 cells are placed near their nets outside the base's keep-outs, and repair may
 change only the patch's cells, the drivers of its nets and those nets. The
 top's own netlist does not change: sign-off's frozen check finds no change of
-its ports, netlist, logic or clock tree. Figures are from run 16
-(`runs/16_release.rst`; the layout attempts before it are in
-`runs/15_eco_closure.rst`):
+its ports, netlist, logic or clock tree. Repair works with every base cell
+locked first, then frees the drivers of the patch's nets within their
+footprints, and only for what is left lets base cells shift; new cells keep
+out of the full corner below `u_filter_m1`, and a last stage bypasses buffers
+on late paths and swaps the drivers of slew pins to SLVT (run 19). Figures are
+from run 19 (`runs/19_eco_locked.rst`, layout of commit 6965bdd in the
+development build, sign-off with `--record` rather than the release bars); release 1.1's are in
+`runs/16_release.rst`:
 
 | target | limit | ECO slice | ECO top |
 |---|---|---|---|
-| verdict, with release bars | SIGNOFF PASS | FAIL: equiv, rtl (`a4_reorder`), frozen (one clock buffer moved 0.054 um), electrical (3 slew pins), goals, mutants; 20 pass | FAIL: slack (the slice view's -12.9 ps), levels; 27 pass |
-| setup, SS | >= 0 | +9.1 ps | top paths +77.0 ps; min period at the slice's clock pin -12.9 ps (the view is written from the flow's extraction) |
-| hold, FF / SS | >= 0 | +11.3 / +22.4 ps | +5.4 ps (FF) |
-| threshold next-value path (flow) | >= 0 after the ECO | +39.1 ps (base +95.7 ps) | |
-| cells added or resized | <= 1,000 a slice, <= 200 resized | 1,273 (1,114 added, 159 resized) | 0 (netlist unchanged) |
-| cells moved | <= 400 a slice | 452 | 0 |
-| patch (derived) | hand count about 450 with 72 flops | 665 cells and 72 flops | |
-| router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass |
-| equivalence with the patched RTL | pass | FAIL on `a4_reorder[0..3]` (sign-off); own proof inconclusive | pass (netlist unchanged) |
+| verdict | SIGNOFF PASS | not signed off: slack (setup) and goals (cells changed) open, 26 pass; the run's FAIL came from two pending rows for slew pins that it found fixed, removed after it | not signed off: slack (the slice view's min period) and levels open, 28 pass (`SIGNOFF OPEN`) |
+| setup, SS | >= 0 | -17.8 ps, 3 endpoints of `a4_reorder` (release 1.1: +9.1 ps) | top paths +77.0 ps; min period at the slice's clock pin -39.9 ps (the view is written from the flow's extraction) |
+| hold, FF | >= 0 | +11.7 ps | +5.2 ps |
+| threshold next-value path (flow) | >= 0 after the ECO | +26.7 ps (base +95.7 ps) | |
+| cells added or resized | <= 1,000 a slice, <= 200 resized | 1,253 (1,148 added, 105 resized) | 0 (netlist unchanged) |
+| cells moved | <= 400 a slice | 88 | 0 |
+| patch (derived) | hand count about 450 with 72 flops | 666 cells and 72 flops | |
+| router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| slew pins | 0 | 0 | |
+| equivalence with the patched RTL | pass | pass (sign-off and own proof) | pass (netlist unchanged) |
 | bench, coverage | pass, 90% | pass (16 of 16 items, 12 runs), 100% / 100% | pass |
-| mutants | 85% of 30, 70% of 20 | 24 of 30, 19 of 20 | |
+| mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | |
 | four-state run on the netlist, 8- and 4-lane benches (own checks) | pass | pass, pass | |
 | scan shift, frozen outline/pins/macros/supply (own checks) | pass | pass, pass | pass |
-| flat timing (own check) | >= 0 | -12.9 ps at SS inside the slices (flow extraction) | |
+| flat timing (own check) | >= 0 | -39.5 ps at SS inside the slices (flow extraction) | |
 
-The equivalence failure comes from the derivation: its rewired patch passed
-its check on one set of random words and differs at `a4_reorder` on others.
-It is now checked on five sets and falls back to a plain copy of the changed
-cones, which passes all five; the clock tree's cells are now locked through
-repair, and the `depth7` phase catches the surviving mutant of the halved
-depths. Those three fixes came after the release run (commits 3abcab5, c43f41f
-and 3a57279). Run 17 laid the slice out again with them; its route needed more
-clean-up than run 16's, and it had no sign-off result when this was written.
+The failing paths run from `a3_hit` through the copied cone of the stored
+reordering depth, 28 cells deep, beside the corner below `u_filter_m1` where
+the base's M2 to M4 are full. Each repair round on the routed wires lost more
+slack on its rerouted nets than it won (run 19: -37.0 ps to -86.8 ps), so the
+flow keeps a round only when it gains; the buffer bypasses of the last stage
+took the flow's figure from -46.4 ps to -39.9 ps. A depth formed for each
+bypass case and selected last doubled that cone (912 repair cells) and was not
+kept.
 
 ## Open items
 
-- The ECO revision is not signed off. In release 1.1 its slice fails the proofs
-  on the stored reordering depth, one moved clock buffer, three slew pins, the
-  mutant bar (24 of 30) and the disturbance bound, and its top fails only on
-  what it reads from the slice. These stand in `signoff/pending` with their
-  causes and the fixes made after the run; run 17, the layout with those
-  fixes, was not judged by sign-off.
-- The disturbance stays over 1,000 cells changed whenever timing is met: the
-  patch alone is 737 cells (665 plus 72 flops), since the base revision does
-  not carry the ECN-echo bitmap in slot order, and repair of the new cones
-  adds 150 to 410 (runs 15 to 17).
+- The ECO revision is not signed off. Its slice misses setup by 17.8 ps at SS
+  on three bits of the stored reordering depth, and changes 1,253 cells
+  against the bound of 1,000 (run 19); its top fails only on what it reads from
+  that slice and stays open. The rows stand in `signoff/pending`. Release 1.1 (run 16) is the
+  last release run; run 19 was judged by sign-off in the development build only.
+- The disturbance stays over 1,000 cells changed whenever timing comes near:
+  the patch alone is 738 cells (666 plus 72 flops), since the base revision
+  does not carry the ECN-echo bitmap in slot order, and repair of the new
+  cones on the frozen base adds 290 to 490 (runs 15 to 19). The requirement's
+  200 cells is further off still.
 - THR_MIN above THR_MAX makes the clamp give THR_MIN where step 8 gives
   THR_MAX, in both revisions (design review, finding E1). The interface note
   now forbids that setting; the frozen base keeps its clamp.
