@@ -242,5 +242,8 @@ chains, which grow by up to 18 flops (chain 12, to at most 215).
 The ECO revision is not signed off. In release 1.1 (run 16) its slice meets
 setup (+9.1 ps at SS) and hold and routes clean, but sign-off's proofs find
 its stored reordering depth unlike the RTL, and its timing view carries the
-flow's -12.9 ps as a minimum period at the slice's clock pin. Its views must
-not be used for timing closure at the chip until it is signed off.
+flow's -12.9 ps as a minimum period at the slice's clock pin. The later layout
+of run 19 passes the proofs and the slews but misses setup by 17.8 ps at SS on
+three bits of the stored reordering depth, and its view carries -39.9 ps at
+the clock pin. Its views must not be used for timing closure at the chip
+until it is signed off.
