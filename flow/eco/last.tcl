@@ -124,6 +124,44 @@ foreach line [split $slews "\n"] {
 }
 puts "last: $swapped drivers of slew pins take the fastest threshold"
 
+# LAUNCHING REGISTERS
+# Each register that launches a late path takes the SLVT scan flop of its own footprint, which
+# changes no wire, as long as hold keeps what it had. The worst path of run 19 starts at
+# u_state.a3_hit, whose clock-to-output is 100 ps of it.
+set hold_floor [expr {min([worst_slack -min -scene SS], [worst_slack -min -scene FF], 5.0)}]
+set flops 0
+set tried {}
+for {set pass 0} {$pass < 40 && [worst_slack -max -scene SS] < 0} {incr pass} {
+    set inst NULL
+    foreach path_end [find_timing_paths -path_delay max -scene SS -group_path_count 50 -endpoint_path_count 1 \
+            -slack_max 0 -sort_by_slack] {
+        foreach pin [[$path_end path] pins] {
+            set name [get_full_name $pin]
+            if {![string match */CLK $name]} continue
+            set candidate [[iterm_of $block $name] getInst]
+            if {![[$candidate getMaster] isSequential] || [dict exists $tried [$candidate getName]]} continue
+            set inst $candidate
+            break
+        }
+        if {$inst ne "NULL"} break
+    }
+    if {$inst eq "NULL"} break
+    dict set tried [$inst getName] 1
+    set master [[$inst getMaster] getName]
+    set fast [regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL}]
+    if {$fast eq $master || [[ord::get_db] findMaster $fast] eq "NULL"} continue
+    set setup [worst_slack -max -scene SS]
+    $inst swapMaster [[ord::get_db] findMaster $fast]
+    if {min([worst_slack -min -scene SS], [worst_slack -min -scene FF]) < $hold_floor ||
+            [worst_slack -max -scene SS] < $setup} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        continue
+    }
+    incr flops
+    puts "last: [$inst getName] $master to $fast, setup WNS [format %.1f [worst_slack -max -scene SS]] ps"
+}
+puts "last: $flops launching registers take the fastest threshold"
+
 set stage last
 source flow/slice/save.tcl
 puts "last: setup WNS [format %.1f [worst_slack -max -scene SS]] ps at SS after, [format %.1f $setup_before] ps before"
