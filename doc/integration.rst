@@ -243,7 +243,7 @@ The ECO revision is not signed off. In release 1.1 (run 16) its slice meets
 setup (+9.1 ps at SS) and hold and routes clean, but sign-off's proofs find
 its stored reordering depth unlike the RTL, and its timing view carries the
 flow's -12.9 ps as a minimum period at the slice's clock pin. The later layout
-of run 19 passes the proofs and the slews but misses setup by 17.8 ps at SS on
-three bits of the stored reordering depth, and its view carries -39.9 ps at
-the clock pin. Its views must not be used for timing closure at the chip
-until it is signed off.
+of run 19 passes every check of the slice's sign-off but the bound on changed
+cells, with setup +17.0 ps at SS, but its timing views are written from the
+flow's extraction, where setup holds by only 0.1 ps. Its views must not be used for
+timing closure at the chip until it is signed off.

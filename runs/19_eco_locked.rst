@@ -99,77 +99,86 @@ loses slack (commits 865411c and 0718d67).
 Last fixes
 ----------
 
-A last stage (``flow/eco/last.tcl``, commit 6965bdd) changes the routed slice
-as little as it can. A late pin fed by a buffer that has other loads moves to
-the buffer's input net, which changes two nets and no cell, and the driver of
-each slew pin takes the SLVT cell of its own footprint, which changes no wire::
+A last stage (``flow/eco/last.tcl``, commits 6965bdd and 3fad1fc) changes the
+routed slice as little as it can, from the layout that the repair rounds
+leave:
+
+- A late pin fed by a buffer that has other loads moves to the buffer's input
+  net, which changes two nets and no cell (8 pins, 16 nets rerouted, 0 router
+  violations).
+- The driver of each slew pin takes the SLVT cell of its own footprint, which
+  changes no wire (2 base inverters).
+- Each register that launches a late path takes the SLVT scan flop of its own
+  footprint, as long as hold keeps its margin (5 registers).
+
+::
 
     last: remap6385/A1 from rebuffer3325 (BUFx3_ASAP7_75t_SL) to its input net net2392
     last: 8 pins bypass their buffers
     last: _46270_ INVx2_ASAP7_75t_R to INVx2_ASAP7_75t_SL for eco_172/A3
-    last: _45076_ INVx2_ASAP7_75t_R to INVx2_ASAP7_75t_SL for _46457_/B
-    last: setup WNS -39.9 ps at SS after, -46.4 ps before
+    last: 2 drivers of slew pins take the fastest threshold
+    last: u_state.a3_hit$_DFF_P_ SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL, setup WNS -19.9 ps
+    last: u_discriminator.a4_window\[1\]$_DFF_P_ SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL, setup WNS -9.9 ps
+    last: u_state.a3_high\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL, setup WNS -3.6 ps
+    last: u_state.a3_high\[2\]$_DFF_P_ SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL, setup WNS -0.2 ps
+    last: u_discriminator.a4_over_whole\[5\]$_DFF_P_ SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_SL, setup WNS 0.9 ps
+    last: setup WNS 0.1 ps at SS after, -46.4 ps before
 
-The 16 rerouted nets converged to 0 router violations. A second pass of the
-same stage gained 1.4 ps more and is not part of the flow.
+The bypasses alone took the flow's figure to -39.9 ps; ``u_state.a3_hit``'s
+clock-to-output was 100 ps of the worst path, and its SLVT twin gave 20 ps of
+it back. Hold stays at +11.6 ps at FF. A second pass of the bypasses gained
+1.4 ps more and is not part of the flow.
 
 Sign-off
 --------
 
-A first sign-off run on the layout before the last fixes, with the pending
-list of run 16, read setup -25.3 ps at SS (3 endpoints), 4 slew pins at SS,
-1,251 cells changed and 88 moved, and passed the proofs, the frozen clock tree
-and the mutant bar (26 of 30), so the rows that said otherwise left
-``signoff/pending``. The layout with the last fixes was then signed off with
+Two sign-off runs came first. On the layout before the last fixes, with the
+pending list of run 16, sign-off read setup -25.3 ps at SS (3 endpoints), 4
+slew pins at SS, 1,251 cells changed and 88 moved, and passed the proofs, the
+frozen clock tree and the mutant bar (26 of 30), so the rows that said
+otherwise left ``signoff/pending``. With the bypasses and the slew fixes only,
+it read -17.8 ps and no slew pin.
+
+The layout with all the last fixes was then signed off with
 ``make signoff-run-eco-slice SIGNOFF_FLAGS=--record``, which writes the
 figures into ``runs/signoff.csv`` (a recording run can't take the release
 bars)::
 
-    FAIL  electrical   fail pending/slew/func/SS: nothing fails under the pending row ...: remove the row
-    FAIL  electrical   fail setup/func/SS: -0.017761 ns (at least 0), u_state.a3_hit$_DFF_P_/QN to
-                       u_discriminator.a4_reorder[3]$_DFFE_PP_/D; 3 of 7810 endpoints miss, by 0.04717 ns in all
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        fail pending/setup/func/SS: nothing fails under the pending row ...: remove the row
+          setup/func/SS 0.016992 ns (at least 0), u_discriminator.a4_hole_depth[45]$_DFF_P_/QN to
+          u_discriminator.a4_over_whole[3]$_DFF_P_/D
     PASS  mutants      2 of 2 items passed
-          fail eco_cells_changed: 1253 (at most 1000)
-    figures: setup_slack_ns=-0.017761 hold_slack_ns=0.011688 eco_cells_changed=1253 eco_cells_resized=105
-    SIGNOFF FAIL ldr_slice_eco (not signed off): 26 passed; failed: electrical; open: slack, goals
+    OPEN  goals        fail eco_cells_changed: 1258 (at most 1000)
+    figures: setup_slack_ns=0.016992 hold_slack_ns=0.011688 eco_cells_changed=1258 eco_cells_resized=110
+    SIGNOFF FAIL ldr_slice_eco (not signed off): 27 passed; failed: slack; open: goals
 
-The slew pins now pass, and their rows left the pending list after this run,
-which is what the electrical failure names. Sign-off's extraction reads the
-reordering paths about 21 ps better than the flow's (-17.8 ps against
--39.9 ps).
+Setup now passes, and its row left the pending list after this run, which is
+what the slack failure names. Only the disturbance bound stays open.
 
 ================================  ==================  ==================
 figure (sign-off)                 run 16 (release)    run 19
 ================================  ==================  ==================
-setup, SS                         +9.1 ps             -17.8 ps (3 ends)
+setup, SS                         +9.1 ps             +17.0 ps
 hold, FF                          +11.3 ps            +11.7 ps
 slew pins                         3                   0
 equivalence, RTL proofs           fail (a4_reorder)   pass
 frozen clock tree                 fail (0.054 um)     pass
-cells added / resized / moved     1,114 / 159 / 452   1,148 / 105 / 88
+cells added / resized / moved     1,114 / 159 / 452   1,148 / 110 / 88
 mutants                           24 of 30            26 of 30
 router violations, DRC, LVS       0, pass, pass       0, pass, pass
 ================================  ==================  ==================
 
-The own checks of the ECO revision (``make own-checks-eco``) pass but for flat
-timing: the equivalence proof of the ECO netlist with the patched RTL now
-passes (run 16: inconclusive), and ``flat-timing-eco`` reads -39.49 ps at SS
-inside the slices, on the flow's extraction of the slice.
+The own checks of the ECO revision (``make own-checks-eco``) all pass: the
+equivalence proof of the ECO netlist with the patched RTL (run 16:
+inconclusive), scan shift, the four-state runs on the RTL and the netlist, the
+8- and 4-lane benches, the frozen outline, pins, macros and grid, and flat
+timing (+0.22 ps setup at SS on the flow's extraction, +11.21 ps hold at FF).
 
 Still open:
 
-- Setup at SS, -17.8 ps on three bits of the stored reordering depth. The
-  cone that the derivation copies is 28 cells deep from ``a3_hit``, and every
-  repair that reroutes nets beside ``u_filter_m1`` loses more than it wins.
-- 1,253 cells added or resized against 1,000: the patch is 738 cells, and
-  repair added 410 with 105 base cells resized.
-
-The ECO top on this slice's views (``make signoff-run-eco-top
-SIGNOFF_FLAGS=--record``): its netlist, logic and clock tree are unchanged,
-the top's own paths keep +77.0 ps, hold +5.2 ps at FF, DRC and LVS pass::
-
-    OPEN  slack        fail min_period/func/SS: -0.03991 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss
-    SIGNOFF OPEN ldr_top_eco (not signed off): 28 passed; open: slack, levels
-
-The slice's timing view is written from the flow's extraction, which reads the
-reordering paths at -39.9 ps where sign-off's reads -17.8 ps.
+- 1,258 cells added or resized against 1,000: the patch is 738 cells, and
+  repair added 410 with 110 base cells resized (the requirement's 200 is
+  further off).
+- Setup holds by 0.1 ps on the flow's extraction, which the slice's timing
+  views are written from.

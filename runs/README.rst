@@ -30,7 +30,7 @@ run                           stage reached  WNS (ps)   TNS      hold (ps)   ove
 17 ECO slice, release fixes   route (flow)   n/a        n/a      n/a         none            83+    n/a
 18 ECO bench, slots phase     function       n/a        n/a      n/a         n/a             n/a    n/a
 19a ECO slice, base locked    route (flow)   -103.9     n/a      n/a         none            143    n/a
-19b ECO slice, last fixes     sign-off fail  -17.8      -47.2    +11.7       none            0      4,224
+19b ECO slice, last fixes     sign-off open  +17.0      0        +11.7       none            0      4,224
 19b ECO top                   sign-off open  +77.0      0        +5.2        none            0      1,926 top cells
 ============================  =============  =========  =======  ==========  ==============  =====  ===============
 

@@ -19,15 +19,15 @@ ldr_slice_eco,bench_request_latency,11
 ldr_slice_eco,cell_area_um2,4223.46
 ldr_slice_eco,core_area_um2,12706.3
 ldr_slice_eco,die_area_um2,13416.4
-ldr_slice_eco,eco_cells_changed,1253
-ldr_slice_eco,eco_cells_resized,105
+ldr_slice_eco,eco_cells_changed,1258
+ldr_slice_eco,eco_cells_resized,110
 ldr_slice_eco,excepted_endpoints,1500
 ldr_slice_eco,exceptions,17
 ldr_slice_eco,hold_slack_ns,0.011688
 ldr_slice_eco,max_delays_ns,15.952
 ldr_slice_eco,period_ns,0.952
-ldr_slice_eco,power_mw,128.904
-ldr_slice_eco,setup_slack_ns,-0.017761
+ldr_slice_eco,power_mw,128.906
+ldr_slice_eco,setup_slack_ns,0.016992
 ldr_slice_eco,synth_cells,24076
 ldr_slice_eco,timed_endpoints,15831
 ldr_slice_eco,wire_length_um,264278
