@@ -169,6 +169,20 @@ mutants                           24 of 30            26 of 30
 router violations, DRC, LVS       0, pass, pass       0, pass, pass
 ================================  ==================  ==================
 
+The ECO top on the views of that layout (``make signoff-run-eco-top
+SIGNOFF_FLAGS=--record``): its netlist, logic and clock tree are unchanged,
+the top's own paths keep +77.0 ps, hold +5.2 ps at FF, DRC and LVS pass, and
+the minimum period at the slice's clock pin is met by 0.05 ps on the slice's
+view, which is written from the flow's extraction::
+
+    FAIL  slack        fail pending/min_period/func/SS: nothing fails under the pending row ...: remove the row
+          min_period/func/SS pass 4.6e-05 ns (at least 0), u_slice0/clk
+    OPEN  levels       fail ldr_slice: build/signoff/ldr_slice_eco/report.json says FAIL
+    SIGNOFF FAIL ldr_top_eco (not signed off): 28 passed; failed: slack; open: levels
+
+The minimum-period row left the pending list after this run. The top stays
+open only on the level check, which follows the slice's run.
+
 The own checks of the ECO revision (``make own-checks-eco``) all pass: the
 equivalence proof of the ECO netlist with the patched RTL (run 16:
 inconclusive), scan shift, the four-state runs on the RTL and the netlist, the
@@ -181,4 +195,5 @@ Still open:
   repair added 410 with 110 base cells resized (the requirement's 200 is
   further off).
 - Setup holds by 0.1 ps on the flow's extraction, which the slice's timing
-  views are written from.
+  views are written from, so the top's minimum period at the slice's clock pin
+  is met by 0.05 ps only.

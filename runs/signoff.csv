@@ -56,7 +56,7 @@ ldr_top_eco,exceptions,17
 ldr_top_eco,hold_slack_ns,0.005244
 ldr_top_eco,max_delays_ns,15.952
 ldr_top_eco,period_ns,0.952
-ldr_top_eco,power_mw,541.647
+ldr_top_eco,power_mw,541.654
 ldr_top_eco,setup_slack_ns,0.077021
 ldr_top_eco,synth_cells,5771
 ldr_top_eco,timed_endpoints,12938

@@ -18,12 +18,15 @@ each with its release bars, the own checks of both revisions, and the hand-off
 of both revisions from the same build. The base revision passes everything
 again with the figures of release 1.0 (`SIGNOFF PASS ldr_slice`, `SIGNOFF PASS
 ldr_top`, every own check). The ECN-aware ECO revision is not signed off. Its
-newest layout (run 19, after the release) passes the proofs, the frozen
-checks, the slews, the mutant bar, routing, DRC and LVS at sign-off, and fails
-only on setup (-17.8 ps at SS on three bits of the stored reordering depth)
-and on the disturbance bound (1,253 cells changed against 1,000); see below
-and `signoff/pending`. Clean clones passed `.ci/run` with an empty HOME on
-b270136, 3a57279 and 63cb6d9 (35 steps each, 28 to 35 minutes).
+newest layout (run 19, after the release) passes every check of the slice's
+sign-off but the disturbance bound (1,258 cells changed against 1,000), with
+setup +17.0 ps and hold +11.7 ps; its top passes every check but the level
+check, which follows the slice's run; and every own check of the ECO revision
+passes. The hand-off of release 1.1 still holds run 16's ECO views, since no
+release run has been made of run 19; see below and `signoff/pending`. CI (`.ci/run`, empty HOME, PATH of
+the system folders only) passed on a clean clone of 1fbbb09 (35 steps, 20
+minutes); later commits change the ECO layout's last stage, the run record and
+documents.
 
 ## Targets and results
 
@@ -80,18 +83,19 @@ its ports, netlist, logic or clock tree. Repair works with every base cell
 locked first, then frees the drivers of the patch's nets within their
 footprints, and only for what is left lets base cells shift; new cells keep
 out of the full corner below `u_filter_m1`, and a last stage bypasses buffers
-on late paths and swaps the drivers of slew pins to SLVT (run 19). Figures are
-from run 19 (`runs/19_eco_locked.rst`, layout of commit 6965bdd in the
-development build, sign-off with `--record` rather than the release bars); release 1.1's are in
-`runs/16_release.rst`:
+on late paths and gives the drivers of slew pins and the registers that launch
+late paths the SLVT cell of their own footprint (run 19). Figures are from run
+19 (`runs/19_eco_locked.rst`, layout of commit 3fad1fc in the development
+build, sign-off with `--record` rather than the release bars); release 1.1's
+are in `runs/16_release.rst`:
 
 | target | limit | ECO slice | ECO top |
 |---|---|---|---|
-| verdict | SIGNOFF PASS | not signed off: slack (setup) and goals (cells changed) open, 26 pass; the run's FAIL came from two pending rows for slew pins that it found fixed, removed after it | not signed off: slack (the slice view's min period) and levels open, 28 pass (`SIGNOFF OPEN`) |
-| setup, SS | >= 0 | -17.8 ps, 3 endpoints of `a4_reorder` (release 1.1: +9.1 ps) | top paths +77.0 ps; min period at the slice's clock pin -39.9 ps (the view is written from the flow's extraction) |
+| verdict | SIGNOFF PASS | not signed off: goals (cells changed) open, 27 pass; the run's FAIL came from the pending row for setup, which it found met, removed after it | not signed off: levels open (the slice's run), 28 pass; the run's FAIL came from the pending row for the slice view's minimum period, which it found met, removed after it |
+| setup, SS | >= 0 | +17.0 ps (flow +0.1 ps; release 1.1: +9.1 ps) | top paths +77.0 ps; minimum period at the slice's clock pin +0.05 ps (the view is written from the flow's extraction) |
 | hold, FF | >= 0 | +11.7 ps | +5.2 ps |
-| threshold next-value path (flow) | >= 0 after the ECO | +26.7 ps (base +95.7 ps) | |
-| cells added or resized | <= 1,000 a slice, <= 200 resized | 1,253 (1,148 added, 105 resized) | 0 (netlist unchanged) |
+| threshold next-value path (flow) | >= 0 after the ECO | +39.5 ps (base +95.7 ps) | |
+| cells added or resized | <= 1,000 a slice, <= 200 resized | 1,258 (1,148 added, 110 resized) | 0 (netlist unchanged) |
 | cells moved | <= 400 a slice | 88 | 0 |
 | patch (derived) | hand count about 450 with 72 flops | 666 cells and 72 flops | |
 | router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass |
@@ -101,24 +105,26 @@ development build, sign-off with `--record` rather than the release bars); relea
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | |
 | four-state run on the netlist, 8- and 4-lane benches (own checks) | pass | pass, pass | |
 | scan shift, frozen outline/pins/macros/supply (own checks) | pass | pass, pass | pass |
-| flat timing (own check) | >= 0 | -39.5 ps at SS inside the slices (flow extraction) | |
+| flat timing (own check) | >= 0 | +0.22 ps setup at SS, +11.21 ps hold at FF (flow extraction) | |
 
-The failing paths run from `a3_hit` through the copied cone of the stored
+The late paths run from `a3_hit` through the copied cone of the stored
 reordering depth, 28 cells deep, beside the corner below `u_filter_m1` where
 the base's M2 to M4 are full. Each repair round on the routed wires lost more
 slack on its rerouted nets than it won (run 19: -37.0 ps to -86.8 ps), so the
-flow keeps a round only when it gains; the buffer bypasses of the last stage
-took the flow's figure from -46.4 ps to -39.9 ps. A depth formed for each
-bypass case and selected last doubled that cone (912 repair cells) and was not
-kept.
+flow keeps a round only when it gains. The last stage closes them without
+rerouting more than 16 nets: buffer bypasses took the flow's figure from
+-46.4 ps to -39.9 ps, and SLVT twins of five launching registers, `a3_hit`
+first, to +0.1 ps.
 
 ## Open items
 
-- The ECO revision is not signed off. Its slice misses setup by 17.8 ps at SS
-  on three bits of the stored reordering depth, and changes 1,253 cells
-  against the bound of 1,000 (run 19); its top fails only on what it reads from
-  that slice and stays open. The rows stand in `signoff/pending`. Release 1.1 (run 16) is the
-  last release run; run 19 was judged by sign-off in the development build only.
+- The ECO revision is not signed off. Its slice changes 1,258 cells against
+  the bound of 1,000 and passes everything else (run 19), and its top passes
+  everything but the level check, which reads the slice's run. The rows
+  stand in `signoff/pending`. Release 1.1 (run 16) is the last release run;
+  run 19 was judged by sign-off in the development build only, and setup holds
+  there by only 0.1 ps on the flow's extraction, from which the slice's timing
+  views are written.
 - The disturbance stays over 1,000 cells changed whenever timing comes near:
   the patch alone is 738 cells (666 plus 72 flops), since the base revision
   does not carry the ECN-echo bitmap in slot order, and repair of the new
