@@ -23,9 +23,10 @@ sign-off but the disturbance bound (1,258 cells changed against 1,000), with
 setup +17.0 ps and hold +11.7 ps; its top passes every check but the level
 check, which follows the slice's run; and every own check of the ECO revision
 passes. The hand-off of release 1.1 still holds run 16's ECO views, since no
-release run has been made of run 19; see below and `signoff/pending`. CI (`.ci/run`, empty HOME, PATH of
-the system folders only) passed on clean clones of 1fbbb09 and 03bc0ea (35
-steps, 21 minutes each); the commit after them changes only this line.
+release run has been made of run 19; see below and `signoff/pending`. CI
+(`.ci/run`, empty HOME, PATH of the system folders only) passed on clean
+clones of 1fbbb09 and 03bc0ea (35 steps, 21 minutes each); the commits after
+them change only this paragraph.
 
 ## Targets and results
 
