@@ -13,8 +13,10 @@ HANDOFF_TOP_ECO ?=
 else ifeq ($(REVISION),eco)
 HANDOFF_SLICE_SOURCE ?= $(BUILD)/eco/slice
 HANDOFF_TOP_SOURCE ?= $(BUILD)/eco/ldr_top
-HANDOFF_SLICE_ECO ?= eco/rtl.patch eco/bench.patch eco/bench_runs.txt eco/README.rst flow/eco/eco.mk \
-	flow/eco/derive.py flow/eco/apply.tcl flow/eco/cleanup.tcl flow/eco/design_json.py flow/slice/eco.tcl
+# Every ECO script goes with it (a list by name had missed the repair, keep-out and last stages),
+# and the constraints that the ECO's synthesis reads.
+HANDOFF_SLICE_ECO ?= eco/rtl.patch eco/bench.patch eco/bench_runs.txt eco/README.rst sdc/ldr_slice_eco_synth.sdc \
+	$(filter-out flow/eco/top.mk,$(sort $(wildcard flow/eco/*.py flow/eco/*.tcl flow/eco/*.mk))) flow/slice/eco.tcl
 HANDOFF_TOP_ECO ?= flow/eco/top.mk
 else
 $(error REVISION is base or eco, not $(REVISION))
