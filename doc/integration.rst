@@ -239,11 +239,16 @@ the base revision, and so are the slice's outline, pins, macros and grid. The
 slice's new flops hang on existing clock-tree leaves and join the existing 16
 chains, which grow by up to 18 flops (chain 12, to at most 215).
 
-The ECO revision is not signed off. In release 1.1 (run 16) its slice meets
-setup (+9.1 ps at SS) and hold and routes clean, but sign-off's proofs find
-its stored reordering depth unlike the RTL, and its timing view carries the
-flow's -12.9 ps as a minimum period at the slice's clock pin. The later layout
-of run 19 passes every check of the slice's sign-off but the bound on changed
-cells, with setup +17.0 ps at SS, but its timing views are written from the
-flow's extraction, where setup holds by only 0.1 ps. Its views must not be used for
-timing closure at the chip until it is signed off.
+The ECO revision's ``eco/`` folder holds the RTL and bench patches, the
+bench's run list, the constraints that the ECO's synthesis reads, and every
+script of the ECO's stages (derivation, placement of the patch, keep-outs,
+repair rounds, last fixes and clean-up).
+
+The ECO revision is not signed off. In release 1.2 (run 20) its slice passes
+every check of sign-off but the bound on changed cells (1,258 cells added or
+resized against 1,000), with setup +17.0 ps at SS and hold +11.7 ps at FF, and
+its top passes every check but the level check, which follows the slice's run.
+The slice's timing views are written from the flow's extraction, where setup
+holds by only 0.1 ps, so the top meets the minimum period at the slice's clock
+pin by 0.05 ps. Its views must not be used for timing closure at the chip until
+it is signed off.
