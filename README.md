@@ -12,29 +12,29 @@ stream. Kit: ASAP7, 1.05 GHz (952 ps).
 ![Top routed: 2 x 2 hardened slices, the queue and table column east](doc/images/ldr_top_routed.png)
 
 **Status: the base revision is signed off; the design as a whole is not.**
-Release 1.1 is the `make release` run of run 16, on a clean checkout of commit
-b270136: both revisions of both levels built from RTL, the whole sign-off of
+Release 1.2 is the `make release` run of run 20, on a clean checkout of commit
+9eca1a4: both revisions of both levels built from RTL, the whole sign-off of
 each with its release bars, the own checks of both revisions, and the hand-off
-of both revisions from the same build. The base revision passes everything
-again with the figures of release 1.0 (`SIGNOFF PASS ldr_slice`, `SIGNOFF PASS
-ldr_top`, every own check). The ECN-aware ECO revision is not signed off. Its
-newest layout (run 19, after the release) passes every check of the slice's
-sign-off but the disturbance bound (1,258 cells changed against 1,000), with
-setup +17.0 ps and hold +11.7 ps; its top passes every check but the level
-check, which follows the slice's run; and every own check of the ECO revision
-passes. The hand-off of release 1.1 still holds run 16's ECO views, since no
-release run has been made of run 19; see below and `signoff/pending`. CI
+of both revisions from the same build (the ECO hand-off taken again on
+bd4fb3f, whose fuller list of ECO scripts changes no layout input). The base
+revision passes everything again with the figures of release 1.0 (`SIGNOFF
+PASS ldr_slice`, `SIGNOFF PASS ldr_top`, every own check). The ECN-aware ECO
+revision is not signed off: its slice fails only the disturbance bound (1,258
+cells changed against 1,000), with setup +17.0 ps and hold +11.7 ps; its top
+fails only the level check, which follows the slice's run; every own check of
+the ECO revision passes. The make flow rebuilt the layout of run 19 exactly,
+without a stop by hand. See `runs/20_release.rst` and `signoff/pending`. CI
 (`.ci/run`, empty HOME, PATH of the system folders only) passed on clean
 clones of 1fbbb09 and 03bc0ea (35 steps, 21 minutes each); the commits after
-them change only this paragraph.
+them change the hand-off's file list and documents only.
 
 ## Targets and results
 
-Figures of the base revision are from run 16 (`make release` on a clean
-checkout of b270136, four threads), which repeats those of run 13 exactly:
-`build/signoff/ldr_slice` and `build/signoff/ldr_top` and the own checks'
-logs; `runs/16_release.rst` keeps the report lines and `runs/signoff.csv` the
-recorded figures.
+Figures of the base revision are from run 20 (`make release` on a clean
+checkout of 9eca1a4, four threads), which repeats those of runs 13 and 16
+exactly: `build/signoff/ldr_slice` and `build/signoff/ldr_top` and the own
+checks' logs; `runs/20_release.rst` keeps the report lines and
+`runs/signoff.csv` the recorded figures.
 
 | target | limit | slice | top |
 |---|---|---|---|
@@ -85,13 +85,12 @@ footprints, and only for what is left lets base cells shift; new cells keep
 out of the full corner below `u_filter_m1`, and a last stage bypasses buffers
 on late paths and gives the drivers of slew pins and the registers that launch
 late paths the SLVT cell of their own footprint (run 19). Figures are from run
-19 (`runs/19_eco_locked.rst`, layout of commit 3fad1fc in the development
-build, sign-off with `--record` rather than the release bars); release 1.1's
-are in `runs/16_release.rst`:
+20 (release 1.2, `runs/20_release.rst`, sign-off with the release bars on a
+clean checkout of 9eca1a4), whose ECO layout equals that of run 19:
 
 | target | limit | ECO slice | ECO top |
 |---|---|---|---|
-| verdict | SIGNOFF PASS | not signed off: goals (cells changed) open, 27 pass; the run's FAIL came from the pending row for setup, which it found met, removed after it | not signed off: levels open (the slice's run), 28 pass; the run's FAIL came from the pending row for the slice view's minimum period, which it found met, removed after it |
+| verdict | SIGNOFF PASS | not signed off: fails goals (cells changed) only, 29 pass | not signed off: fails levels (the slice's run) only, 30 pass |
 | setup, SS | >= 0 | +17.0 ps (flow +0.1 ps; release 1.1: +9.1 ps) | top paths +77.0 ps; minimum period at the slice's clock pin +0.05 ps (the view is written from the flow's extraction) |
 | hold, FF | >= 0 | +11.7 ps | +5.2 ps |
 | threshold next-value path (flow) | >= 0 after the ECO | +39.5 ps (base +95.7 ps) | |
@@ -116,20 +115,25 @@ rerouting more than 16 nets: buffer bypasses took the flow's figure from
 -46.4 ps to -39.9 ps, and SLVT twins of five launching registers, `a3_hit`
 first, to +0.1 ps.
 
+![ECO slice routed (`make image-eco-slice`, the layout of runs 19 and 20): 13 register files in two rows, the logic band between them](doc/images/ldr_slice_eco_routed.png)
+
 ## Open items
 
-- The ECO revision is not signed off. Its slice changes 1,258 cells against
-  the bound of 1,000 and passes everything else (run 19), and its top passes
-  everything but the level check, which reads the slice's run. The rows
-  stand in `signoff/pending`. Release 1.1 (run 16) is the last release run;
-  run 19 was judged by sign-off in the development build only, and setup holds
-  there by only 0.1 ps on the flow's extraction, from which the slice's timing
-  views are written.
-- The disturbance stays over 1,000 cells changed whenever timing comes near:
-  the patch alone is 738 cells (666 plus 72 flops), since the base revision
-  does not carry the ECN-echo bitmap in slot order, and repair of the new
-  cones on the frozen base adds 290 to 490 (runs 15 to 19). The requirement's
-  200 cells is further off still.
+- The ECO revision is not signed off. In release 1.2 (run 20) its slice
+  changes 1,258 cells against the bound of 1,000 and passes everything else,
+  and its top passes everything but the level check, which reads the slice's
+  run. The rows stand in `signoff/pending`. Setup of the ECO slice holds by
+  only 0.1 ps on the flow's extraction, from which its timing views are
+  written, so the top meets the minimum period at the slice's clock pin by
+  0.05 ps.
+- The disturbance stays over 1,000 cells changed whenever timing is met, after
+  the attempts that `runs/20_release.rst` lists: the patch alone is 738 cells
+  (666 plus 72 flops), since the base revision does not carry the ECN-echo
+  bitmap in slot order, a third of it the copied cone of the stored reordering
+  depth, and repair of the new cones on the frozen base adds 290 to 490 (runs
+  15 to 20; in run 20, 158 of the cells it added are buffers on base nets
+  that feed the patch). The
+  requirement's 200 cells is further off still.
 - THR_MIN above THR_MAX makes the clamp give THR_MIN where step 8 gives
   THR_MAX, in both revisions (design review, finding E1). The interface note
   now forbids that setting; the frozen base keeps its clamp.
