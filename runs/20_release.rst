@@ -153,6 +153,11 @@ the same with a 45 ps aim (global routes, -21 ps)          19       738 + 287 ad
 compare ahead of the raise select (derivation only)        20       1,019-cell patch
 =========================================================  =======  ======================
 
+Three of them aimed at the bound itself: the patch forms of run 15 (586 to
+1,127 cells) with the repair confined to the patch, the locked base of run 19
+with its repair aims, and the compare ahead of the raise select above. The
+best figure with timing met is 1,258 (runs 19 and 20).
+
 Whenever timing is met the count stays between 1,100 and 1,300: the patch
 is 738 cells, and the repair of the new cones on the frozen base adds 290 to
 490. The row ``ldr_slice_eco:goals:eco_cells_changed`` stays in
