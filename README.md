@@ -24,9 +24,9 @@ cells changed against 1,000), with setup +17.0 ps and hold +11.7 ps; its top
 fails only the level check, which follows the slice's run; every own check of
 the ECO revision passes. The make flow rebuilt the layout of run 19 exactly,
 without a stop by hand. See `runs/20_release.rst` and `signoff/pending`. CI
-(`.ci/run`, empty HOME, PATH of the system folders only) passed on clean
-clones of 1fbbb09 and 03bc0ea (35 steps, 21 minutes each); the commits after
-them change the hand-off's file list and documents only.
+(`.ci/run`, empty HOME, PATH of the system folders only) passed on a clean
+clone of 588cb8e (35 steps, 20 minutes); the commits after it change only
+documents.
 
 ## Targets and results
 
