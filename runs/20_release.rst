@@ -54,6 +54,23 @@ restarting the repair rounds by hand. The scripted stage took the same turns:
 Stage times: derivation 51 s, patch placement, repair on global routes and
 first route 856 s, round 1 386 s, round 1 again 177 s, last fixes 14 s.
 
+=============================================  ======================  =====================
+figure                                         flow                    sign-off
+=============================================  ======================  =====================
+patch                                          666 cells, 72 flops
+cells added / removed / resized / moved        1,147 / 247 / 103 / 81  1,148 / n/a / 110 / 88
+nets rerouted                                  3,193
+router markers, first route / after clean-up   88 / 0 (one round)      0
+setup WNS SS, base / ECO                       +15.7 / +0.1 ps         +24.8 / +17.0 ps
+hold WNS FF, base / ECO                        +16.0 / +11.6 ps        +16.0 / +11.7 ps
+hold WNS SS, base / ECO                        +39.0 / +29.5 ps        +34.6 / +26.8 ps
+threshold next value, ECO                      +39.5 ps
+=============================================  ======================  =====================
+
+The flow's counts are taken before the last fixes, which swap 7 cells for
+their SLVT twins (the 7 more resized at sign-off). Sign-off also counts one
+more cell added and 7 more moved, which this record does not trace.
+
 ::
 
     SIGNOFF FAIL ldr_slice_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
