@@ -106,9 +106,10 @@ floorplan-slice: $(SLICE)/floorplan.def
 # SLICE: PLACEMENT AND SCAN CHAINS
 SETTINGS_place = $(SLICE_LEFS) $(SLICE_LIBS_SS) $(DONT_USE_LAYOUT) $(PLACE_DENSITY)
 $(SLICE)/place.hash: $(SLICE)/floorplan.def flow/slice/place.tcl flow/slice/read.tcl \
-	flow/slice/scan_stitch.tcl flow/slice/vt_recover.tcl flow/slice/report.tcl sdc/ldr_slice_func.sdc FORCE
+	flow/slice/scan_stitch.tcl flow/slice/spares.tcl flow/slice/vt_recover.tcl flow/slice/report.tcl \
+	sdc/ldr_slice_func.sdc FORCE
 
-$(SLICE)/placed.def $(SLICE)/placed.odb &: $(SLICE)/place.hash
+$(SLICE)/placed.def $(SLICE)/placed.odb $(SLICE)/spares.txt &: $(SLICE)/place.hash
 	$(call run_stage,$(SLICE),place,$(SLICE_LAYOUT_ENV) PLACE_DENSITY=$(PLACE_DENSITY) \
 		$(LAYOUT) flow/slice/place.tcl)
 

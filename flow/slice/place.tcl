@@ -17,6 +17,10 @@ source flow/slice/scan_stitch.tcl
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $density
 
+# SPARE CELLS
+# Placed and fixed before repair, so that the design is repaired and legalized around them.
+source flow/slice/spares.tcl
+
 # PORT BUFFERS
 # Every switching port gets its buffer here, so that hold and setup repair see its delay. Added
 # after routing, the buffers gave the input paths 20 ps of hold at FF that the hold buffers already
@@ -45,6 +49,11 @@ source flow/slice/vt_recover.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 estimate_parasitics -placement
 
 # SAVE
