@@ -112,6 +112,37 @@ foreach flop [dict get $edits flops] {
     lappend new_flops [list $inst [dict get $flop peers]]
 }
 
+# SPARE CELLS
+# A spare that the patch uses leaves its tie: each pin that the edit list names takes the patch's
+# net. The base marked the spares and their ties untouchable; the used ones are freed.
+set used_spares {}
+if {[dict exists $edits spares]} {
+    dict for {name pins} [dict get $edits spares] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "no spare cell $name in the base layout"
+        }
+        $inst setDoNotTouch 0
+        dict for {pin net} $pins {
+            set iterm [$inst findITerm $pin]
+            set old [$iterm getNet]
+            if {$old ne "NULL"} {
+                $old setDoNotTouch 0
+                lappend touched [$old getName]
+                $iterm disconnect
+            }
+            set new [$block findNet $net]
+            if {$new eq "NULL"} {
+                error "spare $name: no net $net"
+            }
+            $iterm connect $new
+            lappend touched $net
+        }
+        lappend used_spares $inst
+    }
+}
+puts "eco: [llength $used_spares] spare cells used"
+
 # RECONNECTIONS AND DEAD CELLS
 foreach edit [dict get $edits connect] {
     set pin [[$block findInst [dict get $edit inst]] findITerm [dict get $edit pin]]
@@ -387,7 +418,9 @@ puts "eco: $spread of [llength $added] new cells spread to a bin beside their me
 
 # LEGALIZATION
 # Two free sites at both sides of each new cell keep its pins reachable.
-set_placement_padding -instances [lmap inst $added {$inst getName}] -left 2 -right 2
+if {[llength $added]} {
+    set_placement_padding -instances [lmap inst $added {$inst getName}] -left 2 -right 2
+}
 set statuses {}
 foreach inst [$block getInsts] {
     if {![dict exists $new_names [$inst getName]]} {
@@ -544,7 +577,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 }
 
 # NETS OF THE NEW CELLS
-foreach inst $added {
+foreach inst [concat $added $used_spares] {
     foreach net [signal_nets $inst] {
         lappend touched [$net getName]
     }
@@ -830,11 +863,15 @@ dict for {name length} $wires_after {
         incr rerouted
     }
 }
+# The patch's cells: those added or resized, and the spares that it uses.
 set handle [open $results/eco_cells.txt w]
 dict for {name state} $after {
     if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $state 0]} {
         puts $handle $name
     }
+}
+foreach inst $used_spares {
+    puts $handle [$inst getName]
 }
 close $handle
 set handle [open $results/eco_figures.txt w]
@@ -845,6 +882,7 @@ puts $handle "cells_moved [dict get $counts moved]"
 puts $handle "nets_rerouted $rerouted"
 puts $handle "nets_touched [llength $touched]"
 puts $handle "new_flops [llength $new_flops]"
+puts $handle "spares_used [llength $used_spares]"
 puts $handle "route_violations $violations"
 puts $handle "setup_wns_SS_before_ps [format %.1f [lindex $timing_before 0]]"
 puts $handle "hold_wns_SS_before_ps [format %.1f [lindex $timing_before 1]]"

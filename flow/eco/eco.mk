@@ -8,11 +8,12 @@ ECO_SLICE = $(ECO)/slice
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCES = rtl tb model tests designs design.json
 ECO_RTL_LIST = $(ECO)/ldr_slice.f
+ECO_TAPS = $(ECO)/taps
 ECO_LAYOUT_ENV = $(patsubst RESULTS=%,RESULTS=$(ECO_SLICE),$(SLICE_LAYOUT_ENV))
 
-$(shell mkdir -p $(ECO_SLICE))
+$(shell mkdir -p $(ECO_SLICE) $(ECO_TAPS))
 
-.PHONY: eco-rtl eco-synth eco-derive eco-slice-revision eco-views-slice equiv-eco-slice equiv-eco-slice-bad \
+.PHONY: eco-taps eco-patch eco-rtl eco-synth eco-slice-revision eco-views-slice equiv-eco-slice equiv-eco-slice-bad \
 	scan-shift-eco
 
 # PATCHED SOURCES
@@ -54,17 +55,58 @@ $(ECO_SLICE)/synth.v $(ECO_SLICE)/synth_area.txt &: $(ECO_SLICE)/synth.hash
 
 eco-synth: $(ECO_SLICE)/synth.v
 
-# FUNCTIONAL PATCH
-# The changed registers' cones, taken from the new netlist onto the base layout's netlist.
-SETTINGS_derive = $(SLICE_LIBS_SS)
-$(ECO_SLICE)/derive.hash: $(SLICE)/final.v $(ECO_SLICE)/synth.v flow/eco/derive.py scripts/scan_shift.py \
-	scripts/liberty_models.py FORCE
+# FUNCTIONAL PATCH ON THE SPARE CELLS
+# The hand patch (eco/spare_patch.sv) at the base layout's nets: the taps are found in the base
+# netlist, the patch is mapped onto the spare group's functions, and each of its gates and new
+# registers takes a free spare near its nets. The map step checks the patched netlist against the
+# ECO's synthesized netlist on random words before it writes the edit list.
+ECO_HAND = $(ECO)/hand
+$(shell mkdir -p $(ECO_HAND))
+HAND_PATCH_INPUTS = flow/eco/hand_patch.py flow/eco/derive.py scripts/scan_shift.py scripts/liberty_models.py
+SETTINGS_taps = $(SLICE_LIBS_SS)
+$(ECO_HAND)/taps.hash: $(SLICE)/final.v $(ECO_TAPS)/synth.v $(HAND_PATCH_INPUTS) FORCE
 
-$(ECO_SLICE)/edits.json $(ECO_SLICE)/edits.tcl &: $(ECO_SLICE)/derive.hash
-	$(call run_stage,$(ECO_SLICE),derive,python3 flow/eco/derive.py --base $(SLICE)/final.v \
-		--new $(ECO_SLICE)/synth.v --top ldr_slice --liberty $(SLICE_LIBS_SS) -o $(ECO_SLICE)/edits.json)
+$(ECO_HAND)/wrapper.sv $(ECO_HAND)/ports.json $(ECO_HAND)/dont_use.txt $(ECO_HAND)/timing_pins.txt &: \
+	$(ECO_HAND)/taps.hash
+	$(call run_stage,$(ECO_HAND),taps,python3 flow/eco/hand_patch.py taps --base $(SLICE)/final.v \
+		--probe $(ECO_TAPS)/synth.v --liberty $(SLICE_LIBS_SS) --wrapper $(ECO_HAND)/wrapper.sv \
+		--ports $(ECO_HAND)/ports.json --dont-use $(ECO_HAND)/dont_use.txt \
+		--timing-pins $(ECO_HAND)/timing_pins.txt)
 
-eco-derive: $(ECO_SLICE)/edits.json
+# The base's timing at the taps, and the patch's constraints from it.
+$(ECO_HAND)/timing.hash: $(SLICE)/final.def $(SLICE)/final.spef $(ECO_HAND)/timing_pins.txt flow/eco/tap_timing.tcl \
+	flow/slice/read.tcl sdc/ldr_slice_func.sdc FORCE
+
+$(ECO_HAND)/tap_times.txt: $(ECO_HAND)/timing.hash
+	$(call run_stage,$(ECO_HAND),tap_timing,$(ECO_LAYOUT_ENV) BASE=$(SLICE) TAP_PINS=$(ECO_HAND)/timing_pins.txt \
+		TAP_TIMES=$(ECO_HAND)/tap_times.txt $(LAYOUT) flow/eco/tap_timing.tcl)
+
+$(ECO_HAND)/patch.sdc: $(ECO_HAND)/tap_times.txt $(ECO_HAND)/ports.json flow/eco/hand_patch.py
+	python3 flow/eco/hand_patch.py constraints --ports $(ECO_HAND)/ports.json --times $< --sdc $@
+
+# Synthesis builds the patch for speed against those times: the halved raise lies on the
+# threshold's loop.
+SETTINGS_patch = $(SLICE_LIBS_SS)
+$(ECO_HAND)/patch.hash: $(ECO_HAND)/wrapper.sv $(ECO_HAND)/dont_use.txt $(ECO_HAND)/patch.sdc eco/spare_patch.sv \
+	tools/patch_synth.tcl FORCE
+
+$(ECO_HAND)/patch.v &: $(ECO_HAND)/patch.hash
+	$(call run_stage,$(ECO_HAND),patch_synth,RESULTS=$(ECO_HAND) THREADS=$(THREADS) LIBERTY="$(SLICE_LIBS_SS)" \
+		DONT_USE="$$(cat $(ECO_HAND)/dont_use.txt)" PATCH_FILES="$(ECO_HAND)/wrapper.sv eco/spare_patch.sv" \
+		PATCH_SDC=$(ECO_HAND)/patch.sdc $(call synthesize_patch,$(ECO_HAND)))
+
+SETTINGS_map = $(SLICE_LIBS_SS)
+$(ECO_HAND)/map.hash: $(SLICE)/final.v $(SLICE)/final.def $(SLICE)/spares.txt $(ECO_SLICE)/synth.v \
+	$(ECO_HAND)/patch.v $(ECO_HAND)/ports.json $(ECO_HAND)/tap_times.txt $(HAND_PATCH_INPUTS) FORCE
+
+$(ECO_SLICE)/edits.json $(ECO_SLICE)/edits.tcl $(ECO_HAND)/report.txt &: $(ECO_HAND)/map.hash
+	$(call run_stage,$(ECO_HAND),map,python3 flow/eco/hand_patch.py map --base $(SLICE)/final.v \
+		--def $(SLICE)/final.def --new $(ECO_SLICE)/synth.v --patch $(ECO_HAND)/patch.v \
+		--ports $(ECO_HAND)/ports.json --times $(ECO_HAND)/tap_times.txt --spares $(SLICE)/spares.txt \
+		--report $(ECO_HAND)/report.txt \
+		--output $(ECO_SLICE)/edits.json --liberty $(SLICE_LIBS_SS))
+
+eco-patch: $(ECO_SLICE)/edits.json
 
 # LAYOUT
 # The patch is placed and routed on the base revision's routed database, and the GDS is merged
@@ -241,3 +283,19 @@ image-eco-slice: $(ECO_SLICE)/final.png
 $(ECO_SLICE)/final.png: $(ECO_SLICE)/final.def flow/slice/image.tcl
 	LEF_FILES="$(SLICE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -threads $(THREADS) flow/slice/image.tcl > $(ECO_SLICE)/image_final.log 2>&1
+
+# TAPS OF THE HAND PATCH
+# The base sources with a few of their nets kept (flow/eco/taps.patch), synthesized as the base
+# revision is. Nothing of it is laid out: it names the functions that the hand patch finds in the
+# base layout's netlist by value.
+$(ECO_TAPS)/synth.hash: $(SLICE_RTL_LIST) $(SLICE_RTL) flow/eco/taps.patch sdc/ldr_slice_func.sdc tools/synth.tcl FORCE
+
+$(ECO_TAPS)/synth.v &: $(ECO_TAPS)/synth.hash
+	rm -rf $(ECO_TAPS)/src && mkdir -p $(ECO_TAPS)/src && cp -r rtl $(ECO_TAPS)/src/
+	patch -p1 -s --batch --forward --no-backup-if-mismatch -d $(ECO_TAPS)/src < flow/eco/taps.patch
+	sed -e 's@^rtl/@$(ECO_TAPS)/src/rtl/@' $(SLICE_RTL_LIST) > $(ECO_TAPS)/ldr_slice.f
+	$(call run_stage,$(ECO_TAPS),synth,DESIGN=ldr_slice RTL_LIST=$(ECO_TAPS)/ldr_slice.f \
+		SDC_FILE=sdc/ldr_slice_func.sdc RESULTS=$(ECO_TAPS) LIBERTY="$(SLICE_LIBS_SYNTH)" \
+		LEF_FILES="$(SLICE_LEFS)" DONT_USE="$(DONT_USE_SYNTH)" THREADS=$(THREADS) $(call synthesize,$(ECO_TAPS)))
+
+eco-taps: $(ECO_TAPS)/synth.v
