@@ -418,3 +418,202 @@ What was done with the findings:
   the mask on the stored depth. Its mutants are listed as unobservable (run
   14), and the equivalence proof covers it.
 * E6: no change.
+
+Spare cells and hand patch
+--------------------------
+
+The base slice carries 44 spare groups, and the ECO is a hand patch mapped onto
+them. The review read the spare script, the hand patch, its mapping and the
+apply step. It then ran the cheap steps on the base layout with the 44 groups:
+the taps, the timing at the taps, the patch's synthesis and the map, with the
+map's slack estimate printed per output of the patch. It also ran the scan-shift
+structure, the sign-off structure check and queries of the base's DEF and
+netlist. No layout was run. Figures from an ECO layout belong to the previous
+trial of the plan (40 groups), which ran the same steps. The last column
+says whether each row was shown by a run or found by reasoning alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 26 14 13
+
+   * - #
+     - failing case and effect
+     - severity
+     - fix
+     - covered by
+     - shown by
+   * - P1
+     - In the macro band each row height is cut into six segments.
+       ``spare_place`` tries every segment at the centre's height before the
+       next height, and it clamps each 7 um window into its segment, so a
+       group puts a few cells in each segment along the row. In the base, 12
+       of the 14 event-input groups have centres at x = 2 to 21 um and their
+       cells near x = 73 um. Group g14 (state) lies 86 um off, and the
+       register-port and bridge groups 18 to 27 um off. Group g3 spans
+       x = 2.3 to 126.3 um with its ties at the east end. Its tie nets then
+       cross the slice, and the base's final limits report has 205 spare
+       inputs over the 320 ps slew limit (707 ps at ``spare_g3_oai22_4/A2``).
+     - fault
+     - Order the sites by their distance from the centre in both axes, and
+       leave out segments whose nearest site is more than half a row length
+       away. Place each tie beside the gates it drives. Stop with an error
+       when a group covers more than about 10 by 3 um, and write the placed
+       mean into ``spares.txt``.
+     - A check of ``spares.txt`` against the placed DEF (at most 5 um off),
+       which fails on the current base. Sign-off ``electrical`` on the base.
+     - run: group means and boxes from the base's DEF, and its limits report
+   * - P2
+     - The map writes the edit list whatever slack it estimates. On the base it
+       estimates -312 ps at ``a4_thr`` and ``a4_over_whole``, -234 ps at
+       ECN_LIMIT and the bridge's read register, -222 ps at ``a1_ecn_slot``,
+       -44 ps at ``a3_deep`` and -31 ps at the candidates. Synthesis of the
+       patch alone misses its constraints by 17 ps. The estimate (35 ps a
+       gate, 1.5 ps a micron, no slew) is optimistic. In the previous trial a
+       44 fF spare net had 364 ps of slew, and the layout ended at -52.3 ps at
+       an ``a1_ecn_slot`` spare, -26.3 ps at ``a4_reorder[3]`` and -16.7 ps at
+       ``a3_deep[1]`` after repair, with 441 cells added and 70 resized
+       against the 200 allowed.
+     - fault
+     - Stop the map when the estimated worst slack is below 0 ps, and report
+       the worst slack of each output group. The causes are in P1, P3, P4,
+       P6, P7 and P8.
+     - The map step itself. ECO setup and the changed-cell count at sign-off.
+     - run: the map on the base, exit 0 at -312 ps
+   * - P3
+     - The halved raise is built behind the bypass choice. The select of
+       ``a4_thr`` or ``a3_thr``, the 6-bit sum, two signed compares, the
+       clamp, the shift into ``over_half`` and the last select make about 20
+       levels of x1 spares. They start at registers near 370 ps and must reach
+       the D pins of ``a4_thr`` by 1141 to 1154 ps, where the base's own
+       result arrives at 1016 to 1032 ps. The gates come from nine groups
+       (g26, g29 to g32, g34, g35, g37, g38 and g40), and three of those are
+       outside the discriminator. The threshold loop misses setup.
+     - fault
+     - Reuse the base's raise arithmetic. The ECN compare reads registers only
+       (``a3_hit``, both fractions and ECN_LIMIT), so early in the cycle it
+       can select ``THR_STEP >> 1``, ``half_floor`` and ``half_ceiling`` in
+       place of ``held_step``, ``raise_floor`` and ``raise_ceiling`` at the
+       inputs of the base's raise. The raise decision then selects as before.
+       This is exact if those three registers feed only the raise, which the
+       taps step can check. The RTL patch should take the same form, so that
+       the proof matches it. The other fix is groups with adders placed at the
+       ``a4_thr`` flops.
+     - ECO ``threshold_slack`` and setup at sign-off. The map estimate per
+       output.
+     - run: map estimate (-312 ps); the fix by reasoning
+   * - P4
+     - Two masks sit in front of registers with little slack. ``a3_deep`` has
+       47 to 67 ps (data at 1077 to 1100 ps, required at 1132 to 1154 ps), and
+       the candidates have 55 to 97 ps. One AND2 and its detour cost more.
+       The estimate is -44 ps and -31 ps, and the previous trial ended at
+       -16.7 ps at ``a3_deep[1]`` and -26.3 ps at ``a4_reorder[3]``.
+     - fault
+     - Mask behind ``a3_deep`` instead. It keeps the base function, and its
+       readers in the early raise take ``a3_deep & ~a3_ecn_slot``, which is
+       the same event one stage later (``raise_early`` arrives at 661 ps). The
+       RTL patch must change alike. For the candidates, place AND2 spares at
+       the ``a4_reorder`` flops, or mask an input of the candidate term that
+       arrives earlier.
+     - ECO setup at sign-off. The map estimate per output.
+     - run: tap times and map estimate
+   * - P5
+     - ``scripts/scan_shift.py`` takes each chain's length from the stitching
+       lines of the place log, which are written before the spares are
+       spliced in. On the base, 13 of the 16 chains are longer than recorded
+       (chain 14 has 221 flops, 197 recorded). The structure report lists 13
+       problems, and the bench would shift 213 cycles, fewer than the longest
+       chain, so the check fails on a correct base.
+     - fault
+     - ``spares.tcl`` prints the ``scan chain N: CLOCK, M flops`` lines again
+       after the splice. The reader keeps the last line of each chain. The
+       polarity is traced through the netlist, so it follows the extra
+       inversion of each spare flop.
+     - ``make scan-shift`` on the base with spares, and ``scan-shift-bad``,
+       which must still fail.
+     - run: ``scan_shift.py prepare`` on the base netlist and place log
+   * - P6
+     - ECN_LIMIT's data and the OR into ``rdata_hold_q`` are estimated at
+       -234 ps. The threshold loop took gates of the register-port groups
+       (g37 and g38 lie on its path), and those groups are 18 to 22 um off
+       (P1). The tap times also mix frames. ``addr_q`` and ``wdata_q`` arrive
+       on ``reg_clk``, the paths to ``clk`` registers are timed by the 952 ps
+       maximum delay that ignores latency, and at a D pin that both clocks
+       reach, the latest arrival plus the worst slack need not be the required
+       time of one path.
+     - weakness
+     - Map the outputs of each unit onto that unit's groups first, and keep
+       the loop out of the register-port and bridge groups. Time taps that
+       launch on ``reg_clk`` from the maximum delay (952 ps less setup from
+       the launch pin).
+     - Sign-off ``slack`` and ``constrained`` on the ECO slice.
+     - run: map estimate; the frames by reasoning
+   * - P7
+     - A new register's flop is chosen next to one base register. The base put
+       ``a1_sack_slot`` at its readers in A2, so bits 13 and 15 of
+       ``a1_ecn_slot`` go to bridge group g40, about 90 um from the rotator
+       that drives them (-222 ps). ``a3_ecn_slot`` is placed next to
+       ``a3_deep`` in the state unit, while its readers are the candidates in
+       the discriminator.
+     - weakness
+     - Choose the flops as the gates are chosen, by the weighted place of the
+       D cone and the readers. ``a1_ecn_slot`` then goes to the rotator,
+       ``a3_ecn_slot`` to the pick, and ``a2_ecn_slot`` between ``a3_deep`` and
+       ``a4_hole_depth``.
+     - The map report (flop distances) and ECO setup.
+     - run: the map report
+   * - P8
+     - The patch takes 484 gates. The discriminator's 12 groups hold 60 AND2
+       and 12 BUF, but the hole depths alone need 64 AND2 and the loop most
+       of the OAI22, so gates spill into other units. Gates lie a median of
+       14 um from their ideal place, 67 um at p90 and 126 um at most, and the
+       ten farthest are BUFs at 118 to 126 um (one a group, 21 used).
+     - weakness
+     - Size each unit's mix from the patch, with more AND2, OAI22 and BUF in
+       the discriminator and state groups. Let the patch's synthesis use NOR2
+       on the QN taps where AND2 run short.
+     - The map report, with use per unit added.
+     - run: the map report
+   * - P9
+     - The map takes ECN_LIMIT's flops from groups that ``spares.txt`` names
+       as register port and never reads their clock. They are right in the
+       base (g37 to g39 hang on leaves of the GCLK of ``u_reg_port.u_gate``,
+       the other 123 flops on ``clk``). The random check does not compare
+       clocks, so a mislabelled group would pass until the equivalence proof.
+     - note
+     - Check the clock root of each chosen flop against its role in the map.
+     - Sign-off ``equiv`` (clocks) on the ECO slice.
+     - run: clock nets of the spare flops in the base netlist
+
+The following were checked and found to hold:
+
+* ECN_LIMIT's reset and load. The settings' clock gate is enabled by a write
+  or by reset, so the patch's data select (0xFF in reset, else the write data
+  at 0x00A, else the old value) behaves as the RTL's synchronous reset and
+  write. The select has no write term, and needs none on that clock.
+* The read-back. The base reads 0 at 0x00A and the read register loads only
+  with ``access_valid``, so the OR gives the RTL's value, on writes to 0x00A
+  too.
+* The halved clamp. The ceiling wins over the floor as in ``raise()``, and
+  both bounds are 8-bit signed. The random check drives the held registers
+  with any contents, THR_MIN above THR_MAX included.
+* Tap polarity. QN taps are inverted and data pins are taken as they are. The
+  map's check found no wrong endpoint on 5 sets of 16,384 random words.
+* The candidate-term rule. The base has one such term (slot 7), and the check
+  passes with it. A term that also carries another candidate's negation (a
+  priority product) would need that candidate's mask too. The check would
+  show it.
+* Random words against a proof. The check compares next-state functions only,
+  and not clocks, the order of resets or scan. A 13-bit address decode is hit
+  about ten times. The proof is sign-off's ``equiv`` on the ECO slice.
+* Unused spares. Sign-off ``structure`` passes on the base with 44 groups (16
+  listed unread inputs). ``equiv``, ``rtl`` and ``gatesim`` passed with the 40
+  groups of the previous trial.
+* Channel mouths and macro clearance. The spares keep 1.2 um from the macros,
+  more than the 1.08 um halo, and no spare of the 1,584 lies in a placement
+  blockage.
+* Shift-mode hold and chains. Base hold at SS is +26.4 ps, and the worst paths
+  are links inside a group (``spare_g7_sdf_1`` to ``spare_g7_sdf_2``). Those two
+  flops sit on different leaves, 46 ps apart, unlike what the script's comment
+  expects. The slice keeps its 16 chains.
+
+None of the findings has been fixed yet. P1, P2, P3, P4 and P5 block the ECO.
