@@ -447,8 +447,9 @@ says whether each row was shown by a run or found by reasoning alone.
        ``spare_place`` tries every segment at the centre's height before the
        next height, and it clamps each 7 um window into its segment, so a
        group puts a few cells in each segment along the row. In the base, 12
-       of the 14 event-input groups have centres at x = 2 to 21 um and their
-       cells near x = 73 um. Group g14 (state) lies 86 um off, and the
+       of the 14 event-input groups have centres at x = 2 to 11 um and their
+       cells near x = 73 um, and g12 lies 80 um off. Group g14 (state) lies
+       86 um off, and the
        register-port and bridge groups 18 to 27 um off. Group g3 spans
        x = 2.3 to 126.3 um with its ties at the east end. Its tie nets then
        cross the slice, and the base's final limits report has 205 spare
@@ -550,7 +551,7 @@ says whether each row was shown by a run or found by reasoning alone.
    * - P7
      - A new register's flop is chosen next to one base register. The base put
        ``a1_sack_slot`` at its readers in A2, so bits 13 and 15 of
-       ``a1_ecn_slot`` go to bridge group g40, about 90 um from the rotator
+       ``a1_ecn_slot`` go to bridge group g40, more than 100 um from the rotator
        that drives them (-222 ps). ``a3_ecn_slot`` is placed next to
        ``a3_deep`` in the state unit, while its readers are the candidates in
        the discriminator.
