@@ -94,6 +94,12 @@ step_fails early_bad_input signoff run signoff/ldr_slice.toml --early build/case
   --out build/signoff/ci_slice_early_bad
 step early_bad_input_taps grep -q '^FAIL  placement' "$LOGS/early_bad_input.log"
 
+# THE ECO'S HAND PATCH ON THE SPARE CELLS
+# Taps, mapping and the random-word check against the ECO's netlist; the bad input is the base's
+# own synthesized netlist, which lacks the change, and the check must fail on it.
+step eco_patch make THREADS=$THREADS eco-patch
+step_fails eco_patch_bad_input make eco-patch-bad
+
 step flow_top make THREADS=$THREADS eco-top image-top
 step early_top make EARLY_TOP_OUT=build/signoff/ci_top_early early-top
 

@@ -48,6 +48,21 @@ def change_gate(text, old, new, skip):
     return text[:match.start()] + match.group(1) + new + match.group(2) + text[match.end():]
 
 
+def rename_instances(text, path):
+    """Gives instances the names that a file lists (old and new name a line): the ECO's spare
+    flops take the names of the registers that they hold, by which the proof pairs registers."""
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith('#'):
+            continue
+        old, new = line.split()
+        pattern = r'^(\s*[A-Za-z_]\w*\s+)' + re.escape(old) + r'(\s*\()'
+        text, count = re.subn(pattern, lambda match: match.group(1) + '\\' + new + ' ' + match.group(2),
+                              text, count=1, flags=re.M)
+        if not count:
+            raise SystemExit(f'no instance {old} to rename')
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('netlist')
@@ -55,6 +70,7 @@ def main():
     parser.add_argument('--drop-output', nargs='*', default=[])
     parser.add_argument('--change-gate', nargs=2, metavar=('OLD', 'NEW'))
     parser.add_argument('--instance-index', type=int, default=0)
+    parser.add_argument('--rename', help='a file of instance names, old and new a line')
     parser.add_argument('-o', '--output', required=True)
     args = parser.parse_args()
 
@@ -65,6 +81,8 @@ def main():
     text = drop_unconnected(path.read_text())
     if args.drop_output:
         text = drop_outputs(text, args.top, args.drop_output)
+    if args.rename:
+        text = rename_instances(text, args.rename)
     if args.change_gate:
         text = change_gate(text, *args.change_gate, args.instance_index)
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)

@@ -13,16 +13,14 @@ gds = "$build/eco/slice/final.gds"
 [frozen]
 start = "$build/slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_reg_port.ecn_limit*", "u_discriminator.half_floor*", "u_discriminator.half_ceiling*", "u_events.a1_ecn_slot*", "u_state.a2_ecn_slot*", "u_state.a3_ecn_slot*"]
-reason = "the ECO's new flops (ECN_LIMIT, the bounds of the halved step and the ECN slot mask of A1 to A3) join existing clock-tree leaves"
+# The ECO's flops are spares that the base's clock tree already reaches, so nothing is excepted.
 
-# Disturbance of the ECO
-# The patch needs an ECN-echo bitmap in slot order, which the base revision does not carry: a
-# rotator, three 16-bit slot registers and the masks, about 450 cells with 72 new flops.
+# Disturbance of the ECO, as the requirements state it: at most 200 instances added or resized
+# and 400 moved per slice. The patch maps onto the base's spare cells, which count as neither.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_resized"
-max = 1000
+max = 200
 
 [[goal]]
 figure = "eco_cells_resized"

@@ -127,9 +127,12 @@ if {[dict exists $edits spares]} {
             set iterm [$inst findITerm $pin]
             set old [$iterm getNet]
             if {$old ne "NULL"} {
+                # A tie net that keeps other spares stays untouchable, so that repair leaves it.
+                set held [$old isDoNotTouch]
                 $old setDoNotTouch 0
                 lappend touched [$old getName]
                 $iterm disconnect
+                $old setDoNotTouch $held
             }
             set new [$block findNet $net]
             if {$new eq "NULL"} {

@@ -99,7 +99,8 @@ SETTINGS_map = $(SLICE_LIBS_SS)
 $(ECO_HAND)/map.hash: $(SLICE)/final.v $(SLICE)/final.def $(SLICE)/spares.txt $(ECO_SLICE)/synth.v \
 	$(ECO_HAND)/patch.v $(ECO_HAND)/ports.json $(ECO_HAND)/tap_times.txt $(HAND_PATCH_INPUTS) FORCE
 
-$(ECO_SLICE)/edits.json $(ECO_SLICE)/edits.tcl $(ECO_HAND)/report.txt &: $(ECO_HAND)/map.hash
+$(ECO_SLICE)/edits.json $(ECO_SLICE)/edits.tcl $(ECO_SLICE)/registers.txt $(ECO_HAND)/report.txt &: \
+	$(ECO_HAND)/map.hash
 	$(call run_stage,$(ECO_HAND),map,python3 flow/eco/hand_patch.py map --base $(SLICE)/final.v \
 		--def $(SLICE)/final.def --new $(ECO_SLICE)/synth.v --patch $(ECO_HAND)/patch.v \
 		--ports $(ECO_HAND)/ports.json --times $(ECO_HAND)/tap_times.txt --spares $(SLICE)/spares.txt \
@@ -107,6 +108,15 @@ $(ECO_SLICE)/edits.json $(ECO_SLICE)/edits.tcl $(ECO_HAND)/report.txt &: $(ECO_H
 		--output $(ECO_SLICE)/edits.json --liberty $(SLICE_LIBS_SS))
 
 eco-patch: $(ECO_SLICE)/edits.json
+
+# The map's check against the base's own synthesized netlist, which lacks the change: it must fail.
+.PHONY: eco-patch-bad
+eco-patch-bad: $(ECO_HAND)/patch.v $(ECO_HAND)/ports.json $(ECO_HAND)/tap_times.txt $(SLICE)/synth.v
+	@mkdir -p $(ECO_HAND)/bad
+	python3 flow/eco/hand_patch.py map --base $(SLICE)/final.v --def $(SLICE)/final.def --new $(SLICE)/synth.v \
+		--patch $(ECO_HAND)/patch.v --ports $(ECO_HAND)/ports.json --times $(ECO_HAND)/tap_times.txt \
+		--spares $(SLICE)/spares.txt --report $(ECO_HAND)/bad/report.txt --output $(ECO_HAND)/bad/edits.json \
+		--liberty $(SLICE_LIBS_SS)
 
 # LAYOUT
 # The patch is placed and routed on the base revision's routed database, and the GDS is merged
@@ -212,7 +222,8 @@ $(EQUIV_ECO_SLICE)/synth/synth.v: $(ECO_RTL_LIST) $(ECO)/rtl.hash sdc/ldr_slice_
 
 equiv-eco-slice:
 	@mkdir -p $(CHECKS); $(call prepare_check,EQUIV_ECO_SLICE,$(EQUIV_ECO_SLICE)/synth/synth.v,synthesis with stages failed)
-	@$(call equiv,EQUIV_ECO_SLICE,ldr_slice,$(ECO_RTL_LIST),$(EQUIV_SLICE_LIBS),$(ECO_SLICE)/final.v,$(EQUIV_ECO_SLICE))
+	@$(call equiv,EQUIV_ECO_SLICE,ldr_slice,$(ECO_RTL_LIST),$(EQUIV_SLICE_LIBS),$(ECO_SLICE)/final.v,$(EQUIV_ECO_SLICE),\
+		--rename $(ECO_SLICE)/registers.txt)
 
 # The base revision's netlist against the patched RTL. The proof must not pass.
 EQUIV_ECO_BAD = $(CHECKS)/equiv_eco_slice_bad

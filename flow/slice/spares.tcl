@@ -13,36 +13,42 @@ set db [ord::get_db]
 # One group. Flops first, then gates, then the ties; counts per group.
 set spare_group {
     SDFHx1_ASAP7_75t_R   3 sdf
-    OAI22x1_ASAP7_75t_L  6 oai22
-    AND2x2_ASAP7_75t_L   5 and2
-    INVx2_ASAP7_75t_L    4 inv
-    AOI22x1_ASAP7_75t_L  2 aoi22
+    AND2x2_ASAP7_75t_L   6 and2
+    OAI22x1_ASAP7_75t_L  5 oai22
+    INVx2_ASAP7_75t_L    5 inv
     NOR2x1_ASAP7_75t_L   2 nor2
-    AOI21x1_ASAP7_75t_L  1 aoi21
-    OAI21x1_ASAP7_75t_L  1 oai21
-    NAND2x1_ASAP7_75t_L  1 nand2
-    XOR2x1_ASAP7_75t_L   1 xor2
+    AOI22x1_ASAP7_75t_L  2 aoi22
+    OAI21x1_ASAP7_75t_L  2 oai21
+    AOI21x1_ASAP7_75t_L  2 aoi21
+    BUFx2_ASAP7_75t_L    2 buf
     XNOR2x1_ASAP7_75t_L  1 xnor2
-    BUFx2_ASAP7_75t_L    1 buf
+    XOR2x1_ASAP7_75t_L   1 xor2
+    NAND2x1_ASAP7_75t_L  1 nand2
 }
 
-# Places: groups per unit, at the centres of equal parts of the unit's cells, and the rest over
-# all cells of the logic band. The flops of the register port's groups join the gated clock of its
-# settings, which is where a new setting lives; all others join the main clock at the unit's flops.
+# Places: groups at the centres of equal parts of the registers at which the change meets each
+# unit, as many as the hand count needs there (the discriminator split into its threshold and its
+# hole depths). The flops of the register port's groups join the gated clock of its settings,
+# which is where a new setting lives; all others join the main clock at the unit's flops.
 set spare_places {
-    events        u_events.*        14 u_events.a1_sack_slot*
-    state         u_state.*         10 u_state.a3_deep*
-    discriminator u_discriminator.* 12 u_discriminator.a4_thr*
-    filter        u_filter.*         1 u_filter.*
-    reg_port      u_reg_port.*       3 u_reg_port.thr_min*
-    bridge        u_bridge.*         2 u_bridge.rdata_hold_q*
-    band          *                  2 u_discriminator.a4_thr*
+    events        {u_events.a1_sack_slot* u_events.sack_q* u_events.ecn_q* u_events.base_psn_q*}
+                  14 u_events.a1_sack_slot*
+    state         {u_state.a3_deep* u_state.a2_sack_slot* u_state.a3_filter*}
+                  9 u_state.a3_deep*
+    threshold     {u_discriminator.a4_thr* u_discriminator.a4_over_whole* u_discriminator.held_*
+                   u_discriminator.raise_* u_discriminator.lower_*}
+                  9 u_discriminator.a4_thr*
+    holes         {u_discriminator.a4_hole_depth* u_discriminator.a4_reorder*}
+                  7 u_discriminator.a4_hole_depth*
+    filter        {u_filter.a4_ecn_frac*} 1 u_filter.a4_ecn_frac*
+    reg_port      {u_reg_port.thr_* u_reg_port.replay_timeout*} 4 u_reg_port.thr_min*
+    bridge        {u_bridge.rdata_hold_q*} 2 u_bridge.rdata_hold_q*
 }
 
 # Placed spares keep this far from a macro's edge, as the macros' own clearance for the first route.
 set spare_macro_clearance [ord::microns_to_dbu 1.2]
-# Gate inputs a tie: sign-off's slew limit (0.32 ns) held at 10 (0.78 ns at 60 in a trial).
-set spare_tie_pins 10
+# Gate inputs a tie: sign-off's slew limit (0.32 ns) holds at 14 (0.78 ns at 60 in a trial).
+set spare_tie_pins 14
 # A group's cells go into rows of at most this length, a few rows above and below its centre.
 set spare_row_length [ord::microns_to_dbu 7.0]
 
@@ -124,6 +130,8 @@ proc spare_place {insts centre} {
     foreach row $order {
         if {![llength $pending]} break
         lassign $row - y xmin xmax orient site
+        # The macro band's rows are cut into segments: only one beside the centre will do.
+        if {$xmax < $cx - $::spare_row_length || $xmin > $cx + $::spare_row_length} continue
         set left [expr {max($xmin, $cx - $::spare_row_length / 2)}]
         set left [expr {$xmin + (($left - $xmin + $site - 1) / $site) * $site}]
         set right [expr {min($xmax, $left + $::spare_row_length)}]
@@ -209,15 +217,19 @@ foreach inst [$block getInsts] {
         lappend movable $inst
     }
 }
-foreach {unit pattern count clock_flop} $spare_places {
+foreach {unit patterns count clock_flop} $spare_places {
     set points {}
-    foreach inst $movable {
-        if {[string match $pattern [$inst getName]]} {
-            lappend points [$inst getLocation]
+    foreach pattern $patterns {
+        set found 0
+        foreach inst $movable {
+            if {[string match $pattern [$inst getName]]} {
+                lappend points [$inst getLocation]
+                incr found
+            }
         }
-    }
-    if {![llength $points]} {
-        error "spares: no cell matches $pattern"
+        if {!$found} {
+            error "spares: no cell matches $pattern"
+        }
     }
     set clock_net [[[first_flop $clock_flop] findITerm CLK] getNet]
     foreach centre [spare_parts $points $count] {
@@ -283,6 +295,44 @@ foreach {unit pattern count clock_flop} $spare_places {
         incr group_index
     }
 }
+# CHAIN LENGTHS
+# The chains are walked again from their scan inputs, through the buffers that timing-driven
+# placement put on some links, and their new lengths are printed as the stitch printed them, so
+# that the shift check expects the spares.
+proc scan_input_behind {net} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach pin [$net getITerms] {
+                if {[[$pin getMTerm] getName] eq "SI"} {
+                    return $pin
+                }
+                set master [[[$pin getInst] getMaster] getName]
+                if {[$pin isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
+                    lappend next [[[$pin getInst] findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return ""
+}
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set pin [scan_input_behind [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set length 0
+    set clock ""
+    while {$pin ne ""} {
+        set flop [$pin getInst]
+        if {$clock eq ""} {
+            set clock [root_clock [$flop findITerm CLK]]
+        }
+        incr length
+        set pin [scan_input_behind [[$flop findITerm QN] getNet]]
+    }
+    puts "scan chain $chain: $clock, $length flops"
+}
+
 set spare_area_um2 [expr {$spare_area / double([$block getDbUnitsPerMicron]) ** 2}]
 puts $report [format "# %d groups, %d cells, %d flops, %.1f um2" $group_index $spare_cells $spare_flops $spare_area_um2]
 close $report
