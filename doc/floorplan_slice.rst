@@ -294,6 +294,88 @@ ring bank 3 into lane 15 has 10.5 ps. The threshold's next value
 (``u_discriminator.a4_thr``) has 24 ps, and it must keep 50 ps after routing for
 the ECO, so it is the path to watch.
 
+Spare cells
+-----------
+
+The ECN-aware change of the interface specification (section ECO revision) was
+pending when the base was laid out. The ECO may add or resize at most 200
+instances and move at most 400 in a slice, and its flops must join existing
+clock leaves and scan chains. Written at nets of the base, the change needs 72
+flops and about 480 gates, so the base carries spare cells that the ECO
+reconnects. A stage of the placement script (``flow/slice/spares.tcl``) inserts
+them after global placement and before repair. They are not in the RTL.
+
+We size one generic group from the hand count of the change. The hand count is
+the patch as synthesis maps it onto the group's functions (run 21): 484 gates and
+72 flops. The kit has no 2:1 multiplexer, so an OAI22 or AOI22 with both
+polarities of the select stands in. The group has middle drives, which the
+patch's long nets need.
+
+=============  =======  ==========  ==========  ===========
+cell           a group  in 46       the patch   margin
+                        groups      uses
+=============  =======  ==========  ==========  ===========
+SDFHx1 (RVT)   3        138         72          1.9
+AND2x2         6        276         129         2.1
+OAI22x1        5        230         103         2.2
+INVx2          5        230         93          2.5
+NOR2x1         2        92          31          3.0
+AOI22x1        2        92          33          2.8
+OAI21x1        2        92          31          3.0
+AOI21x1        2        92          12          7.7
+BUFx2          2        92          22          4.2
+XNOR2x1        1        46          10          4.6
+XOR2x1         1        46          10          4.6
+NAND2x1        1        46          10          4.6
+TIELOx1        6        276         none        
+=============  =======  ==========  ==========  ===========
+
+Gates are LVT and flops RVT, as the base's flops are. A margin of about two on
+each type leaves the mapping a choice of place, and the types that the patch uses
+most are the ones in short supply beside the units. Gate inputs and flop data are
+tied low and gate outputs stay open. A tie takes at most 14 gate inputs, since
+sign-off limits slew to 0.32 ns and a tie with 60 inputs gave 0.78 ns in a trial.
+Gates, ties and tie nets are marked untouchable, so that repair leaves them. The
+flops are left free, because an untouchable flop stops the tree builder.
+
+The groups stand at the centres of equal parts of the registers at which the
+change meets each unit, as many as the hand count needs there. The first layout
+with groups spread over whole units left the halved raise's gates in nine groups
+and missed setup by 17 ps, so the discriminator is split into its threshold and
+its hole depths.
+
+=============  ======  ===============================================
+unit           groups  registers that place them
+=============  ======  ===============================================
+events         14      ``a1_sack_slot``, ``sack_q``, ``ecn_q``, ``base_psn_q``
+state          9       ``a3_deep``, ``a2_sack_slot``, ``a3_filter``
+threshold      9       ``a4_thr``, ``a4_over_whole``, ``held_*``, ``raise_*``, ``lower_*``
+holes          7       ``a4_hole_depth``, ``a4_reorder``
+register port  4       ``thr_*``, ``replay_timeout``
+bridge         2       ``rdata_hold_q``
+filter         1       ``a4_ecn_frac``
+=============  ======  ===============================================
+
+Each group fills rows of at most 7 um around its centre, nearest rows first, on
+free sites. Fixed cells, the macros grown by 1.2 um, the soft blockages in front
+of the channel mouths and the channel straps' obstructions are kept clear, so the
+first route keeps its mouths and clearances. In the macro band a row height is
+cut into segments, and only a segment beside the centre is taken. Detailed
+placement then moves a cell by the few sites that the supply's via stacks need,
+and the stage fixes the spares there.
+
+The flops of a group hang on the clock net of a named register of their unit
+before the tree is built, so they become leaves of the tree. The register port's
+groups take the gated clock of the settings, which is where ECN_LIMIT lives. The
+flops of a group follow one another on a scan chain, in front of the chain flop
+nearest the first of them. A chain thus gains one long link, and the group's own
+links run between flops of one leaf. The stage prints the chain lengths again
+after the splice, and the shift check reads them. The slice keeps 16 chains.
+
+The 46 groups take 1,748 cells and 203 um2, which raises utilization from 62.0% to
+63.8% (run 21). That is still inside the band of 60.1 to 64.2% that the outline
+was derived with. Outline, pins, macros and the power grid do not change.
+
 Clock tree
 ----------
 

@@ -59,6 +59,55 @@ register                            bits   change
 ``u_bridge.rdata_hold_q``           8      ECN_LIMIT read back
 ==================================  =====  ==============================
 
+Hand patch on the spare cells
+-----------------------------
+
+The layout's ECO does not resynthesize the slice. ``spare_patch.sv`` writes the
+change at nets that the base layout already has, and the flow maps it onto the
+base's spare cells (see the floorplan notes, section Spare cells). The taps are
+found in the base layout's netlist by query (``flow/eco/hand_patch.py taps``):
+
+* registers by name, at their QN pins (``sack_q``, ``ecn_q``, ``base_psn_q``,
+  ``a3_hit``, the thr and ecn_frac fields of ``a3_filter``, ``a4_thr``,
+  ``held_*``, ``a4_ecn_frac``, the bridge's ``addr_q`` and ``wdata_q``, and
+  ``thr_min``, ``thr_max`` and ``thr_step``);
+* the data of the registers that the patch drives, at their D pins
+  (``a3_deep``, ``a4_hole_depth``, ``a4_thr``, ``a4_over_whole`` and the
+  bridge's ``rdata_hold_q``);
+* other nets by their value on random words, against a probe synthesis of the
+  base sources (``flow/eco/taps.patch``): the 16 reordering candidates, the two
+  raise decisions, the core reset and ``access_valid``.
+
+The masks of the reordering candidates sit in front of the base's own priority
+pick, depth sum and select. Each candidate net is taken at the start of its
+buffers and inverters, and all its loads move to the masked net. Synthesis can
+also read a product term of a candidate in the pick beside the candidate
+itself. In the base that is one term of slot 7, so the taps step masks the first
+net of the pick's cone that implies a candidate and lies outside the candidate
+nets' fan-out, and it stops if a slot has more than one.
+
+Two results have no net in the base. The port's read data never appears as a
+net, since synthesis merged it into the bridge's hold multiplexer, so the patch
+ORs ECN_LIMIT into the data of ``rdata_hold_q`` when ``access_valid`` and the
+address select it. The base reads 0 at 0x00A, so the OR is exact. The full
+step's rising result is merged into the threshold's AND-OR, so the halved raise
+stands beside the whole base result (``thr_full``, ``over_full``) and selects
+last, as the RTL patch does.
+
+Synthesis maps the patch onto the spare group's functions only
+(``tools/patch_synth.tcl``), for speed, against the base's arrival and required
+times at the taps (``flow/eco/tap_timing.tcl``). Each tap is driven as by a
+small inverter, and no net takes more than eight loads. The map step
+(``hand_patch.py map``) then gives each new register a spare flop of its clock
+beside a named base register, and each gate a free spare of its master: first
+the last gates, which go to the register or net that they drive, then the rest
+in order of estimated slack, at the weighted mean of their neighbours. It checks
+the patched netlist against the ECO's synthesized netlist on random words,
+endpoint by endpoint, before it writes the edit list, and CI shows that check
+failing against the base's own netlist. ``flow/eco/apply.tcl`` reconnects the
+spares on the routed base, and the base's repair then works on the patch's nets
+and their drivers only.
+
 Bench
 -----
 
