@@ -617,4 +617,36 @@ The following were checked and found to hold:
   flops sit on different leaves, 46 ps apart, unlike what the script's comment
   expects. The slice keeps its 16 chains.
 
-None of the findings has been fixed yet. P1, P2, P3, P4 and P5 block the ECO.
+The review was made before the fixes below. What became of each row (runs 21
+and 22):
+
+* P1 fixed. A group takes only a row segment within one row length of its
+  centre, and the groups then lie at their centres. The base's ``electrical``
+  check passes (ties at 14 inputs a net). The check of ``spares.txt`` against
+  the placed DEF was not added.
+* P2 not taken as a stop. The map's estimate (35 ps a gate, 1.5 ps a micron)
+  said -198 ps for the kept layout, which ended at 0.0 ps in the flow and
+  +9.8 ps at sign-off, so it is a poor gate. The map reports it, and the ECO's
+  setup at sign-off is the judge.
+* P3 not taken. The RTL patch stays as the interface specification's section
+  ECO revision states it, and the halved ``over`` word of that patch is a shift
+  of the halved threshold, not of ``a4_over_whole``, so the base's raise with a
+  halved step would differ from it on register contents that the proof allows.
+  The halved raise instead gets nine groups of its own at the threshold
+  registers, and it meets setup there.
+* P4 not taken, for the same reason. The last gates of the masks go to the
+  registers that they feed and choose their spares first. ``a3_deep`` and
+  ``a4_reorder`` meet setup at sign-off in run 21.
+* P5 fixed. ``spares.tcl`` walks the chains again after the splice and prints
+  their lengths, and ``make scan-shift`` passes on the base with spares.
+* P6 partly addressed. The register port and the bridge have groups of their
+  own, and the bridge's OR is a last gate at ``rdata_hold_q``. The tap times
+  still mix the two clocks' frames at ``rdata_hold_q``.
+* P7 stands as a weakness. Flops are still chosen beside one base register
+  (57.0 um at most from it in run 21). Setup is met.
+* P8 fixed in the mix and counts. The group now holds 6 AND2, 5 OAI22, 5 INV
+  and 2 BUF, and its 46 copies stand by demand (events 14, state 9, threshold
+  9, hole depths 7, register port 4, bridge 2, filter 1). Gates lie a median of
+  7.0 um from their aim and 49.2 um at most.
+* P9 stands as a note. Sign-off's ``equiv`` compares each register's clock,
+  and it passed on the ECO slice of run 21.

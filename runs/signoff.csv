@@ -1,36 +1,36 @@
 name,figure,value
 ldr_slice,bench_events_per_kcycle,1000
 ldr_slice,bench_request_latency,11
-ldr_slice,cell_area_um2,4117.28
+ldr_slice,cell_area_um2,4357.58
 ldr_slice,core_area_um2,12706.3
 ldr_slice,die_area_um2,13416.4
 ldr_slice,excepted_endpoints,1452
 ldr_slice,exceptions,17
-ldr_slice,hold_slack_ns,0.015981
+ldr_slice,hold_slack_ns,0.010413
 ldr_slice,max_delays_ns,15.952
 ldr_slice,period_ns,0.952
-ldr_slice,power_mw,128.594
-ldr_slice,setup_slack_ns,0.024778
+ldr_slice,power_mw,128.926
+ldr_slice,setup_slack_ns,0.020527
 ldr_slice,synth_cells,26108
-ldr_slice,timed_endpoints,15543
-ldr_slice,wire_length_um,243959
+ldr_slice,timed_endpoints,15819
+ldr_slice,wire_length_um,251814
 ldr_slice_eco,bench_events_per_kcycle,1000
 ldr_slice_eco,bench_request_latency,11
-ldr_slice_eco,cell_area_um2,4223.46
+ldr_slice_eco,cell_area_um2,4363.46
 ldr_slice_eco,core_area_um2,12706.3
 ldr_slice_eco,die_area_um2,13416.4
-ldr_slice_eco,eco_cells_changed,1258
-ldr_slice_eco,eco_cells_resized,110
+ldr_slice_eco,eco_cells_changed,101
+ldr_slice_eco,eco_cells_resized,32
 ldr_slice_eco,excepted_endpoints,1500
 ldr_slice_eco,exceptions,17
-ldr_slice_eco,hold_slack_ns,0.011688
+ldr_slice_eco,hold_slack_ns,0.011905
 ldr_slice_eco,max_delays_ns,15.952
 ldr_slice_eco,period_ns,0.952
-ldr_slice_eco,power_mw,128.906
-ldr_slice_eco,setup_slack_ns,0.016992
+ldr_slice_eco,power_mw,129.032
+ldr_slice_eco,setup_slack_ns,0.009795
 ldr_slice_eco,synth_cells,24076
-ldr_slice_eco,timed_endpoints,15831
-ldr_slice_eco,wire_length_um,264278
+ldr_slice_eco,timed_endpoints,15963
+ldr_slice_eco,wire_length_um,265226
 ldr_top,bench_events_per_kcycle,1000
 ldr_top,bench_request_latency,11
 ldr_top,cell_area_um2,1925.52
