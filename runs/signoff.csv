@@ -33,19 +33,19 @@ ldr_slice_eco,timed_endpoints,15963
 ldr_slice_eco,wire_length_um,265226
 ldr_top,bench_events_per_kcycle,1000
 ldr_top,bench_request_latency,11
-ldr_top,cell_area_um2,1925.52
+ldr_top,cell_area_um2,1860.83
 ldr_top,core_area_um2,91458.7
 ldr_top,die_area_um2,92787.8
 ldr_top,excepted_endpoints,1660
 ldr_top,exceptions,17
-ldr_top,hold_slack_ns,0.010673
+ldr_top,hold_slack_ns,0.007092
 ldr_top,max_delays_ns,15.952
 ldr_top,period_ns,0.952
-ldr_top,power_mw,540.408
-ldr_top,setup_slack_ns,0.077021
-ldr_top,synth_cells,5771
+ldr_top,power_mw,541.66
+ldr_top,setup_slack_ns,0.025925
+ldr_top,synth_cells,5768
 ldr_top,timed_endpoints,12938
-ldr_top,wire_length_um,200971
+ldr_top,wire_length_um,199701
 ldr_top_eco,bench_events_per_kcycle,1000
 ldr_top_eco,bench_request_latency,11
 ldr_top_eco,cell_area_um2,1925.52

@@ -128,13 +128,16 @@ puts "last: $swapped drivers of slew pins take the fastest threshold"
 # Each register that launches a late path takes the SLVT scan flop of its own footprint, which
 # changes no wire, as long as hold keeps what it had. The worst path of run 19 starts at
 # u_state.a3_hit, whose clock-to-output is 100 ps of it.
+# The ECO's setup margin feeds the top's minimum period at the slice's clock pin, which release
+# 1.2 met by 0.05 ps, so this and the next step aim at last_margin rather than at 0.
+set last_margin 10.0
 set hold_floor [expr {min([worst_slack -min -scene SS], [worst_slack -min -scene FF], 5.0)}]
 set flops 0
 set tried {}
-for {set pass 0} {$pass < 40 && [worst_slack -max -scene SS] < 0} {incr pass} {
+for {set pass 0} {$pass < 40 && [worst_slack -max -scene SS] < $last_margin} {incr pass} {
     set inst NULL
     foreach path_end [find_timing_paths -path_delay max -scene SS -group_path_count 50 -endpoint_path_count 1 \
-            -slack_max 0 -sort_by_slack] {
+            -slack_max $last_margin -sort_by_slack] {
         foreach pin [[$path_end path] pins] {
             set name [get_full_name $pin]
             if {![string match */CLK $name]} continue
@@ -161,6 +164,47 @@ for {set pass 0} {$pass < 40 && [worst_slack -max -scene SS] < 0} {incr pass} {
     puts "last: [$inst getName] $master to $fast, setup WNS [format %.1f [worst_slack -max -scene SS]] ps"
 }
 puts "last: $flops launching registers take the fastest threshold"
+
+# GATES ON LATE PATHS
+# The gates of the paths within last_margin of failing take the SLVT twin of their own footprint,
+# one at a time, each kept only if its path gains and hold keeps its floor. At most last_swaps of
+# them, so that the ECO stays well inside its 200 changed cells.
+set last_swaps 50
+set gates 0
+for {set pass 0} {$pass < 3 * $last_swaps && $gates < $last_swaps && [worst_slack -max -scene SS] < $last_margin} \
+        {incr pass} {
+    set inst NULL
+    foreach path_end [find_timing_paths -path_delay max -scene SS -group_path_count 50 -endpoint_path_count 1 \
+            -slack_max $last_margin -sort_by_slack] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} continue
+            set candidate [[iterm_of $block [get_full_name $pin]] getInst]
+            set name [$candidate getName]
+            if {[[$candidate getMaster] isSequential] || [dict exists $tried $name] ||
+                    [string match clkbuf_* $name] || ![string match *_ASAP7_75t_\[RL\] [[$candidate getMaster] getName]]} continue
+            set inst $candidate
+            break
+        }
+        if {$inst ne "NULL"} break
+    }
+    if {$inst eq "NULL"} break
+    dict set tried [$inst getName] 1
+    set master [[$inst getMaster] getName]
+    set fast [regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL}]
+    if {[[ord::get_db] findMaster $fast] eq "NULL"} continue
+    set end_pin [lindex [[$path_end path] pins] end]
+    set setup [worst_slack -max -scene SS]
+    set end_slack [get_property $end_pin slack_max]
+    $inst swapMaster [[ord::get_db] findMaster $fast]
+    if {min([worst_slack -min -scene SS], [worst_slack -min -scene FF]) < $hold_floor ||
+            [worst_slack -max -scene SS] < $setup || [get_property $end_pin slack_max] <= $end_slack + 0.1} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        continue
+    }
+    incr gates
+    puts "last: [$inst getName] $master to $fast, setup WNS [format %.1f [worst_slack -max -scene SS]] ps"
+}
+puts "last: $gates gates of late paths take the fastest threshold"
 
 set stage last
 source flow/slice/save.tcl
