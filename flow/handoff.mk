@@ -14,9 +14,12 @@ else ifeq ($(REVISION),eco)
 HANDOFF_SLICE_SOURCE ?= $(BUILD)/eco/slice
 HANDOFF_TOP_SOURCE ?= $(BUILD)/eco/ldr_top
 # Every ECO script goes with it (a list by name had missed the repair, keep-out and last stages),
-# and the constraints that the ECO's synthesis reads.
-HANDOFF_SLICE_ECO ?= eco/rtl.patch eco/bench.patch eco/bench_runs.txt eco/README.rst sdc/ldr_slice_eco_synth.sdc \
-	$(filter-out flow/eco/top.mk,$(sort $(wildcard flow/eco/*.py flow/eco/*.tcl flow/eco/*.mk))) flow/slice/eco.tcl
+# the constraints that the ECO's synthesis reads, the hand patch with its probe of the base, and
+# the edit list, the spare flops' register names and the map report that it made.
+HANDOFF_SLICE_ECO ?= eco/rtl.patch eco/bench.patch eco/bench_runs.txt eco/README.rst eco/spare_patch.sv \
+	sdc/ldr_slice_eco_synth.sdc flow/eco/taps.patch \
+	$(filter-out flow/eco/top.mk,$(sort $(wildcard flow/eco/*.py flow/eco/*.tcl flow/eco/*.mk))) flow/slice/eco.tcl \
+	$(BUILD)/eco/slice/edits.tcl $(BUILD)/eco/slice/registers.txt $(BUILD)/eco/hand/report.txt
 HANDOFF_TOP_ECO ?= flow/eco/top.mk
 else
 $(error REVISION is base or eco, not $(REVISION))
