@@ -19,15 +19,15 @@ ldr_slice_eco,bench_request_latency,11
 ldr_slice_eco,cell_area_um2,4363.46
 ldr_slice_eco,core_area_um2,12706.3
 ldr_slice_eco,die_area_um2,13416.4
-ldr_slice_eco,eco_cells_changed,101
-ldr_slice_eco,eco_cells_resized,32
+ldr_slice_eco,eco_cells_changed,113
+ldr_slice_eco,eco_cells_resized,44
 ldr_slice_eco,excepted_endpoints,1500
 ldr_slice_eco,exceptions,17
 ldr_slice_eco,hold_slack_ns,0.011905
 ldr_slice_eco,max_delays_ns,15.952
 ldr_slice_eco,period_ns,0.952
-ldr_slice_eco,power_mw,129.032
-ldr_slice_eco,setup_slack_ns,0.009795
+ldr_slice_eco,power_mw,129.036
+ldr_slice_eco,setup_slack_ns,0.019976
 ldr_slice_eco,synth_cells,24076
 ldr_slice_eco,timed_endpoints,15963
 ldr_slice_eco,wire_length_um,265226
@@ -48,16 +48,16 @@ ldr_top,timed_endpoints,12938
 ldr_top,wire_length_um,199701
 ldr_top_eco,bench_events_per_kcycle,1000
 ldr_top_eco,bench_request_latency,11
-ldr_top_eco,cell_area_um2,1925.52
+ldr_top_eco,cell_area_um2,1860.83
 ldr_top_eco,core_area_um2,91458.7
 ldr_top_eco,die_area_um2,92787.8
 ldr_top_eco,excepted_endpoints,1660
 ldr_top_eco,exceptions,17
-ldr_top_eco,hold_slack_ns,0.005244
+ldr_top_eco,hold_slack_ns,0.007092
 ldr_top_eco,max_delays_ns,15.952
 ldr_top_eco,period_ns,0.952
 ldr_top_eco,power_mw,541.654
-ldr_top_eco,setup_slack_ns,0.077021
+ldr_top_eco,setup_slack_ns,0.025925
 ldr_top_eco,synth_cells,5771
 ldr_top_eco,timed_endpoints,12938
-ldr_top_eco,wire_length_um,200971
+ldr_top_eco,wire_length_um,199701
