@@ -79,6 +79,8 @@ proved it. Four attempts led to the layout that is kept.
 4    46 groups by demand (threshold and hole    0.0 ps        69 + 32    0
      depths apart), last gates mapped first at
      their registers
+4m   attempt 4, last fixes aimed at 10 ps of    +11.9 ps      69 + 44    0
+     margin
 ===  =========================================  ============  =========  =========
 
 Attempts 1 and 2 were judged on global routes and stopped. In attempt 1 the
@@ -86,11 +88,14 @@ rotator's selects sat 60 to 120 um from their loads, and ``base_psn_q[1]``
 drove 62 fF with 992 ps of slew. The bridge's read OR, mapped late and 40 um
 off, took 110 ps of a path that the base met with 210 ps to spare. Attempt 3
 routed with the halved raise spread over nine groups, three of them outside the
-discriminator. Attempt 4 is kept. A fifth trial kept each patch gate that reads
+discriminator. Attempt 4 met setup, by 0.0 ps in the flow and +9.8 ps at
+sign-off, with 101 cells changed. Its last fixes then aimed at 10 ps of margin
+rather than 0 (attempt 4m, kept): 11 more launching flops and one gate took
+SLVT twins. A fifth trial kept each patch gate that reads
 a base net with less than 150 ps of slack beside that net's driver: 85 cells
 changed, but setup ended at -0.2 ps, so it was not taken.
 
-Attempt 4, spares used and their distance from the place that the mapping
+Attempt 4 (and 4m, whose patch is the same), spares used and their distance from the place that the mapping
 aimed at:
 
 =========  ====  =========  ====  =========  ====
@@ -112,34 +117,43 @@ figure                              base          ECO
 ==================================  ============  ============
 spares used                         none          556 (484 gates, 72 flops)
 cells added (repair)                              69 (44 slew, 25 setup buffers)
-cells resized                                     32 (27 launching flops to SLVT)
+cells resized                                     44 (38 launching flops, 1 gate to SLVT)
 cells moved                                       0
-eco_cells_changed (at most 200)                   101
+eco_cells_changed (at most 200)                   113
 nets rerouted (sign-off)                          1,931
 router markers, first call                        661
 router markers after clean-up                     0
-setup WNS, SS, flow                 +16.9 ps      0.0 ps
-setup WNS, SS, sign-off             +20.5 ps      +9.8 ps
-hold WNS, SS / FF, flow             +38.0 / 10.6  +32.3 / 9.5 ps
+setup WNS, SS, flow                 +16.9 ps      +11.9 ps
+setup WNS, SS, sign-off             +20.5 ps      +20.0 ps
+hold WNS, SS / FF, flow             +38.0 / 10.6  +31.9 / 9.5 ps
 hold WNS, FF, sign-off              +10.4 ps      +11.9 ps
-threshold slack, flow               +100.2 ps     +6.9 ps
+threshold slack, flow               +100.2 ps     +17.1 ps
 utilization                         63.8%         63.9%
 ==================================  ============  ============
 
-The ECO slice's sign-off passed every check but ``goals`` and ``record``::
+Attempt 4's sign-off passed every check but ``goals`` and ``record``::
 
     FAIL  goals        5 of 6 items passed
         fail pending/eco_cells_changed: nothing fails under the pending row
               ldr_slice_eco:goals:eco_cells_changed: remove the row
     SIGNOFF FAIL ldr_slice_eco (not signed off): 28 passed; failed: goals, record
 
-``eco_cells_changed`` is 101 against 200, so the pending rows of release 1.2
-are removed and the figures go into ``runs/signoff.csv``. ``frozen`` passes on
-ports, pins, pin order, outline and clock tree with no ``except``: the ECO's
-flops are spares that the tree already reaches. Every own check of the ECO
-passes, the equivalence proof among them once its copy of the netlist names
-each used spare flop after the register that it holds
-(``EQUIVALENT (exit 0), 2,046 points compared``).
+``eco_cells_changed`` was 101 against 200, so the pending rows of release 1.2
+are removed. Attempt 4m then passed every check but ``record``, whose figures
+this run writes into ``runs/signoff.csv``::
+
+    SIGNOFF FAIL ldr_slice_eco (not signed off): 29 passed; failed: record
+        fail eco_cells_changed: 113, recorded as 101 (within 2.02)
+        fail eco_cells_resized: 44, recorded as 32 (within 0.64)
+
+``frozen`` passes on ports, pins, pin order, outline and clock tree with no
+``except``: the ECO's flops are spares that the tree already reaches. Mutants
+catch 26 of 30 and 19 of 20. Every own check of the ECO passes, the equivalence
+proof among them once its copy of the netlist names each used spare flop after
+the register that it holds (``EQUIVALENT (exit 0), 2,046 points compared``).
+The ECO top's timing equals its base top's (+25.9 ps setup, +7.1 ps hold at
+FF); its power and drop checks in this run found no slice report, since the
+slice's run was still going, and release 1.3 runs them in order.
 
 What limits the margin
 ----------------------
@@ -148,7 +162,8 @@ The late paths are the base's own: the threshold's full result and the stored
 reordering depth, each behind one or two spare gates. Before the last fixes the
 routed ECO missed by 59.2 ps on ``a4_over_whole[2]``, where ``a3_filter``'s
 thr field fed both the base's cone and the patch's value select and its QN
-net had grown to 9.3 fF. The last fixes bypass five buffers and give 27
-launching flops their SLVT twins, which ends at 0.0 ps in the flow and +9.8 ps
-at sign-off. The threshold path keeps 6.9 ps in the flow, against the 100.2 ps
-that the base had on the paths that the patch touches. That margin is not kept.
+net had grown to 9.3 fF. The last fixes bypass five buffers and give 38
+launching flops and one gate their SLVT twins, which ends at +11.9 ps in the
+flow and +20.0 ps at sign-off. The threshold path keeps 17.1 ps in the flow,
+against the 100.2 ps that the base had on the paths that the patch touches.
+That margin is not kept.

@@ -37,7 +37,7 @@ run                           stage reached  WNS (ps)   TNS      hold (ps)    ov
 20 release, ECO slice         sign-off fail  +17.0      0        +11.7        none            0      4,224
 20 release, ECO top           sign-off fail  +77.0      0        +5.2         none            0      1,926 top cells
 21 base slice with spares     sign-off part  +20.5      0        +10.4        none            0      4,358
-21 ECO slice on spares        sign-off part  +9.8       0        +11.9        none            0      4,363
+21 ECO slice on spares        sign-off part  +20.0      0        +11.9        none            0      4,363
 ============================  =============  =========  =======  ===========  ==============  =====  ===============
 
 Timing is at SS with 5% derates and 30 ps setup uncertainty; hold is the
