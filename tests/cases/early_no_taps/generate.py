@@ -10,6 +10,7 @@ def strip_taps(lines):
     entry = []
     inside = False
     removed = 0
+    names = set()
     count_line = None
     for line in lines:
         if not inside:
@@ -27,6 +28,7 @@ def strip_taps(lines):
             words = " ".join(entry).split()
             if len(words) > 2 and words[2].startswith("TAPCELL"):
                 removed += 1
+                names.add(words[1])
             else:
                 kept.extend(entry)
             entry = []
@@ -34,6 +36,10 @@ def strip_taps(lines):
         raise ValueError("no complete COMPONENTS section")
     total = int(kept[count_line].split()[1])
     kept[count_line] = "COMPONENTS %d ;\n" % (total - removed)
+    # The taps' supply connections go with them.
+    pin = re.compile(r"\(\s*(\S+)\s+\S+\s*\)")
+    kept = [pin.sub(lambda match: "" if match.group(1) in names else match.group(0), line)
+            if "(" in line else line for line in kept]
     return kept, removed
 
 
