@@ -6,8 +6,9 @@ blocks inside it. It has two clocks, two asynchronous resets, one supply pair
 and 68 scan chains. These notes are for the chip team that places it. The
 ports and the register map are in the interface note.
 
-Figures come from the release runs of the base revision, runs 13 and 16,
-which signed off both levels with the same figures. Figures marked *estimate* rest on the slice's abstract and
+Timing, drop and power figures come from release 1.3 (run 22), which signed off
+both levels of both revisions. The clock insertion table and the flat-timing
+offsets below are those of release 1.0 (run 13), and were not taken again. Figures marked *estimate* rest on the slice's abstract and
 timing views, or on the register files and SRAMs, which have typical models
 only.
 
@@ -77,9 +78,9 @@ ports                                                    dir   clock    outside 
 ``scan_in``, ``scan_out`` of chains 15, 31, 47, 63, 67   both  reg_clk  2,000 ps  3,000 ps
 =======================================================  ====  =======  ========  ========
 
-Setup has +77.0 ps at SS in the top's run (an *estimate*, on the slice's views)
-and +16.8 ps in flat timing, which is the reference. Hold has +10.7 ps in the
-top's run and +11.2 ps at FF in flat timing.
+Setup has +25.9 ps at SS in the top's run (an *estimate*, on the slice's views)
+and +18.5 ps in flat timing, which is the reference. Hold has +7.1 ps in the
+top's run and +8.0 ps at FF in flat timing (release 1.3).
 
 The SDC of each mode is handed off as written. Both source the sign-off
 command's ``sdc.tcl`` for ``at_mean_arrival``, which the chip's timer needs as
@@ -181,16 +182,17 @@ Static drop is shared as follows, in percent of 0.7 V:
 level        from, to                              limit   VDD, VSS        run
 ===========  ====================================  ======  ==============  ============
 chip         package to the bumps                  chip's  not analysed
-ldr_top      bumps to its cells and slice pins     2.5     1.35, 1.57      13, estimate
-ldr_slice    M5 pins to its cells and macros       0.5     0.40, 0.42      13, estimate
+ldr_top      bumps to its cells and slice pins     2.5     1.36, 1.57      22, estimate
+ldr_slice    M5 pins to its cells and macros       0.5     0.40, 0.42      22, estimate
 ===========  ====================================  ======  ==============  ============
 
 The top's figure is taken from the bumps to every cell, the slices' cells
 included, so it already holds the slices' share. Both rails stay under 2.0%
 against the 3% that the chip allows a rail. Both drop figures are
-*estimates*, because 114.2 mW of each slice's 128.6 mW is drawn by the register
-files, whose power comes from a typical model. The block draws 540.4 mW in the
-bench's workload (an *estimate* for the same reason).
+*estimates*, because 114.2 mW of each slice's 128.6 mW (release 1.0; 128.9 mW
+in release 1.3) is drawn by the register files, whose power comes from a
+typical model. The block draws 541.7 mW in the bench's workload (an *estimate*
+for the same reason).
 
 Hand-off views
 --------------
@@ -235,20 +237,19 @@ reset 0xFF, which reads 0 in the base revision) take effect, leaves ECN-echoed
 slots out of the reordering sample, and halves the threshold's rising step on
 paths whose ECN fraction exceeds the limit. The interface note states the
 rules. The top's layout, pins, outline, macros, grid and clock tree are those of
-the base revision, and so are the slice's outline, pins, macros and grid. The
-slice's new flops hang on existing clock-tree leaves and join the existing 16
-chains, which grow by up to 18 flops (chain 12, to at most 215).
+the base revision, and so are the slice's outline, pins, macros, grid and clock
+tree. The slice's new registers are spare flops that the base revision already
+carries on its clock-tree leaves and in its 16 chains, so the chains keep their
+lengths (196 to 227 flops) between the revisions.
 
 The ECO revision's ``eco/`` folder holds the RTL and bench patches, the
-bench's run list, the constraints that the ECO's synthesis reads, and every
-script of the ECO's stages (derivation, placement of the patch, keep-outs,
-repair rounds, last fixes and clean-up).
+bench's run list, the constraints that the ECO's synthesis reads, the hand
+patch on the spare cells with the probe of the base sources that finds its
+taps, the edit list with the spare flops' register names and the map report,
+and every script of the ECO's stages (taps, mapping, reconnection, repair
+rounds, last fixes and clean-up).
 
-The ECO revision is not signed off. In release 1.2 (run 20) its slice passes
-every check of sign-off but the bound on changed cells (1,258 cells added or
-resized against 1,000), with setup +17.0 ps at SS and hold +11.7 ps at FF, and
-its top passes every check but the level check, which follows the slice's run.
-The slice's timing views are written from the flow's extraction, where setup
-holds by only 0.1 ps, so the top meets the minimum period at the slice's clock
-pin by 0.05 ps. Its views must not be used for timing closure at the chip until
-it is signed off.
+Both revisions are signed off at both levels in release 1.3 (run 22). The ECO
+slice adds or resizes 113 cells and moves none, with setup +20.0 ps at SS and
+hold +11.9 ps at FF, and the ECO top times as the base top does (+25.9 ps setup,
++7.1 ps hold at FF; flat timing +17.9 ps and +8.0 ps).

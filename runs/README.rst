@@ -38,6 +38,10 @@ run                           stage reached  WNS (ps)   TNS      hold (ps)    ov
 20 release, ECO top           sign-off fail  +77.0      0        +5.2         none            0      1,926 top cells
 21 base slice with spares     sign-off part  +20.5      0        +10.4        none            0      4,358
 21 ECO slice on spares        sign-off part  +20.0      0        +11.9        none            0      4,363
+22 release, base slice        sign-off PASS  +20.5      0        +10.4        none            0      4,358
+22 release, base top          sign-off PASS  +25.9      0        +7.1         none            0      1,861 top cells
+22 release, ECO slice         sign-off PASS  +20.0      0        +11.9        none            0      4,363
+22 release, ECO top           sign-off PASS  +25.9      0        +7.1         none            0      1,861 top cells
 ============================  =============  =========  =======  ===========  ==============  =====  ===============
 
 Timing is at SS with 5% derates and 30 ps setup uncertainty; hold is the

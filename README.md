@@ -11,52 +11,47 @@ stream. Kit: ASAP7, 1.05 GHz (952 ps).
 
 ![Top routed: 2 x 2 hardened slices, the queue and table column east](doc/images/ldr_top_routed.png)
 
-**Status: the base revision is signed off; the design as a whole is not.**
-Release 1.2 is the `make release` run of run 20, on a clean checkout of commit
-9eca1a4: both revisions of both levels built from RTL, the whole sign-off of
-each with its release bars, the own checks of both revisions, and the hand-off
-of both revisions from the same build (the ECO hand-off taken again on
-bd4fb3f, whose fuller list of ECO scripts changes no layout input). The base
-revision passes everything again with the figures of release 1.0 (`SIGNOFF
-PASS ldr_slice`, `SIGNOFF PASS ldr_top`, every own check). The ECN-aware ECO
-revision is not signed off: its slice fails only the disturbance bound (1,258
-cells changed against 1,000), with setup +17.0 ps and hold +11.7 ps; its top
-fails only the level check, which follows the slice's run; every own check of
-the ECO revision passes. The make flow rebuilt the layout of run 19 exactly,
-without a stop by hand. See `runs/20_release.rst` and `signoff/pending`. CI
-(`.ci/run`, empty HOME, PATH of the system folders only) passed on a clean
-clone of 588cb8e (35 steps, 20 minutes); the commits after it change only
-documents.
+**Status: both revisions are signed off at both levels.** Release 1.3 is the
+`make release` run of run 22, on a clean checkout of commit 118cd8e: both
+revisions of both levels built from RTL, the whole sign-off of each with its
+release bars, the own checks of both revisions, and the hand-off of both
+revisions from the same build, in 1 hour 12 minutes. `SIGNOFF PASS` for
+`ldr_slice`, `ldr_top`, `ldr_slice_eco` and `ldr_top_eco`, every own check
+passes, and `signoff/pending` is empty. The base slice carries spare cells
+(46 groups, 1,748 cells, utilization 63.8%), and the ECN-aware ECO is a hand
+patch on them that adds or resizes 113 cells of the 200 allowed and moves none.
+See `runs/21_spares.rst` and `runs/22_release.rst`. CI (`.ci/run`, empty HOME,
+PATH of the system folders only) passed on a clean clone of d1135ad (37 steps,
+27 minutes); the commits after it change only documents.
 
 ## Targets and results
 
-Figures of the base revision are from run 20 (`make release` on a clean
-checkout of 9eca1a4, four threads), which repeats those of runs 13 and 16
-exactly: `build/signoff/ldr_slice` and `build/signoff/ldr_top` and the own
-checks' logs; `runs/20_release.rst` keeps the report lines and
-`runs/signoff.csv` the recorded figures.
+Figures of the base revision are from run 22 (`make release` on a clean
+checkout of 118cd8e, four threads): `build/signoff/ldr_slice` and
+`build/signoff/ldr_top` and the own checks' logs; `runs/22_release.rst` keeps
+the report lines and `runs/signoff.csv` the recorded figures.
 
 | target | limit | slice | top |
 |---|---|---|---|
 | verdict, with release bars | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, `levels` among them |
-| setup, SS, every mode | >= 0 at 952 ps | +24.8 ps | +77.0 ps |
-| hold, SS and FF | >= 0 | +16.0 ps (FF), +34.6 ps (SS) | +10.7 ps (FF), +36.9 ps (SS) |
-| flat timing across the hierarchy | >= 0 | | setup +16.8 ps, hold +11.2 ps (FF), both modes |
-| threshold next-value slack | >= 50 ps after routing | +110.4 ps (sign-off), +95.7 ps (flow) | |
-| utilization | 62% (slice) | 62.0% (60.1 to 64.2% allowed) | 66.3% |
+| setup, SS, every mode | >= 0 at 952 ps | +20.5 ps | +25.9 ps |
+| hold, SS and FF | >= 0 | +10.4 ps (FF), +37.3 ps (SS) | +7.1 ps (FF), +25.2 ps (SS) |
+| flat timing across the hierarchy | >= 0 | | setup +18.5 ps, hold +8.0 ps (FF), both modes |
+| threshold next-value slack | >= 50 ps after routing | +100.2 ps (flow) | |
+| utilization | 62% (slice) | 63.8% with the spares (60.1 to 64.2% allowed) | 66.2% |
 | outline | slice 1.4:1 E-W, top 1 to 1.4, channels <= 12 um | die 136.5 x 98.3 um (1.389), 13,416 um2 | die 359.1 x 258.4 um (1.390), 92,788 um2, channels 9.94 and 9.72 um |
-| SLVT share | <= 28% | 25.9% | 8.1% |
-| clock insertion / skew (clk, SS) | balanced across levels | 277.5 ps / 17.3 ps | 453.3 ps / 22.8 ps; slices' flops 6 to 12 ps early at SS, 1 to 13 ps late at FF (flat) |
-| cells | plan 62,000 slice, 25,000 top | 25,851 logic, 31,963 placed | 5,766 logic, 12,163 placed; 109,170 over all levels |
+| SLVT share | <= 28% | 25.9% | 7.1% |
+| spare cells (for the ECO) | | 46 groups: 1,748 cells, 138 scan flops, 203 um2 | |
+| cells | plan 62,000 slice, 25,000 top | 25,851 logic, 34,489 placed | 5,768 synthesized, 11,546 placed |
 | router violations, DRC, LVS | clean | 0, pass, pass | 0, pass, pass |
-| static IR drop | 3% a rail, shared 0.5% slice, 2.5% top | 0.40% VDD, 0.42% VSS | 1.35% VDD, 1.57% VSS (slices' share included) |
-| power (workload, TT) | | 128.6 mW, 114.2 mW of it in the register files | 540.4 mW |
+| static IR drop | 3% a rail, shared 0.5% slice, 2.5% top | 0.40% VDD, 0.42% VSS | 1.36% VDD, 1.57% VSS (slices' share included) |
+| power (workload, TT) | | 128.9 mW | 541.7 mW |
 | events per 1,000 cycles | >= 1000 | | 1000 |
 | request latency | <= 17 cycles | | 11 |
 | mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | 28 of 30, 20 of 20 |
 | coverage | 90% lines and branches | 100%, 100% | 99.7%, 100% |
 | gate simulation, equivalence, RTL | pass | pass | pass |
-| scan shift (own check) | every chain | 16 chains | 68 chains |
+| scan shift (own check) | every chain | 16 chains (196 to 227 flops) | 68 chains |
 | first detailed route (flow) | converges | 0 violations, no clean-up round | 0 |
 
 The slice synthesizes to 25,900 logic cells at 16 lanes, the most that the
@@ -72,71 +67,57 @@ The ECO revision adds ECN_LIMIT (register 0x00A), leaves ECN-echoed slots out
 of the reordering sample, and halves the threshold's rising step on paths whose
 ECN fraction exceeds the limit (`doc/interface.rst`, section "ECO revision").
 The RTL, model and bench changes are patches in `eco/` that make applies to a
-copy; `make eco-slice-revision` puts the change on the base's routed slice and
-`make eco-top-revision` takes the base top over with the ECO slice. The base
-threshold cone stays in place and the halved result is selected in front of
-its registers, by a compare that starts at registers (run 15). The patch's
-cells are placed near their nets outside the base's keep-outs, and repair may
-change only the patch's cells, the drivers of its nets and those nets. The
-top's own netlist does not change: sign-off's frozen check finds no change of
-its ports, netlist, logic or clock tree. Repair works with every base cell
-locked first, then frees the drivers of the patch's nets within their
-footprints, and only for what is left lets base cells shift; new cells keep
-out of the full corner below `u_filter_m1`, and a last stage bypasses buffers
-on late paths and gives the drivers of slew pins and the registers that launch
-late paths the SLVT cell of their own footprint (run 19). Figures are from run
-20 (release 1.2, `runs/20_release.rst`, sign-off with the release bars on a
-clean checkout of 9eca1a4), whose ECO layout equals that of run 19:
+copy. The base slice carries 46 groups of spare cells (1,748 cells, 138 scan
+flops on existing clock leaves and chains; floorplan notes, section Spare
+cells), and the ECO is a hand patch on them (`eco/spare_patch.sv`,
+`eco/README.rst`): its taps are found in the base netlist by name, pin and
+value, synthesis maps it onto the spares' functions against the base's timing
+at the taps, and each gate and new register takes a free spare near its nets.
+`make eco-slice-revision` reconnects the spares on the base's routed slice,
+repair works on the patch's nets and their drivers, and a last stage gives
+late paths' launching flops and gates their SLVT twins up to 10 ps of margin;
+`make eco-top-revision` takes the base top over with the ECO slice, whose
+netlist does not change. Figures are from run 22 (release 1.3,
+`runs/22_release.rst`):
 
 | target | limit | ECO slice | ECO top |
 |---|---|---|---|
-| verdict | SIGNOFF PASS | not signed off: fails goals (cells changed) only, 29 pass | not signed off: fails levels (the slice's run) only, 30 pass |
-| setup, SS | >= 0 | +17.0 ps (flow +0.1 ps; release 1.1: +9.1 ps) | top paths +77.0 ps; minimum period at the slice's clock pin +0.05 ps (the view is written from the flow's extraction) |
-| hold, FF | >= 0 | +11.7 ps | +5.2 ps |
-| threshold next-value path (flow) | >= 0 after the ECO | +39.5 ps (base +95.7 ps) | |
-| cells added or resized | <= 1,000 a slice, <= 200 resized | 1,258 (1,148 added, 110 resized) | 0 (netlist unchanged) |
-| cells moved | <= 400 a slice | 88 | 0 |
-| patch (derived) | hand count about 450 with 72 flops | 666 cells and 72 flops | |
-| router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| slew pins | 0 | 0 | |
-| equivalence with the patched RTL | pass | pass (sign-off and own proof) | pass (netlist unchanged) |
-| bench, coverage | pass, 90% | pass (16 of 16 items, 12 runs), 100% / 100% | pass |
+| verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks, `levels` among them |
+| cells added or resized | <= 200 a slice | 113 (69 added, 44 resized) | 0 (netlist unchanged) |
+| cells moved | <= 400 a slice | 0 | 0 |
+| spares used | | 484 gates, 72 flops | |
+| setup, SS | >= 0 | +20.0 ps (flow +11.9 ps) | +25.9 ps; flat +17.9 ps |
+| hold, FF | >= 0 | +11.9 ps | +7.1 ps |
+| threshold next-value path (flow) | keep the base's margin | +17.1 ps (base +100.2 ps) | |
+| nets rerouted, router violations, DRC, LVS | 0, pass, pass | 1,931, 0, pass, pass | 0, pass, pass |
+| frozen ports, pins, order, outline, clock tree | unchanged | pass, no exception | pass |
+| equivalence with the patched RTL | pass | pass (sign-off and own proof) | pass |
+| bench, coverage | pass, 90% | pass, 100% / 100% | pass |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | |
-| four-state run on the netlist, 8- and 4-lane benches (own checks) | pass | pass, pass | |
-| scan shift, frozen outline/pins/macros/supply (own checks) | pass | pass, pass | pass |
-| flat timing (own check) | >= 0 | +0.22 ps setup at SS, +11.21 ps hold at FF (flow extraction) | |
+| own checks (four-state netlist run, 8- and 4-lane benches, scan shift, frozen floorplan, flat timing) | pass | pass | pass |
 
-The late paths run from `a3_hit` through the copied cone of the stored
-reordering depth, 28 cells deep, beside the corner below `u_filter_m1` where
-the base's M2 to M4 are full. Each repair round on the routed wires lost more
-slack on its rerouted nets than it won (run 19: -37.0 ps to -86.8 ps), so the
-flow keeps a round only when it gains. The last stage closes them without
-rerouting more than 16 nets: buffer bypasses took the flow's figure from
--46.4 ps to -39.9 ps, and SLVT twins of five launching registers, `a3_hit`
-first, to +0.1 ps.
+The patch itself adds and resizes nothing: the 113 are 44 slew and 25 setup
+buffers of repair and the SLVT twins of 38 launching flops and one gate. The
+late paths are the base's threshold result and stored reordering depth behind
+one or two spare gates, and the threshold keeps 17.1 ps of the 100.2 ps that
+the base had there (run 21).
 
-![ECO slice routed (`make image-eco-slice`, the layout of runs 19 and 20): 13 register files in two rows, the logic band between them](doc/images/ldr_slice_eco_routed.png)
+![ECO slice routed (`make image-eco-slice`, run 21): 13 register files in two rows, the logic band between them, the spare groups in it](doc/images/ldr_slice_eco_routed.png)
 
 ## Open items
 
-- The ECO revision is not signed off. In release 1.2 (run 20) its slice
-  changes 1,258 cells against the bound of 1,000 and passes everything else,
-  and its top passes everything but the level check, which reads the slice's
-  run. The rows stand in `signoff/pending`. Setup of the ECO slice holds by
-  only 0.1 ps on the flow's extraction, from which its timing views are
-  written, so the top meets the minimum period at the slice's clock pin by
-  0.05 ps.
-- The disturbance stays over 1,000 cells changed whenever timing is met, after
-  the attempts that `runs/20_release.rst` lists: the patch alone is 738 cells
-  (666 plus 72 flops), since the base revision does not carry the ECN-echo
-  bitmap in slot order, a third of it the copied cone of the stored reordering
-  depth, and repair of the new cones on the frozen base adds 290 to 490 (runs
-  15 to 20; in run 20, 158 of the cells it added are buffers on base nets
-  that feed the patch). The
-  requirement's 200 cells is further off still.
+- The ECO keeps 17.1 ps of slack on the threshold's next value in the flow,
+  where the base had 100.2 ps, against the aim of keeping the base's margin on
+  the paths that the patch touches. The halved raise and the masks stand on
+  spares up to 49 um from where the mapping aimed them (run 21).
+- Spare flops are chosen beside one named base register rather than by the
+  places of their inputs and readers (design review P7); some lie 57 um from
+  that register.
+- The map's slack estimate is coarse (-198 ps for a layout that met setup) and
+  does not stop the flow; the layout's timing decides (design review P2).
 - THR_MIN above THR_MAX makes the clamp give THR_MIN where step 8 gives
   THR_MAX, in both revisions (design review, finding E1). The interface note
-  now forbids that setting; the frozen base keeps its clamp.
+  forbids that setting; the frozen base keeps its clamp.
 - The register files draw 8.8 mW each in the workload (Liberty power plus the
   locked 3 mW) against the 3 mW the plan assumed.
 - The first detailed route of the slice converged with one placement (0
@@ -164,13 +145,15 @@ four-state run in which no control output is unknown after reset
 (`make equiv-slice equiv-top`) and the floorplan check (`make check-floorplan`).
 The ECO revision has its own set (`make own-checks-eco`): the patched
 reference model's tests, the equivalence proof of the ECO netlist with the
-patched RTL, scan shift through its chains, the four-state run on the patched
+patched RTL (on a copy that names each used spare flop after the register it
+holds), scan shift through its chains, the four-state run on the patched
 RTL and on the slice's final netlist (`make xprop-eco-netlist`), the 8- and
 4-lane benches on the patched sources with an ECN phase (`make lanes-eco`), flat
 timing, and a comparison of each level's outline, pins, macro placement and
 supply wiring with the base layout (`make check-frozen-eco`), which sign-off's
 frozen check does not separate from the cells that the ECO moves. CI runs the
-lane benches and their bad input. The netlist run needs the ECO layout, which
+lane benches and their bad input, and the hand patch's taps, mapping and
+random-word check, which must fail against the base's own netlist. The netlist run needs the ECO layout, which
 CI does not build, so it runs under `make signoff`, and its bad input
 (`make xprop-eco-netlist-bad`) is run by hand.
 
@@ -185,8 +168,9 @@ CI does not build, so it runs under `make signoff`, and its bad input
 - `sdc/`: constraints by level and mode. `flow/`: layout scripts by level.
   `scripts/`: CI and the own checks. `tools/`: the tool layer (see
   `tools/README.rst`).
-- `eco/`: the ECO revision's RTL and bench patches and its bench runs;
-  `flow/eco/` holds its derivation, layout and clean-up scripts.
+- `eco/`: the ECO revision's RTL and bench patches, its bench runs and its
+  hand patch on the spare cells; `flow/eco/` holds the taps, mapping, layout
+  and clean-up scripts.
 - `signoff/`: sign-off configurations (one per level, with a file per
   revision), the locked limits and the pending list.
 - `doc/`: the plan, the interface specification, the design review, the
