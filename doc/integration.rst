@@ -250,6 +250,7 @@ and every script of the ECO's stages (taps, mapping, reconnection, repair
 rounds, last fixes and clean-up).
 
 Both revisions are signed off at both levels in release 1.3 (run 22). The ECO
-slice adds or resizes 113 cells and moves none, with setup +20.0 ps at SS and
+slice adds or resizes 113 cells and moves none, within the bound of 200 added
+or resized and 400 moved, with setup +20.0 ps at SS and
 hold +11.9 ps at FF, and the ECO top times as the base top does (+25.9 ps setup,
 +7.1 ps hold at FF; flat timing +17.9 ps and +8.0 ps).

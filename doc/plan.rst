@@ -245,3 +245,15 @@ level   die                              area
 slice   136.512 x 98.280 um (62.1%)      13,416 um2
 top     359.100 x 258.390 um (66.3%)     92,788 um2
 ======  ===============================  ==============
+
+ECO revision
+------------
+
+The ECN-aware change of the interface note (section ECO revision) is made as an
+ECO on the frozen base layout. Macro placement, pins, pin order, outline, power
+grid and clock tree stay as they are. At most 200 instances may be added or
+resized and at most 400 moved in a slice, and new flops join existing clock
+leaves and scan chains. The base slice therefore carries spare cells, sized from
+the change's hand count (floorplan notes, section Spare cells), and the ECO
+maps a hand patch onto them (``eco/README.rst``). The ECO is proved equivalent
+to the patched RTL and signed off again at both levels.

@@ -22,7 +22,9 @@ passes, and `signoff/pending` is empty. The base slice carries spare cells
 patch on them that adds or resizes 113 cells of the 200 allowed and moves none.
 See `runs/21_spares.rst` and `runs/22_release.rst`. CI (`.ci/run`, empty HOME,
 PATH of the system folders only) passed on a clean clone of d1135ad (37 steps,
-27 minutes); the commits after it change only documents.
+27 minutes). The two commits between 118cd8e and d1135ad change only CI's
+installer and the generator of the early sign-off's bad input, and the commits
+after d1135ad change only documents.
 
 ## Targets and results
 
