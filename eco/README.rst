@@ -37,7 +37,9 @@ at registers.
   behind it.
 
 The nets that keep the base function carry a ``keep`` attribute, so that
-synthesis writes them and the derivation finds them in the base netlist.
+synthesis writes them. The derivation of runs 12 to 20 found them in the base
+netlist by value; ``flow/eco/derive.py`` now only lends the hand patch below
+its netlist reader and word simulator, and make no longer runs its derivation.
 
 Registers
 ---------
