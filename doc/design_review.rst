@@ -650,3 +650,201 @@ and 22):
   7.0 um from their aim and 49.2 um at most.
 * P9 stands as a note. Sign-off's ``equiv`` compares each register's clock,
   and it passed on the ECO slice of run 21.
+
+Metal-only ECO
+--------------
+
+The next ECO revision is to share the base revision's base layers, so the ECO
+may only rewire spares. The review read the plan's section on it, the spare
+script, the ECO stages and the threshold recovery. It then queried release
+1.3's layouts: the ECO slice's repair cells, their nets and drivers, the base's
+cells and fill at the same sites, the base's slack at the cells that the ECO
+swapped to SLVT (one corner, SS, extracted wires), and the hold reports at FF.
+No layout or sign-off was run. The last column says whether each row was shown
+by a query or found by reasoning alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 26 14 13
+
+   * - #
+     - failing case and effect
+     - severity
+     - fix
+     - covered by
+     - shown by
+   * - M1
+     - The repair spares copy the sites of release 1.3's 69 buffers, but the
+       new base is placed again. 41 of the 44 slew buffers sit on 20 nets of
+       spare flops that the map made new registers (23 on a flop's QN, 18
+       behind another repair buffer). They form chains of two or three
+       buffers from the event groups at x = 5 to 12 um to readers at x = 97
+       to 123 um (``spare_g7_sdf_2`` drives ``load_slew21496`` across
+       118.5 um, which drives ``load_slew21497``). The other three sit on two
+       bits of the bridge's ``wdata_q`` and on one spare OAI22. The 25 setup
+       buffers hang on the QN of ``a3_filter[59]``, ``a4_thr[1]`` and
+       ``a3_hit`` and on spare gates of g32 to g38. Such a site serves only
+       if the map picks the same spare flop for the same register and its
+       readers stay where they were. More spares after global placement move
+       detailed placement, repair, the tree and the routes, and the map then
+       chooses again. The fix of P7 (flops at their readers) would remove
+       most of these nets. The effect is spares where no net needs them, and
+       long spare nets that miss slew with no buffer in reach and none that
+       may be added.
+     - fault
+     - Make the metal-only base a change of release 1.3's routed base rather
+       than a new placement. Put the repair spares into the fill at the 69
+       sites (every one is fill in release 1.3's base) and swap the twins in
+       place, so that cells, routes and the map stay as release 1.3 had them.
+       If the base is placed again, run the map and a trial repair on it
+       first, and give the long spare nets a lane of BUFx4 spares about every
+       25 um between the event groups and the discriminator instead of exact
+       sites.
+     - A trial metal-only ECO on the new base before release. Sign-off
+       ``electrical`` and ``frozen`` with ``base_layers`` on the ECO slice.
+     - query: repair cells of the ECO slice with their input nets, drivers
+       and lengths, and the base's cells at their sites
+   * - M2
+     - The twins do not survive the base flow. Threshold recovery runs after
+       placement (22%), after the tree (24%) and after the route's repair
+       (26%). It gives SLVT cells back to LVT, those with the most output
+       slack first, while they keep 15 ps. In the base the 38 launching flops
+       have 27.8 to 109.4 ps of setup slack at SS (33 of them above the
+       median SLVT cell's 49.6 ps), and the five gates 37.7 to 74.3 ps. They
+       would go among the first, and a flop's twin would end as
+       ``SDFHx1_ASAP7_75t_L``. The plan's Vt section also still says that
+       flops are RVT. The plan's list leaves out ``spare_g25_oai21_0``, the
+       one spare gate that release 1.3's last stage swapped, and the five
+       gates were swapped by the repair of the apply stage, not by the last
+       stage.
+     - fault
+     - Keep the names of ``eco_twins.txt`` out of threshold recovery, and
+       state the exception for those flops in the Vt section. Add
+       ``spare_g25_oai21_0`` as an SLVT spare, or let the map choose it
+       again.
+     - A check that every name of ``eco_twins.txt`` is SLVT in the base's
+       final DEF, which fails with the present recovery.
+     - query: output slack of the 43 cells and of every SLVT cell in the
+       base; the swaps from the last stage's log and the DEFs
+   * - M3
+     - Repair by substitution does not reproduce what release 1.3's repair
+       did. The apply stage inserted 44 buffers in 31 nets for slew and then
+       25 buffers, and resized 19 cells (11 up, 8 down). It ended with five
+       base gates swapped to SLVT. Its masters were BUFx2 (32), BUFx3 (29),
+       BUFx4, BUFx6f (5) and an INVx2 and INVx6 pair, while a generic group
+       holds only BUFx2 and the new layer BUFx4. The proposals are chains
+       whose places depend on one another, so a relay swapped for the
+       nearest free spare can land behind its own driver. Undoing the 11
+       up-sizes gives back the slack that they bought. Before the last stage
+       the routed ECO stood at -59.2 ps, and with every base cell held
+       repair reached only -35.1 ps on global routes. The effect is a repair
+       whose estimate does not hold, found only after the route.
+     - fault
+     - Run the scratch repair with every existing cell untouchable, so that
+       no resize is proposed. Substitute in chain order, one proposal at a
+       time, each with the spare's own master and its wire, and time again
+       after each. Refuse a spare more than about 10 um from the proposal,
+       and stop when a proposal has no spare of like drive in reach.
+     - The ECO stage with ``ECO_STOP=repair`` (timing after substitution on
+       global routes), and the goals ``cells_added`` and ``cells_resized``
+       at 0.
+     - run logs of the apply stage; the substitution by reasoning
+   * - M4
+     - The ECO's antenna rounds call the router's antenna repair, which
+       inserts diodes. A diode is a new cell, so ``base_layers`` fails, and
+       long spare nets of 60 to 120 um are the ones that are rerouted.
+       Release 1.3 had no net over the ratio, so this has not been seen.
+     - weakness
+     - In the metal-only ECO, fix antennas by routing again with a layer
+       jump, and stop with an error if a net stays over the ratio. Spare
+       diodes in the groups are the other fix.
+     - A stop in the ECO stage when a cell is added, and sign-off ``frozen``
+       with ``base_layers``.
+     - reasoning (apply log: no net over the ratio)
+   * - M5
+     - The base's utilization leaves room for few generic groups, and the
+       plan gives no count. The base uses 63.85% of the core, which leaves
+       44.9 um2 below 64.2%. The repair spares and their own ties take 8.9
+       um2. The rest is 36 um2, or 7 groups of 4.62 um2 (a group with two
+       BUFx4). In run 21 the base's own repair added about 25 um2 beyond the
+       spares' 203 um2 (62.0% to 63.8%). One group for each of the five
+       units of the logic band is therefore near the upper bound.
+     - weakness
+     - Give the generic layer a count and its area in the floorplan notes
+       (section Spare cells), at most five groups. Take the area from the
+       types with the most margin (AOI21 at 7.7, XNOR2, XOR2 and NAND2 at
+       4.6) if more is needed.
+     - Check-targets utilization on the base with all spares.
+     - query: cell, tap and macro area of the base's DEF
+   * - M6
+     - The top's spare flops join chains that are already the longest. The
+       top's chains 64 to 66 hold 827 and 828 flops against at most 233 in
+       a slice, and the shift run is as long as the longest chain. The top
+       prints its chain lengths when it stitches, so spares spliced in later
+       make the shift check fail, as P5 did in the slice. The top ECO's
+       ``frozen`` keeps ``netlist`` and ``logic``, with the reason that the
+       top does not change, so a later fix on the top's spares must change
+       that configuration.
+     - weakness
+     - Insert the top's spares before the stitch, so that they are ordered
+       by place and counted, and put them on the shortest chain of their
+       clock. Note in the plan that the top's ``frozen`` keeps change when
+       its spares are used.
+     - ``make scan-shift`` on the top with spares, and its bad input.
+     - query: release 1.3's shift report of the top; the rest by reasoning
+   * - M7
+     - The plan says that only the wires of nets whose pins changed are
+       rerouted. In release 1.3, 592 of 1,076 touched nets lost their wires,
+       the global route then rerouted the nets around 92 units of overflow,
+       and sign-off counted 1,931 nets rerouted. The retry after a pin
+       without access and the clean-up rounds also take wires of untouched
+       nets. The slice ECO's ``frozen`` keeps neither ``placement`` nor
+       ``base_layers`` today.
+     - note
+     - State that neighbours may be rerouted. Add ``base_layers`` to the
+       slice ECO's ``frozen`` keeps, and name no metal or via layer in
+       ``layers``, since each rewired pin takes new pin access.
+     - Sign-off ``frozen`` on the ECO slice.
+     - run logs of the apply stage and the configuration
+   * - M8
+     - The hold cell replaces an inverter of each group at the same width
+       (0.216 um), but HB1xp67 matches the ``*xp*`` entry of the layout's
+       dont-use list. Repair never proposes it, so substitution must map
+       hold proposals onto it by itself, and its pin access has not been
+       routed in this layout. Release 1.3's patch needed no hold cell.
+     - note
+     - Map hold proposals onto the group's HB1xp67 explicitly, and route a
+       base with them once before the ECO.
+     - The base's first detailed route (markers).
+     - query: cell sizes; the rest by reasoning
+
+The following were checked and found to hold:
+
+* Repair sites. All 69 sites are fill in release 1.3's base. None lies in a
+  macro's halo (the nearest is 1.20 um from a macro) or in the rows of a
+  channel-mouth blockage grown by 1.08 um as the ECO holds them, and none
+  overlaps a tap (7 abut one).
+* Fill. Each threshold has its own fill, which follows its neighbours. In
+  release 1.3, 378 base fillers changed, all within 2.2 um along the row of a
+  new or swapped cell (beside ``load_slew21492`` the LVT fill became RVT), and
+  128,814 stayed as they were. A rewire changes no cell, so the fill that the
+  ECO places again equals the base's.
+* SLVT share. The base has 8,934 SLVT cells of 34,489 (25.9%). The bound of 28%
+  leaves room for 722 more, and the plan adds the 69 repair spares, 43 twins
+  and two buffers a generic group.
+* Hold at FF with SLVT flops. A twin's QN takes 33.3 ps at FF against 45.1 ps
+  for an RVT spare flop, so its paths lose about 12 ps. In the ECO slice the
+  twins' worst hold at FF is +12.9 ps (``a4_hole_depth[49]`` to the scan input
+  of ``a4_hole_depth[33]``). The worst patch path is ``spare_g9_sdf_1``
+  through one spare inverter to ``spare_g10_sdf_1`` at +12.7 ps, with the
+  capturing leaf 30 ps later. The base's hold repair, which aims at 10 ps,
+  can carry the twins.
+* Top chains against slice chains. The slices enter the top as hardened
+  blocks, so the top's spares can join only the top's own chains. The
+  ``levels`` check asks for the slice's run to pass on the same GDS and RTL,
+  which the top's spares do not change.
+* Channel mouths for new groups. The spare script keeps the macros grown by
+  1.2 um, the placement blockages and the straps' obstructions clear for any
+  group that it places, generic ones included. A generic group's flops take
+  the clock of one named register of their unit, so in a unit behind clock
+  gates they suit only registers of that gate.
