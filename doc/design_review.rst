@@ -675,13 +675,13 @@ by a query or found by reasoning alone.
      - shown by
    * - M1
      - The repair spares copy the sites of release 1.3's 69 buffers, but the
-       new base is placed again. 41 of the 44 slew buffers sit on 20 nets of
-       spare flops that the map made new registers (23 on a flop's QN, 18
-       behind another repair buffer). They form chains of two or three
+       new base is placed again. 40 of the 44 slew buffers sit on 23 nets of
+       spare flops that the map made new registers (23 on a flop's QN, 17
+       behind another repair buffer). They form chains of up to three
        buffers from the event groups at x = 5 to 12 um to readers at x = 97
        to 123 um (``spare_g7_sdf_2`` drives ``load_slew21496`` across
-       118.5 um, which drives ``load_slew21497``). The other three sit on two
-       bits of the bridge's ``wdata_q`` and on one spare OAI22. The 25 setup
+       118.5 um, which drives ``load_slew21497``). The other four sit on two
+       bits of the bridge's ``wdata_q`` and behind two spare OAI22. The 25 setup
        buffers hang on the QN of ``a3_filter[59]``, ``a4_thr[1]`` and
        ``a3_hit`` and on spare gates of g32 to g38. Such a site serves only
        if the map picks the same spare flop for the same register and its
