@@ -706,8 +706,8 @@ by a query or found by reasoning alone.
        and lengths, and the base's cells at their sites
    * - M2
      - The twins do not survive the base flow. Threshold recovery runs after
-       placement (22%), after the tree (24%) and after the route's repair
-       (26%). It gives SLVT cells back to LVT, those with the most output
+       placement (22%), after the tree (24%) and on the routed layout's
+       extracted wires (26%). It gives SLVT cells back to LVT, those with the most output
        slack first, while they keep 15 ps. In the base the 38 launching flops
        have 27.8 to 109.4 ps of setup slack at SS (33 of them above the
        median SLVT cell's 49.6 ps), and the five gates 37.7 to 74.3 ps. They
@@ -736,8 +736,8 @@ by a query or found by reasoning alone.
        whose places depend on one another, so a relay swapped for the
        nearest free spare can land behind its own driver. Undoing the 11
        up-sizes gives back the slack that they bought. Before the last stage
-       the routed ECO stood at -59.2 ps, and with every base cell held
-       repair reached only -35.1 ps on global routes. The effect is a repair
+       the routed ECO stood at -59.2 ps, and with no base cell moved repair
+       reached only -35.1 ps on global routes. The effect is a repair
        whose estimate does not hold, found only after the route.
      - fault
      - Run the scratch repair with every existing cell untouchable, so that
