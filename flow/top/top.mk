@@ -63,9 +63,9 @@ floorplan-top: $(TOP)/floorplan.def
 # TOP: PLACEMENT
 SETTINGS_top_place = $(TOP_LEFS) $(TOP_LIBS_SS) $(DONT_USE_LAYOUT) $(TOP_PLACE_DENSITY)
 $(TOP)/top_place.hash: $(TOP)/floorplan.def flow/top/place.tcl flow/top/read.tcl \
-	flow/top/scan_stitch.tcl sdc/ldr_top_func.sdc FORCE
+	flow/top/scan_stitch.tcl flow/top/spares.tcl sdc/ldr_top_func.sdc FORCE
 
-$(TOP)/placed.def $(TOP)/placed.odb &: $(TOP)/top_place.hash
+$(TOP)/placed.def $(TOP)/placed.odb $(TOP)/spares.txt &: $(TOP)/top_place.hash
 	$(call run_stage,$(TOP),place,$(TOP_LAYOUT_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 		VSRC=$(TOP)/bumps_NET.vsrc $(LAYOUT) flow/top/place.tcl)
 
