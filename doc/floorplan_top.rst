@@ -155,6 +155,111 @@ These figures leave out the slices' own current, which sign-off takes from the
 slice's own run once that run exists. The top's limit of 2.5% must then hold
 with all four slices drawing.
 
+Spare cells
+-----------
+
+A later metal-only change may have to alter the top's own logic as well as the
+slice's: the merge (``u_merge``), the connection lookup (``u_lookup``), the
+replay queue (``u_queue``) and the request output (``u_request_out``). The
+top therefore carries generic groups of spare cells beside these units. A
+stage of the placement script (``flow/top/spares.tcl``) inserts them after
+global placement and before repair, so that the design is repaired and
+legalized around them. They are not in the RTL.
+
+We size the groups for a change of about 30 gates and 3 flops in each unit,
+which is the size of a new counter with its compare or of a field added to a
+word with its select. With a margin of about two, as in the slice, a unit needs
+60 gates and 6 flops. Three groups of 26 gates and 2 flops give 78 gates and 6
+flops. The kit has no 2:1 multiplexer, so an OAI22 or AOI22 with both
+polarities of the select stands in for one.
+
+=============  =======  ==========  ==============
+cell           a group  in 13       inputs tied
+                        groups      in a group
+=============  =======  ==========  ==============
+SDFHx1 (RVT)   2        26          2 (D)
+AND2x2         4        52          8
+OAI22x1        3        39          12
+INVx2          4        52          4
+NAND2x1        2        26          4
+NOR2x1         2        26          4
+AOI22x1        2        26          8
+OAI21x1        2        26          6
+AOI21x1        2        26          6
+XOR2x1         1        13          2
+BUFx2          2        26          2
+BUFx4          1        13          1
+HB1xp67        1        13          1
+TIELOx1        6        78          none
+=============  =======  ==========  ==============
+
+Gates are LVT and flops RVT, as in the slice. The BUFx4 can drive a new load at
+the end of a long net, and the HB1xp67 delay cell can fix hold on a new short
+path. Gate inputs and flop data are tied low and gate outputs stay open. A tie
+takes at most 14 gate inputs, which keeps its net within the slew limit of
+sign-off, so a group has one tie for the flops' data and five for its 58 gate
+inputs. Gates, ties and tie nets are marked untouchable, so that repair leaves
+them. The flops stay free, because an untouchable flop stops the tree builder.
+
+The groups stand at the centres of equal parts of each unit's scan registers.
+The merge's registers fill both the horizontal channel and the merge strip, so
+the merge takes a fourth group. Each group fills rows of at most 7 um around its
+centre, nearest rows first, on free sites. Fixed cells, the slices and SRAMs
+grown by their halo of 1.08 um, placement blockages and routing obstructions are
+kept clear. Detailed placement then moves a cell by a few sites at most, and the
+stage fixes the spares there (FIRM), so no later stage moves them. The places
+below are those of the final layout.
+
+=============  ======  =========  =====================  ==================================
+unit           groups  registers  clock of the flops     places (x, y in um)
+=============  ======  =========  =====================  ==================================
+merge          4       1,862      ``credit_q``           channel (263, 106), (245, 111);
+                                                         merge strip (293, 69), (291, 135)
+lookup         3       58         ``result_valid_q``     lookup strip (322, 97), (322, 107),
+                                                         (322, 124)
+queue          3       331        ``total_q``            merge strip (295, 92), (299, 106),
+                                                         (297, 124)
+request out    3       117        ``credits_q``          lookup strip (323, 94), (325, 120),
+                                                         (322, 151)
+=============  ======  =========  =====================  ==================================
+
+The flops of a group hang on the clock net of the named register of their unit
+before the tree is built, which is ``clk`` itself, so they become leaves of the
+tree like the unit's ungated registers. They follow one another on one of the
+top's own chains (64 to 66), in front of the chain flop on ``clk`` nearest the
+first of them, and take scan enable from that flop. The slices' chains are not
+touched. The stage prints the chain lengths again after the splice, and the
+shift check reads them: chains 64 to 66 grow from 827, 828 and 828 flops to 835,
+834 and 840, and chain 67 keeps its 168.
+
+The 13 groups take 442 cells and 46.8 um2. With them the top's layout gives:
+
+=====================  ==================  ==================
+figure                 release 1.3         with spares
+=====================  ==================  ==================
+setup WNS, SS          +25.9 ps            +44.8 ps
+hold WNS, FF           +7.1 ps             +7.0 ps
+utilization            66.2%               66.3%
+cells                  11,546              12,597
+cell area              1,860.8 um2         1,966.0 um2
+SLVT share             7.1%                9.0%
+=====================  ==================  ==================
+
+Timing and utilization are those of sign-off. The 26 new sinks changed the
+clustering of the ``clk`` tree (265 clock buffers against 307), and the new
+tree puts the slices' registers 15 to 32 ps ahead of the top's mean at SS,
+against 5 to 9 ps before. Hold repair then added 1,570 hold buffers against 910,
+which is most of the growth in cells beyond the spares themselves. Outline,
+pins, macros and the power grid do not change.
+
+A later metal-only change may reconnect any spare gate's inputs from its tie to
+nets of its unit and use its output, and may use a spare flop for new state by
+cutting its data input from the tie. The flop keeps its clock and scan links,
+so the tree and the chains stay as they are. Note that a spare flop is clocked
+from ``clk`` ungated, while most data registers of the four units sit behind
+clock gates. A new register that should follow such a gate must hold its value
+through an AOI22 or OAI22 at its data input, selected by the gate's enable.
+
 Clock trees
 -----------
 
