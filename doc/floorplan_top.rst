@@ -252,6 +252,14 @@ against 5 to 9 ps before. Hold repair then added 1,570 hold buffers against 910,
 which is most of the growth in cells beyond the spares themselves. Outline,
 pins, macros and the power grid do not change.
 
+The flat timing across the hierarchy sees the same shift more strongly: at SS
+the slices' registers come 28 to 44 ps ahead of the top's mean, against 18 to
+21 ps before, and one path from ``scan_in[66]`` to the first flop of its chain
+misses hold at SS in the functional mode by 1.1 ps (flat hold was +17.6 ps at
+SS and +8.0 ps at FF, and is now -1.1 and +3.6 ps). This is still open. A
+variant that placed each group's flops after its gates gave another tree,
+whose global route missed setup by 32 ps, so the stage stopped.
+
 A later metal-only change may reconnect any spare gate's inputs from its tie to
 nets of its unit and use its output, and may use a spare flop for new state by
 cutting its data input from the tie. The flop keeps its clock and scan links,
