@@ -170,6 +170,7 @@ finish-slice: $(SLICE)/finish.gds
 SETTINGS_eco = $(SETTINGS_finish)
 $(SLICE)/eco.hash: $(SLICE)/finish.def $(SLICE)/finish.spef flow/slice/eco.tcl flow/slice/save.tcl \
 	flow/slice/read.tcl flow/slice/clock_tree.tcl flow/slice/vt_recover.tcl flow/slice/report.tcl \
+	flow/slice/late_spares.tcl flow/late_place.tcl flow/slice/eco_twins.txt flow/slice/repair_spares.txt $(SLICE)/spares.txt \
 	flow/gds_merge.py sdc/ldr_slice_func.sdc FORCE
 
 $(SLICE)/final.def $(SLICE)/final.odb $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.gds &: $(SLICE)/eco.hash

@@ -376,6 +376,47 @@ The 46 groups take 1,748 cells and 203 um2, which raises utilization from 62.0% 
 63.8% (run 21). That is still inside the band of 60.1 to 64.2% that the outline
 was derived with. Outline, pins, macros and the power grid do not change.
 
+Spares for a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO can neither add nor resize a cell, so the spares must also cover
+the repair that the patch needs. Release 1.3's ECO repaired with 69 new buffers
+(44 for slew, 25 for setup) and swapped 38 launching flops, 5 base gates and one
+spare gate to SLVT. Its patch and repair come back the same on a base whose
+placement is the same, so the base keeps release 1.3's layout up to its last
+stage and takes the rest there, in the fill of the routed layout
+(``flow/slice/late_spares.tcl``, ahead of the last stage's own repair):
+
+* SLVT twins of the 43 swapped base cells (``flow/slice/eco_twins.txt``). The flops
+  launch the paths that the patch lengthens, through the threshold's halved
+  raise, the hole depths and the state's hit bits, and a metal-only ECO can't
+  swap them later. The SLVT recovery of the earlier stages runs before the swap,
+  and the gates are marked untouchable.
+* A repair spare at each of the 69 places where release 1.3's repair put a
+  buffer, of the drive that repair chose there, in SLVT
+  (``flow/slice/repair_spares.txt``). 40 of the 44 slew buffers sat on the
+  outputs of spare flops that drive east across the event band, so a buffer is
+  only of use at the same place. Buffers within 10 um share a tie.
+* One HB1xp67 delay cell beside each targeted group, on the group's flop tie,
+  for hold on a patch path.
+* A sparse layer of 8 groups over the units that the change does not touch:
+  match lanes 2, send writer 1, ring read 1, filter 2, request FIFO 2. A group has
+  2 scan flops, 2 each of AND2, OAI22 and INV, one each of NOR2, AOI22, OAI21,
+  AOI21, XOR2, NAND2 and HB1xp67, and two BUFx4 in SLVT for long nets.
+
+The two lists are generated from release 1.3's layouts by
+``scripts/eco_spare_sites.py``. The late cells go to the free site nearest their
+aim, with the other cells held in place, and only the nets whose pins changed
+are routed again. A sparse group's flops go on the largest clock leaf among the
+unit's twelve registers nearest the group, in front of a chain flop of that
+leaf. The first trial hung the ring read's spares on a leaf that the tree had
+built for one critical register, whose launch came later: setup fell from 16.9
+to 2.8 ps, and a link to a flop of another leaf left 3.7 ps of shift hold.
+
+The area for these spares is short. The band ends at 64.2%, and the late spares
+take 306 cells and 29.4 um2, so the targeted groups keep their margin of about
+two and the sparse layer stays at 8 groups.
+
 Clock tree
 ----------
 

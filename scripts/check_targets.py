@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_floorplan as floorplan  # noqa: E402
 
 NAME = "CHECK_TARGETS"
-GROUPS = ("outline", "channels", "slvt", "clock", "latency", "layers", "clock_slew")
+GROUPS = ("outline", "channels", "slvt", "twins", "clock", "latency", "layers", "clock_slew")
 
 # TARGETS
 # The slice's outline steps are derived in doc/floorplan_slice.rst (Tolerances).
@@ -201,6 +201,23 @@ def check_slvt(results, level, design, masters):
                    "%d of %d cells SLVT, %.1f%% (at most %.0f%%)" % (slvt, cells, share, SLVT_SHARE))
 
 
+def check_twins(results, design, path):
+    """Every cell that the slice carries in SLVT for a metal-only ECO is SLVT in its DEF."""
+    names = [line.strip() for line in open(path) if line.strip() and not line.startswith("#")]
+    if not names:
+        results.record("twins", "ldr_slice", False, "no names in %s" % path)
+        return
+    missing = [name for name in names if name not in design["components"]]
+    slow = [name for name in names if name in design["components"]
+            and not design["components"][name]["master"].endswith("_ASAP7_75t_SL")]
+    text = "%d of %d SLVT twins in place" % (len(names) - len(missing) - len(slow), len(names))
+    if missing:
+        text += ", missing %s" % ", ".join(missing[:3])
+    if slow:
+        text += ", not SLVT %s" % ", ".join(slow[:3])
+    results.record("twins", "ldr_slice", not missing and not slow, text)
+
+
 def check_layers(results, level, path, design, lef_paths, highest):
     signals, supplies = read_wiring(path, lef_paths)
     over = {}
@@ -356,6 +373,7 @@ def main():
     parser.add_argument("--flat-timing", help="folder of the flat timing summaries")
     parser.add_argument("--only", help="comma-separated groups of %s" % ", ".join(GROUPS))
     parser.add_argument("--levels", default="ldr_slice,ldr_top", help="levels whose DEF is judged")
+    parser.add_argument("--twins", default="flow/slice/eco_twins.txt", help="cells the slice carries in SLVT")
     args = parser.parse_args()
 
     groups = args.only.split(",") if args.only else list(GROUPS)
@@ -373,7 +391,7 @@ def main():
     if set(levels) - {"ldr_slice", "ldr_top"}:
         print("%s FAIL: unknown level %s" % (NAME, ", ".join(sorted(set(levels) - {"ldr_slice", "ldr_top"}))))
         sys.exit(1)
-    needed = {"ldr_slice": {"outline", "slvt", "layers"} & set(groups) if "ldr_slice" in levels else set(),
+    needed = {"ldr_slice": {"outline", "slvt", "twins", "layers"} & set(groups) if "ldr_slice" in levels else set(),
               "ldr_top": {"outline", "channels", "slvt", "layers"} & set(groups) if "ldr_top" in levels else set()}
     if "channels" in groups and "ldr_top" not in levels:
         results.record("channels", "ldr_top", False, "the channels are judged on the top's DEF, which is left out")
@@ -396,6 +414,8 @@ def main():
             check_outline(results, level, design, masters)
         if "slvt" in groups:
             check_slvt(results, level, design, masters)
+        if "twins" in groups and level == "ldr_slice":
+            check_twins(results, design, args.twins)
         if "layers" in groups:
             highest = (floorplan.SLICE if level == "ldr_slice" else floorplan.TOP)["signal_layer"]
             check_layers(results, level, path, design, lef_paths, highest)

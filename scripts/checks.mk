@@ -50,6 +50,12 @@ check-targets-bad:
 	python3 scripts/check_targets.py --slice-def tests/cases/check_targets_bad/ldr_slice.def \
 		--levels ldr_slice --only outline,slvt,layers
 
+# The same small slice, which carries none of the slice's SLVT twins. It must fail on them.
+.PHONY: check-targets-twins-bad
+check-targets-twins-bad:
+	python3 scripts/check_targets.py --slice-def tests/cases/check_targets_bad/ldr_slice.def \
+		--levels ldr_slice --only twins
+
 # The same small slice two rows short, which makes its die 1.50:1 at 68.5%. It must fail on its
 # outline.
 check-targets-outline-bad:

@@ -135,6 +135,7 @@ finish_job signoff_slice_eco_function $eco_function
 step targets make check-targets "TARGET_BENCH_LOGS=build/signoff/ci_top/bench/run.*.log"
 step_fails targets_bad_input make check-targets-bad
 step_fails targets_outline_bad_input make check-targets-outline-bad
+step_fails targets_twins_bad_input make check-targets-twins-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -5,7 +5,7 @@ CHECK_MODELS = $(wildcard tb/models/*.sv)
 CHECK_SLICE_RTL = $(shell cat rtl/ldr_slice.f)
 SCAN_SLICE_NETLIST ?= $(SLICE)/final.v
 SCAN_TOP_NETLIST ?= $(TOP)/final.v
-SCAN_SLICE_RECORD ?= $(SLICE)/place.log
+SCAN_SLICE_RECORD ?= $(SLICE)/eco.log
 SCAN_TOP_RECORD ?= $(TOP)/place.log
 
 # $(call prepare_check,NAME,TARGET,REASON) builds what a check needs, so that a failure there

@@ -49,6 +49,11 @@ set slvt_share 0.26
 set slvt_margin 15
 source flow/slice/vt_recover.tcl
 
+# LATE SPARES
+# Added ahead of the check, so that what they cost the base's setup and hold (a leaf that gains
+# spare flops launches later) is repaired with the rest.
+source flow/slice/late_spares.tcl
+
 # CHECK
 # The threshold's next value counts as failing below 50 ps, which the ECN-aware revision needs.
 # The layout must keep 15 ps of setup and 8 ps of hold for that revision, and repair aims 2 ps
