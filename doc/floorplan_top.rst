@@ -162,9 +162,11 @@ A later metal-only change may have to alter the top's own logic as well as the
 slice's: the merge (``u_merge``), the connection lookup (``u_lookup``), the
 replay queue (``u_queue``) and the request output (``u_request_out``). The
 top therefore carries generic groups of spare cells beside these units. A
-stage of the placement script (``flow/top/spares.tcl``) inserts them after
-global placement and before repair, so that the design is repaired and
-legalized around them. They are not in the RTL.
+stage of the routing script (``flow/top/spares.tcl``, on the slice's
+``flow/late_place.tcl``) inserts them into free sites after the clock tree is
+built and before the repair on global routes, with every other cell held in
+place. The tree therefore stays as it was built, and the repair mends what the
+spares cost. They are not in the RTL.
 
 We size the groups for a change of about 30 gates and 3 flops in each unit,
 which is the size of a new counter with its compare or of a field added to a
@@ -203,62 +205,40 @@ them. The flops stay free, because an untouchable flop stops the tree builder.
 
 The groups stand at the centres of equal parts of each unit's scan registers.
 The merge's registers fill both the horizontal channel and the merge strip, so
-the merge takes a fourth group. Each group fills rows of at most 7 um around its
-centre, nearest rows first, on free sites. Fixed cells, the slices and SRAMs
-grown by their halo of 1.08 um, placement blockages and routing obstructions are
-kept clear. Detailed placement then moves a cell by a few sites at most, and the
-stage fixes the spares there (FIRM), so no later stage moves them. The places
-below are those of the final layout.
+the merge takes a fourth group. Each cell goes to the free site nearest its
+group's centre, clear of the slices and SRAMs grown by their halo of 1.08 um,
+placement blockages and routing obstructions. Detailed placement then moves only
+the spares, by the few sites that pin access needs, and fixes them there (FIRM).
+The centres below are those of the routing stage's report
+(``$(TOP)/spares.txt``).
 
-=============  ======  =========  =====================  ==================================
-unit           groups  registers  clock of the flops     places (x, y in um)
-=============  ======  =========  =====================  ==================================
-merge          4       1,862      ``credit_q``           channel (263, 106), (245, 111);
-                                                         merge strip (293, 69), (291, 135)
-lookup         3       58         ``result_valid_q``     lookup strip (322, 97), (322, 107),
-                                                         (322, 124)
-queue          3       331        ``total_q``            merge strip (295, 92), (299, 106),
-                                                         (297, 124)
-request out    3       117        ``credits_q``          lookup strip (323, 94), (325, 120),
-                                                         (322, 151)
-=============  ======  =========  =====================  ==================================
+=============  ======  =========  ==========================================
+unit           groups  registers  centres (x, y in um)
+=============  ======  =========  ==========================================
+merge          4       1,862      channel (224, 109), (278, 108);
+                                  merge strip (296, 71), (295, 129)
+lookup         3       58         lookup strip (322, 101), (322, 108),
+                                  (324, 123)
+queue          3       331        merge strip (298, 91), (302, 106),
+                                  (301, 127)
+request out    3       117        lookup strip (327, 99), (328, 119),
+                                  (322, 150)
+=============  ======  =========  ==========================================
 
-The flops of a group hang on the clock net of the named register of their unit
-before the tree is built, which is ``clk`` itself, so they become leaves of the
-tree like the unit's ungated registers. They follow one another on one of the
-top's own chains (64 to 66), in front of the chain flop on ``clk`` nearest the
-first of them, and take scan enable from that flop. The slices' chains are not
-touched. The stage prints the chain lengths again after the splice, and the
-shift check reads them: chains 64 to 66 grow from 827, 828 and 828 flops to 835,
-834 and 840, and chain 67 keeps its 168.
+The flops of a group hang on the largest clock leaf among the unit's twelve
+registers nearest the group's centre, so they become sinks of the tree that is
+already built. They follow one another on one of the top's own chains (64 to
+66), in front of a chain flop of that leaf, and take scan enable from it. The
+slices' chains are not touched. The stage prints the chain lengths again in the
+routing log, and the shift check reads them there: chains 64 to 66 grow from
+827, 828 and 828 flops to 835, 836 and 838, and chain 67 keeps its 168.
 
-The 13 groups take 442 cells and 46.8 um2. With them the top's layout gives:
-
-=====================  ==================  ==================
-figure                 release 1.3         with spares
-=====================  ==================  ==================
-setup WNS, SS          +25.9 ps            +44.8 ps
-hold WNS, FF           +7.1 ps             +7.0 ps
-utilization            66.2%               66.3%
-cells                  11,546              12,597
-cell area              1,860.8 um2         1,966.0 um2
-SLVT share             7.1%                9.0%
-=====================  ==================  ==================
-
-Timing and utilization are those of sign-off. The 26 new sinks changed the
-clustering of the ``clk`` tree (265 clock buffers against 307), and the new
-tree puts the slices' registers 15 to 32 ps ahead of the top's mean at SS,
-against 5 to 9 ps before. Hold repair then added 1,570 hold buffers against 910,
-which is most of the growth in cells beyond the spares themselves. Outline,
-pins, macros and the power grid do not change.
-
-The flat timing across the hierarchy sees the same shift more strongly: at SS
-the slices' registers come 28 to 44 ps ahead of the top's mean, against 18 to
-21 ps before, and one path from ``scan_in[66]`` to the first flop of its chain
-misses hold at SS in the functional mode by 1.1 ps (flat hold was +17.6 ps at
-SS and +8.0 ps at FF, and is now -1.1 and +3.6 ps). This is still open. A
-variant that placed each group's flops after its gates gave another tree,
-whose global route missed setup by 32 ps, so the stage stopped.
+A first trial inserted the groups after global placement, before the tree, as
+the slice's targeted groups are. The 26 new sinks changed the clustering of the
+``clk`` tree (265 clock buffers against 307), the slices' registers came 28 to
+44 ps ahead of the top's mean at SS in flat timing, hold repair added 1,570
+buffers against 910, and one path from ``scan_in[66]`` missed hold at SS by
+1.1 ps in flat timing. With the spares after the tree, flat timing passes.
 
 A later metal-only change may reconnect any spare gate's inputs from its tie to
 nets of its unit and use its output, and may use a spare flop for new state by

@@ -6,7 +6,7 @@ CHECK_SLICE_RTL = $(shell cat rtl/ldr_slice.f)
 SCAN_SLICE_NETLIST ?= $(SLICE)/final.v
 SCAN_TOP_NETLIST ?= $(TOP)/final.v
 SCAN_SLICE_RECORD ?= $(SLICE)/eco.log
-SCAN_TOP_RECORD ?= $(TOP)/place.log
+SCAN_TOP_RECORD ?= $(TOP)/route.log
 
 # $(call prepare_check,NAME,TARGET,REASON) builds what a check needs, so that a failure there
 # still ends in the check's own FAIL line.

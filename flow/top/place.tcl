@@ -78,24 +78,14 @@ foreach buffer $event_buffers {
   $buffer setPlacementStatus PLACED
 }
 
-# SPARE CELLS
-# Inserted before repair, so that the design is repaired and legalized around them.
-source flow/top/spares.tcl
-
 # REPAIR
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
 
 # DETAILED PLACEMENT
-# Legalization moves a spare by a few sites at most, and it stays there from now on.
 detailed_placement
 check_placement -verbose
-foreach inst [$block getInsts] {
-  if {[string match spare_g* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-  }
-}
 
 # SAVE
 write_db $::env(RESULTS)/placed.odb

@@ -28,6 +28,11 @@ global_route -congestion_report_file $results/route_congestion.rpt -verbose
 # free.
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# SPARE CELLS
+source flow/top/spares.tcl
+estimate_parasitics -global_routing
+
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5

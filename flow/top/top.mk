@@ -63,9 +63,9 @@ floorplan-top: $(TOP)/floorplan.def
 # TOP: PLACEMENT
 SETTINGS_top_place = $(TOP_LEFS) $(TOP_LIBS_SS) $(DONT_USE_LAYOUT) $(TOP_PLACE_DENSITY)
 $(TOP)/top_place.hash: $(TOP)/floorplan.def flow/top/place.tcl flow/top/read.tcl \
-	flow/top/scan_stitch.tcl flow/top/spares.tcl sdc/ldr_top_func.sdc FORCE
+	flow/top/scan_stitch.tcl sdc/ldr_top_func.sdc FORCE
 
-$(TOP)/placed.def $(TOP)/placed.odb $(TOP)/spares.txt &: $(TOP)/top_place.hash
+$(TOP)/placed.def $(TOP)/placed.odb &: $(TOP)/top_place.hash
 	$(call run_stage,$(TOP),place,$(TOP_LAYOUT_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 		VSRC=$(TOP)/bumps_NET.vsrc $(LAYOUT) flow/top/place.tcl)
 
@@ -96,9 +96,10 @@ cts-top: $(TOP)/cts.def
 # little, and the limit is only kept for the views of a slice with its own tree.
 TOP_ROUTE_SETUP_LIMIT = $(if $(filter placed,$(SLICE_VIEW_SOURCE)),-1000,-10)
 SETTINGS_top_route = $(SETTINGS_top_cts) $(TOP_ROUTE_SETUP_LIMIT)
-$(TOP)/top_route.hash: $(TOP)/cts.def flow/top/route.tcl $(TOP_CORNER_SCRIPTS) sdc/ldr_top_func.sdc FORCE
+$(TOP)/top_route.hash: $(TOP)/cts.def flow/top/route.tcl flow/top/spares.tcl flow/late_place.tcl \
+	$(TOP_CORNER_SCRIPTS) sdc/ldr_top_func.sdc FORCE
 
-$(TOP)/route.def $(TOP)/route.odb &: $(TOP)/top_route.hash
+$(TOP)/route.def $(TOP)/route.odb $(TOP)/spares.txt &: $(TOP)/top_route.hash
 	$(call run_stage,$(TOP),route,$(TOP_CORNERS_ENV) ROUTE_SETUP_LIMIT=$(TOP_ROUTE_SETUP_LIMIT) \
 		$(LAYOUT) flow/top/route.tcl)
 
