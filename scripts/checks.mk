@@ -82,3 +82,22 @@ check-frozen-bad:
 .PHONY: flat-timing-eco
 flat-timing-eco:
 	$(call flat_timing,$(ECO_TOP)/final.v,$(ECO_SLICE)/final.v,$(ECO_TOP)/final.spef,$(ECO_SLICE)/final.spef,$(FLAT_MODES),$(FLAT_PENDING),$(BUILD)/flat_timing_eco)
+
+# STATE THAT NO PORT SHOWS
+# rttvar and the reordering depth feed only their own updates, and in the ECO revision so do the
+# ECN-marked slots of the event in A3. Each is followed through the slice, its register files
+# included, and must reach no port. srtt, which gives every request its srtt_log, must fail.
+.PHONY: state-cone state-cone-eco state-cone-bad
+STATE_CONE = python3 scripts/state_cone.py --models $(BENCH_MODELS)
+
+state-cone:
+	$(STATE_CONE) --list rtl/ldr_slice.f --work $(BUILD)/state_cone/base \
+		--signal u_filter.rttvar --signal u_filter.rttvar_update --signal u_discriminator.a4_reorder
+
+state-cone-eco: $(ECO_RTL_LIST)
+	$(STATE_CONE) --list $(ECO_RTL_LIST) --work $(BUILD)/state_cone/eco \
+		--signal u_filter.rttvar --signal u_filter.rttvar_update --signal u_discriminator.a4_reorder \
+		--signal u_state.a3_ecn_slot
+
+state-cone-bad:
+	! $(STATE_CONE) --list rtl/ldr_slice.f --work $(BUILD)/state_cone/bad --signal u_filter.srtt
