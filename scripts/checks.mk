@@ -101,3 +101,14 @@ state-cone-eco: $(ECO_RTL_LIST)
 
 state-cone-bad:
 	! $(STATE_CONE) --list rtl/ldr_slice.f --work $(BUILD)/state_cone/bad --signal u_filter.srtt
+
+# RING STAMPS
+# The stamp register of the send writer is read only by ring writes, which take a record from the
+# edge before, so a stamp loaded at every edge writes the same words. A stamp loaded only on
+# edges without a record must fail.
+.PHONY: stamp-proof stamp-proof-bad
+stamp-proof:
+	sby -f -d $(BUILD)/formal/stamp_on_write tests/formal/stamp_on_write.sby prove
+
+stamp-proof-bad:
+	! sby -f -d $(BUILD)/formal/stamp_on_write_bad tests/formal/stamp_on_write.sby bad
