@@ -62,11 +62,16 @@ step ref_model python3 -m pytest -q tests
 step lanes make lanes
 step xprop make xprop
 step xprop_bad_input make xprop-bad
+step state_cone make state-cone
+step state_cone_bad_input make state-cone-bad
+step stamp_proof make stamp-proof
+step stamp_proof_bad_input make stamp-proof-bad
 
 # ECO REVISION: PATCHED SOURCES, ITS MODEL AND ITS BENCH
 # The revision's layout is an ECO on the routed base and runs in make signoff, not here.
 step eco_sources make eco-rtl
 step eco_model make model-eco
+step state_cone_eco make state-cone-eco
 step xprop_eco make xprop-eco
 step lanes_eco make lanes-eco
 step lanes_eco_bad_input make lanes-eco-bad
