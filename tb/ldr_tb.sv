@@ -98,7 +98,7 @@ module ldr_tb;
   bit [3:0] ready_at_fall = '0;        // ports ready when rst_n fell
   bit online_at_fall = 0;
   bit scan_reset = 0;                  // the last rst_n pulse came in scan mode
-  int scan_cut_sends = 0;              // scan-mode resets within 4 edges of a request
+  int scan_resets_busy = 0;            // scan-mode resets within 4 edges of a request
   int last_request_edge = 0;
 
   // SCHEDULER
@@ -498,7 +498,7 @@ module ldr_tb;
 
     // In scan mode the request output is cleared at the first edge
     if (out_valid === 1'b1) last_request_edge = edge_no;
-    if (rst_low && scan_reset && edge_no == rst_fall_edge + 1 && edge_no - last_request_edge <= 3) scan_cut_sends++;
+    if (rst_low && scan_reset && edge_no == rst_fall_edge + 1 && edge_no - last_request_edge <= 3) scan_resets_busy++;
     if (rst_low && scan_reset && edge_no >= rst_fall_edge + 2 && out_valid !== 1'b0)
       fail($sformatf("edge %0d: %0d edges after rst_n fell in scan mode, rq_valid %b",
                      edge_no, edge_no - rst_fall_edge, out_valid));
@@ -1640,10 +1640,9 @@ module ldr_tb;
 
   // Each port opens the given number of paths, each with a replayed hole at offset 0. With a short
   // REPLAY_TIMEOUT and no ACKs, every scrub event of such a path forms the replay again.
-  task automatic scrub_burst(int paths, int cycles);
+  task automatic scrub_paths(int paths);
     bit [23:0] psn[4][$];
     int t;
-    bit done;
     for (int s = 0; s < 4; s++) reg_wr(slice_reg(s, 9), 32'h40);
     for (int p = 0; p < 4; p++) begin
       transport[p].record_pct = 0;
@@ -1666,6 +1665,12 @@ module ldr_tb;
         script_ack(p, t + 8 * paths + 6 + j, 128 + j, psn[p][j] + 24'd16, 16'h003E, 16'h0, stamp(p, t + 8 * paths + 6 + j));
     end
     for (int p = 0; p < 4; p++) wait_scripts(p, 0);
+  endtask
+
+  task automatic scrub_burst(int paths, int cycles);
+    int t;
+    bit done;
+    scrub_paths(paths);
     done = 0;
     fork
       begin
@@ -1686,33 +1691,9 @@ module ldr_tb;
     for (int p = 0; p < 4; p++) wait_scripts(p, 30);
   endtask
 
-  // Replays formed again by every scrub on each port, faster than the output takes them, then a
-  // reset in scan mode while requests are still leaving
+  // Scrub replays faster than the output takes them, then a reset in scan mode while requests leave
   task automatic scan_reset_burst(int paths);
-    bit [23:0] psn[4][$];
-    int t;
-    for (int s = 0; s < 4; s++) reg_wr(slice_reg(s, 9), 32'h40);
-    for (int p = 0; p < 4; p++) begin
-      transport[p].record_pct = 0;
-      transport[p].ack_pct = 0;
-      transport[p].feedback = 0;
-      transport[p].clock_on = 1;
-      for (int j = 0; j < paths; j++) psn[p].push_back(24'(rng.next()));
-    end
-    wait_cycles(40);
-    t = edge_no + 2;
-    for (int p = 0; p < 4; p++) begin
-      for (int j = 0; j < paths; j++) script_record(p, t + j, 128 + j, psn[p][j], stamp(p, t + j));
-      for (int j = 0; j < paths; j++)
-        script_ack(p, t + paths + 2 + j, 128 + j, psn[p][j], 16'h0, 16'h0, stamp(p, t + paths + 2 + j));
-      for (int j = 0; j < paths; j++)
-        for (int i = 0; i < 6; i++)
-          script_record(p, t + 2 * paths + 4 + 6 * j + i, 128 + j, psn[p][j] + 24'(16 + i),
-                        stamp(p, t + 2 * paths + 4 + 6 * j + i));
-      for (int j = 0; j < paths; j++)
-        script_ack(p, t + 8 * paths + 6 + j, 128 + j, psn[p][j] + 24'd16, 16'h003E, 16'h0, stamp(p, t + 8 * paths + 6 + j));
-    end
-    for (int p = 0; p < 4; p++) wait_scripts(p, 0);
+    scrub_paths(paths);
     wait_cycles(rng.range(100, 300));
     while (rq_valid !== 1'b1) wait_cycles(1);
     main_reset(8, rng.range(50, 950) / 1000.0);
@@ -2094,9 +2075,9 @@ module ldr_tb;
     sched_free_min = 1;
     sched_free_max = 4;
     for (int i = 0; i < 4; i++) scan_reset_burst(72);
-    if (scan_cut_sends < 4)
-      fail($sformatf("bench: only %0d scan-mode resets came within 4 edges of a request", scan_cut_sends));
-    $display("scan-mode resets within 4 edges of a request %0d", scan_cut_sends);
+    if (scan_resets_busy < 4)
+      fail($sformatf("bench: only %0d scan-mode resets came within 4 edges of a request", scan_resets_busy));
+    $display("scan-mode resets within 4 edges of a request %0d", scan_resets_busy);
     drain(20000);
     check_counters();
     scan_mode = 1'b0;
