@@ -117,12 +117,15 @@ the base had there (run 21).
   that register.
 - The map's slack estimate is coarse (-198 ps for a layout that met setup) and
   does not stop the flow; the layout's timing decides (design review P2).
-- The ECO slice's mutants stand at the bar (26 of 30, 19 of 20). The survivors
-  (run 22) include `a3_ecn_slot[15]` inverted, which the ECN bench runs do not
-  catch; no better test was written yet. The others are `a3_rttvar[7]` stuck
-  at 0, the core reset bypass's test mode stuck at 0, bit 6 of `loop_pick`
-  inverted in the variance update, and (control) the send writer's `take`
-  stuck at 1.
+- The ECO slice's mutants stand at the bar (26 of 30, 19 of 20), because
+  sign-off counts no survivor as equivalent. No test at the ports can catch
+  them. `a3_ecn_slot[15]` inverted, `a3_rttvar[7]` stuck at 0, bit 6 of
+  `loop_pick` inverted in the variance update and (control) the send writer's
+  `take` stuck at 1 change only state that no port shows, which
+  `make state-cone-eco` and `make stamp-proof` prove. The core reset bypass's
+  test mode stuck at 0 changes only register transfers that reach a slice in
+  the first edges of a scan-mode reset, where the interface allows either
+  outcome (Testbench, "State that no output shows").
 - THR_MIN above THR_MAX makes the clamp give THR_MIN where step 8 gives
   THR_MAX, in both revisions (design review, finding E1). The interface note
   forbids that setting; the frozen base keeps its clamp.
