@@ -99,8 +99,12 @@ state-cone-eco: $(ECO_RTL_LIST)
 		--signal u_filter.rttvar --signal u_filter.rttvar_update --signal u_discriminator.a4_reorder \
 		--signal u_state.a3_ecn_slot
 
+# The bad input must fail on the cone itself, not on a design that could not be read.
 state-cone-bad:
-	! $(STATE_CONE) --list rtl/ldr_slice.f --work $(BUILD)/state_cone/bad --signal u_filter.srtt
+	@mkdir -p $(BUILD)/state_cone
+	@if $(STATE_CONE) --list rtl/ldr_slice.f --work $(BUILD)/state_cone/bad --signal u_filter.srtt \
+		> $(BUILD)/state_cone/bad.log 2>&1; then cat $(BUILD)/state_cone/bad.log; echo "state-cone passed srtt"; exit 1; fi
+	@cat $(BUILD)/state_cone/bad.log; grep -q '^FAIL u_filter.srtt: .* reaches ' $(BUILD)/state_cone/bad.log
 
 # RING STAMPS
 # The stamp register of the send writer is read only by ring writes, which take a record from the
@@ -110,5 +114,9 @@ state-cone-bad:
 stamp-proof:
 	sby -f -d $(BUILD)/formal/stamp_on_write tests/formal/stamp_on_write.sby prove
 
+# The bad task must end in a failed proof, not in a tool that could not run.
 stamp-proof-bad:
-	! sby -f -d $(BUILD)/formal/stamp_on_write_bad tests/formal/stamp_on_write.sby bad
+	@mkdir -p $(BUILD)/formal
+	@if sby -f -d $(BUILD)/formal/stamp_on_write_bad tests/formal/stamp_on_write.sby bad \
+		> $(BUILD)/formal/stamp_bad.log 2>&1; then cat $(BUILD)/formal/stamp_bad.log; echo "stamp-proof-bad proved"; exit 1; fi
+	@tail -3 $(BUILD)/formal/stamp_bad.log; grep -q 'DONE (FAIL' $(BUILD)/formal/stamp_bad.log
