@@ -387,10 +387,12 @@ placement is the same, so the base keeps release 1.3's layout up to its last
 stage and takes the rest there, in the fill of the routed layout
 (``flow/slice/late_spares.tcl``, ahead of the last stage's own repair):
 
-* SLVT twins of the 43 swapped base cells (``flow/slice/eco_twins.txt``). The flops
+* SLVT twins of the 43 swapped base cells, and of 23 more on the paths under
+  10 ps of the first metal-only trial (``flow/slice/eco_twins.txt``). The flops
   launch the paths that the patch lengthens, through the threshold's halved
   raise, the hole depths and the state's hit bits, and a metal-only ECO can't
-  swap them later. The SLVT recovery of the earlier stages runs before the swap,
+  swap them later. The spare gate that release 1.3 swapped keeps its master,
+  which decides the functions that the patch is mapped onto. The SLVT recovery of the earlier stages runs before the swap,
   and the gates are marked untouchable.
 * A repair spare at each of the 69 places where release 1.3's repair put a
   buffer, of the drive that repair chose there, in SLVT
@@ -401,21 +403,35 @@ stage and takes the rest there, in the fill of the routed layout
   for hold on a patch path.
 * A sparse layer of 8 groups over the units that the change does not touch:
   match lanes 2, send writer 1, ring read 1, filter 2, request FIFO 2. A group has
-  2 scan flops, 2 each of AND2, OAI22 and INV, one each of NOR2, AOI22, OAI21,
-  AOI21, XOR2, NAND2 and HB1xp67, and two BUFx4 in SLVT for long nets.
+  2 each of AND2, OAI22 and INV, one each of NOR2, AOI22, OAI21, AOI21, XOR2,
+  NAND2 and HB1xp67, and two BUFx4 in SLVT for long nets. It has no flops. On
+  the routed base a spare flop joins a leaf that the tree has already balanced,
+  and in trials two flops a group cost the base 20 ps of setup and 28 ps of hold
+  before its last repair and left it 1.9 ps short of its 15 ps aim after. A
+  later fix takes new state from the 66 flops of the targeted groups that the
+  ECN change leaves free.
 
-The two lists are generated from release 1.3's layouts by
-``scripts/eco_spare_sites.py``. The late cells go to the free site nearest their
-aim, with the other cells held in place, and only the nets whose pins changed
-are routed again. A sparse group's flops go on the largest clock leaf among the
-unit's twelve registers nearest the group, in front of a chain flop of that
-leaf. The first trial hung the ring read's spares on a leaf that the tree had
-built for one critical register, whose launch came later: setup fell from 16.9
-to 2.8 ps, and a link to a flop of another leaf left 3.7 ps of shift hold.
+The two lists are generated from release 1.3's layouts and from the first
+metal-only trial by ``scripts/eco_spare_sites.py``. The late cells go to the
+free site nearest their aim, with the other cells held in place, and only the
+nets whose pins changed are routed again. The check of targets fails if any twin
+is not SLVT in the final layout.
 
 The area for these spares is short. The band ends at 64.2%, and the late spares
-take 306 cells and 29.4 um2, so the targeted groups keep their margin of about
-two and the sparse layer stays at 8 groups.
+take 282 cells and 23.2 um2, so the targeted groups keep their margin of about
+two and the sparse layer stays at 8 groups. The base then uses 64.0% of the
+core.
+
+=============================  ==============  ====================
+figure (flow, trial build)     release 1.3     with late spares
+=============================  ==============  ====================
+cells added late               none            282 (23.2 um2)
+utilization                    63.8%           64.0%
+SLVT share                     25.9%           26.1%
+setup WNS, SS                  +16.9 ps        +16.9 ps
+hold WNS, FF                   +10.6 ps        +9.8 ps
+threshold slack                +100.2 ps       +122.0 ps
+=============================  ==============  ====================
 
 Clock tree
 ----------

@@ -180,6 +180,26 @@ proc late_nearest {entries x y} {
     return $best
 }
 
+# Whether a clock gate stands between a flop's clock pin and the port.
+proc late_gated {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set input "NULL"
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set inst [$pin getInst]
+                if {[string match ICG* [[$inst getMaster] getName]]} {
+                    return 1
+                }
+                set input [$inst findITerm A]
+            }
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return 0
+}
+
 # A generic group at a point: its cells from the mix (master, count, kind), gate inputs tied low
 # and outputs open, flops with their data tied on the largest clock leaf among the unit's twelve
 # registers nearest the point, spliced into the chain in front of the nearest chain flop of that
@@ -217,17 +237,42 @@ proc late_group {block prefix mix cx cy unit_flops chain_flops} {
         return 0
     }
 
-    # Flops on a leaf of the unit, in front of a chain flop of that leaf.
+    # Flops on an ungated leaf of the unit, in front of a chain flop of that leaf. On a gated
+    # leaf a spare flop holds its state while the gate is shut, and sign-off's equivalence check
+    # could not decide six such spares of the slice.
     set flop_tie [late_tie "${prefix}_d" $cx $cy]
-    set nearby [lrange [lsort -integer -index 0 [lmap entry $unit_flops {
+    set ungated [lmap entry $unit_flops {
+        expr {[late_gated [[lindex $entry 0] findITerm CLK]] ? [continue] : $entry}
+    }]
+    if {![llength $ungated]} {
+        set ungated [lmap entry $chain_flops {
+            expr {[late_gated [[lindex $entry 0] findITerm CLK]] ? [continue] : $entry}
+        }]
+    }
+    set nearby [lrange [lsort -integer -index 0 [lmap entry $ungated {
         list [expr {abs([lindex $entry 1] - $cx) + abs([lindex $entry 2] - $cy)}] [lindex $entry 0]
     }]] 0 11]
+    # A leaf that also drives buffers of the tree is passed over: spares on such a net at the
+    # first try moved a whole branch and left the slice's base 5.8 ps short of setup.
     set clock_net ""
     foreach entry $nearby {
         set net [[[lindex $entry 1] findITerm CLK] getNet]
-        if {$clock_net eq "" || [llength [$net getITerms]] > [llength [$clock_net getITerms]]} {
-            set clock_net $net
+        set sinks 0
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} continue
+            if {![[[$pin getInst] getMaster] isSequential]} {
+                set sinks -1
+                break
+            }
+            incr sinks
         }
+        if {$sinks > 0 && ($clock_net eq "" || $sinks > $clock_sinks)} {
+            set clock_net $net
+            set clock_sinks $sinks
+        }
+    }
+    if {$clock_net eq ""} {
+        error "late spares: no ungated leaf of registers near [ord::dbu_to_microns $cx], [ord::dbu_to_microns $cy]"
     }
     set leaf_flops [lmap entry $chain_flops {
         expr {[[[lindex $entry 0] findITerm CLK] getNet] eq $clock_net ? $entry : [continue]}
@@ -253,7 +298,7 @@ proc late_group {block prefix mix cx cy unit_flops chain_flops} {
 proc late_registers {block patterns} {
     set found {}
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} continue
+        if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
                 lappend found [list $inst {*}[$inst getLocation]]

@@ -78,9 +78,12 @@ foreach line [late_read_list $results/spares.txt] {
 
 # SPARSE LAYER
 # A group or two in each unit that the ECN change leaves alone, at the centres of equal parts
-# of its registers, with fewer gates than a targeted group and two strong buffers.
+# of its registers, with fewer gates than a targeted group and two strong buffers. It has no
+# flops: on the routed base each spare flop joins a leaf that the tree has already balanced,
+# and in trials two flops a group on the nearest leaves cost the base 20 ps of setup and
+# 28 ps of hold before repair, and left it 1.9 ps short of its 15 ps aim after. A later fix
+# takes new state from the 66 free flops of the targeted groups.
 set sparse_group {
-    SDFHx1_ASAP7_75t_R   2 sdf
     AND2x2_ASAP7_75t_L   2 and2
     OAI22x1_ASAP7_75t_L  2 oai22
     INVx2_ASAP7_75t_L    2 inv
