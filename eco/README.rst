@@ -97,8 +97,12 @@ stands beside the whole base result (``thr_full``, ``over_full``) and selects
 last, as the RTL patch does.
 
 Synthesis maps the patch onto the spare group's functions only
-(``tools/patch_synth.tcl``), for speed, against the base's arrival and required
-times at the taps (``flow/eco/tap_timing.tcl``). Each tap is driven as by a
+(``tools/patch_synth.tcl``), for speed, against the arrival and required times
+at the taps that ``flow/eco/tap_timing.tcl`` gave on release 1.3's base
+(``eco/patch_times.txt``). The present base carries SLVT twins that were chosen
+for the patch's late paths, and with its own times the patch came out of
+synthesis and the map anew whenever they changed, away from the repair spares
+(runs 23). Each tap is driven as by a
 small inverter, and no net takes more than eight loads. The map step
 (``hand_patch.py map``) then gives each new register a spare flop of its clock
 beside a named base register, and each gate a free spare of its master: first
@@ -109,6 +113,31 @@ endpoint by endpoint, before it writes the edit list, and CI shows that check
 failing against the base's own netlist. ``flow/eco/apply.tcl`` reconnects the
 spares on the routed base, and the base's repair then works on the patch's nets
 and their drivers only.
+
+Metal-only layout
+-----------------
+
+The revision shares the base revision's base layers. The layout stages run
+with ``ECO_METAL_ONLY = 1`` (the default), and ``flow/eco/substitute.tcl``
+turns the repair into rewiring:
+
+* The fill is saved and taken out, so that repair can place what it proposes,
+  and every cell of the layout is made untouchable and locked in place, so that
+  repair can only propose buffers.
+* Each proposed buffer, hold buffer or inverter then gives way to the nearest
+  free spare of its function within 40 um (repair buffers, group buffers and
+  inverters, the sparse layer's BUFx4, and delay cells for hold only). It takes
+  the proposal's nets, and the proposal is deleted. A buffer with no spare in
+  reach is taken out again, and a resize is undone.
+* The fill goes back exactly where it stood, and only the nets whose pins
+  changed lose their wires before the router runs.
+* Repair on extracted wires aims 25 ps below the slew limit rather than 10 ps,
+  since a proposal moves to a spare up to 40 um away. The last fixes, which swap
+  thresholds, are not made.
+
+Sign-off's ``frozen`` check keeps ``base_layers``, and the goals hold cells
+added, resized and moved at 0. ``ECO_METAL_ONLY = 0`` gives the flow of release
+1.3, which adds and resizes cells within the requirement's bounds.
 
 Bench
 -----

@@ -12,8 +12,9 @@ gds = "$build/eco/slice/final.gds"
 # that the ECO moves.
 [frozen]
 start = "$build/slice/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 # The ECO's flops are spares that the base's clock tree already reaches, so nothing is excepted.
+# It rewires spare cells only, so the base layers, fill included, stay as the base has them.
 
 # Disturbance of the ECO, as the requirements state it: at most 200 instances added or resized
 # and 400 moved per slice. The patch maps onto the base's spare cells, which count as neither.
@@ -30,3 +31,17 @@ max = 200
 [[goal]]
 figure = "cells_moved"
 max = 400
+
+# A metal-only change: no cell added, resized or moved.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "metal_only_moved"
+value = "cells_moved"
+max = 0

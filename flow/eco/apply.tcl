@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 set fillers [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 source $::env(EDITS)
 source flow/eco/keepout.tcl
+source flow/eco/substitute.tcl
 
 proc cell_states {block} {
     set states [dict create]
@@ -87,6 +88,10 @@ dict for {net others} [dict get $edits alternatives] {
 set wires_before [wire_lengths $block]
 set touched {}
 
+# A metal-only ECO keeps the fill, and puts it back as it was.
+if {$metal_only} {
+    set metal_fill [spare_save_fill $block]
+}
 remove_fillers
 set_routing_layers -signal M2-M5 -clock M4-M5
 global_route -start_incremental
@@ -683,6 +688,10 @@ if {$setup < 0 || $hold < 0} {
         }
         return $insts
     }
+    if {$metal_only} {
+        set metal_snapshot [spare_masters $block]
+        set metal_held [spare_hold_all $block]
+    }
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
@@ -691,8 +700,10 @@ if {$setup < 0 || $hold < 0} {
     if {[worst_slack -max -scene SS] < 10} {
         repair_timing -setup -setup_margin 10 -skip_cell_moves -skip_placing_again -skip_last_gasp
     }
-    foreach inst $drivers {
-        $inst setDoNotTouch 0
+    if {!$metal_only} {
+        foreach inst $drivers {
+            $inst setDoNotTouch 0
+        }
     }
     if {[worst_slack -max -scene SS] < 0} {
         repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_placing_again -skip_last_gasp \
@@ -701,8 +712,8 @@ if {$setup < 0 || $hold < 0} {
     puts "eco: setup WNS [format %.1f [worst_slack -max -scene SS]] ps with every base cell in place"
     # What is left may shift base cells beside the repair's new ones, within the ECO's goal of 400
     # moved cells. Locked, trials on global routes stayed 45 to 60 ps short; free, run 17 moved 432
-    # cells in this repair. The clock tree stays locked.
-    if {[worst_slack -max -scene SS] < 0} {
+    # cells in this repair. The clock tree stays locked. A metal-only ECO moves nothing.
+    if {!$metal_only && [worst_slack -max -scene SS] < 0} {
         foreach inst [held_insts $block $held_places] {
             set name [$inst getName]
             if {![string match clkbuf_* $name] && ![string match *_clk_feed $name]} {
@@ -720,7 +731,13 @@ if {$setup < 0 || $hold < 0} {
     if {[worst_slack -min -scene SS] < 0 || [worst_slack -min -scene FF] < 0} {
         repair_timing -hold -hold_margin 2 -skip_cell_moves -skip_placing_again -match_cell_footprint
     }
+    if {$metal_only} {
+        spare_release $metal_held
+    }
     unset_dont_touch $frozen
+    foreach inst $drivers {
+        $inst setDoNotTouch 0
+    }
     foreach inst [held_insts $block $held_places] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
@@ -731,19 +748,24 @@ if {$setup < 0 || $hold < 0} {
     }
 
     # Only the new cells and the ones that repair added move in legalization. A base cell that
-    # repair sized kept its footprint, so it stays too.
-    set statuses {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict exists $new_names $name]} continue
-        lappend statuses $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-    set held [hold_keepouts $block]
-    detailed_placement
-    release_keepouts $held
-    foreach {inst status} $statuses {
-        $inst setPlacementStatus $status
+    # repair sized kept its footprint, so it stays too. A metal-only ECO puts repair's cells on
+    # spares instead.
+    if {$metal_only} {
+        lappend touched {*}[spare_substitute $block $metal_snapshot]
+    } else {
+        set statuses {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $before $name] || [dict exists $new_names $name]} continue
+            lappend statuses $inst [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+        set held [hold_keepouts $block]
+        detailed_placement
+        release_keepouts $held
+        foreach {inst status} $statuses {
+            $inst setPlacementStatus $status
+        }
     }
     puts "eco: repair added [expr {[llength [$block getInsts]] - $before_repair}] cells"
     set resized_base 0
@@ -757,7 +779,7 @@ if {$setup < 0 || $hold < 0} {
     }
     puts "eco: after repair on global routes: setup WNS [format %.1f [worst_slack -max -scene SS]] ps,\
         hold WNS [format %.1f [tcl::mathfunc::min [worst_slack -min -scene SS] [worst_slack -min -scene FF]]] ps,\
-        [expr {[llength [$block getInsts]] - [dict size $before]}] cells more than the base,\
+        [expr {[dict size [cell_states $block]] - [dict size $before]}] cells more than the base,\
         $resized_base base cells resized, $moved_base moved"
     # ECO_STOP=repair ends the stage here, to judge a repair on global routes before routing.
     if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repair"} {
@@ -824,7 +846,7 @@ for {set round 1} {$round <= 4 && [detailed_route_num_drvs] > 0} {incr round} {
 for {set round 1} {$round <= 3} {incr round} {
     set antennas [check_antennas]
     puts "eco: antenna round $round, $antennas nets over the ratio"
-    if {!$antennas || [catch repair_antennas]} break
+    if {!$antennas || $metal_only || [catch repair_antennas]} break
     detailed_route -output_drc $results/apply_drc.rpt -verbose 1
 }
 set violations [detailed_route_num_drvs]
@@ -834,7 +856,11 @@ if {$violations > $::env(ROUTE_VIOLATIONS)} {
 }
 
 # FILL
-filler_placement $fillers
+if {$metal_only} {
+    spare_restore_fill $block $metal_fill
+} else {
+    filler_placement $fillers
+}
 global_connect
 check_placement -verbose
 

@@ -43,7 +43,11 @@ proc destroy_wires {block names} {
 set report $results/eco_drc.rpt
 set names [marker_nets $report]
 puts "cleanup: [llength $names] nets named in the repair stage's markers"
+source flow/eco/substitute.tcl
 if {[llength $names]} {
+    if {$metal_only} {
+        set metal_fill [spare_save_fill $block]
+    }
     remove_fillers
     for {set round 1} {$round <= 4 && [llength $names]} {incr round} {
         global_route -start_incremental
@@ -58,7 +62,11 @@ if {[llength $names]} {
         write_db $results/cleanup_failed.odb
         error "the clean-up rounds left $violations violations, listed in $report"
     }
-    filler_placement $fillers
+    if {$metal_only} {
+        spare_restore_fill $block $metal_fill
+    } else {
+        filler_placement $fillers
+    }
     global_connect
     check_placement -verbose
 

@@ -9,7 +9,9 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCES = rtl tb model tests designs design.json
 ECO_RTL_LIST = $(ECO)/ldr_slice.f
 ECO_TAPS = $(ECO)/taps
-ECO_LAYOUT_ENV = $(patsubst RESULTS=%,RESULTS=$(ECO_SLICE),$(SLICE_LAYOUT_ENV))
+# A metal-only ECO rewires spares and adds, resizes and moves no cell (flow/eco/substitute.tcl).
+ECO_METAL_ONLY ?= 1
+ECO_LAYOUT_ENV = $(patsubst RESULTS=%,RESULTS=$(ECO_SLICE),$(SLICE_LAYOUT_ENV)) METAL_ONLY=$(ECO_METAL_ONLY)
 
 $(shell mkdir -p $(ECO_SLICE) $(ECO_TAPS))
 
@@ -81,7 +83,11 @@ $(ECO_HAND)/tap_times.txt: $(ECO_HAND)/timing.hash
 	$(call run_stage,$(ECO_HAND),tap_timing,$(ECO_LAYOUT_ENV) BASE=$(SLICE) TAP_PINS=$(ECO_HAND)/timing_pins.txt \
 		TAP_TIMES=$(ECO_HAND)/tap_times.txt $(LAYOUT) flow/eco/tap_timing.tcl)
 
-$(ECO_HAND)/patch.sdc: $(ECO_HAND)/tap_times.txt $(ECO_HAND)/ports.json flow/eco/hand_patch.py
+# The patch's budget at the taps is release 1.3's (eco/patch_times.txt), not the present base's:
+# the base's SLVT twins were chosen for the patch, and with its own times the patch came out of
+# synthesis and the map anew each time they changed, away from the repair spares (runs 23).
+ECO_PATCH_TIMES ?= eco/patch_times.txt
+$(ECO_HAND)/patch.sdc: $(ECO_PATCH_TIMES) $(ECO_HAND)/ports.json flow/eco/hand_patch.py
 	python3 flow/eco/hand_patch.py constraints --ports $(ECO_HAND)/ports.json --times $< --sdc $@
 
 # Synthesis builds the patch for speed against those times: the halved raise lies on the
@@ -97,13 +103,13 @@ $(ECO_HAND)/patch.v &: $(ECO_HAND)/patch.hash
 
 SETTINGS_map = $(SLICE_LIBS_SS)
 $(ECO_HAND)/map.hash: $(SLICE)/final.v $(SLICE)/final.def $(SLICE)/spares.txt $(ECO_SLICE)/synth.v \
-	$(ECO_HAND)/patch.v $(ECO_HAND)/ports.json $(ECO_HAND)/tap_times.txt $(HAND_PATCH_INPUTS) FORCE
+	$(ECO_HAND)/patch.v $(ECO_HAND)/ports.json $(ECO_PATCH_TIMES) $(HAND_PATCH_INPUTS) FORCE
 
 $(ECO_SLICE)/edits.json $(ECO_SLICE)/edits.tcl $(ECO_SLICE)/registers.txt $(ECO_HAND)/report.txt &: \
 	$(ECO_HAND)/map.hash
 	$(call run_stage,$(ECO_HAND),map,python3 flow/eco/hand_patch.py map --base $(SLICE)/final.v \
 		--def $(SLICE)/final.def --new $(ECO_SLICE)/synth.v --patch $(ECO_HAND)/patch.v \
-		--ports $(ECO_HAND)/ports.json --times $(ECO_HAND)/tap_times.txt --spares $(SLICE)/spares.txt \
+		--ports $(ECO_HAND)/ports.json --times $(ECO_PATCH_TIMES) --spares $(SLICE)/spares.txt \
 		--report $(ECO_HAND)/report.txt \
 		--output $(ECO_SLICE)/edits.json --liberty $(SLICE_LIBS_SS))
 
@@ -111,19 +117,20 @@ eco-patch: $(ECO_SLICE)/edits.json
 
 # The map's check against the base's own synthesized netlist, which lacks the change: it must fail.
 .PHONY: eco-patch-bad
-eco-patch-bad: $(ECO_HAND)/patch.v $(ECO_HAND)/ports.json $(ECO_HAND)/tap_times.txt $(SLICE)/synth.v
+eco-patch-bad: $(ECO_HAND)/patch.v $(ECO_HAND)/ports.json $(ECO_PATCH_TIMES) $(SLICE)/synth.v
 	@mkdir -p $(ECO_HAND)/bad
 	python3 flow/eco/hand_patch.py map --base $(SLICE)/final.v --def $(SLICE)/final.def --new $(SLICE)/synth.v \
-		--patch $(ECO_HAND)/patch.v --ports $(ECO_HAND)/ports.json --times $(ECO_HAND)/tap_times.txt \
+		--patch $(ECO_HAND)/patch.v --ports $(ECO_HAND)/ports.json --times $(ECO_PATCH_TIMES) \
 		--spares $(SLICE)/spares.txt --report $(ECO_HAND)/bad/report.txt --output $(ECO_HAND)/bad/edits.json \
 		--liberty $(SLICE_LIBS_SS)
 
 # LAYOUT
 # The patch is placed and routed on the base revision's routed database, and the GDS is merged
 # as the base revision's.
-SETTINGS_apply = $(SETTINGS_eco)
-SETTINGS_repair = $(SETTINGS_eco)
+SETTINGS_apply = $(SETTINGS_eco) $(ECO_METAL_ONLY)
+SETTINGS_repair = $(SETTINGS_eco) $(ECO_METAL_ONLY)
 $(ECO_SLICE)/apply.hash: $(SLICE)/final.def $(SLICE)/final.spef $(ECO_SLICE)/edits.tcl flow/eco/apply.tcl flow/eco/keepout.tcl \
+	flow/eco/substitute.tcl \
 	flow/slice/save.tcl flow/slice/read.tcl flow/slice/clock_tree.tcl flow/slice/report.tcl \
 	flow/gds_merge.py sdc/ldr_slice_func.sdc FORCE
 
@@ -135,7 +142,7 @@ $(addprefix $(ECO_SLICE)/finish.,def odb v spef) $(ECO_SLICE)/eco_figures.txt $(
 # Setup, hold and slew repair confined to the patch's cells and nets, then clean-up rounds of the
 # router on its markers, the final layout and its GDS.
 $(ECO_SLICE)/repair.hash: $(ECO_SLICE)/finish.def $(ECO_SLICE)/finish.spef $(ECO_SLICE)/eco_cells.txt \
-	flow/eco/repair.tcl flow/eco/last.tcl flow/eco/keepout.tcl flow/slice/save.tcl flow/slice/read.tcl \
+	flow/eco/repair.tcl flow/eco/last.tcl flow/eco/keepout.tcl flow/eco/substitute.tcl flow/slice/save.tcl flow/slice/read.tcl \
 	flow/slice/clock_tree.tcl \
 	flow/slice/report.tcl flow/eco/cleanup.tcl flow/gds_merge.py sdc/ldr_slice_func.sdc FORCE
 
@@ -163,7 +170,8 @@ $(ECO_SLICE_FINAL) &: $(ECO_SLICE)/repair.hash
 		echo "round 2 failed or lost setup slack: the first round's layout stays"; \
 		cd $(ECO_SLICE) && for file in $(ECO_KEPT); do cp round_1$${file#final} $$file; done && \
 		rm -f eco_drc.rpt && if [ -f round_1_drc.rpt ]; then cp round_1_drc.rpt eco_drc.rpt; fi; fi
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-last && ! $(call eco_lost_last); then \
+	@if [ "$(ECO_METAL_ONLY)" = 1 ]; then echo "metal-only: the last fixes swap thresholds, so none are made"; \
+	elif $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-last && ! $(call eco_lost_last); then \
 		cd $(ECO_SLICE) && for file in last.def last.odb last.v last.spef last_*.rpt last_*.txt; do \
 			cp $$file final$${file#last}; done; \
 	else echo "the last fixes failed or lost setup slack: the layout stays as it was"; fi

@@ -11,6 +11,7 @@ set_dont_use $::env(DONT_USE)
 set_thread_count $::env(THREADS)
 source flow/slice/clock_tree.tcl
 source flow/eco/keepout.tcl
+source flow/eco/substitute.tcl
 read_spef $::env(RESULTS)/$source.spef
 set results $::env(RESULTS)
 set block [ord::get_db_block]
@@ -134,6 +135,9 @@ puts "repair: setup WNS [format %.1f $setup] ps, hold WNS [format %.1f $hold_ss]
 set counts [dict create added 0 resized 0 rerouted 0 markers_first 0 markers_left 0]
 if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
     set before [cell_states $block]
+    if {$metal_only} {
+        set metal_fill [spare_save_fill $block]
+    }
     remove_fillers
     global_route -start_incremental
 
@@ -169,8 +173,16 @@ if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
         $net setDoNotTouch 1
         lappend fixed_nets $net
     }
+    if {$metal_only} {
+        set metal_snapshot [spare_masters $block]
+        set metal_slews [spare_slew_pins $block]
+        set metal_held [spare_hold_all $block]
+    }
+    # A metal-only repair aims further below the slew limit, because each proposed buffer then
+    # moves to a spare up to 30 um away: the sixth metal-only layout kept one pin 26 ps over
+    # the limit behind a spare 7.5 um from its proposal.
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 10
+    repair_design -slew_margin [expr {$metal_only ? 25 : 10}]
     set_case_analysis 0 [get_ports scan_en]
     # Repair on routed wires stops where a step costs more area than it gains, which left the
     # reordering cone 17 ps short in run 15; the patch's few cells may cost more area.
@@ -181,8 +193,10 @@ if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
     if {$setup_repair && [worst_slack -max -scene SS] < $setup_aim} {
         repair_timing -setup -setup_margin [expr {$setup_aim + 2}] -skip_cell_moves -skip_placing_again
     }
-    foreach inst $base_free {
-        $inst setDoNotTouch 0
+    if {!$metal_only} {
+        foreach inst $base_free {
+            $inst setDoNotTouch 0
+        }
     }
     if {$setup_repair && [worst_slack -max -scene SS] < $setup_aim} {
         repair_timing -setup -setup_margin [expr {$setup_aim + 2}] -skip_cell_moves -skip_placing_again \
@@ -191,6 +205,9 @@ if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
     if {min([worst_slack -min -scene SS], [worst_slack -min -scene FF]) < $hold_aim} {
         repair_timing -hold -hold_margin [expr {$hold_aim + 2}] -skip_cell_moves -skip_placing_again \
             -match_cell_footprint
+    }
+    if {$metal_only} {
+        spare_release $metal_held
     }
     foreach object [concat $fixed_nets $fixed_cells] {
         $object setDoNotTouch 0
@@ -212,19 +229,25 @@ if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
     }
 
     # LEGALIZATION
-    # Only the patch's cells and the repair's new ones move, outside the base's keep-outs.
-    set statuses {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict exists $patch_names $name]} continue
-        lappend statuses $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-    set held [hold_keepouts $block]
-    detailed_placement
-    release_keepouts $held
-    foreach {inst status} $statuses {
-        $inst setPlacementStatus $status
+    # Only the patch's cells and the repair's new ones move, outside the base's keep-outs. A
+    # metal-only ECO puts the repair's cells on spares instead.
+    if {$metal_only} {
+        spare_substitute $block $metal_snapshot
+        spare_mend_slews $block $metal_slews
+    } else {
+        set statuses {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $before $name] || [dict exists $patch_names $name]} continue
+            lappend statuses $inst [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+        set held [hold_keepouts $block]
+        detailed_placement
+        release_keepouts $held
+        foreach {inst status} $statuses {
+            $inst setPlacementStatus $status
+        }
     }
     check_placement -verbose
 
@@ -284,7 +307,11 @@ if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
         write_db $results/repair_failed.odb
         error "the ECO repair's detailed route left [detailed_route_num_drvs] violations, listed in $report"
     }
-    filler_placement $fillers
+    if {$metal_only} {
+        spare_restore_fill $block $metal_fill
+    } else {
+        filler_placement $fillers
+    }
     global_connect
     check_placement -verbose
 } else {
@@ -292,6 +319,10 @@ if {$setup < $setup_aim || $hold < $hold_aim || $slews} {
 }
 
 set handle [open $results/repair_cells_$repair_round.txt w]
+# The spares that a metal-only repair took keep their masters, so they are named here.
+foreach name $spares_taken {
+    puts $handle $name
+}
 if {[info exists before]} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
