@@ -848,3 +848,35 @@ The following were checked and found to hold:
   group that it places, generic ones included. A generic group's flops take
   the clock of one named register of their unit, so in a unit behind clock
   gates they suit only registers of that gate.
+
+The review was made before the first layout of the plan. What became of each
+row (runs 23 and 24):
+
+* M1 fixed as the row proposes. The base keeps release 1.3's layout up to its
+  last stage and takes the late spares there, in the fill of the routed layout,
+  and the patch keeps release 1.3's budget at the taps, so that the map gives
+  release 1.3's edit list and the repair spares stand where its repair wants
+  buffers. Without the fixed budget the patch changed with the twins and the
+  long nets missed slew (runs 23, attempts 3 and 4).
+* M2 fixed. The twins are swapped in the last stage, after the SLVT recovery,
+  and ``check-targets`` fails if any of them is not SLVT in the final DEF (its
+  bad input is a slice without them). ``spare_g25_oai21_0`` keeps its master,
+  since a spare's master decides the functions that the patch is mapped onto.
+* M3 addressed. Repair runs with every cell untouchable and locked, so it
+  proposes no resize, and its proposals go to spares within 40 um. The
+  timing after substitution is judged on the routed wires of each round, not
+  before routing. A pin that repair leaves over the slew limit gets a spare
+  buffer half way. The kept layout meets setup with +16.8 ps in the flow.
+* M4 stands as a weakness. A metal-only ECO does not repair antennas, and
+  sign-off finds no antenna rule in the kit, so an antenna on a rerouted net
+  would not be seen.
+* M5 taken. The sparse layer is 8 groups without flops, 23.2 um2 with the
+  other late spares, and the base uses 64.0% of its core.
+* M6 fixed differently. The top's spares go in after the tree, onto ungated
+  leaves and in front of a chain flop of the same leaf, and the stage prints the
+  chain lengths that the shift check reads. The top ECO's ``frozen`` still keeps
+  ``netlist`` and ``logic``, which a fix on the top's spares must change.
+* M7 done. ``base_layers`` is kept and no layer is named. Sign-off's count of
+  rerouted nets is given in run 24.
+* M8 fixed. Hold proposals and proposed delay cells go to delay cells first,
+  and a setup or slew buffer never takes one.

@@ -262,26 +262,22 @@ Metal-only ECO
 ~~~~~~~~~~~~~~
 
 Release 1.3 changed 113 cells of the ECO slice (69 repair buffers and 44 Vt
-swaps), so its ECN-aware revision needs its own base layers. We now aim for a
-revision that shares the base revision's base layers: the ECO rewires spare
-cells and changes no cell, place or fill.
+swaps), so its ECN-aware revision needed its own base layers. The revision now
+shares the base revision's base layers: the ECO rewires spare cells and changes
+no cell, place or fill.
 
-* The targeted groups stay where release 1.3 placed them, so that the patch maps
-  onto the same cells. One inverter of each group becomes a hold delay cell
-  (HB1xp67) of the same width.
-* Repair spares stand where release 1.3's repair placed its 69 buffers, each the
-  buffer that repair chose there, in SLVT, with a tie of its own. The list is
-  generated from release 1.3's layouts (``flow/slice/repair_spares.txt``).
-* The 38 launching flops and 5 gates that release 1.3's last fixes swapped to
-  SLVT are SLVT in the base (``flow/slice/eco_twins.txt``), before the base's
-  own hold repair.
-* A sparser generic layer of groups covers the rest of the logic band (match
-  lanes, send writer, ring read, filter, request path) for a later fix, each
-  with two stronger buffers (BUFx4, SLVT).
-* The top carries groups of its own in its merge, connection lookup, replay
-  queue and request output, with flops on its clock leaves and chains.
-* The ECO rewires the used spares, keeps the fill, destroys and reroutes only
-  the wires of the nets whose pins changed, and repairs by substitution: repair
-  proposes buffers on a scratch copy, each is replaced by the nearest free spare
-  buffer, and every resize is undone. No cell is added, resized or moved, and
-  sign-off's ``frozen`` check keeps ``base_layers``.
+* The base keeps release 1.3's layout up to its last stage, so that the patch
+  maps onto the same cells, and takes the late spares there, in the fill of the
+  routed layout (floorplan notes of the slice, section Spare cells).
+* Late spares: SLVT twins of the cells that the patch's late paths start from,
+  a repair buffer in SLVT where release 1.3's repair put each of its 69, a
+  delay cell beside each targeted group, and a sparse layer of 8 groups without
+  flops over the rest of the logic band.
+* The top carries 13 groups of its own in its merge, connection lookup, replay
+  queue and request output, inserted after its tree, with flops on ungated
+  leaves and in its own chains.
+* The patch keeps release 1.3's budget at the taps, and repair works by
+  substitution: it proposes buffers with every cell untouchable and locked, and
+  each proposal gives way to the nearest free spare (``eco/README.rst``,
+  section Metal-only layout). Sign-off's ``frozen`` check keeps
+  ``base_layers``, and the goals hold cells added, resized and moved at 0.
