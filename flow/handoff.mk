@@ -76,8 +76,13 @@ $(1): $(2)
 	cp $$< $$@
 endef
 
+# The spare cells of the base layers, which both revisions share, for a later metal-only fix.
+HANDOFF_SPARES = $(HANDOFF)/ldr_slice/ldr_slice_spares.txt<$(SLICE)/spares.txt \
+	$(HANDOFF)/ldr_slice/ldr_slice_late_spares.txt<$(SLICE)/late_spares.txt \
+	$(HANDOFF)/ldr_top/ldr_top_spares.txt<$(TOP)/spares.txt
 HANDOFF_COPIES = $(call handoff_files,ldr_slice,$(HANDOFF_SLICE_SOURCE)) $(call handoff_files,ldr_top,$(HANDOFF_TOP_SOURCE)) \
-	$(foreach rail,VDD VSS,$(HANDOFF)/ldr_top/ldr_top_bumps_$(rail).vsrc<$(HANDOFF_BUMP_SOURCE)/bumps_$(rail).vsrc)
+	$(foreach rail,VDD VSS,$(HANDOFF)/ldr_top/ldr_top_bumps_$(rail).vsrc<$(HANDOFF_BUMP_SOURCE)/bumps_$(rail).vsrc) \
+	$(HANDOFF_SPARES)
 $(foreach pair,$(HANDOFF_COPIES),$(eval $(call copy_rule,$(firstword $(subst <, ,$(pair))),$(lastword $(subst <, ,$(pair))))))
 
 # PIN ORDER
