@@ -1,63 +1,64 @@
 name,figure,value
 ldr_slice,bench_events_per_kcycle,1000
 ldr_slice,bench_request_latency,11
-ldr_slice,cell_area_um2,4357.58
+ldr_slice,cell_area_um2,4380.5
 ldr_slice,core_area_um2,12706.3
 ldr_slice,die_area_um2,13416.4
 ldr_slice,excepted_endpoints,1452
 ldr_slice,exceptions,17
-ldr_slice,hold_slack_ns,0.010413
+ldr_slice,hold_slack_ns,0.010411
 ldr_slice,max_delays_ns,15.952
 ldr_slice,period_ns,0.952
 ldr_slice,power_mw,128.926
-ldr_slice,setup_slack_ns,0.020527
+ldr_slice,setup_slack_ns,0.020389
 ldr_slice,synth_cells,26108
 ldr_slice,timed_endpoints,15819
-ldr_slice,wire_length_um,251814
+ldr_slice,wire_length_um,252531
 ldr_slice_eco,bench_events_per_kcycle,1000
 ldr_slice_eco,bench_request_latency,11
-ldr_slice_eco,cell_area_um2,4363.46
+ldr_slice_eco,cell_area_um2,4380.5
 ldr_slice_eco,core_area_um2,12706.3
 ldr_slice_eco,die_area_um2,13416.4
-ldr_slice_eco,eco_cells_changed,113
-ldr_slice_eco,eco_cells_resized,44
+ldr_slice_eco,eco_cells_changed,0
+ldr_slice_eco,eco_cells_resized,0
 ldr_slice_eco,excepted_endpoints,1500
 ldr_slice_eco,exceptions,17
-ldr_slice_eco,hold_slack_ns,0.011905
+ldr_slice_eco,hold_slack_ns,0.010553
 ldr_slice_eco,max_delays_ns,15.952
+ldr_slice_eco,metal_only_moved,0
 ldr_slice_eco,period_ns,0.952
-ldr_slice_eco,power_mw,129.036
-ldr_slice_eco,setup_slack_ns,0.019976
+ldr_slice_eco,power_mw,129.05
+ldr_slice_eco,setup_slack_ns,0.020351
 ldr_slice_eco,synth_cells,24076
 ldr_slice_eco,timed_endpoints,15963
-ldr_slice_eco,wire_length_um,265226
+ldr_slice_eco,wire_length_um,265259
 ldr_top,bench_events_per_kcycle,1000
 ldr_top,bench_request_latency,11
-ldr_top,cell_area_um2,1860.83
+ldr_top,cell_area_um2,1938.76
 ldr_top,core_area_um2,91458.7
 ldr_top,die_area_um2,92787.8
 ldr_top,excepted_endpoints,1660
 ldr_top,exceptions,17
-ldr_top,hold_slack_ns,0.007092
+ldr_top,hold_slack_ns,0.004702
 ldr_top,max_delays_ns,15.952
 ldr_top,period_ns,0.952
 ldr_top,power_mw,541.66
-ldr_top,setup_slack_ns,0.025925
-ldr_top,synth_cells,5768
-ldr_top,timed_endpoints,12938
-ldr_top,wire_length_um,199701
+ldr_top,setup_slack_ns,0.074199
+ldr_top,synth_cells,5674
+ldr_top,timed_endpoints,12990
+ldr_top,wire_length_um,200261
 ldr_top_eco,bench_events_per_kcycle,1000
 ldr_top_eco,bench_request_latency,11
-ldr_top_eco,cell_area_um2,1860.83
+ldr_top_eco,cell_area_um2,1938.76
 ldr_top_eco,core_area_um2,91458.7
 ldr_top_eco,die_area_um2,92787.8
 ldr_top_eco,excepted_endpoints,1660
 ldr_top_eco,exceptions,17
-ldr_top_eco,hold_slack_ns,0.007092
+ldr_top_eco,hold_slack_ns,0.004249
 ldr_top_eco,max_delays_ns,15.952
 ldr_top_eco,period_ns,0.952
 ldr_top_eco,power_mw,541.654
-ldr_top_eco,setup_slack_ns,0.025925
-ldr_top_eco,synth_cells,5771
-ldr_top_eco,timed_endpoints,12938
-ldr_top_eco,wire_length_um,199701
+ldr_top_eco,setup_slack_ns,0.075303
+ldr_top_eco,synth_cells,5674
+ldr_top_eco,timed_endpoints,12990
+ldr_top_eco,wire_length_um,200261
