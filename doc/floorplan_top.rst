@@ -225,13 +225,16 @@ request out    3       117        lookup strip (327, 99), (328, 119),
                                   (322, 150)
 =============  ======  =========  ==========================================
 
-The flops of a group hang on the largest clock leaf among the unit's twelve
-registers nearest the group's centre, so they become sinks of the tree that is
-already built. They follow one another on one of the top's own chains (64 to
+The flops of a group hang on the ungated leaf of registers nearest the group's
+centre, judged by the distance of its buffer and of its sinks' mean place, with
+20 um more for each spare flop that the leaf already took. They become sinks of
+the tree that is already built. A first choice, the largest leaf among each
+unit's registers, put twelve spare flops on one leaf up to 60 um from its
+sinks, and sign-off's clock slew reached 67 ps against 60 at TT. They follow one another on one of the top's own chains (64 to
 66), in front of a chain flop of that leaf, and take scan enable from it. The
 slices' chains are not touched. The stage prints the chain lengths again in the
 routing log, and the shift check reads them there: chains 64 to 66 grow from
-827, 828 and 828 flops to 835, 836 and 838, and chain 67 keeps its 168.
+827, 828 and 828 flops to 835, 828 and 846, and chain 67 keeps its 168.
 
 A first trial inserted the groups after global placement, before the tree, as
 the slice's targeted groups are. The 26 new sinks changed the clustering of the

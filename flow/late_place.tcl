@@ -200,13 +200,40 @@ proc late_gated {iterm} {
     return 0
 }
 
+# The clock's ungated leaves that drive registers alone: net, the buffer's place, the mean place
+# of the sinks, and the spares taken so far.
+proc late_leaves {block} {
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+        set driver ""
+        set sinks {}
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            } elseif {[[[$pin getInst] getMaster] isSequential] && [[$pin getMTerm] getName] eq "CLK" \
+                    && ![string match ICG* [[[$pin getInst] getMaster] getName]]} {
+                lappend sinks [$pin getInst]
+            } else {
+                set sinks {}
+                break
+            }
+        }
+        if {$driver eq "" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} continue
+        if {[late_gated [[lindex $sinks 0] findITerm CLK]] || [late_root_clock [[lindex $sinks 0] findITerm CLK]] ne "clk"} continue
+        lassign [late_centroid [lmap inst $sinks {$inst getLocation}]] sx sy
+        lappend leaves [list $net {*}[$driver getLocation] $sx $sy 0]
+    }
+    return $leaves
+}
+
 # A generic group at a point: its cells from the mix (master, count, kind), gate inputs tied low
-# and outputs open, flops with their data tied on the largest clock leaf among the unit's twelve
-# registers nearest the point, spliced into the chain in front of the nearest chain flop of that
-# leaf. Returns the number of flops. The slice's first trial hung spares on a leaf that the tree
-# had built for one critical register: its launch came later and setup fell from 16.9 to
-# 2.8 ps, and a link to a flop of another leaf left 3.7 ps of shift hold.
-proc late_group {block prefix mix cx cy unit_flops chain_flops} {
+# and outputs open, flops with their data tied on a clock leaf near the point, spliced into the
+# chain in front of a chain flop of that leaf. Returns the number of flops. The slice's first
+# trial hung spares on a leaf that the tree had built for one critical register: its launch came
+# later and setup fell from 16.9 to 2.8 ps, and a link to a flop of another leaf left 3.7 ps of
+# shift hold.
+proc late_group {block prefix mix cx cy chain_flops} {
     set flops {}
     set gates {}
     foreach {master number kind} $mix {
@@ -237,43 +264,37 @@ proc late_group {block prefix mix cx cy unit_flops chain_flops} {
         return 0
     }
 
-    # Flops on an ungated leaf of the unit, in front of a chain flop of that leaf. On a gated
-    # leaf a spare flop holds its state while the gate is shut, and sign-off's equivalence check
-    # could not decide six such spares of the slice.
+    # Flops on the ungated leaf of registers nearest the group, in front of a chain flop of that
+    # leaf. On a gated leaf a spare flop holds its state while the gate is shut, and sign-off's
+    # equivalence check could not decide six such spares of the slice. A leaf that also drives
+    # tree buffers is passed over, since spares there moved a whole branch of the slice's tree.
+    # The leaf is chosen by its buffer's distance and its sinks' mean distance from the group,
+    # and each spare that a leaf already took counts as 20 um more: the top's first spares took
+    # the largest leaf near each unit's registers, which put twelve of them on one leaf 60 um
+    # from some and left its clock slew at 67 ps against 60.
     set flop_tie [late_tie "${prefix}_d" $cx $cy]
-    set ungated [lmap entry $unit_flops {
-        expr {[late_gated [[lindex $entry 0] findITerm CLK]] ? [continue] : $entry}
-    }]
-    if {![llength $ungated]} {
-        set ungated [lmap entry $chain_flops {
-            expr {[late_gated [[lindex $entry 0] findITerm CLK]] ? [continue] : $entry}
-        }]
+    if {![info exists ::late_leaves]} {
+        set ::late_leaves [late_leaves $block]
     }
-    set nearby [lrange [lsort -integer -index 0 [lmap entry $ungated {
-        list [expr {abs([lindex $entry 1] - $cx) + abs([lindex $entry 2] - $cy)}] [lindex $entry 0]
-    }]] 0 11]
-    # A leaf that also drives buffers of the tree is passed over: spares on such a net at the
-    # first try moved a whole branch and left the slice's base 5.8 ps short of setup.
     set clock_net ""
-    foreach entry $nearby {
-        set net [[[lindex $entry 1] findITerm CLK] getNet]
-        set sinks 0
-        foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} continue
-            if {![[[$pin getInst] getMaster] isSequential]} {
-                set sinks -1
-                break
-            }
-            incr sinks
-        }
-        if {$sinks > 0 && ($clock_net eq "" || $sinks > $clock_sinks)} {
+    set best_cost ""
+    set index 0
+    set best_index 0
+    foreach leaf $::late_leaves {
+        lassign $leaf net bx by sx sy taken
+        set cost [expr {abs($bx - $cx) + abs($by - $cy) + abs($sx - $cx) + abs($sy - $cy) \
+            + $taken * [ord::microns_to_dbu 20.0]}]
+        if {$clock_net eq "" || $cost < $best_cost} {
             set clock_net $net
-            set clock_sinks $sinks
+            set best_cost $cost
+            set best_index $index
         }
+        incr index
     }
     if {$clock_net eq ""} {
-        error "late spares: no ungated leaf of registers near [ord::dbu_to_microns $cx], [ord::dbu_to_microns $cy]"
+        error "late spares: no ungated leaf of registers"
     }
+    lset ::late_leaves $best_index 5 [expr {[lindex $::late_leaves $best_index 5] + [llength $flops]}]
     set leaf_flops [lmap entry $chain_flops {
         expr {[[[lindex $entry 0] findITerm CLK] getNet] eq $clock_net ? $entry : [continue]}
     }]

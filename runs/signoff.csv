@@ -39,11 +39,11 @@ ldr_top,core_area_um2,91458.7
 ldr_top,die_area_um2,92787.8
 ldr_top,excepted_endpoints,1660
 ldr_top,exceptions,17
-ldr_top,hold_slack_ns,0.004702
+ldr_top,hold_slack_ns,0.00265
 ldr_top,max_delays_ns,15.952
 ldr_top,period_ns,0.952
 ldr_top,power_mw,541.66
-ldr_top,setup_slack_ns,0.074199
+ldr_top,setup_slack_ns,0.072674
 ldr_top,synth_cells,5674
 ldr_top,timed_endpoints,12990
 ldr_top,wire_length_um,200261
@@ -54,11 +54,11 @@ ldr_top_eco,core_area_um2,91458.7
 ldr_top_eco,die_area_um2,92787.8
 ldr_top_eco,excepted_endpoints,1660
 ldr_top_eco,exceptions,17
-ldr_top_eco,hold_slack_ns,0.004249
+ldr_top_eco,hold_slack_ns,0.00265
 ldr_top_eco,max_delays_ns,15.952
 ldr_top_eco,period_ns,0.952
 ldr_top_eco,power_mw,541.654
-ldr_top_eco,setup_slack_ns,0.075303
+ldr_top_eco,setup_slack_ns,0.072674
 ldr_top_eco,synth_cells,5674
 ldr_top_eco,timed_endpoints,12990
 ldr_top_eco,wire_length_um,200261

@@ -113,7 +113,7 @@ foreach {unit patterns count} $sparse_places {
         error "late spares: no register of $unit"
     }
     foreach centre [late_parts [lmap entry $unit_flops {lrange $entry 1 2}] $count] {
-        incr sparse_flops [late_group $block "spare_s$sparse_index" $sparse_group {*}$centre $unit_flops $chain_flops]
+        incr sparse_flops [late_group $block "spare_s$sparse_index" $sparse_group {*}$centre $chain_flops]
         incr sparse_index
     }
 }

@@ -56,7 +56,7 @@ foreach {unit pattern count} $spare_places {
     error "spares: no register of $unit"
   }
   foreach centre [late_parts [lmap entry $unit_flops {lrange $entry 1 2}] $count] {
-    set flops [late_group $block "spare_g$group_index" $spare_group {*}$centre $unit_flops $chain_flops]
+    set flops [late_group $block "spare_g$group_index" $spare_group {*}$centre $chain_flops]
     lassign $centre cx cy
     puts $report [format "spare_g%d %s %.2f %.2f %d" $group_index $unit [ord::dbu_to_microns $cx] \
       [ord::dbu_to_microns $cy] $flops]
