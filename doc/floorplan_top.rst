@@ -243,6 +243,20 @@ the slice's targeted groups are. The 26 new sinks changed the clustering of the
 buffers against 910, and one path from ``scan_in[66]`` missed hold at SS by
 1.1 ps in flat timing. With the spares after the tree, flat timing passes.
 
+The 13 groups take 442 cells and 46.8 um2. With them the top gives, at
+sign-off in release 1.4 (run 24):
+
+=====================  ==================  ==================
+figure                 release 1.3         with spares
+=====================  ==================  ==================
+setup WNS, SS          +25.9 ps            +72.7 ps
+hold WNS, FF           +7.1 ps             +2.6 ps
+flat timing            +18.5 / +8.0 ps     +18.4 ps / +8.7 ps
+utilization            66.2%               66.3%
+cell area              1,860.8 um2         1,941.6 um2
+SLVT share             7.1%                9.4%
+=====================  ==================  ==================
+
 A later metal-only change may reconnect any spare gate's inputs from its tie to
 nets of its unit and use its output, and may use a spare flop for new state by
 cutting its data input from the tie. The flop keeps its clock and scan links,

@@ -6,7 +6,7 @@ blocks inside it. It has two clocks, two asynchronous resets, one supply pair
 and 68 scan chains. These notes are for the chip team that places it. The
 ports and the register map are in the interface note.
 
-Timing, drop and power figures come from release 1.3 (run 22), which signed off
+Timing, drop and power figures come from release 1.4 (run 24), which signed off
 both levels of both revisions. The clock insertion table and the flat-timing
 offsets below are those of release 1.0 (run 13), and were not taken again. Figures marked *estimate* rest on the slice's abstract and
 timing views, or on the register files and SRAMs, which have typical models
@@ -78,9 +78,10 @@ ports                                                    dir   clock    outside 
 ``scan_in``, ``scan_out`` of chains 15, 31, 47, 63, 67   both  reg_clk  2,000 ps  3,000 ps
 =======================================================  ====  =======  ========  ========
 
-Setup has +25.9 ps at SS in the top's run (an *estimate*, on the slice's views)
-and +18.5 ps in flat timing, which is the reference. Hold has +7.1 ps in the
-top's run and +8.0 ps at FF in flat timing (release 1.3).
+Setup has +72.7 ps at SS in the top's run (an *estimate*, on the slice's
+views) and +18.4 ps in flat timing, which is the reference. Hold has
++2.6 ps in the top's run and +8.7 ps at FF in flat timing (release
+1.4).
 
 The SDC of each mode is handed off as written. Both source the sign-off
 command's ``sdc.tcl`` for ``at_mean_arrival``, which the chip's timer needs as
@@ -182,17 +183,17 @@ Static drop is shared as follows, in percent of 0.7 V:
 level        from, to                              limit   VDD, VSS        run
 ===========  ====================================  ======  ==============  ============
 chip         package to the bumps                  chip's  not analysed
-ldr_top      bumps to its cells and slice pins     2.5     1.36, 1.57      22, estimate
-ldr_slice    M5 pins to its cells and macros       0.5     0.40, 0.42      22, estimate
+ldr_top      bumps to its cells and slice pins     2.5     1.36, 1.57      24, estimate
+ldr_slice    M5 pins to its cells and macros       0.5     0.40, 0.42      24, estimate
 ===========  ====================================  ======  ==============  ============
 
 The top's figure is taken from the bumps to every cell, the slices' cells
 included, so it already holds the slices' share. Both rails stay under 2.0%
 against the 3% that the chip allows a rail. Both drop figures are
-*estimates*, because 114.2 mW of each slice's 128.6 mW (release 1.0; 128.9 mW
-in release 1.3) is drawn by the register files, whose power comes from a
-typical model. The block draws 541.7 mW in the bench's workload (an *estimate*
-for the same reason).
+*estimates*, because 114.2 mW of each slice's 128.6 mW (release 1.0;
+128.9 mW in release 1.4) is drawn by the register files, whose power comes
+from a typical model. The block draws 541.9 mW in the bench's workload (an
+*estimate* for the same reason).
 
 Hand-off views
 --------------
@@ -212,6 +213,8 @@ file                                               content
 ``<level>_func.sdc``, ``<level>_shift.sdc``        constraints of each mode
 ``pins/<level>_<edge>.txt``                        pin order of each edge
 ``eco/``                                           the revision's ECO files, or ``NONE.txt``
+``<level>_spares.txt``                             spare groups of the base layers (both levels)
+``ldr_slice_late_spares.txt``                      the slice's late spares, each with its place
 =================================================  ===============================================
 
 The top adds its bump lists. Each timing model is written in a session of its
@@ -226,31 +229,36 @@ own from the routed layout and its SPEF. Note the following about the views:
 * The kit ships no layout for the register files and SRAMs, which stay empty
   cells in the GDS.
 * The base revision has no ECO files.
+* Both revisions carry the spare-cell reports of the base layers, which they
+  share, for a later metal-only fix. A spare's inputs are tied low and its
+  outputs are open; a fix reconnects them in metal and via layers only.
 
 ECO revision
 ------------
 
-The ECN-aware revision is a functional ECO on the base layout, built with
+The ECN-aware revision is a metal-only ECO on the base layout, built with
 ``make eco-slice-revision eco-top-revision`` and handed off with ``make handoff
 REVISION=eco``. It makes ``ECN_LIMIT`` (register 0x00A of each slice, 8 bits,
 reset 0xFF, which reads 0 in the base revision) take effect, leaves ECN-echoed
 slots out of the reordering sample, and halves the threshold's rising step on
 paths whose ECN fraction exceeds the limit. The interface note states the
-rules. The top's layout, pins, outline, macros, grid and clock tree are those of
-the base revision, and so are the slice's outline, pins, macros, grid and clock
-tree. The slice's new registers are spare flops that the base revision already
-carries on its clock-tree leaves and in its 16 chains, so the chains keep their
-lengths (196 to 227 flops) between the revisions.
+rules. The ECO rewires spare cells that the base revision carries and adds,
+resizes and moves no cell, fill included, so both revisions share their
+base-layer masks and differ only in metal and via layers. The top's layout,
+pins, outline, macros, grid and clock tree are those of the base revision, and
+so are the slice's. The slice's new registers are spare flops that the base
+revision already carries on its clock-tree leaves and in its 16 chains, so the
+chains keep their lengths (196 to 227 flops) between the revisions.
 
 The ECO revision's ``eco/`` folder holds the RTL and bench patches, the
 bench's run list, the constraints that the ECO's synthesis reads, the hand
 patch on the spare cells with the probe of the base sources that finds its
 taps, the edit list with the spare flops' register names and the map report,
 and every script of the ECO's stages (taps, mapping, reconnection, repair
-rounds, last fixes and clean-up).
+rounds on spares and clean-up).
 
-Both revisions are signed off at both levels in release 1.3 (run 22). The ECO
-slice adds or resizes 113 cells and moves none, within the bound of 200 added
-or resized and 400 moved, with setup +20.0 ps at SS and
-hold +11.9 ps at FF, and the ECO top times as the base top does (+25.9 ps setup,
-+7.1 ps hold at FF; flat timing +17.9 ps and +8.0 ps).
+Both revisions are signed off at both levels in release 1.4 (run 24). The ECO
+slice adds, resizes and moves no cell and keeps the base layers, with setup
++20.1 ps at SS and hold +10.6 ps at FF, and the ECO top times with
++73.8 ps of setup and +2.2 ps of hold at FF; flat timing gives
++18.0 ps and +8.7 ps.

@@ -42,6 +42,11 @@ run                           stage reached  WNS (ps)   TNS      hold (ps)    ov
 22 release, base top          sign-off PASS  +25.9      0        +7.1         none            0      1,861 top cells
 22 release, ECO slice         sign-off PASS  +20.0      0        +11.9        none            0      4,363
 22 release, ECO top           sign-off PASS  +25.9      0        +7.1         none            0      1,861 top cells
+23 metal-only ECO slice       sign-off part  +20.4      0        +10.6        none            0      4,381
+24 release, base slice        sign-off PASS  +20.4      0        +10.4        none            0      4,381
+24 release, base top          sign-off PASS  +72.7      0        +2.6         none            0      1,942 top cells
+24 release, ECO slice         sign-off PASS  +20.1      0        +10.6        none            0      4,381
+24 release, ECO top           sign-off PASS  +73.8      0        +2.2         none            0      1,942 top cells
 ============================  =============  =========  =======  ===========  ==============  =====  ===============
 
 Timing is at SS with 5% derates and 30 ps setup uncertainty; hold is the

@@ -11,49 +11,51 @@ stream. Kit: ASAP7, 1.05 GHz (952 ps).
 
 ![Top routed: 2 x 2 hardened slices, the queue and table column east](doc/images/ldr_top_routed.png)
 
-**Status: both revisions are signed off at both levels.** Release 1.3 is the
-`make release` run of run 22, on a clean checkout of commit 118cd8e: both
-revisions of both levels built from RTL, the whole sign-off of each with its
-release bars, the own checks of both revisions, and the hand-off of both
-revisions from the same build, in 1 hour 12 minutes. `SIGNOFF PASS` for
-`ldr_slice`, `ldr_top`, `ldr_slice_eco` and `ldr_top_eco`, every own check
-passes, and `signoff/pending` is empty. The base slice carries spare cells
-(46 groups, 1,748 cells, utilization 63.8%), and the ECN-aware ECO is a hand
-patch on them that adds or resizes 113 cells of the 200 allowed and moves none.
-See `runs/21_spares.rst` and `runs/22_release.rst`. CI (`.ci/run`, empty HOME,
-PATH of the system folders only) passed on a clean clone of d1135ad (37 steps,
-27 minutes). The two commits between 118cd8e and d1135ad change only CI's
-installer and the generator of the early sign-off's bad input, and the commits
-after d1135ad change only documents.
+**Status: both revisions are signed off at both levels, and the ECN-aware
+revision is a metal-only change.** Release 1.4 is the `make release` run of
+run 24, on a clean checkout of commit b7d5550: both revisions of both
+levels built from RTL, the whole sign-off of each with its release bars, the own
+checks of both revisions, and the hand-off of both revisions from the same
+build. `SIGNOFF PASS` for `ldr_slice`, `ldr_top`, `ldr_slice_eco` and
+`ldr_top_eco`, every own check passes, and `signoff/pending` is empty. The ECO
+slice rewires spare cells only: 0 cells added, resized or moved, and sign-off's
+`frozen` check keeps the base layers, fill included, so both revisions share
+their base-layer masks. The base slice carries its targeted spare groups, late
+spares for the ECO's repair and a sparse layer for a later fix; the top carries
+13 groups of its own. See `runs/23_metal_only.rst` and `runs/24_release.rst`.
+CI (`.ci/run`, empty HOME, PATH of the system folders only) passed on a clean
+clone of b7d5550 (43 steps, 31 minutes); the commits after b7d5550 change only
+documents, run records and the layout pictures. Release 1.3 (run 22) stays
+buildable from commit 118cd8e.
 
 ## Targets and results
 
-Figures of the base revision are from run 22 (`make release` on a clean
-checkout of 118cd8e, four threads): `build/signoff/ldr_slice` and
-`build/signoff/ldr_top` and the own checks' logs; `runs/22_release.rst` keeps
+Figures of the base revision are from run 24 (`make release` on a clean
+checkout of b7d5550, four threads): `build/signoff/ldr_slice` and
+`build/signoff/ldr_top` and the own checks' logs; `runs/24_release.rst` keeps
 the report lines and `runs/signoff.csv` the recorded figures.
 
 | target | limit | slice | top |
 |---|---|---|---|
 | verdict, with release bars | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, `levels` among them |
-| setup, SS, every mode | >= 0 at 952 ps | +20.5 ps | +25.9 ps |
-| hold, SS and FF | >= 0 | +10.4 ps (FF), +37.3 ps (SS) | +7.1 ps (FF), +25.2 ps (SS) |
-| flat timing across the hierarchy | >= 0 | | setup +18.5 ps, hold +8.0 ps (FF), both modes |
-| threshold next-value slack | >= 50 ps after routing | +100.2 ps (flow) | |
-| utilization | 62% (slice) | 63.8% with the spares (60.1 to 64.2% allowed) | 66.2% |
+| setup, SS, every mode | >= 0 at 952 ps | +20.4 ps | +72.7 ps |
+| hold, SS and FF | >= 0 | +10.4 ps (FF), +29.8 ps (SS) | +2.6 ps (FF), +23.5 ps (SS) |
+| flat timing across the hierarchy | >= 0 | | setup +18.4 ps, hold +8.7 ps (FF), both modes |
+| threshold next-value slack | >= 50 ps after routing | +122.0 ps (flow) | |
+| utilization | 62% (slice) | 64.0% with the spares (60.1 to 64.2% allowed) | 66.3% |
 | outline | slice 1.4:1 E-W, top 1 to 1.4, channels <= 12 um | die 136.5 x 98.3 um (1.389), 13,416 um2 | die 359.1 x 258.4 um (1.390), 92,788 um2, channels 9.94 and 9.72 um |
-| SLVT share | <= 28% | 25.9% | 7.1% |
-| spare cells (for the ECO) | | 46 groups: 1,748 cells, 138 scan flops, 203 um2 | |
-| cells | plan 62,000 slice, 25,000 top | 25,851 logic, 34,489 placed | 5,768 synthesized, 11,546 placed |
+| SLVT share | <= 28% | 26.1% | 9.4% |
+| spare cells | | 46 targeted groups (1,748 cells, 138 scan flops, 203 um2); late: 66 SLVT twins, 69 repair buffers, 46 delay cells, 8 sparse groups (282 cells, 23.2 um2) | 13 groups: 442 cells, 26 scan flops, 46.8 um2 |
+| cells | plan 62,000 slice, 25,000 top | 25,851 logic, 34,767 placed | 5,674 synthesized, 12,133 placed |
 | router violations, DRC, LVS | clean | 0, pass, pass | 0, pass, pass |
 | static IR drop | 3% a rail, shared 0.5% slice, 2.5% top | 0.40% VDD, 0.42% VSS | 1.36% VDD, 1.57% VSS (slices' share included) |
-| power (workload, TT) | | 128.9 mW | 541.7 mW |
+| power (workload, TT) | | 128.9 mW | 541.9 mW |
 | events per 1,000 cycles | >= 1000 | | 1000 |
 | request latency | <= 17 cycles | | 11 |
 | mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | 28 of 30, 20 of 20 |
-| coverage | 90% lines and branches | 100%, 100% | 99.7%, 100% |
+| coverage | 90% lines and branches | 100.0%, 100% | 99.7%, 100% |
 | gate simulation, equivalence, RTL | pass | pass | pass |
-| scan shift (own check) | every chain | 16 chains (196 to 227 flops) | 68 chains |
+| scan shift (own check) | every chain | 16 chains (196 to 227 flops) | 68 chains (the top's own up to 852 flops) |
 | first detailed route (flow) | converges | 0 violations, no clean-up round | 0 |
 
 The slice synthesizes to 25,900 logic cells at 16 lanes, the most that the
@@ -69,63 +71,83 @@ The ECO revision adds ECN_LIMIT (register 0x00A), leaves ECN-echoed slots out
 of the reordering sample, and halves the threshold's rising step on paths whose
 ECN fraction exceeds the limit (`doc/interface.rst`, section "ECO revision").
 The RTL, model and bench changes are patches in `eco/` that make applies to a
-copy. The base slice carries 46 groups of spare cells (1,748 cells, 138 scan
-flops on existing clock leaves and chains; floorplan notes, section Spare
-cells), and the ECO is a hand patch on them (`eco/spare_patch.sv`,
-`eco/README.rst`): its taps are found in the base netlist by name, pin and
-value, synthesis maps it onto the spares' functions against the base's timing
-at the taps, and each gate and new register takes a free spare near its nets.
-`make eco-slice-revision` reconnects the spares on the base's routed slice,
-repair works on the patch's nets and their drivers, and a last stage gives
-late paths' launching flops and gates their SLVT twins up to 10 ps of margin;
-`make eco-top-revision` takes the base top over with the ECO slice, whose
-netlist does not change. Figures are from run 22 (release 1.3,
-`runs/22_release.rst`):
+copy. The base slice carries 46 targeted groups of spare cells (1,748 cells, 138
+scan flops on existing clock leaves and chains) and, added in its last stage, the
+late spares that a metal-only ECO needs: SLVT twins of 66 cells that the patch's
+late paths start from, 69 repair buffers where release 1.3's repair put its
+buffers, a delay cell beside each targeted group and a sparse layer of 8 groups
+(floorplan notes, section Spare cells). The ECO is a hand patch on the spares
+(`eco/spare_patch.sv`, `eco/README.rst`): its taps are found in the base
+netlist by name, pin and value, synthesis maps it onto the spares' functions
+against release 1.3's timing at the taps, and each gate and new register takes
+a free spare near its nets. `make eco-slice-revision` reconnects the spares on
+the base's routed slice. Repair then proposes buffers with every cell held, and
+each proposal takes the nearest free spare of its function; the fill is put
+back where it stood. `make eco-top-revision` takes the base top over with the
+ECO slice, whose netlist does not change. Figures are from run 24 (release 1.4,
+`runs/24_release.rst`):
 
 | target | limit | ECO slice | ECO top |
 |---|---|---|---|
 | verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks, `levels` among them |
-| cells added or resized | <= 200 a slice | 113 (69 added, 44 resized) | 0 (netlist unchanged) |
-| cells moved | <= 400 a slice | 0 | 0 |
-| spares used | | 484 gates, 72 flops | |
-| setup, SS | >= 0 | +20.0 ps (flow +11.9 ps) | +25.9 ps; flat +17.9 ps |
-| hold, FF | >= 0 | +11.9 ps | +7.1 ps |
-| threshold next-value path (flow) | keep the base's margin | +17.1 ps (base +100.2 ps) | |
-| nets rerouted, router violations, DRC, LVS | 0, pass, pass | 1,931, 0, pass, pass | 0, pass, pass |
-| frozen ports, pins, order, outline, clock tree | unchanged | pass, no exception | pass |
+| cells added, resized, moved | 0 (metal-only), within 200 and 400 | 0, 0, 0 | 0 (netlist unchanged) |
+| base layers, ports, pins, order, outline, clock tree | unchanged | pass, no exception | pass |
+| spares used | | 484 gates and 72 flops of the patch, 60 repair buffers | |
+| setup, SS | >= 0 | +20.1 ps (flow +16.7 ps) | +73.8 ps; flat +18.0 ps |
+| hold, FF | >= 0 | +10.6 ps | +2.2 ps |
+| threshold next-value path (flow) | keep the base's margin | +36.5 ps (base +122.0 ps; release 1.3 +17.1 ps) | |
+| nets rerouted, router violations, DRC, LVS | as few as the router allows, 0, pass, pass | 1,898 (release 1.3: 1,931), 0, pass, pass | 0, pass, pass |
 | equivalence with the patched RTL | pass | pass (sign-off and own proof) | pass |
 | bench, coverage | pass, 90% | pass, 100% / 100% | pass |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | |
 | own checks (four-state netlist run, 8- and 4-lane benches, scan shift, frozen floorplan, flat timing) | pass | pass | pass |
 
-The patch itself adds and resizes nothing: the 113 are 44 slew and 25 setup
-buffers of repair and the SLVT twins of 38 launching flops and one gate. The
-late paths are the base's threshold result and stored reordering depth behind
-one or two spare gates, and the threshold keeps 17.1 ps of the 100.2 ps that
-the base had there (run 21).
+The threshold next-value path keeps +36.5 ps of the base's +122.0 ps in the flow,
+against release 1.3's +17.1 ps of +100.2 ps: the base now carries SLVT twins of
+the hole depths' and `a4_over_whole`'s launching flops. The aim of keeping the
+base's whole margin on the paths that the patch touches is not met.
 
-![ECO slice routed (`make image-eco-slice`, run 21): 13 register files in two rows, the logic band between them, the spare groups in it](doc/images/ldr_slice_eco_routed.png)
+![ECO slice routed (`make image-eco-slice`, run 24): 13 register files in two rows, the logic band between them, the spare groups in it](doc/images/ldr_slice_eco_routed.png)
 
 ## Open items
 
-- The ECO keeps 17.1 ps of slack on the threshold's next value in the flow,
-  where the base had 100.2 ps, against the aim of keeping the base's margin on
+- The ECO keeps +36.5 ps of slack on the threshold's next value in the flow,
+  where the base has +122.0 ps, against the aim of keeping the base's margin on
   the paths that the patch touches. The halved raise and the masks stand on
-  spares up to 49 um from where the mapping aimed them (run 21).
+  spares up to 49 um from where the mapping aimed them.
+- The top's hold at FF in its own run fell from +7.1 ps (release 1.3) to
+  +2.6 ps in the base and +2.2 ps in the ECO revision, on the slices' new views
+  and with the top's spares; flat timing, the reference, gives +8.7 ps.
+- The patch is synthesized and mapped against release 1.3's times at its taps
+  (`eco/patch_times.txt`), so that it maps onto the repair spares as release
+  1.3's did. A later change of the base's timing at the taps is not followed by
+  the patch until that file is written again from the new base.
+- 23 of the base's 66 SLVT twins come from the paths of the first metal-only
+  attempt, whose patch the flow no longer builds. They stay, at a cost in SLVT
+  share (26.1% of the 28% allowed) and leakage.
+- The sparse layer has no flops, since spare flops added to the routed base
+  moved its clock tree (runs 23). A later fix outside the ECN change's units
+  takes new state from the 66 flops of the targeted groups that the ECN change
+  leaves free.
+- A metal-only ECO cannot repair antennas, and sign-off finds no antenna rule in
+  the kit, so an antenna on a rerouted net would not be seen (design review M4).
+- The ECO top's `frozen` check keeps `netlist` and `logic`; a fix on the top's
+  spares must change that configuration (design review M6).
 - Spare flops are chosen beside one named base register rather than by the
   places of their inputs and readers (design review P7); some lie 57 um from
   that register.
 - The map's slack estimate is coarse (-198 ps for a layout that met setup) and
   does not stop the flow; the layout's timing decides (design review P2).
-- The ECO slice's mutants stand at the bar (26 of 30, 19 of 20), because
-  sign-off counts no survivor as equivalent. No test at the ports can catch
-  them. `a3_ecn_slot[15]` inverted, `a3_rttvar[7]` stuck at 0, bit 6 of
+- The ECO slice's mutants stand at the bar (26 of 30, 19 of 20) and the base's
+  hold at 27 of 30 and 19 of 20, because sign-off counts no survivor as
+  equivalent. No better test was found, and none at the ports can catch them. `a3_ecn_slot[15]` inverted, `a3_rttvar[7]` stuck at 0, bit 6 of
   `loop_pick` inverted in the variance update and (control) the send writer's
   `take` stuck at 1 change only state that no port shows, which
   `make state-cone-eco` and `make stamp-proof` prove. The core reset bypass's
   test mode stuck at 0 changes only register transfers that reach a slice in
   the first edges of a scan-mode reset, where the interface allows either
-  outcome (Testbench, "State that no output shows").
+  outcome (Testbench, "State that no output shows"). The base's survivors are
+  the same but `a3_ecn_slot[15]`, which the base lacks.
 - THR_MIN above THR_MAX makes the clamp give THR_MIN where step 8 gives
   THR_MAX, in both revisions (design review, finding E1). The interface note
   forbids that setting; the frozen base keeps its clamp.
@@ -153,7 +175,10 @@ the hierarchy (`make flat-timing`), the targets that sign-off does not measure
 (`make check-targets`), scan shift through every chain (`make scan-shift`), a
 four-state run in which no control output is unknown after reset
 (`make xprop`), equivalence of each level's last netlist with its RTL
-(`make equiv-slice equiv-top`) and the floorplan check (`make check-floorplan`).
+(`make equiv-slice equiv-top`), the floorplan check (`make check-floorplan`),
+and the proofs that the surviving mutants' state reaches no port
+(`make state-cone state-cone-eco stamp-proof`). The target check also fails if
+any of the slice's SLVT twins for the ECO is not SLVT.
 The ECO revision has its own set (`make own-checks-eco`): the patched
 reference model's tests, the equivalence proof of the ECO netlist with the
 patched RTL (on a copy that names each used spare flop after the register it
@@ -224,5 +249,5 @@ when one of the installed EDA tools below is absent.
 Tools needed: the installed sign-off command `signoff` (the project's
 sign-off), the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD and OpenSTA, KLayout with its Python module,
-Verilator, Python 3 with pytest, rumur, and the ASAP7 platform of
-OpenROAD-flow-scripts.
+Verilator, Yosys and SymbiYosys (the state-cone and stamp proofs), Python 3
+with pytest and NumPy, rumur, and the ASAP7 platform of OpenROAD-flow-scripts.
