@@ -52,7 +52,7 @@ exception. From its report::
     goals metal_only_moved pass 0 (at most 0)
     goals eco_cells_changed pass 0 (at most 200)
 
- Sign-off counts 1,898 nets rerouted, against release 1.3's
+Sign-off counts 1,898 nets rerouted, against release 1.3's
 1,931. In the flow its setup is +16.7 ps at SS and its hold
 +9.0 ps at FF, and the threshold's next value keeps +36.5 ps
 (release 1.3: +17.1 ps). The mutant survivors of both slices are those of
