@@ -5,6 +5,22 @@ SLICE := $(BUILD)/slice
 SLICE_RTL_LIST ?= rtl/ldr_slice.f
 PLACE_DENSITY ?= 0.65
 
+# SPEED GRADES
+# GRADE=base is the 1.05 GHz grade (952 ps); GRADE=fast is the 1.10 GHz grade (909 ps) of the base
+# revision, which make runs as 'make fast-TARGET' in a folder of its own, $(BUILD)/fast.
+GRADE ?= base
+ifeq ($(GRADE),fast)
+SLICE_FUNC_SDC ?= sdc/ldr_slice_fast_func.sdc
+TOP_FUNC_SDC ?= sdc/ldr_top_fast_func.sdc
+CLOCK_PERIOD_PS ?= 909
+else
+SLICE_FUNC_SDC ?= sdc/ldr_slice_func.sdc
+TOP_FUNC_SDC ?= sdc/ldr_top_func.sdc
+CLOCK_PERIOD_PS ?= 952
+endif
+SLICE_SYNTH_SDC ?= $(SLICE_FUNC_SDC)
+TOP_SYNTH_SDC ?= $(TOP_FUNC_SDC)
+
 # build is a link into a cache on the development machines; elsewhere it is made here.
 $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(SLICE))
 
@@ -75,17 +91,17 @@ define run_stage
 endef
 
 SLICE_LAYOUT_ENV = RESULTS=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(SLICE_LEFS)" \
-	LIBERTY="$(SLICE_LIBS_SS)" DONT_USE="$(DONT_USE_LAYOUT)" SDC_FILE=sdc/ldr_slice_func.sdc
+	LIBERTY="$(SLICE_LIBS_SS)" DONT_USE="$(DONT_USE_LAYOUT)" SDC_FILE=$(SLICE_FUNC_SDC)
 
 # SLICE: SYNTHESIS
 SLICE_RTL_WORDS = $(filter-out -% +%,$(shell sed -e 's@//.*@@' -e 's/\#.*//' $(SLICE_RTL_LIST) 2>/dev/null))
 SLICE_RTL = $(foreach file,$(SLICE_RTL_WORDS),$(if $(wildcard $(file)),$(file),$(dir $(SLICE_RTL_LIST))$(file)))
 SETTINGS_synth = $(SLICE_LIBS_SYNTH) $(SLICE_LEFS) $(DONT_USE_SYNTH)
-$(SLICE)/synth.hash: $(SLICE_RTL_LIST) $(SLICE_RTL) sdc/ldr_slice_func.sdc tools/synth.tcl FORCE
+$(SLICE)/synth.hash: $(SLICE_RTL_LIST) $(SLICE_RTL) $(SLICE_SYNTH_SDC) tools/synth.tcl FORCE
 
 $(SLICE)/synth.v $(SLICE)/synth_area.txt &: $(SLICE)/synth.hash
 	$(call run_stage,$(SLICE),synth,DESIGN=ldr_slice RTL_LIST=$(SLICE_RTL_LIST) \
-		SDC_FILE=sdc/ldr_slice_func.sdc RESULTS=$(SLICE) LIBERTY="$(SLICE_LIBS_SYNTH)" \
+		SDC_FILE=$(SLICE_SYNTH_SDC) RESULTS=$(SLICE) LIBERTY="$(SLICE_LIBS_SYNTH)" \
 		LEF_FILES="$(SLICE_LEFS)" DONT_USE="$(DONT_USE_SYNTH)" THREADS=$(THREADS) $(call synthesize,$(SLICE)))
 
 synth-slice: $(SLICE)/synth.v
@@ -94,7 +110,7 @@ synth-slice: $(SLICE)/synth.v
 SETTINGS_floorplan = $(SLICE_LEFS) $(SLICE_LIBS_SS)
 $(SLICE)/floorplan.hash: $(SLICE)/synth.v $(SLICE)/synth_area.txt flow/slice/floorplan.py \
 	flow/slice/floorplan.tcl flow/slice/read.tcl flow/slice/scan_swap.tcl flow/slice/pdn.tcl \
-	sdc/ldr_slice_func.sdc FORCE
+	$(SLICE_FUNC_SDC) FORCE
 
 $(SLICE)/floorplan.def $(SLICE)/floorplan.odb &: $(SLICE)/floorplan.hash
 	python3 flow/slice/floorplan.py $(SLICE)/synth_area.txt $(REGFILE_LEF) $(SLICE)/floorplan_data.tcl
@@ -105,9 +121,9 @@ floorplan-slice: $(SLICE)/floorplan.def
 
 # SLICE: PLACEMENT AND SCAN CHAINS
 SETTINGS_place = $(SLICE_LEFS) $(SLICE_LIBS_SS) $(DONT_USE_LAYOUT) $(PLACE_DENSITY)
-$(SLICE)/place.hash: $(SLICE)/floorplan.def flow/slice/place.tcl flow/slice/read.tcl \
+$(SLICE)/place.hash: $(SLICE)/floorplan.def flow/slice/place.tcl flow/slice/read.tcl flow/slice/path_classes.tcl \
 	flow/slice/scan_stitch.tcl flow/slice/spares.tcl flow/slice/vt_recover.tcl flow/slice/report.tcl \
-	sdc/ldr_slice_func.sdc FORCE
+	$(SLICE_FUNC_SDC) FORCE
 
 $(SLICE)/placed.def $(SLICE)/placed.odb $(SLICE)/spares.txt &: $(SLICE)/place.hash
 	$(call run_stage,$(SLICE),place,$(SLICE_LAYOUT_ENV) PLACE_DENSITY=$(PLACE_DENSITY) \
@@ -120,10 +136,10 @@ place-slice: $(SLICE)/placed.def
 # The tree keeps its sinks within 25 ps, with 45 ps edges.
 SLICE_TREE_BOUNDS = $(call tree_bounds,25,45)
 SLICE_CORNER_ENV = CORNERS="SS FF" LIBERTY_SS="$(SLICE_LIBS_SS)" LIBERTY_FF="$(SLICE_LIBS_FF)" THREADS=$(THREADS) \
-	ROUTE_VIOLATIONS=$(SLICE_ROUTE_VIOLATIONS) TREE_BOUNDS="$(SLICE_TREE_BOUNDS)"
-SETTINGS_cts = $(SLICE_LEFS) $(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(DONT_USE_LAYOUT) $(SLICE_TREE_BOUNDS)
-$(SLICE)/cts.hash: $(SLICE)/placed.def flow/slice/cts.tcl flow/slice/read.tcl flow/slice/clock_tree.tcl \
-	flow/slice/vt_recover.tcl flow/slice/report.tcl sdc/ldr_slice_func.sdc FORCE
+	ROUTE_VIOLATIONS=$(SLICE_ROUTE_VIOLATIONS) TREE_BOUNDS="$(SLICE_TREE_BOUNDS)" CLOCK_DELAYS="$(SLICE_CLOCK_DELAYS)"
+SETTINGS_cts = $(SLICE_LEFS) $(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(DONT_USE_LAYOUT) $(SLICE_TREE_BOUNDS) $(SLICE_CLOCK_DELAYS)
+$(SLICE)/cts.hash: $(SLICE)/placed.def flow/slice/cts.tcl flow/slice/read.tcl flow/slice/clock_tree.tcl flow/slice/useful_skew.tcl \
+	flow/slice/vt_recover.tcl flow/slice/report.tcl $(SLICE_FUNC_SDC) FORCE
 
 $(SLICE)/cts.def $(SLICE)/cts.odb &: $(SLICE)/cts.hash
 	$(call run_stage,$(SLICE),cts,$(SLICE_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/slice/cts.tcl)
@@ -135,8 +151,8 @@ cts-slice: $(SLICE)/cts.def
 # fails on every one that signoff/pending does not list. Above it the stage stops.
 SLICE_ROUTE_VIOLATIONS ?= 200
 SETTINGS_route = $(SETTINGS_cts) $(SLICE_ROUTE_VIOLATIONS)
-$(SLICE)/route.hash: $(SLICE)/cts.def flow/slice/route.tcl flow/slice/read.tcl flow/slice/clock_tree.tcl \
-	flow/slice/report.tcl sdc/ldr_slice_func.sdc FORCE
+$(SLICE)/route.hash: $(SLICE)/cts.def flow/slice/route.tcl flow/slice/read.tcl flow/slice/clock_tree.tcl flow/slice/path_classes.tcl \
+	flow/slice/report.tcl $(SLICE_FUNC_SDC) FORCE
 
 $(SLICE)/route.def $(SLICE)/route.odb &: $(SLICE)/route.hash
 	$(call run_stage,$(SLICE),route,$(SLICE_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/slice/route.tcl)
@@ -155,8 +171,8 @@ gds_merge = $(KLAYOUT_PYTHON) flow/gds_merge.py --def $(1) --tech $(ASAP7_LYT) -
 slice_gds = $(call gds_merge,$(SLICE)/$(1).def,$(SLICE_LEFS),$(ASAP7_GDS),fakeregfile_128x64,$(SLICE)/$(1).gds)
 
 SETTINGS_finish = $(SETTINGS_cts) $(ASAP7_GDS) $(SLICE_ROUTE_VIOLATIONS)
-$(SLICE)/finish.hash: $(SLICE)/route.def flow/slice/finish.tcl flow/slice/save.tcl flow/slice/read.tcl \
-	flow/slice/clock_tree.tcl flow/slice/report.tcl flow/gds_merge.py sdc/ldr_slice_func.sdc FORCE
+$(SLICE)/finish.hash: $(SLICE)/route.def flow/slice/finish.tcl flow/slice/save.tcl flow/slice/path_classes.tcl flow/slice/read.tcl \
+	flow/slice/clock_tree.tcl flow/slice/report.tcl flow/gds_merge.py $(SLICE_FUNC_SDC) FORCE
 
 $(SLICE)/finish.def $(SLICE)/finish.odb $(SLICE)/finish.v $(SLICE)/finish.spef $(SLICE)/finish.gds &: $(SLICE)/finish.hash
 	$(call run_stage,$(SLICE),finish,$(SLICE_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/slice/finish.tcl)
@@ -168,10 +184,10 @@ finish-slice: $(SLICE)/finish.gds
 # Repairs what still fails on the extracted wires, and writes the final layout. With nothing to
 # repair, the final layout is the finished one.
 SETTINGS_eco = $(SETTINGS_finish)
-$(SLICE)/eco.hash: $(SLICE)/finish.def $(SLICE)/finish.spef flow/slice/eco.tcl flow/slice/save.tcl \
+$(SLICE)/eco.hash: $(SLICE)/finish.def $(SLICE)/finish.spef flow/slice/eco.tcl flow/slice/save.tcl flow/slice/path_classes.tcl \
 	flow/slice/read.tcl flow/slice/clock_tree.tcl flow/slice/vt_recover.tcl flow/slice/report.tcl \
 	flow/slice/late_spares.tcl flow/late_place.tcl flow/slice/eco_twins.txt flow/slice/repair_spares.txt $(SLICE)/spares.txt \
-	flow/gds_merge.py sdc/ldr_slice_func.sdc FORCE
+	flow/gds_merge.py $(SLICE_FUNC_SDC) FORCE
 
 $(SLICE)/final.def $(SLICE)/final.odb $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.gds &: $(SLICE)/eco.hash
 	$(call run_stage,$(SLICE),eco,$(SLICE_LAYOUT_ENV) $(SLICE_CORNER_ENV) $(LAYOUT) flow/slice/eco.tcl)
@@ -191,7 +207,7 @@ SLICE_LIB_FF = $(SLICE)/views/ldr_slice_FF.lib
 SLICE_LIB_TT = $(SLICE)/views/ldr_slice_TT.lib
 SLICE_GDS = $(SLICE)/$(SLICE_VIEW_SOURCE).gds
 
-$(SLICE)/views/ldr_slice.sdc: sdc/ldr_slice_func.sdc
+$(SLICE)/views/ldr_slice.sdc: $(SLICE_FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
@@ -222,6 +238,17 @@ image-slice: $(SLICE)/placed.png $(SLICE)/final.png
 $(SLICE)/%.png: $(SLICE)/%.def flow/slice/image.tcl
 	LEF_FILES="$(SLICE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -threads $(THREADS) flow/slice/image.tcl > $(SLICE)/image_$*.log 2>&1
+
+# SLICE: PATH CLASSES
+# The worst paths of each class at SS in a saved layout: placed (estimated wires), finish or final
+# (extracted wires). The stages write their own as STAGE_classes.txt.
+CLASS_STAGE ?= placed
+path-classes:
+	$(SLICE_LAYOUT_ENV) CLASS_SOURCE=$(SLICE)/$(CLASS_STAGE).odb \
+		CLASS_SPEF=$(if $(filter placed,$(CLASS_STAGE)),,$(SLICE)/$(CLASS_STAGE).spef) \
+		CLASS_OUT=$(SLICE)/$(CLASS_STAGE)_saved_classes.txt CLASS_LABEL="$(CLASS_STAGE), $(SLICE_FUNC_SDC)" \
+		$(LAYOUT) flow/slice/path_classes_run.tcl > $(SLICE)/$(CLASS_STAGE)_saved_classes.log 2>&1
+	cat $(SLICE)/$(CLASS_STAGE)_saved_classes.txt
 
 EARLY_SLICE_OUT ?= $(BUILD)/signoff/ldr_slice_early
 early-slice: $(SLICE)/placed.def

@@ -41,7 +41,7 @@ HANDOFF_SLICE_VIEWS = $(HANDOFF_SLICE_SOURCE)/views
 top_view_lefs = $(TECH_LEF) $(CELL_LEFS) $(QUEUE_LEF) $(TABLE_LEF) $(HANDOFF_SLICE_VIEWS)/ldr_slice.lef
 top_view_libs = $(call asap7_libs,$(1),R L SL) $(TOP_SRAM_LIBS) $(HANDOFF_SLICE_VIEWS)/ldr_slice_$(1).lib
 
-$(TOP_VIEWS)/ldr_top.sdc: sdc/ldr_top_func.sdc
+$(TOP_VIEWS)/ldr_top.sdc: $(TOP_FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 

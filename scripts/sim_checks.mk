@@ -138,19 +138,19 @@ EQUIV_TOP = $(CHECKS)/equiv_top
 
 .PHONY: equiv-slice equiv-top equiv-slice-bad
 
-$(EQUIV_SLICE)/synth/synth.v: rtl/ldr_slice.f $(CHECK_SLICE_RTL) sdc/ldr_slice_func.sdc tools/synth.tcl \
+$(EQUIV_SLICE)/synth/synth.v: rtl/ldr_slice.f $(CHECK_SLICE_RTL) $(SLICE_SYNTH_SDC) tools/synth.tcl \
 	tools/equiv/synth_stages.tcl
 	@rm -rf $(EQUIV_SLICE)/synth $(EQUIV_SLICE)/in/stages; mkdir -p $(EQUIV_SLICE)/synth $(EQUIV_SLICE)/in
 	$(call run_stage,$(EQUIV_SLICE)/synth,synth,DESIGN=ldr_slice RTL_LIST=$(SLICE_RTL_LIST) \
-		SDC_FILE=sdc/ldr_slice_func.sdc RESULTS=$(EQUIV_SLICE)/synth STAGES=$(EQUIV_SLICE)/in/stages \
+		SDC_FILE=$(SLICE_SYNTH_SDC) RESULTS=$(EQUIV_SLICE)/synth STAGES=$(EQUIV_SLICE)/in/stages \
 		LIBERTY="$(SLICE_LIBS_SYNTH)" LEF_FILES="$(SLICE_LEFS)" DONT_USE="$(DONT_USE_SYNTH)" \
 		THREADS=$(THREADS) $(call synthesize_stages,$(EQUIV_SLICE)/synth))
 
-$(EQUIV_TOP)/synth/synth.v: $(TOP)/rtl.f $(TOP_RTL) sdc/ldr_top_func.sdc tools/synth.tcl \
+$(EQUIV_TOP)/synth/synth.v: $(TOP)/rtl.f $(TOP_RTL) $(TOP_SYNTH_SDC) tools/synth.tcl \
 	tools/equiv/synth_stages.tcl
 	@rm -rf $(EQUIV_TOP)/synth $(EQUIV_TOP)/in/stages; mkdir -p $(EQUIV_TOP)/synth $(EQUIV_TOP)/in
 	$(call run_stage,$(EQUIV_TOP)/synth,synth,DESIGN=ldr_top RTL_LIST=$(TOP)/rtl.f \
-		SDC_FILE=sdc/ldr_top_func.sdc RESULTS=$(EQUIV_TOP)/synth STAGES=$(EQUIV_TOP)/in/stages \
+		SDC_FILE=$(TOP_SYNTH_SDC) RESULTS=$(EQUIV_TOP)/synth STAGES=$(EQUIV_TOP)/in/stages \
 		LIBERTY="$(TOP_LIBS_SYNTH)" LEF_FILES="$(TOP_LEFS)" DONT_USE="$(DONT_USE_SYNTH)" \
 		THREADS=$(THREADS) $(call synthesize_stages,$(EQUIV_TOP)/synth))
 

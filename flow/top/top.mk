@@ -23,7 +23,7 @@ TOP_LIBS_FF = $(call asap7_libs,FF,R L SL) $(TOP_SRAM_LIBS) $(SLICE_LIB_FF)
 TOP_LIBS_SYNTH = $(call asap7_libs,SS,R L) $(TOP_SRAM_LIBS) $(SLICE_LIB_SS)
 
 TOP_LAYOUT_ENV = RESULTS=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(TOP_LEFS)" \
-	LIBERTY="$(TOP_LIBS_SS)" DONT_USE="$(DONT_USE_LAYOUT)" SDC_FILE=sdc/ldr_top_func.sdc
+	LIBERTY="$(TOP_LIBS_SS)" DONT_USE="$(DONT_USE_LAYOUT)" SDC_FILE=$(TOP_FUNC_SDC)
 
 # TOP: SYNTHESIS
 # The top reads the shared wrappers from the slice's list but not the slice's own module,
@@ -35,11 +35,11 @@ $(TOP)/rtl.f: $(SLICE_RTL_LIST) $(TOP_RTL_LIST)
 	printf '%s\n' $(TOP_RTL) > $@
 
 SETTINGS_top_synth = $(TOP_LIBS_SYNTH) $(TOP_LEFS) $(DONT_USE_SYNTH)
-$(TOP)/top_synth.hash: $(TOP)/rtl.f $(TOP_RTL) $$(SLICE_LIB_SS) sdc/ldr_top_func.sdc tools/synth.tcl FORCE
+$(TOP)/top_synth.hash: $(TOP)/rtl.f $(TOP_RTL) $$(SLICE_LIB_SS) $(TOP_SYNTH_SDC) tools/synth.tcl FORCE
 
 $(TOP)/synth.v $(TOP)/synth_area.txt &: $(TOP)/top_synth.hash
 	$(call run_stage,$(TOP),synth,DESIGN=ldr_top RTL_LIST=$(TOP)/rtl.f \
-		SDC_FILE=sdc/ldr_top_func.sdc RESULTS=$(TOP) LIBERTY="$(TOP_LIBS_SYNTH)" \
+		SDC_FILE=$(TOP_SYNTH_SDC) RESULTS=$(TOP) LIBERTY="$(TOP_LIBS_SYNTH)" \
 		LEF_FILES="$(TOP_LEFS)" DONT_USE="$(DONT_USE_SYNTH)" THREADS=$(THREADS) $(call synthesize,$(TOP)))
 
 synth-top: $(TOP)/synth.v
@@ -48,7 +48,7 @@ synth-top: $(TOP)/synth.v
 SETTINGS_top_floorplan = $(TOP_LEFS) $(TOP_LIBS_SS)
 $(TOP)/top_floorplan.hash: $(TOP)/synth.v $$(SLICE_LEF) $$(SLICE_LIB_SS) flow/top/floorplan.py \
 	flow/top/floorplan.tcl flow/top/read.tcl flow/top/pdn.tcl flow/top/bumps.py \
-	flow/slice/scan_swap.tcl sdc/ldr_top_func.sdc FORCE
+	flow/slice/scan_swap.tcl $(TOP_FUNC_SDC) FORCE
 
 $(TOP)/floorplan.def $(TOP)/floorplan.odb $(TOP)/bumps.toml &: $(TOP)/top_floorplan.hash
 	python3 flow/top/floorplan.py --slice-lef $(SLICE_LEF) --queue-lef $(QUEUE_LEF) \
@@ -63,7 +63,7 @@ floorplan-top: $(TOP)/floorplan.def
 # TOP: PLACEMENT
 SETTINGS_top_place = $(TOP_LEFS) $(TOP_LIBS_SS) $(DONT_USE_LAYOUT) $(TOP_PLACE_DENSITY)
 $(TOP)/top_place.hash: $(TOP)/floorplan.def flow/top/place.tcl flow/top/read.tcl \
-	flow/top/scan_stitch.tcl sdc/ldr_top_func.sdc FORCE
+	flow/top/scan_stitch.tcl $(TOP_FUNC_SDC) FORCE
 
 $(TOP)/placed.def $(TOP)/placed.odb &: $(TOP)/top_place.hash
 	$(call run_stage,$(TOP),place,$(TOP_LAYOUT_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
@@ -80,7 +80,7 @@ TOP_CORNER_SCRIPTS = flow/top/corners.tcl flow/top/clock_report.tcl flow/top/rep
 
 SETTINGS_top_cts = $(TOP_LEFS) $(TOP_LIBS_SS) $(TOP_LIBS_FF) $(DONT_USE_LAYOUT) $(TOP_TREE_BOUNDS)
 $(TOP)/top_cts.hash: $(TOP)/placed.def $$(SLICE_LIB_SS) $$(SLICE_LIB_FF) flow/top/cts.tcl \
-	flow/top/hold_shift.tcl $(TOP_CORNER_SCRIPTS) sdc/ldr_top_func.sdc sdc/ldr_top_shift.sdc FORCE
+	flow/top/hold_shift.tcl $(TOP_CORNER_SCRIPTS) $(TOP_FUNC_SDC) sdc/ldr_top_shift.sdc FORCE
 
 $(TOP)/cts.def $(TOP)/cts.odb &: $(TOP)/top_cts.hash
 	$(call run_stage,$(TOP),cts,$(TOP_CORNERS_ENV) $(LAYOUT) flow/top/cts.tcl)
@@ -97,7 +97,7 @@ cts-top: $(TOP)/cts.def
 TOP_ROUTE_SETUP_LIMIT = $(if $(filter placed,$(SLICE_VIEW_SOURCE)),-1000,-10)
 SETTINGS_top_route = $(SETTINGS_top_cts) $(TOP_ROUTE_SETUP_LIMIT)
 $(TOP)/top_route.hash: $(TOP)/cts.def flow/top/route.tcl flow/top/spares.tcl flow/late_place.tcl \
-	$(TOP_CORNER_SCRIPTS) sdc/ldr_top_func.sdc FORCE
+	$(TOP_CORNER_SCRIPTS) $(TOP_FUNC_SDC) FORCE
 
 $(TOP)/route.def $(TOP)/route.odb $(TOP)/spares.txt &: $(TOP)/top_route.hash
 	$(call run_stage,$(TOP),route,$(TOP_CORNERS_ENV) ROUTE_SETUP_LIMIT=$(TOP_ROUTE_SETUP_LIMIT) \
@@ -120,7 +120,7 @@ top_gds = $(or $(KLAYOUT_PYTHON),python3) flow/top/gds_merge.py --def $(1).def \
 
 SETTINGS_top_finish = $(SETTINGS_top_cts) $(TOP_GDS_INPUTS)
 $(TOP)/top_finish.hash: $(TOP)/route.def $$(TOP_SLICE_GDS) flow/top/finish.tcl flow/top/gds_merge.py \
-	$(TOP_CORNER_SCRIPTS) sdc/ldr_top_func.sdc FORCE
+	$(TOP_CORNER_SCRIPTS) $(TOP_FUNC_SDC) FORCE
 
 $(TOP)/finish.def $(TOP)/finish.odb $(TOP)/finish.v $(TOP)/finish.spef $(TOP)/finish.gds &: $(TOP)/top_finish.hash
 	$(call run_stage,$(TOP),finish,$(TOP_CORNERS_ENV) $(LAYOUT) flow/top/finish.tcl)
@@ -134,7 +134,7 @@ finish-top: $(TOP)/finish.gds
 # layout passes through unchanged. The result is the one that sign-off reads.
 SETTINGS_top_eco = $(SETTINGS_top_finish)
 $(TOP)/top_eco.hash: $(TOP)/finish.def $(TOP)/finish.spef $$(TOP_SLICE_GDS) flow/top/eco.tcl \
-	flow/top/gds_merge.py $(TOP_CORNER_SCRIPTS) sdc/ldr_top_func.sdc sdc/ldr_top_shift.sdc FORCE
+	flow/top/gds_merge.py $(TOP_CORNER_SCRIPTS) $(TOP_FUNC_SDC) sdc/ldr_top_shift.sdc FORCE
 
 $(TOP)/final.def $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/top_eco.hash
 	$(call run_stage,$(TOP),eco_shift,$(TOP_CORNERS_ENV) SDC_FILE=sdc/ldr_top_shift.sdc ECO_MODE=shift \
