@@ -63,3 +63,5 @@ write_def $::env(RESULTS)/placed.def
 # REPORTS
 set stage place
 source flow/slice/report.tcl
+source flow/slice/path_classes.tcl
+path_classes $::env(RESULTS)/place_classes.txt "placement, ideal clocks"

@@ -64,6 +64,8 @@ set setup [worst_slack -max]
 puts "global route: $overflow gcell edges over capacity, setup WNS [format %.1f $setup] ps"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     > $results/route_global_paths.rpt
+source flow/slice/path_classes.tcl
+path_classes $results/route_global_classes.txt "global route, after its repair"
 if {$overflow} {
     error "global route left $overflow gcell edges over capacity, listed in $results/route_congestion.rpt"
 }

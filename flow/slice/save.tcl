@@ -25,5 +25,7 @@ foreach corner {SS FF} {
 }
 report_insertion $results/${stage}_insertion.txt
 report_clock_skew > $results/${stage}_skew.rpt
+source flow/slice/path_classes.tcl
+path_classes $results/${stage}_classes.txt "$stage, extracted wires"
 set routed 1
 source flow/slice/report.tcl
