@@ -53,6 +53,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R \
     -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
     {*}$::env(TREE_BOUNDS)
 detailed_placement
+source flow/slice/useful_skew.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_insertion $::env(RESULTS)/cts_tree_insertion.txt
