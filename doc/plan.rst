@@ -281,3 +281,55 @@ no cell, place or fill.
   each proposal gives way to the nearest free spare (``eco/README.rst``,
   section Metal-only layout). Sign-off's ``frozen`` check keeps
   ``base_layers``, and the goals hold cells added, resized and moved at 0.
+
+Speed grade
+-----------
+
+The base revision has a second speed grade, with the main clock at 1.10 GHz
+(909 ps) at SS, 0.63 V, 100 C, at both levels. Outline, edges, layers, Vt cap,
+drop limits, scan and test, memories, the top's I/O delays and the cycle
+behaviour are those of the 1.05 GHz grade, and so is the bench. The grade
+must find its 43 ps in logic depth, placement, clock and repair. The 1.05 GHz
+grade of both revisions stays as it is.
+
+* Builds: ``make fast-TARGET`` runs any target of the base flow at the fast
+  grade, in ``build/fast``, from the same RTL and file lists. Its constraints
+  are ``sdc/ldr_slice_fast_func.sdc`` and ``sdc/ldr_top_fast_func.sdc``, and
+  shift mode keeps its 10 ns constraints. Synthesis maps at 909 ps.
+* Port budgets: the slice keeps the 320 ps of the event ports and the 470 ps
+  of the request ports that it has at 1.05 GHz, so its input and output delays
+  fall by 43 ps (559 and 409 ps). The top's I/O delays are absolute, so the
+  top's own wires from its ports to the slices lose the 43 ps. At 1.05 GHz the
+  top's event paths into the slices had 77 ps of slack.
+* Path classes: each slice stage reports its worst path at SS in each class
+  (``STAGE_classes.txt``): the A4 loop (the A2 bypass select into
+  ``a3_spread``, the EWMA into ``a4_srtt`` and ``a4_rttvar``, the threshold's
+  next value), the ring reads into the lanes' stamp subtraction, the A1
+  registers (``a1_stamp``, ``a1_ring_select``) into the lane samples, the
+  event inputs, the register files, and the rest.
+* Clock: ``a4_rttvar`` feeds only its own update (the state-cone proof), so
+  its 14 registers are clocked two RVT buffers later than their leaf
+  (``flow/slice/useful_skew.tcl``). The paths into it (the EWMA from
+  ``a3_sample`` and ``a4_srtt``) gain that time, and no path out of it loses
+  any. Hold into those registers is repaired with the rest at SS and FF.
+* RTL: none changes unless a placed report shows a path that placement and
+  repair cannot close. A change would keep the cycle behaviour at the ports,
+  be proved equivalent to the frozen RTL, pass the bench, and go in through
+  the fast grade's own file list.
+* Repair and Vt: the repair aims of the 1.05 GHz grade, with SLVT at most 28%
+  of each level's cells and the slice's utilization within 60.1 to 64.2%.
+* Spares: the 46 targeted groups and the sparse layer of 8 groups are carried,
+  and so are the top's 13 groups, so that the ECN revision can follow at this
+  grade as a metal-only change. The late ECO spares of the 1.05 GHz base (SLVT
+  twins, repair buffers and delay cells) are placed by that revision's paths,
+  which are not known at this grade, so they wait for that job.
+* Power: reported at 1.10 GHz. Drop must stay within 0.5% in the slice and
+  2.5% at the top at the faster clock's power.
+* Sign-off: ``ldr_slice_fast`` and ``ldr_top_fast``, with the own checks at
+  909 ps, and ``make handoff REVISION=fast``.
+
+A first trial placed release 1.4's 1.05 GHz netlist at 909 ps. Timed before any
+repair, the A4 loop missed by 21.6 ps (23 cells deep), the ring reads into the
+lanes by 23.4 ps (14 cells) and the A2 next PSN into ``a3_open_base`` by
+20.5 ps (17 cells). The flow's own repair met 909 ps at placement and after the
+tree, but after global routing the EWMA into ``a4_rttvar`` stayed 16.5 ps short.
