@@ -7,16 +7,23 @@ PLACE_DENSITY ?= 0.65
 
 # SPEED GRADES
 # GRADE=base is the 1.05 GHz grade (952 ps); GRADE=fast is the 1.10 GHz grade (909 ps) of the base
-# revision, which make runs as 'make fast-TARGET' in a folder of its own, $(BUILD)/fast.
-GRADE ?= base
+# revision, which make runs as 'make fast-TARGET' in a folder of its own, $(BUILD)/fast. The
+# hand-off of that grade (REVISION=fast) takes its constraints too.
+GRADE ?= $(if $(filter fast,$(REVISION)),fast,base)
 ifeq ($(GRADE),fast)
 SLICE_FUNC_SDC ?= sdc/ldr_slice_fast_func.sdc
 TOP_FUNC_SDC ?= sdc/ldr_top_fast_func.sdc
 CLOCK_PERIOD_PS ?= 909
+SLICE_CLOCK_DELAYS ?= u_filter.a4_rttvar* 2
+SLICE_LATE_SPARES ?= sparse
+# The slice places the 1.05 GHz netlist: the floorplan sizes the core from the synthesized area,
+# and a netlist mapped at 909 ps came out 3% smaller, below the die-area goal.
+SLICE_SYNTH_SDC ?= sdc/ldr_slice_func.sdc
 else
 SLICE_FUNC_SDC ?= sdc/ldr_slice_func.sdc
 TOP_FUNC_SDC ?= sdc/ldr_top_func.sdc
 CLOCK_PERIOD_PS ?= 952
+SLICE_LATE_SPARES ?= twins repair delay sparse
 endif
 SLICE_SYNTH_SDC ?= $(SLICE_FUNC_SDC)
 TOP_SYNTH_SDC ?= $(TOP_FUNC_SDC)
@@ -71,6 +78,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/eco/eco.mk
 -include flow/eco/top.mk
+-include flow/fast.mk
 
 # CONTENT STAMPS
 # Each stage has a stamp that holds a hash of its inputs and settings. The stamp is rewritten
@@ -136,7 +144,8 @@ place-slice: $(SLICE)/placed.def
 # The tree keeps its sinks within 25 ps, with 45 ps edges.
 SLICE_TREE_BOUNDS = $(call tree_bounds,25,45)
 SLICE_CORNER_ENV = CORNERS="SS FF" LIBERTY_SS="$(SLICE_LIBS_SS)" LIBERTY_FF="$(SLICE_LIBS_FF)" THREADS=$(THREADS) \
-	ROUTE_VIOLATIONS=$(SLICE_ROUTE_VIOLATIONS) TREE_BOUNDS="$(SLICE_TREE_BOUNDS)" CLOCK_DELAYS="$(SLICE_CLOCK_DELAYS)"
+	ROUTE_VIOLATIONS=$(SLICE_ROUTE_VIOLATIONS) TREE_BOUNDS="$(SLICE_TREE_BOUNDS)" CLOCK_DELAYS="$(SLICE_CLOCK_DELAYS)" \
+	LATE_SPARES="$(SLICE_LATE_SPARES)"
 SETTINGS_cts = $(SLICE_LEFS) $(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(DONT_USE_LAYOUT) $(SLICE_TREE_BOUNDS) $(SLICE_CLOCK_DELAYS)
 $(SLICE)/cts.hash: $(SLICE)/placed.def flow/slice/cts.tcl flow/slice/read.tcl flow/slice/clock_tree.tcl flow/slice/useful_skew.tcl \
 	flow/slice/vt_recover.tcl flow/slice/report.tcl $(SLICE_FUNC_SDC) FORCE
@@ -183,7 +192,7 @@ finish-slice: $(SLICE)/finish.gds
 # SLICE: ECO
 # Repairs what still fails on the extracted wires, and writes the final layout. With nothing to
 # repair, the final layout is the finished one.
-SETTINGS_eco = $(SETTINGS_finish)
+SETTINGS_eco = $(SETTINGS_finish) $(SLICE_LATE_SPARES)
 $(SLICE)/eco.hash: $(SLICE)/finish.def $(SLICE)/finish.spef flow/slice/eco.tcl flow/slice/save.tcl flow/slice/path_classes.tcl \
 	flow/slice/read.tcl flow/slice/clock_tree.tcl flow/slice/vt_recover.tcl flow/slice/report.tcl \
 	flow/slice/late_spares.tcl flow/late_place.tcl flow/slice/eco_twins.txt flow/slice/repair_spares.txt $(SLICE)/spares.txt \

@@ -6,6 +6,20 @@
 # change does not touch. Sourced by eco.tcl ahead of its own repair. The lists and the mix are
 # derived in the floorplan notes (section Spare cells).
 source flow/late_place.tcl
+
+# KINDS
+# LATE_SPARES names the kinds to place (twins, repair, delay, sparse). The 1.10 GHz grade takes
+# the sparse layer alone, since the other kinds follow the ECN change's paths at 1.05 GHz.
+set late_kinds {twins repair delay sparse}
+if {[info exists ::env(LATE_SPARES)] && $::env(LATE_SPARES) ne ""} {
+    set late_kinds $::env(LATE_SPARES)
+}
+proc late_list {kind file} {
+    if {$kind ni $::late_kinds} {
+        return {}
+    }
+    return [late_read_list $file]
+}
 set db [ord::get_db]
 set late_report [open $results/late_spares.txt w]
 puts $late_report "# name x_um y_um master"
@@ -15,7 +29,7 @@ set late_touched {}
 # SLVT TWINS
 # A swap of threshold keeps footprint and wires.
 set twins 0
-foreach name [late_read_list flow/slice/eco_twins.txt] {
+foreach name [late_list twins flow/slice/eco_twins.txt] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "late spares: no cell $name for its SLVT twin"
@@ -36,7 +50,7 @@ late_sites $block [ord::microns_to_dbu 1.2]
 set tie_reach [ord::microns_to_dbu 10.0]
 set repair_ties {}
 set repair_index 0
-foreach line [late_read_list flow/slice/repair_spares.txt] {
+foreach line [late_list repair flow/slice/repair_spares.txt] {
     lassign $line x_um y_um master
     set x [ord::microns_to_dbu $x_um]
     set y [ord::microns_to_dbu $y_um]
@@ -62,7 +76,7 @@ foreach line [late_read_list flow/slice/repair_spares.txt] {
 # HOLD DELAY CELLS
 # One beside each targeted group, on the group's flop tie, which holds three inputs.
 set delay_cells 0
-foreach line [late_read_list $results/spares.txt] {
+foreach line [late_list delay $results/spares.txt] {
     if {[llength $line] < 6} continue
     lassign $line group unit x_um y_um
     set inst [late_place [late_cell HB1xp67_ASAP7_75t_R "[string map {spare_g spare_h} $group]_delay"] \
@@ -107,6 +121,9 @@ set sparse_places {
 set chain_flops [late_chain_flops $block clk]
 set sparse_index 0
 set sparse_flops 0
+if {"sparse" ni $late_kinds} {
+    set sparse_places {}
+}
 foreach {unit patterns count} $sparse_places {
     set unit_flops [late_registers $block $patterns]
     if {![llength $unit_flops]} {
