@@ -295,7 +295,10 @@ grade of both revisions stays as it is.
 * Builds: ``make fast-TARGET`` runs any target of the base flow at the fast
   grade, in ``build/fast``, from the same RTL and file lists. Its constraints
   are ``sdc/ldr_slice_fast_func.sdc`` and ``sdc/ldr_top_fast_func.sdc``, and
-  shift mode keeps its 10 ns constraints. Synthesis maps at 909 ps.
+  shift mode keeps its 10 ns constraints. The slice places the 1.05 GHz
+  grade's synthesized netlist, because the floorplan sizes the core from the
+  synthesized area and a netlist mapped at 909 ps came out 3% smaller, which
+  moved the die below its goal. The top is synthesized at 909 ps.
 * Port budgets: the slice keeps the 320 ps of the event ports and the 470 ps
   of the request ports that it has at 1.05 GHz, so its input and output delays
   fall by 43 ps (559 and 409 ps). The top's I/O delays are absolute, so the

@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# make handoff REVISION=base|eco collects each level's views under build/handoff/REVISION/LEVEL.
+# make handoff REVISION=base|eco|fast collects each level's views under build/handoff/REVISION/LEVEL.
 # A revision only names its source folders and ECO files, whose layouts keep the flow's file
 # names (final.def, .odb, .gds, .v, .spef and views/).
 .PHONY: handoff views-top
@@ -21,12 +21,23 @@ HANDOFF_SLICE_ECO ?= eco/rtl.patch eco/bench.patch eco/bench_runs.txt eco/README
 	$(filter-out flow/eco/top.mk,$(sort $(wildcard flow/eco/*.py flow/eco/*.tcl flow/eco/*.mk))) flow/slice/eco.tcl \
 	$(BUILD)/eco/slice/edits.tcl $(BUILD)/eco/slice/registers.txt $(BUILD)/eco/hand/report.txt
 HANDOFF_TOP_ECO ?= flow/eco/top.mk
+else ifeq ($(REVISION),fast)
+# The base revision at the 1.10 GHz grade, whose constraints GRADE=fast selects.
+HANDOFF_SLICE_SOURCE ?= $(BUILD)/fast/slice
+HANDOFF_TOP_SOURCE ?= $(BUILD)/fast/ldr_top
+HANDOFF_SLICE_ECO ?=
+HANDOFF_TOP_ECO ?=
+HANDOFF_BUMP_SOURCE ?= $(BUILD)/fast/ldr_top
+HANDOFF_SPARE_SLICE ?= $(BUILD)/fast/slice
+HANDOFF_SPARE_TOP ?= $(BUILD)/fast/ldr_top
 else
-$(error REVISION is base or eco, not $(REVISION))
+$(error REVISION is base, eco or fast, not $(REVISION))
 endif
 
 # The bumps come from the top's floorplan, which an ECO leaves in place.
 HANDOFF_BUMP_SOURCE ?= $(TOP)
+HANDOFF_SPARE_SLICE ?= $(SLICE)
+HANDOFF_SPARE_TOP ?= $(TOP)
 
 HANDOFF = $(BUILD)/handoff/$(REVISION)
 HANDOFF_CORNERS = SS TT FF
@@ -68,7 +79,8 @@ handoff_files = $(HANDOFF)/$(1)/$(1).gds<$(2)/final.gds $(HANDOFF)/$(1)/$(1).v<$
 	$(HANDOFF)/$(1)/$(1).lef<$(2)/views/$(1).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib<$(2)/views/$(1)_$(corner).lib \
 		$(HANDOFF)/$(1)/$(1)_$(corner).spef<$(2)/final.spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc<sdc/$(1)_$(mode).sdc)
+	$(HANDOFF)/$(1)/$(1)_func.sdc<$(if $(filter ldr_top,$(1)),$(TOP_FUNC_SDC),$(SLICE_FUNC_SDC)) \
+	$(HANDOFF)/$(1)/$(1)_shift.sdc<sdc/$(1)_shift.sdc
 
 define copy_rule
 $(1): $(2)
@@ -77,9 +89,9 @@ $(1): $(2)
 endef
 
 # The spare cells of the base layers, which both revisions share, for a later metal-only fix.
-HANDOFF_SPARES = $(HANDOFF)/ldr_slice/ldr_slice_spares.txt<$(SLICE)/spares.txt \
-	$(HANDOFF)/ldr_slice/ldr_slice_late_spares.txt<$(SLICE)/late_spares.txt \
-	$(HANDOFF)/ldr_top/ldr_top_spares.txt<$(TOP)/spares.txt
+HANDOFF_SPARES = $(HANDOFF)/ldr_slice/ldr_slice_spares.txt<$(HANDOFF_SPARE_SLICE)/spares.txt \
+	$(HANDOFF)/ldr_slice/ldr_slice_late_spares.txt<$(HANDOFF_SPARE_SLICE)/late_spares.txt \
+	$(HANDOFF)/ldr_top/ldr_top_spares.txt<$(HANDOFF_SPARE_TOP)/spares.txt
 HANDOFF_COPIES = $(call handoff_files,ldr_slice,$(HANDOFF_SLICE_SOURCE)) $(call handoff_files,ldr_top,$(HANDOFF_TOP_SOURCE)) \
 	$(foreach rail,VDD VSS,$(HANDOFF)/ldr_top/ldr_top_bumps_$(rail).vsrc<$(HANDOFF_BUMP_SOURCE)/bumps_$(rail).vsrc) \
 	$(HANDOFF_SPARES)
@@ -100,7 +112,7 @@ $(eval $(call pin_rule,ldr_top,$(HANDOFF_TOP_SOURCE)))
 # $(call eco_files,LEVEL,FILES)
 define eco_files
 	@rm -rf $(HANDOFF)/$(1)/eco; mkdir -p $(HANDOFF)/$(1)/eco
-	$(if $(2),cp $(2) $(HANDOFF)/$(1)/eco/,$(if $(filter base,$(REVISION)),\
+	$(if $(2),cp $(2) $(HANDOFF)/$(1)/eco/,$(if $(filter base fast,$(REVISION)),\
 		printf '%s\n' "The base revision of $(1) has no ECO. Its layout is the flow's final layout." \
 		> $(HANDOFF)/$(1)/eco/NONE.txt,@echo "the $(REVISION) revision names no ECO files of $(1)"; exit 1))
 endef

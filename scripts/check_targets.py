@@ -17,7 +17,7 @@ GROUPS = ("outline", "channels", "slvt", "twins", "clock", "latency", "layers", 
 SLICE_DIE_ASPECT = (1.382, 1.414)    # 1.4:1, width over height, long side east-west
 SLICE_UTILIZATION = (60.1, 64.2)     # percent of the core, planned 62
 SLVT_SHARE = 28.0                    # percent of each level's cells
-CLOCK_PERIOD = 952.0                 # ps, clk
+CLOCK_PERIOD = 952.0                 # ps, clk at 1.05 GHz; --period for another grade
 # The mean clock arrival at each slice's registers must stay within 5% of the period of the
 # mean at the top's own registers, the spread that sign-off allows registers on port paths.
 LEVEL_SKEW = 0.05 * CLOCK_PERIOD
@@ -374,7 +374,10 @@ def main():
     parser.add_argument("--only", help="comma-separated groups of %s" % ", ".join(GROUPS))
     parser.add_argument("--levels", default="ldr_slice,ldr_top", help="levels whose DEF is judged")
     parser.add_argument("--twins", default="flow/slice/eco_twins.txt", help="cells the slice carries in SLVT")
+    parser.add_argument("--period", type=float, default=CLOCK_PERIOD, help="period of clk in ps")
     args = parser.parse_args()
+    global LEVEL_SKEW
+    LEVEL_SKEW = 0.05 * args.period
 
     groups = args.only.split(",") if args.only else list(GROUPS)
     unknown = [group for group in groups if group not in GROUPS]

@@ -38,12 +38,15 @@ TARGET_TOP_DEF ?= $(TOP)/final.def
 TARGET_SLICE_CLOCK ?= $(SLICE)/final_insertion.txt
 TARGET_TOP_CLOCK ?= $(TOP)/final_levels.rpt
 TARGET_BENCH_LOGS ?= $(BUILD)/signoff/ldr_top/bench/run.*.log
+TARGET_LIMITS ?= signoff/ldr_top.limits.toml
+TARGET_GROUPS ?=
 
 check-targets:
 	python3 scripts/check_targets.py --slice-def $(TARGET_SLICE_DEF) --top-def $(TARGET_TOP_DEF) --lef $(SLICE_LEF) \
 		--slice-clock $(TARGET_SLICE_CLOCK) --top-clock $(TARGET_TOP_CLOCK) \
 		$(foreach pattern,$(TARGET_BENCH_LOGS),--bench-log '$(pattern)') \
-		$(foreach pair,$(FLAT_MODES),--sdc $(subst :, ,$(pair))) --flat-timing $(BUILD)/flat_timing
+		$(foreach pair,$(FLAT_MODES),--sdc $(subst :, ,$(pair))) --flat-timing $(BUILD)/flat_timing \
+		--period $(CLOCK_PERIOD_PS) --limits $(TARGET_LIMITS) $(if $(TARGET_GROUPS),--only $(TARGET_GROUPS))
 
 # A small slice with one signal wire on M6. It must fail on its layers alone.
 check-targets-bad:

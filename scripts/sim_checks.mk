@@ -127,6 +127,32 @@ xprop-bad:
 		cat $(XPROP_BAD)/result.txt; echo "XPROP_BAD PASS (the check fails on the removed reset)"; \
 	fi
 
+# FOUR-STATE RESET CHECK ON THE LAYOUT NETLIST
+# The top's RTL around four copies of the slice's final netlist.
+XPROP_NETLIST ?= $(SLICE)/final.v
+XPROP_NETLIST_BAD = $(CHECKS)/xprop_netlist_bad
+.PHONY: xprop-netlist xprop-netlist-bad
+
+xprop-netlist:
+	@mkdir -p $(CHECKS); $(call prepare_check,XPROP,$(CHECKS)/cells.v,no cell models)
+	@test -f $(XPROP_NETLIST) || { echo "XPROP FAIL: no netlist $(XPROP_NETLIST)"; exit 1; }
+	@$(call xprop,rtl,$(CHECKS)/xprop_netlist,$(XPROP_NETLIST))
+
+# The bad input ties off the reset term of the sweep's done flag in a copy of the netlist. The
+# check must fail on it.
+xprop-netlist-bad:
+	@mkdir -p $(CHECKS); $(call prepare_check,XPROP_BAD,$(CHECKS)/cells.v,no cell models)
+	@rm -rf $(XPROP_NETLIST_BAD); mkdir -p $(XPROP_NETLIST_BAD)
+	@python3 scripts/remove_reset.py --cells $(CHECKS)/cells.json --netlist $(XPROP_NETLIST) \
+		--flop u_sweep.done_q --reset u_main_reset -o $(XPROP_NETLIST_BAD)/final.v || \
+		{ echo "XPROP_BAD FAIL: no netlist with the reset removed"; exit 1; }
+	@if ($(call xprop,rtl,$(XPROP_NETLIST_BAD)/run,$(XPROP_NETLIST_BAD)/final.v)) \
+		> $(XPROP_NETLIST_BAD)/result.txt; then \
+		cat $(XPROP_NETLIST_BAD)/result.txt; echo "XPROP_BAD FAIL: the check passed a netlist with a reset removed"; exit 1; \
+	else \
+		cat $(XPROP_NETLIST_BAD)/result.txt; echo "XPROP_BAD PASS (the check fails on the removed reset)"; \
+	fi
+
 # EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
 # The slice is proved on its own; at the top the slices are boxes at their pins, as are the
 # register files and SRAMs at both levels.
