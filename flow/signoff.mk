@@ -1,7 +1,8 @@
 # WHOLE SIGN-OFF
-# Builds both revisions of both levels to GDS and runs the sign-off command on each, with its
-# release bars, then the project's own checks. A top's run reads its slice's run, so it starts
-# after it. Each step's verdict is kept, and the target fails at the end if any step failed.
+# Builds both revisions of both levels to GDS, and the base revision at the 1.10 GHz grade, and
+# runs the sign-off command on each, with its release bars, then the project's own checks. A
+# top's run reads its slice's run, so it starts after it. Each step's verdict is kept, and the
+# target fails at the end if any step failed.
 .PHONY: signoff signoff-slice signoff-top signoff-eco-slice signoff-eco-top own-checks own-checks-eco
 
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
@@ -81,19 +82,22 @@ signoff-own:
 	$(MAKE) --no-print-directory own-checks-eco || failed=1; \
 	exit $$failed
 
+# The 1.10 GHz grade builds in a folder of its own and runs beside the ECO revision.
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory eco-slice views-slice eco-top || failed=1; \
-	$(MAKE) --no-print-directory -j2 signoff-base-runs signoff-eco || failed=1; \
+	$(MAKE) --no-print-directory -j3 signoff-base-runs signoff-eco signoff-fast || failed=1; \
 	$(MAKE) --no-print-directory signoff-own || failed=1; \
+	$(MAKE) --no-print-directory own-checks-fast || failed=1; \
 	exit $$failed
 
 # RELEASE
-# The whole sign-off, then the hand-off of both revisions from the same build.
+# The whole sign-off, then the hand-off of both revisions and of the fast grade from the same build.
 .PHONY: release
 release:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff || failed=1; \
 	$(MAKE) --no-print-directory handoff REVISION=base || failed=1; \
 	$(MAKE) --no-print-directory handoff REVISION=eco || failed=1; \
+	$(MAKE) --no-print-directory handoff REVISION=fast || failed=1; \
 	exit $$failed
