@@ -880,3 +880,233 @@ row (runs 23 and 24):
   rerouted nets is given in run 24.
 * M8 fixed. Hold proposals and proposed delay cells go to delay cells first,
   and a setup or slew buffer never takes one.
+
+Speed grade 1.10 GHz
+--------------------
+
+The 1.10 GHz grade keeps the base revision's RTL and bench and closes 909 ps at
+SS with placement, repair and a useful skew on ``a4_rttvar``. The review read
+the plan's section on the grade, the fast constraints of both levels against
+the 1.05 GHz ones, the useful-skew step, the locked limits and the filter,
+bypass and slice RTL. It then queried copies of three layouts. These were the
+tree-built slice of the trial with the useful skew (estimated wires, SS and
+FF, functional and shift constraints), and release 1.4's finish and final
+slices at 909 ps (SS alone, extracted wires). No layout or sign-off was
+run. The trial was still routing during the review, so no figure after global
+routing was available. The last column says whether each row was shown by a
+query or found by reasoning alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 26 14 13
+
+   * - #
+     - failing case and effect
+     - severity
+     - fix
+     - covered by
+     - shown by
+   * - F1
+     - The fast grade cannot be built as the plan says. There is no
+       ``fast-TARGET`` rule, and ``SLICE`` is ``$(BUILD)/slice`` in both
+       grades, so ``make GRADE=fast`` in the default folder reruns the
+       1.05 GHz stages on the new constraints and replaces that grade's
+       layouts. ``SLICE_CLOCK_DELAYS`` is not set by the grade, so a fast tree
+       is built without the useful skew (the trial passed it on the command
+       line). ``CLOCK_PERIOD_PS`` is set but read nowhere. A fast layout made
+       from the Makefile would then miss as the trial without the skew did
+       (``a4_rttvar[13]`` 16.5 ps short after global routing).
+     - fault
+     - Add the ``fast-%`` rule with ``GRADE=fast`` and ``BUILD=$(BUILD)/fast``.
+       Set ``SLICE_CLOCK_DELAYS`` to ``u_filter.a4_rttvar* 2`` under
+       ``GRADE=fast`` only, so that it enters the tree's stamp.
+     - A dry run of ``make fast-cts-slice`` that shows ``build/fast`` and the
+       delay, and the tree log's line ``useful skew: 14 registers``.
+     - query: ``make -n fast-place-slice`` (no rule) and
+       ``make -n GRADE=fast cts-slice`` (``CLOCK_DELAYS=""``)
+   * - F2
+     - The sign-off configurations ``ldr_slice_fast`` and ``ldr_top_fast``
+       do not exist, and each locked limits file needs a configuration of
+       its name. The slice's port budgets (0.602 and 0.452 ns) sit in the
+       1.05 GHz configuration, and a budget above the constraints' delay
+       (559 and 409 ps) fails the ``sdc`` check. Both design files give
+       0.952 ns as period and target. The top's slice views and its
+       ``levels`` check must come from the fast slice's build and run. The
+       bench runs ``+test=workload`` at its default 0.952 ns, while sign-off
+       needs the power workload at the constraints' period within 1%. At
+       909 ps that is 4.7% apart, so power and drop fail.
+     - fault
+     - Write both configurations with the fast constraints, budgets of 0.559
+       and 0.409 ns, design entries at 0.909 ns, files and views from
+       ``build/fast`` and a power workload with ``+period_ns=0.909``. Add
+       their rows to ``runs/signoff.csv`` after the first run.
+     - ``signoff validate`` on both, then a run with ``--only timing,power``
+       on the fast slice.
+     - reading the configurations, design files and bench
+   * - F3
+     - The own checks are not set by the grade. ``scripts/check_targets.py``
+       fixes the period at 952 ps, so the slice-to-top arrival bound is
+       47.6 ps instead of 45.5 ps. Its ``twins`` group wants the 66 cells of
+       ``flow/slice/eco_twins.txt`` in SLVT, named as in release 1.3's
+       netlist. The fast base leaves them out, and its synthesis at 909 ps
+       names its cells anew. ``check-targets`` therefore fails on the fast
+       grade by construction.
+     - fault
+     - Read the period from the constraints or the limits file, and give the
+       twins list by grade.
+     - ``check-targets`` on the fast final, and its bad input with a period
+       of 952 ps.
+     - reading the script
+   * - F4
+     - The late spares (the SLVT twins, the 69 repair buffers and the delay
+       cells) are cells in the base layers. If they wait for the ECN
+       revision, the fast base is released without them, and that revision
+       at 909 ps can no longer be a metal-only change, which is what the
+       plan's spare item means to keep possible. The 1.05 GHz base also gets
+       its twins and repair sites by keeping release 1.3's layout up to its
+       last stage. A fast base that is synthesized and placed anew has none
+       of those cells or sites.
+     - fault
+     - Map the patch onto a trial of the fast base first, and place the late
+       spares that this map asks for before the fast base is released.
+       Otherwise state that the ECN revision at 909 ps needs its own base
+       layers.
+     - A trial metal-only ECO on the fast base, and ``check-targets`` with
+       its ``twins`` group.
+     - reasoning
+   * - F5
+     - The plan says that ``a4_rttvar`` feeds only its own update. The
+       state-cone check shows something else, namely that its cone (22,385
+       bits) reaches no output port. In the RTL, ``a4_rttvar`` also goes
+       through ``a4_filter`` to the write data of both filter files, to
+       ``written_filter`` (the bypass history) and through the A3 early
+       bypass to ``a3_filter``. In the trial's tree-built slice, 84 ends
+       start at the delayed registers. These are their own 14 data pins and
+       10 scan inputs, 28 write-data pins of the files, 14 ``written_filter``
+       and 14 ``a3_filter`` bits, and the scan inputs of 4 flops outside the
+       group. The paths outside the group lose the full delay, but the worst
+       of them keeps 314.0 ps at SS. Nothing fails now, but the reason given
+       for the delay is wrong.
+     - weakness
+     - Give the true readers and their slack in the plan. After the tree,
+       report the worst setup from a delayed group to ends outside it, and
+       fail if it is under the repair aim.
+     - An ``out of delayed groups`` line in the tree stage's path classes.
+     - query: ``find_timing_paths -from a4_rttvar*/CLK`` at SS on the
+       trial's tree
+   * - F6
+     - A change to the ``a4_rttvar`` update cannot be seen by the bench,
+       because no output port depends on it. The plan would accept an RTL
+       change that is proved equivalent and passes the bench, but the bench
+       covers nothing of this path. An RTL change in the A4 loop must keep
+       the late bypass at distance 1 (``a3_hit`` picks ``a4_rttvar``), the
+       early bypass at distances 2 to 4 (``a4_filter``, ``written_filter``,
+       ``held_filter``) and the write-back of ``a4_filter`` at the A4 edge.
+       A retimed loop is not combinationally equivalent either.
+     - weakness
+     - For any RTL change in the loop, prove sequential equivalence of the
+       filter words written to the files, and compare ``a4_filter`` per ACK
+       against the reference model in a directed run with distances 1 to 5.
+     - The equivalence checker on the filter words and bench run
+       ``distances`` with a filter-word monitor.
+     - reasoning
+   * - F7
+     - The useful skew serves ``a4_rttvar`` alone, and the other A4 loop ends
+       are as short. On release 1.4's final at 909 ps, before any repair,
+       ``a4_srtt`` misses by 18.3 ps (``a3_sample[36]`` to ``a4_srtt[15]``)
+       against 18.8 ps into ``a4_rttvar``. The A1 registers into the lanes
+       miss by 21.4 ps, the ring reads by 26.1 ps and the ECN division into
+       ``a2_rest`` by 17.6 ps. The threshold keeps 79.0 ps. ``a4_srtt``
+       cannot be delayed, because it feeds the A2 bypass select into
+       ``a3_spread`` and the deviation into ``a4_rttvar``. After global
+       routing the trial holds 16.5 ps on the ring reads, 17.8 ps into
+       ``a4_rttvar`` and 18.3 ps into ``a4_srtt``, just above the repair's
+       aim of 15 ps. The plan shows no figure after detailed routing or
+       extraction.
+     - weakness
+     - Decide the grade on the trial's finish and final classes. Name the
+       next step for ``a4_srtt`` and the ring reads, for example SLVT on
+       their paths within the cap or a placement region for the filter.
+     - The trial's finish and final path classes, and sign-off timing on
+       the fast slice.
+     - query: path classes and worst paths of release 1.4's final at
+       909 ps (SS, extracted)
+   * - F8
+     - The register files have a typical view, timed with a late derate of
+       1.10 (218 ps from clock to output, 240 ps as timed, 26% of the
+       period). On release 1.4's final at 909 ps each 0.1 of that derate costs
+       21.8 ps on the ring reads. The worst is ``u_ring_b0_m0`` into
+       ``g_lane[1]`` at -26.1 ps with 1.10, -69.7 ps with 1.30 and -106.7 ps
+       with 1.47. The kit's RVT flop is 1.47 times slower at SS than at TT
+       (68.9 against 46.9 ps from clock to QN). If the files slow down as the
+       cells do, the ring reads take about 80 ps more than timed at either
+       grade, against the 16.5 ps that the trial holds on them after global
+       routing. Sign-off accepts the 10% derate by its rule.
+     - weakness
+     - Record this as a known limit of both grades. Report the ring and file
+       classes at a derate of 1.47 in the sign-off notes, and ask for an SS
+       view of the register file.
+     - A path-class run with the file derate at 1.47.
+     - query: ``set_timing_derate`` on the files, release 1.4's final at
+       909 ps
+   * - F9
+     - The slice's utilization reaches the upper bound. The trial's tree
+       stands at 63.1%. Repair after global routing added 0.7% of design
+       area for setup (764 buffers, 8,053 resizes) and 0.4% for hold, which
+       brings it to about 63.8% before detailed routing. Release 1.4 rose
+       from 63.2% after the tree to 64.0% in the final at 952 ps. The late
+       spares of F4 add about 0.18%. The bound is 64.2%.
+     - weakness
+     - Print utilization with each stage's path classes, and set the late
+       spares' area aside before repair.
+     - ``check-targets`` group ``outline`` on the fast final.
+     - reading the trial's stage logs and figures
+   * - F10
+     - ``make path-classes`` times any database without a SPEF with ideal
+       clocks. The trial without the skew kept ``cts_classes.txt`` from it,
+       with -302.3 ps from ``a3_spread[157]`` to ``scan_out[14]`` and
+       -106.7 ps in the A4 loop, while the same stage's own timing gave
+       +5.2 ps.
+     - note
+     - Accept only ``placed``, ``finish`` and ``final`` as stages, or time a
+       tree-built database with propagated clocks and estimated wires.
+     - A run of the target on a tree-built database that must stop.
+     - reading the trial's reports
+
+The following were checked and found to hold:
+
+* Behaviour. The useful skew moves no logic, so the cycle behaviour at the
+  ports is unchanged once setup and hold are met. What a back-to-back ACK sees
+  at distance 1 or 2 is not touched.
+* Clock gates, reset and scan. The 14 registers came off three ungated leaves
+  (64, 65 and 93). The reset synchronizer's flops, ``written_window`` and
+  ``a2_sack_slot`` share them and stay on the leaves. The delay buffers go in
+  after the chains are stitched, so the chain order is unchanged. In shift
+  mode at FF the scan inputs inside the group keep at least 11.8 ps
+  (``a4_rttvar[2]`` into ``a4_rttvar[1]``), and the chain's entries from
+  undelayed flops 32.7 to 51.2 ps after the tree's hold repair. No delayed
+  register is on a port path, so sign-off's arrival rule for port registers
+  does not apply.
+* Size of the delay. The delayed pins are clocked 47 to 59 ps after their
+  leaves at SS (321.3 to 328.5 ps against 269.1 to 274.5 ps) and 24 to 29 ps
+  at FF. The clock slew at these pins is 10.6 to 25.9 ps at SS.
+* Hold at FF. Into the delayed registers' data pins the worst hold is
+  +60.0 ps. The trial's tree holds +5.0 ps at FF overall, against +5.2 ps
+  after release 1.4's tree.
+* Event inputs at the top. Release 1.4's top has 77.0 ps on its worst event
+  path into a slice (``ack_data[311]`` into ``u_slice3``), so about 34 ps
+  remain at 909 ps. The slice's own event class was 24.2 ps in release 1.4
+  and 18.1 ps in the trial after global routing, which leaves about 28 ps.
+  The top's worst functional path becomes ``scan_out[14]`` from
+  ``u_slice0``, with 65.7 ps at 952 ps and about 22.7 ps at 909 ps.
+* Drop. Release 1.4's slice drops 0.42% at 128.9 mW (114.2 mW in the files),
+  and the top drops 1.57%. If all power scales with the clock (952 over
+  909, 4.7%), that gives 0.44% and 1.64%, within 0.5% and 2.5%. The locked
+  macro figures stay at the 1.05 GHz values, which understates the files by
+  about 2 mW in each slice.
+* SLVT. Release 1.4's finish slice, before its last recovery, has 10,586 SLVT
+  cells of 34,350 (30.8%). At 952 ps every one of them keeps more than 15 ps,
+  and at 909 ps 5,109 do. Reaching 28% needs 968 swaps and 26% needs 1,655,
+  so enough candidates remain. The recovery step stops without an error when
+  it falls short, and ``check-targets`` is then the only guard. The top has
+  9.4%.
