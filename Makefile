@@ -19,6 +19,7 @@ SLICE_LATE_SPARES ?= sparse
 # The slice places the 1.05 GHz netlist: the floorplan sizes the core from the synthesized area,
 # and a netlist mapped at 909 ps came out 3% smaller, below the die-area goal.
 SLICE_SYNTH_SDC ?= sdc/ldr_slice_func.sdc
+TOP_TREE_VIEWS ?= mean
 else
 SLICE_FUNC_SDC ?= sdc/ldr_slice_func.sdc
 TOP_FUNC_SDC ?= sdc/ldr_top_func.sdc

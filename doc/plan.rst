@@ -310,11 +310,12 @@ grade of both revisions stays as it is.
   next value), the ring reads into the lanes' stamp subtraction, the A1
   registers (``a1_stamp``, ``a1_ring_select``) into the lane samples, the
   event inputs, the register files, and the rest.
-* Clock: ``a4_rttvar`` feeds only its own update (the state-cone proof), so
-  its 14 registers are clocked two RVT buffers later than their leaf
-  (``flow/slice/useful_skew.tcl``). The paths into it (the EWMA from
-  ``a3_sample`` and ``a4_srtt``) gain that time, and no path out of it loses
-  any. Hold into those registers is repaired with the rest at SS and FF.
+* Clock: ``a4_rttvar`` reaches no port (the state-cone proof). It feeds its
+  own update and the write-back of the filter word, whose paths keep over
+  300 ps, so its 14 registers are clocked two RVT buffers later than their
+  leaf (``flow/slice/useful_skew.tcl``). The paths into it (the EWMA from
+  ``a3_sample`` and ``a4_srtt``) gain about 50 ps at SS. Hold into those
+  registers is repaired with the rest at SS and FF.
 * RTL: none changes unless a placed report shows a path that placement and
   repair cannot close. A change would keep the cycle behaviour at the ports,
   be proved equivalent to the frozen RTL, pass the bench, and go in through

@@ -78,12 +78,24 @@ TOP_TREE_BOUNDS = $(call tree_bounds,20,50)
 TOP_CORNERS_ENV = $(TOP_LAYOUT_ENV) LIBERTY_FF="$(TOP_LIBS_FF)" THREADS=$(THREADS) TREE_BOUNDS="$(TOP_TREE_BOUNDS)"
 TOP_CORNER_SCRIPTS = flow/top/corners.tcl flow/top/clock_report.tcl flow/top/report.tcl
 
+# The tree builder takes a slice view's clock tree path, the latest register's insertion, as the
+# slice's. Where the slice clocks a few registers late on purpose (TOP_TREE_VIEWS = mean), the
+# tree stage reads copies of the views whose path is the mean insertion of the slice's registers.
+TOP_TREE_VIEWS ?=
+TOP_TREE_LIBS = $(if $(TOP_TREE_VIEWS),$(TOP)/tree_views/ldr_slice_SS.lib $(TOP)/tree_views/ldr_slice_FF.lib)
+top_tree_libs = $(if $(TOP_TREE_VIEWS),$(subst $(SLICE_LIB_$(1)),$(TOP)/tree_views/ldr_slice_$(1).lib,$(2)),$(2))
+TOP_TREE_ENV = LIBERTY="$(call top_tree_libs,SS,$(TOP_LIBS_SS))" LIBERTY_FF="$(call top_tree_libs,FF,$(TOP_LIBS_FF))"
+
+$(TOP)/tree_views/ldr_slice_%.lib: $(SLICE)/views/ldr_slice_%.lib $(SLICE)/final_insertion.txt flow/top/tree_view.py
+	@mkdir -p $(@D)
+	python3 flow/top/tree_view.py $< --insertion $(SLICE)/final_insertion.txt --corner $* -o $@
+
 SETTINGS_top_cts = $(TOP_LEFS) $(TOP_LIBS_SS) $(TOP_LIBS_FF) $(DONT_USE_LAYOUT) $(TOP_TREE_BOUNDS)
-$(TOP)/top_cts.hash: $(TOP)/placed.def $$(SLICE_LIB_SS) $$(SLICE_LIB_FF) flow/top/cts.tcl \
+$(TOP)/top_cts.hash: $(TOP)/placed.def $$(SLICE_LIB_SS) $$(SLICE_LIB_FF) $(TOP_TREE_LIBS) flow/top/cts.tcl \
 	flow/top/hold_shift.tcl $(TOP_CORNER_SCRIPTS) $(TOP_FUNC_SDC) sdc/ldr_top_shift.sdc FORCE
 
 $(TOP)/cts.def $(TOP)/cts.odb &: $(TOP)/top_cts.hash
-	$(call run_stage,$(TOP),cts,$(TOP_CORNERS_ENV) $(LAYOUT) flow/top/cts.tcl)
+	$(call run_stage,$(TOP),cts,$(TOP_CORNERS_ENV) $(TOP_TREE_ENV) $(LAYOUT) flow/top/cts.tcl)
 	$(call run_stage,$(TOP),cts_shift,$(TOP_CORNERS_ENV) SDC_FILE=sdc/ldr_top_shift.sdc \
 		$(LAYOUT) flow/top/hold_shift.tcl)
 
