@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Checks of every landing: function at both levels, the flow at full size through
 # detailed routing, sign-off's layout and timing checks on the routed levels, and the
-# project's own checks, each with its bad input.
+# project's own checks, each with its bad input. The 1.10 GHz grade gets its lock, design and
+# bench checks.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -134,13 +135,27 @@ step floorplan make check-floorplan
 step_fails floorplan_bad_input python3 scripts/check_floorplan.py \
   --top tests/cases/floorplan_top_bad/ldr_top.def --lef tests/cases/floorplan_top_bad/ldr_slice.lef
 
+# SPEED GRADE 1.10 GHZ: LOCK, DESIGN AND BENCH
+# The grade's layouts and their sign-off run in make signoff. The top's configuration reads the
+# bump list of its floorplan, which here stands on the views of the placed slice.
+signoff run signoff/ldr_slice_fast.toml --only lock,design,bench -j 2 \
+  --out build/signoff/ci_slice_fast > "$LOGS/signoff_slice_fast_function.log" 2>&1 &
+slice_fast_function=$!
+step floorplan_top_fast make THREADS=$THREADS SLICE_VIEW_SOURCE=placed fast-floorplan-top
+signoff run signoff/ldr_top_fast.toml --only lock,design,bench -j 2 \
+  --out build/signoff/ci_top_fast > "$LOGS/signoff_top_fast_function.log" 2>&1 &
+top_fast_function=$!
+
 finish_job signoff_slice_function $slice_function
 finish_job signoff_top_function $top_function
 finish_job signoff_slice_eco_function $eco_function
+finish_job signoff_slice_fast_function $slice_fast_function
+finish_job signoff_top_fast_function $top_fast_function
 step targets make check-targets "TARGET_BENCH_LOGS=build/signoff/ci_top/bench/run.*.log"
 step_fails targets_bad_input make check-targets-bad
 step_fails targets_outline_bad_input make check-targets-outline-bad
 step_fails targets_twins_bad_input make check-targets-twins-bad
+step grade_bad_input make check-grade-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
