@@ -375,7 +375,8 @@ proc late_legalize {block} {
 }
 
 # CHAIN LENGTHS
-# Printed again as the stitch printed them, for the shift check.
+# Printed again as the stitch printed them, for the shift check. Repair may put any buffer or
+# inverter on a chain, a clock inverter (CKINVDC) among them.
 proc late_scan_input {net} {
     set nets [list $net]
     for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
@@ -386,7 +387,7 @@ proc late_scan_input {net} {
                     return $pin
                 }
                 set master [[[$pin getInst] getMaster] getName]
-                if {[$pin isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
+                if {[$pin isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
                     lappend next [[[$pin getInst] findITerm Y] getNet]
                 }
             }

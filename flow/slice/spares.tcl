@@ -309,7 +309,7 @@ proc scan_input_behind {net} {
                     return $pin
                 }
                 set master [[[$pin getInst] getMaster] getName]
-                if {[$pin isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
+                if {[$pin isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
                     lappend next [[[$pin getInst] findITerm Y] getNet]
                 }
             }
