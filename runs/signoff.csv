@@ -32,6 +32,21 @@ ldr_slice_eco,setup_slack_ns,0.020351
 ldr_slice_eco,synth_cells,24076
 ldr_slice_eco,timed_endpoints,15963
 ldr_slice_eco,wire_length_um,265259
+ldr_slice_fast,bench_events_per_kcycle,1000
+ldr_slice_fast,bench_request_latency,11
+ldr_slice_fast,cell_area_um2,4382.75
+ldr_slice_fast,core_area_um2,12706.3
+ldr_slice_fast,die_area_um2,13416.4
+ldr_slice_fast,excepted_endpoints,1452
+ldr_slice_fast,exceptions,17
+ldr_slice_fast,hold_slack_ns,0.010688
+ldr_slice_fast,max_delays_ns,15.909
+ldr_slice_fast,period_ns,0.909
+ldr_slice_fast,power_mw,133.023
+ldr_slice_fast,setup_slack_ns,0.014889
+ldr_slice_fast,synth_cells,26108
+ldr_slice_fast,timed_endpoints,15819
+ldr_slice_fast,wire_length_um,253565
 ldr_top,bench_events_per_kcycle,1000
 ldr_top,bench_request_latency,11
 ldr_top,cell_area_um2,1938.76
