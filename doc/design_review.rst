@@ -1110,3 +1110,29 @@ The following were checked and found to hold:
   so enough candidates remain. The recovery step stops without an error when
   it falls short, and ``check-targets`` is then the only guard. The top has
   9.4%.
+
+The review read the plan before the grade's build rules were written. What
+became of each row (run 25):
+
+* F1. ``make fast-TARGET`` builds in ``build/fast`` with ``GRADE=fast``, which
+  sets the constraints, the useful skew and the late spares of the grade
+  (``flow/fast.mk``). The tree log of run 25 shows ``useful skew: 14 registers
+  of u_filter.a4_rttvar*``.
+* F2. ``signoff/ldr_slice_fast.toml`` and ``signoff/ldr_top_fast.toml`` give
+  0.559 and 0.409 ns budgets and read ``designs/ldr_slice_fast.json`` and
+  ``designs/ldr_top_fast.json`` at 0.909 ns. Sign-off adds the first clock's
+  ``+period_ns`` to every bench run, so the workload ran at 0.909 ns, and power
+  and drop passed (133.0 mW, 0.43% in the slice).
+* F3. ``check-targets`` takes the period, the limits and the groups, and the
+  fast grade leaves out the twins group.
+* F4. Kept as planned and written down: the late ECO spares wait for the fast
+  grade's ECN revision, which then needs a fast base that carries them.
+* F5. The plan now names the filter word's write-back among the paths out of
+  ``a4_rttvar``.
+* F6. No RTL changed.
+* F7. Every class closed: run 25's final slice holds +11.6 ps in the A4 loop
+  and at least +15.8 ps in the others, and sign-off +14.9 ps.
+* F8. Open at both grades, as before.
+* F9. The final slice stands at 64.0%, inside the band.
+* F10. ``make path-classes`` takes placed, finish and final layouts only, the
+  routed ones with their SPEF and propagated clocks.

@@ -649,3 +649,31 @@ instead of 96. The sign-off run on that grid gave 0.40% (2.79 mV) on VDD at
 are no longer the worst points. The mirrored ring macros are also crossed by a
 single pair, but a second pair there crosses the band beside the channel mouths
 and breaks the first detailed route (see Routing).
+
+Speed grade 1.10 GHz
+--------------------
+
+The fast grade (909 ps) lays out the same synthesized netlist in the same
+floorplan: outline, macro slots, channels, pins, grid and scan are those above,
+and so are the targeted spare groups and the sparse layer. Only the tree and
+the late spares differ.
+
+* Netlist. A netlist mapped at 909 ps was 3% smaller, and the outline, which
+  follows from the synthesized area, then came out at 131.220 x 93.960 um,
+  below the die-area goal. The 1.05 GHz netlist keeps the die at 13,416 um2.
+* Clock. The EWMA into ``a4_rttvar`` launches from ``a3_sample`` behind the
+  filter's clock gate, about 48 ps after the ungated leaf that captures it,
+  and it stayed 16.5 ps short on global routes after three rounds of repair.
+  ``a4_rttvar`` reaches no port and feeds only its own update and the filter
+  word's write-back, so its 14 registers are moved behind two BUFx4f of their
+  own on each of their three leaves (``CLOCK_DELAYS``). They are clocked 47 to
+  59 ps later at SS, and the paths out of them keep over 300 ps.
+* Repair and Vt. The stages keep their margins and Vt shares. SLVT ends at
+  25.7% of the cells, and utilization at 64.0%, at the band's upper end.
+* Late spares. Only the sparse layer (8 groups, 144 cells) goes in. The SLVT
+  twins, repair buffers and delay cells follow the ECN change's late paths at
+  1.05 GHz and are placed from that layout, so they wait for the fast grade's
+  ECN revision, which will need a base with them.
+
+Figures of run 25 (flow): setup +11.6 ps at SS, hold +10.7 ps at FF, threshold
++65.4 ps.

@@ -405,3 +405,18 @@ aspect, utilization, slice places and channels of at most 12 um, macro
 orientation and halos, pin sides, routing layers and scan chains.
 ``tests/cases/floorplan_top_bad`` is a small top that breaks several of them,
 on which the script must fail.
+
+Speed grade 1.10 GHz
+--------------------
+
+The fast top keeps the outline, slice slots, column, pins, grid, bumps and its
+13 spare groups, and is synthesized at 909 ps. Its I/O delays are absolute, so
+the event inputs into the slices lose the whole 43 ps. The slice views' clock
+tree path is the latest register's, and at this grade that is one of the
+delayed ``a4_rttvar`` registers (293.6 ps against a mean of 265.6 ps). The tree
+builder balanced the slices by it, 28 ps early, and the event inputs missed by
+44 ps after the tree. The tree stage therefore reads copies of the views whose
+clock tree path starts at the slice registers' mean insertion
+(``flow/top/tree_view.py``, set by ``TOP_TREE_VIEWS``). Sign-off and the other
+stages read the views as written. The slices' registers then land within 3 ps
+of the top's own at SS.
