@@ -52,7 +52,8 @@ the stage stopped ahead of detailed routing:
     global route repair, round 3: setup WNS -16.5 ps, hold WNS 11.4 ps
     Error: route.tcl, 72 setup misses by 16.5 ps on global routes
 
-All three worst paths end in the A4 loop: ``a3_sample[240]`` to
+After the tree the slice stood at 62.9% with 24.0% SLVT and +4.9 ps of hold at
+FF. All three worst paths on global routes end in the A4 loop: ``a3_sample[240]`` to
 ``a4_rttvar[13]`` at -16.5 ps (37 cells, all SLVT), ``a4_srtt[6]`` to
 ``a4_rttvar[12]`` at -8.2 ps and ``a3_filter_hit`` to ``a4_srtt[15]`` at
 -2.4 ps. The first launches behind the filter's clock gate at 330 ps and

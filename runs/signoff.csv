@@ -77,3 +77,18 @@ ldr_top_eco,setup_slack_ns,0.072674
 ldr_top_eco,synth_cells,5674
 ldr_top_eco,timed_endpoints,12990
 ldr_top_eco,wire_length_um,200261
+ldr_top_fast,bench_events_per_kcycle,1000
+ldr_top_fast,bench_request_latency,11
+ldr_top_fast,cell_area_um2,1921.51
+ldr_top_fast,core_area_um2,91458.7
+ldr_top_fast,die_area_um2,92787.8
+ldr_top_fast,excepted_endpoints,1660
+ldr_top_fast,exceptions,17
+ldr_top_fast,hold_slack_ns,0.007776
+ldr_top_fast,max_delays_ns,15.909
+ldr_top_fast,period_ns,0.909
+ldr_top_fast,power_mw,558.661
+ldr_top_fast,setup_slack_ns,0.004328
+ldr_top_fast,synth_cells,5761
+ldr_top_fast,timed_endpoints,12990
+ldr_top_fast,wire_length_um,192796
