@@ -86,7 +86,8 @@ TOP_TREE_LIBS = $(if $(TOP_TREE_VIEWS),$(TOP)/tree_views/ldr_slice_SS.lib $(TOP)
 top_tree_libs = $(if $(TOP_TREE_VIEWS),$(subst $(SLICE_LIB_$(1)),$(TOP)/tree_views/ldr_slice_$(1).lib,$(2)),$(2))
 TOP_TREE_ENV = LIBERTY="$(call top_tree_libs,SS,$(TOP_LIBS_SS))" LIBERTY_FF="$(call top_tree_libs,FF,$(TOP_LIBS_FF))"
 
-$(TOP)/tree_views/ldr_slice_%.lib: $(SLICE)/views/ldr_slice_%.lib $(SLICE)/final_insertion.txt flow/top/tree_view.py
+# The insertion report comes with the slice's final layout.
+$(TOP)/tree_views/ldr_slice_%.lib: $(SLICE)/views/ldr_slice_%.lib $(SLICE)/final.def flow/top/tree_view.py
 	@mkdir -p $(@D)
 	python3 flow/top/tree_view.py $< --insertion $(SLICE)/final_insertion.txt --corner $* -o $@
 
