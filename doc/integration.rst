@@ -262,3 +262,32 @@ slice adds, resizes and moves no cell and keeps the base layers, with setup
 +20.1 ps at SS and hold +10.6 ps at FF, and the ECO top times with
 +73.8 ps of setup and +2.2 ps of hold at FF; flat timing gives
 +18.0 ps and +8.7 ps.
+
+Speed grade 1.10 GHz
+--------------------
+
+The base revision has a faster grade with ``clk`` at 909 ps, built with
+``make fast-eco-slice fast-views-slice fast-eco-top`` and handed off with
+``make handoff REVISION=fast``. Its outline, pins, pin order, macros, grid,
+bumps, scan chains and I/O delays are those of the 1.05 GHz grade, and so are
+its ports and registers. The hand-off's SDC gives the 909 ps clock, and its
+views are timed at that period. Figures of run 25:
+
+==========================  ==============  ==============
+figure                      ``ldr_slice``   ``ldr_top``
+==========================  ==============  ==============
+setup, SS                   +14.9 ps        +4.3 ps
+hold, FF                    +10.7 ps        +7.8 ps
+power, workload at TT       133.0 mW        558.7 mW
+static drop                 0.43%           1.62%
+==========================  ==============  ==============
+
+Inside each slice, the 14 ``a4_rttvar`` registers are clocked about 50 ps
+after their leaves, so the slice's clock tree path in its views is about
+28 ps longer than its registers' mean insertion. A tree that balances the
+block by that path clocks it early; the top's own tree balances it at the mean.
+
+The grade is not signed off: the bench's random run with seed 11 fails at this
+period on a bench defect (``tb/README.rst``, section Known defect), and every
+other check passes. The ECN-aware revision at this grade is not built yet, and
+would need a base that also carries the late ECO spares of the 1.05 GHz base.

@@ -116,6 +116,17 @@ own (check-targets, clock group), within the 45.5 ps that 5% of 909 ps allows.
 Flat timing of the top with four slices passes: the slices' registers sit 25
 to 32 ps ahead of the top's at SS.
 
+Sign-off of the trial
+---------------------
+
+Both levels of attempt 3 ran the whole sign-off (without the release bars and
+before the pending rows were written, so both said FAIL). Each passed 24
+checks and failed only on the bench's random run with seed 11 below: the slice
+on ``bench``, ``coverage``, ``mutants`` and ``gatesim``, the top on those and
+``levels``. Setup +14.9 ps (slice) and +4.3 ps (top) at SS, hold +10.7 ps and
++7.8 ps at FF, drop 0.43% and 1.62%, power 133.0 mW and 558.7 mW at 1.10 GHz.
+Run 26 repeats these figures from a clean checkout.
+
 Open after the trial
 --------------------
 

@@ -47,6 +47,16 @@ run                           stage reached  WNS (ps)   TNS      hold (ps)    ov
 24 release, base top          sign-off PASS  +72.7      0        +2.6         none            0      1,942 top cells
 24 release, ECO slice         sign-off PASS  +20.1      0        +10.6        none            0      4,381
 24 release, ECO top           sign-off PASS  +73.8      0        +2.2         none            0      1,942 top cells
+25a fast slice, no skew       route (flow)   -16.5      n/a      +4.9 (tree)  none            n/a    4,237
+25b fast slice, rttvar late   sign-off fail  +14.9      0        +10.7        none            0      4,383
+25b fast top, view's tree     route (flow)   -21.1      n/a      n/a          none            n/a    1,637 top cells
+25c fast top, mean insertion  sign-off fail  +4.3       0        +7.8         none            0      1,922 top cells
+26 release, base slice        sign-off PASS  +20.4      0        +10.4        none            0      4,381
+26 release, base top          sign-off PASS  +72.7      0        +2.6         none            0      1,942 top cells
+26 release, ECO slice         sign-off PASS  +20.1      0        +10.6        none            0      4,381
+26 release, ECO top           sign-off PASS  +73.8      0        +2.2         none            0      1,942 top cells
+26 release, fast slice        sign-off fail  +14.9      0        +10.7        none            0      4,383
+26 release, fast top          sign-off fail  +4.3       0        +7.8         none            0      1,922 top cells
 ============================  =============  =========  =======  ===========  ==============  =====  ===============
 
 Timing is at SS with 5% derates and 30 ps setup uncertainty; hold is the
