@@ -45,6 +45,18 @@ SLVT share                      25.7%               10.2%
 router violations, DRC, LVS     0, pass, pass       0, pass, pass
 ==============================  ==================  ==================
 
+From the fast slice's report (the top's reads the same, with ``levels``
+failing on the slice's run)::
+
+    PASS  routing      6 of 6 items passed, 234 s
+    PASS  slack        36 of 36 items passed, 466 s
+    FAIL  bench        15 of 16 items passed, 651 s
+            fail run/test=random,seed=11: BENCH FAIL: edge 9903 port 2: request type 2 path 221 psn e7b746
+            bitmap 0001 srtt_log 6, expected type 2 path 224 psn 1bc492 bitmap 0003 srtt_log 6 from edge 8339
+    PASS  power        4 of 4 items passed, 691 s
+    PASS  ir           2 of 2 items passed, 904 s
+    PASS  drc          3 of 3 items passed, 938 s
+
 Flat timing across the hierarchy gives +11.5 ps of setup at SS and +9.2 ps of
 hold at FF in functional mode, and passes in shift mode. The fast top's worst
 path at sign-off is ``ack_valid[3]`` into ``u_slice3`` (input delay 430 ps
