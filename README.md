@@ -7,33 +7,40 @@ per packet, matches ACK events in 16 lanes, filters RTT, ECN and reordering
 per path, and decides losses against an adaptive threshold. The top
 (`ldr_top`, 3 SRAMs) merges the slices' requests, looks up each path's
 connection and sends 96-bit replay and probe requests on a credit-returned
-stream. Kit: ASAP7, 1.05 GHz (952 ps).
+stream. Kit: ASAP7, 1.05 GHz (952 ps), with a 1.10 GHz grade (909 ps) of the
+base revision.
 
 ![Top routed: 2 x 2 hardened slices, the queue and table column east](doc/images/ldr_top_routed.png)
 
-**Status: both revisions are signed off at both levels, and the ECN-aware
-revision is a metal-only change.** Release 1.4 is the `make release` run of
-run 24, on a clean checkout of commit b7d5550: both revisions of both
-levels built from RTL, the whole sign-off of each with its release bars, the own
-checks of both revisions, and the hand-off of both revisions from the same
-build. `SIGNOFF PASS` for `ldr_slice`, `ldr_top`, `ldr_slice_eco` and
-`ldr_top_eco`, every own check passes, and `signoff/pending` is empty. The ECO
-slice rewires spare cells only: 0 cells added, resized or moved, and sign-off's
-`frozen` check keeps the base layers, fill included, so both revisions share
-their base-layer masks. The base slice carries its targeted spare groups, late
-spares for the ECO's repair and a sparse layer for a later fix; the top carries
-13 groups of its own. See `runs/23_metal_only.rst` and `runs/24_release.rst`.
-CI (`.ci/run`, empty HOME, PATH of the system folders only) passed on a clean
-clone of b7d5550 (43 steps, 31 minutes); the commits after b7d5550 change only
-documents, run records and the layout pictures. Release 1.3 (run 22) stays
+**Status: release 1.5. Both revisions are signed off at both levels at
+1.05 GHz, as release 1.4 built them; the 1.10 GHz grade of the base revision
+meets 909 ps at both levels but is not signed off, on a defect of the locked
+bench.** Release 1.5 is the `make release` run of run 26, on a clean checkout
+of commit 5db71de: all three grades built from RTL, the whole sign-off of each
+with its release bars, the own checks of all three and their hand-offs from
+the same build. `SIGNOFF PASS` for `ldr_slice`, `ldr_top`, `ldr_slice_eco` and
+`ldr_top_eco`, whose synthesized netlists and final layouts are release 1.4's
+byte for byte (`make check-grade`). `ldr_slice_fast` and `ldr_top_fast` pass
+25 checks each, timing, drop, power, layout and equivalence among them, and
+fail only the bench's random run with seed 11 and the checks that rerun it (and
+the top's `levels`), which stand in `signoff/pending`: the bench's checker gives
+up on a late but correct probe (`tb/README.rst`, section Known defect), and the
+same runs fail at 1.05 GHz on other seeds. Every own check of all three grades
+passes. See `runs/25_fast_grade.rst` and `runs/26_release.rst`. CI (`.ci/run`,
+empty HOME, PATH of the system folders only) passed on a clean clone of 5db71de
+(47 steps, 30 minutes; the fast levels' bench runs end open on the pending
+rows); the commits after 5db71de change only documents, run records and the
+layout pictures. Release
+1.4 (run 24) is commit b7d5550 for its code, and release 1.3 (run 22) stays
 buildable from commit 118cd8e.
 
 ## Targets and results
 
-Figures of the base revision are from run 24 (`make release` on a clean
-checkout of b7d5550, four threads): `build/signoff/ldr_slice` and
-`build/signoff/ldr_top` and the own checks' logs; `runs/24_release.rst` keeps
-the report lines and `runs/signoff.csv` the recorded figures.
+Figures of the base revision are from run 26 (`make release` on a clean
+checkout of 5db71de, four threads), which repeats run 24's layouts byte for
+byte: `build/signoff/ldr_slice` and `build/signoff/ldr_top` and the own
+checks' logs; `runs/24_release.rst` keeps the report lines and
+`runs/signoff.csv` the recorded figures.
 
 | target | limit | slice | top |
 |---|---|---|---|
@@ -109,7 +116,69 @@ base's whole margin on the paths that the patch touches is not met.
 
 ![ECO slice routed (`make image-eco-slice`, run 24): 13 register files in two rows, the logic band between them, the spare groups in it](doc/images/ldr_slice_eco_routed.png)
 
+### Speed grade 1.10 GHz
+
+The base revision has a faster speed grade with the main clock at 909 ps at SS
+(`make fast-TARGET` in `build/fast`, sign-off as `ldr_slice_fast` and
+`ldr_top_fast`; plan, section Speed grade). RTL, bench, outline, layers,
+memories, scan and the top's I/O delays are those of the 1.05 GHz grade, and
+no RTL changed: the 43 ps came from repair aimed at 909 ps, from 14
+`a4_rttvar` registers clocked two buffers late (useful skew, since they reach
+no port) and from the top's tree balancing the slices at their registers' mean
+insertion (`runs/25_fast_grade.rst`). The slice keeps 320 ps of its event
+ports and 470 ps of its request ports, so its port delays are 559 and 409 ps.
+
+Figures are from run 26 (`make release` on a clean checkout of 5db71de):
+`build/signoff/ldr_slice_fast`, `build/signoff/ldr_top_fast` and the grade's
+own checks' logs in `build/fast/signoff_logs`.
+
+| target | limit | slice | top |
+|---|---|---|---|
+| verdict, with release bars | SIGNOFF PASS | FAIL: 25 passed, `bench`, `coverage`, `mutants`, `gatesim` pending on the bench defect | FAIL: 25 passed, the same four and `levels` pending |
+| setup, SS, every mode | >= 0 at 909 ps | +14.9 ps | +4.3 ps |
+| hold, SS and FF | >= 0 | +10.7 ps (FF), +33.5 ps (SS) | +7.8 ps (FF), +32.0 ps (SS) |
+| flat timing across the hierarchy | >= 0 | | setup +11.5 ps, hold +9.2 ps (FF), both modes |
+| utilization | 62% (slice) | 64.0% (60.1 to 64.2% allowed) | 66.3% |
+| outline | as at 1.05 GHz | die 136.5 x 98.3 um, 13,416 um2 | die 359.1 x 258.4 um, 92,788 um2 |
+| SLVT share | <= 28% | 25.7% | 10.2% |
+| spare cells | | 46 targeted groups and 8 sparse groups (144 cells, 13.6 um2); no late ECO spares | 13 groups |
+| router violations, DRC, LVS | clean | 0, pass, pass | 0, pass, pass |
+| static IR drop | 0.5% slice, 2.5% top | 0.43% | 1.62% |
+| power (workload, TT, 1.10 GHz) | | 133.0 mW | 558.7 mW |
+| events per 1,000 cycles, request latency | >= 1000, <= 17 | | 1000, 11 |
+| mutants, coverage | as at 1.05 GHz | no figure: the runs stop on the failing bench run (the RTL is the base's) | the same |
+| equivalence, RTL | pass | pass | pass |
+| own checks | pass | flat timing, targets, scan shift, four-state netlist run, equivalence, floorplan: all pass | |
+
+![Fast slice routed (`make fast-image-slice`, run 26): the 1.05 GHz floorplan at 909 ps](doc/images/ldr_slice_fast_routed.png)
+
+The grade is not signed off. The bench's random run with seed 11 fails at
+909 ps on a bench defect: when a register write in flight gives the model two
+outcomes for an ACK, the checker takes that path's requests loosely only for
+1000 cycles after the path closes, and the top held the slice's probe, which
+is the one the interface note asks for, 1036 to 4485 cycles in its queue. At
+952 ps seeds 19, 32 and 38 of 11 to 50 fail the same way, so the defect is older
+than the grade. The bench is locked and stays as it is, so `bench`,
+`coverage`, `mutants` and `gatesim` of both fast levels, and the top's `levels`,
+stand in `signoff/pending`. Every other check of both levels passes, and so
+does every own check of the grade.
+
 ## Open items
+
+- The 1.10 GHz grade is not signed off: the locked bench's random run with
+  seed 11 fails at 909 ps on a checker defect (`tb/README.rst`, Known defect),
+  and `bench`, `coverage`, `mutants` and `gatesim` of both fast levels and the
+  fast top's `levels` stand in `signoff/pending`. The same defect fails seeds
+  19, 32 and 38 of the random run at 1.05 GHz, which the sign-off bench does
+  not name. The fix (a loose window tied to the port's output order) passed
+  all 80 runs of a sweep in a trial copy, and is not applied, since the bench
+  is locked.
+- The fast top keeps +4.3 ps of setup at sign-off, on the event inputs into
+  the slices, whose slice view's setup arc grew with the shorter tree of the
+  fast slice.
+- The fast grade's ECN revision is not built, and its base carries no late ECO
+  spares (SLVT twins, repair buffers, delay cells), which a metal-only ECN
+  change at 909 ps needs; that revision will need a fast base with them.
 
 - The ECO keeps +36.5 ps of slack on the threshold's next value in the flow,
   where the base has +122.0 ps, against the aim of keeping the base's margin on
@@ -191,7 +260,17 @@ frozen check does not separate from the cells that the ECO moves. CI runs the
 lane benches and their bad input, and the hand patch's taps, mapping and
 random-word check, which must fail against the base's own netlist. The netlist run needs the ECO layout, which
 CI does not build, so it runs under `make signoff`, and its bad input
-(`make xprop-eco-netlist-bad`) is run by hand.
+(`make xprop-eco-netlist-bad`) is run by hand. `make check-grade` (with the ECO
+revision's checks) holds the synthesized netlists and the final layouts and
+netlists of both 1.05 GHz revisions to release 1.4's, byte for byte
+(`runs/release_1.4.sha256`); CI runs its bad input.
+
+The 1.10 GHz grade has its own set (`make own-checks-fast`): flat timing in
+both modes, the target checks at 909 ps (without the twins, which belong to
+the 1.05 GHz base), scan shift, the four-state run on the slice's final
+netlist (`make xprop-netlist`, bad input `make xprop-netlist-bad`, run by
+hand), equivalence of each level's final netlist with its RTL, and the
+floorplan check. The RTL proofs and the RTL's four-state run are the base's.
 
 ## Layout
 
@@ -208,7 +287,9 @@ CI does not build, so it runs under `make signoff`, and its bad input
   hand patch on the spare cells; `flow/eco/` holds the taps, mapping, layout
   and clean-up scripts.
 - `signoff/`: sign-off configurations (one per level, with a file per
-  revision), the locked limits and the pending list.
+  revision, and `ldr_slice_fast` and `ldr_top_fast` for the 1.10 GHz grade,
+  whose design files are in `designs/`), the locked limits and the pending
+  list.
 - `doc/`: the plan, the interface specification, the design review, the
   floorplan notes, the model note and integration notes.
 - `runs/`: the run table and records, and the recorded sign-off figures.
@@ -241,6 +322,15 @@ views (GDS, abstract, Liberty and SPEF per corner, netlist, SDC per mode, pin
 order per edge and ECO files) under `build/handoff/`, as
 `doc/integration.rst` describes. `make model` runs the Murphi models
 (outside CI, needs the Debian package rumur).
+
+The 1.10 GHz grade runs any base target as `make fast-TARGET` in `build/fast`
+(for example `make fast-eco-slice fast-views-slice fast-eco-top`), and
+`make signoff-fast` builds it and runs sign-off on `ldr_slice_fast` and
+`ldr_top_fast`; `make signoff` and `make release` include it, with
+`make handoff REVISION=fast`. CI runs the grade's lock, design and bench
+checks at both levels (the top's on a floorplan built from the placed fast
+slice's views) and leaves its layouts, the rest of its sign-off and its own
+checks to `make signoff`.
 
 `.ci/run` installs the Debian packages of the shell tools and pytest where they
 are missing, so a machine that has them needs no network, and it stops at once
