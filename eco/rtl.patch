@@ -1,6 +1,6 @@
 --- a/rtl/ldr_discriminator.sv
 +++ b/rtl/ldr_discriminator.sv
-@@ -25,6 +25,8 @@
+@@ -27,6 +27,8 @@
    input  logic [15:0]     a3_next_wrap,
    input  logic [15:0]     a3_deep,
    input  logic [15:0]     a3_stale,
@@ -9,7 +9,7 @@
  
    // Registers
    input  logic [5:0]      thr_min,
-@@ -33,6 +35,11 @@
+@@ -35,6 +37,11 @@
    input  logic [5:0]      thr_step,
    input  logic [5:0]      thr_decay,
    input  logic [3:0]      probe_margin,
@@ -21,7 +21,7 @@
  
    input  logic            room,             // the request FIFO can take one more
    output logic            loop_opens,
-@@ -177,7 +184,7 @@
+@@ -186,7 +193,7 @@
  
    assign whole             = a3_hit ? a4_thr[5:2] : a3_thr[5:2];
    assign old_top           = 8'(high) - 8'sd1;
@@ -30,7 +30,7 @@
    assign earliest          = lowest_offset(candidate, wrap);
    assign earliest_plus_one = offset_plus_one(earliest, offset);
    assign depth             = 4'(high - earliest_plus_one);
-@@ -185,6 +192,8 @@
+@@ -194,6 +201,8 @@
    // THRESHOLD SETTINGS
    // The settings and the clamp bounds moved by each step are held one cycle, so that no sum of two
    // settings lies in front of a4_thr. A write then takes effect one cycle later, for all at once.
@@ -39,7 +39,7 @@
    logic [5:0]        held_min;
    logic [5:0]        held_max;
    logic [5:0]        held_init;
-@@ -193,6 +202,9 @@
+@@ -202,6 +211,9 @@
    logic              held_floor_set;
    logic signed [7:0] raise_floor;      // THR_MIN - THR_STEP
    logic signed [7:0] raise_ceiling;    // THR_MAX - THR_STEP
@@ -49,7 +49,7 @@
    logic [6:0]        lower_floor;      // THR_MIN + THR_DECAY
    logic [6:0]        lower_ceiling;    // THR_MAX + THR_DECAY
  
-@@ -205,6 +217,8 @@
+@@ -214,6 +226,8 @@
      held_floor_set <= thr_min != 6'd0;
      raise_floor    <= 8'(thr_min) - 8'(thr_step);
      raise_ceiling  <= 8'(thr_max) - 8'(thr_step);
@@ -58,7 +58,7 @@
      lower_floor    <= {1'b0, thr_min} + {1'b0, thr_decay};
      lower_ceiling  <= {1'b0, thr_max} + {1'b0, thr_decay};
    end
-@@ -320,6 +334,32 @@
+@@ -329,6 +343,32 @@
    assign over_ahead = ({16{opening_ahead}} & over_init) | ({16{raise_ahead}} & over_up_ahead)
                      | ({16{lower_ahead}} & over_down_ahead) | ({16{hold_ahead}} & a4_over_whole);
  
@@ -91,7 +91,7 @@
    // WINDOW ADVANCE
    logic [15:0] merged;
    logic [15:0] merged_top;
-@@ -366,7 +406,9 @@
+@@ -375,7 +415,9 @@
    // The depths are in slot order, so they hold as the window advances. They are read only while the
    // path stays open after a valid event, and the one such event that holds the window, an ACK below
    // it, acknowledges nothing, so the merged slots equal the received ones.
@@ -102,7 +102,7 @@
  
    always_comb begin
      for (int s = 0; s < 16; s++) begin
-@@ -418,14 +460,14 @@
+@@ -427,14 +469,14 @@
    always_ff @(posedge clk) begin
      a4_path       <= a3_path;
      a4_window     <= window_next;
@@ -256,7 +256,7 @@
    logic              a3_valid;
    logic              a3_ack;
    logic [7:0]        a3_path;
-@@ -494,6 +500,7 @@
+@@ -496,6 +502,7 @@
      .a1_path          (a1_path),
      .a1_base_psn      (a1_base_psn),
      .a1_sack_slot     (a1_sack_slot),
@@ -264,7 +264,7 @@
      .window_word_m0   (window_read_m0),
      .window_word_m1   (window_read_m1),
      .filter_word_m0   (filter_read_m0),
-@@ -507,6 +514,7 @@
+@@ -509,6 +516,7 @@
      .loop_opens       (loop_opens),
      .a2_valid         (a2_valid),
      .a2_ack           (a2_ack),
@@ -272,7 +272,7 @@
      .a2_early_srtt    (a2_early_srtt),
      .a2_early_min_rtt (a2_early_min_rtt),
      .a3_valid         (a3_valid),
-@@ -527,6 +535,7 @@
+@@ -531,6 +539,7 @@
      .a3_next_mask     (a3_next_mask),
      .a3_next_wrap     (a3_next_wrap),
      .a3_deep          (a3_deep),
@@ -280,7 +280,7 @@
      .a3_stale         (a3_stale)
    );
  
-@@ -563,12 +572,17 @@
+@@ -569,12 +578,17 @@
      .a3_next_wrap     (a3_next_wrap),
      .a3_deep          (a3_deep),
      .a3_stale         (a3_stale),
@@ -316,7 +316,7 @@
  
    // A3 early state for the filter's slot terms
    output logic [15:0]     a2_early_srtt,
-@@ -54,6 +56,7 @@
+@@ -56,6 +58,7 @@
    output logic [15:0]     a3_next_mask,     // slots below the next-send PSN
    output logic [15:0]     a3_next_wrap,     // the same, 16 PSNs higher
    output logic [15:0]     a3_deep,          // open slots deeper than the threshold below the highest received
@@ -324,7 +324,7 @@
    output logic [15:0]     a3_stale
  );
  
-@@ -92,6 +95,7 @@
+@@ -94,6 +97,7 @@
      a2_path        <= a1_path;
      a2_base_psn    <= a1_base_psn;
      a2_sack_slot   <= a1_sack_slot;
@@ -332,7 +332,7 @@
      a2_window      <= window_word[62:0];
      a2_filter      <= a1_path[7] ? filter_word_m1 : filter_word_m0;
      a2_next_valid  <= next_half[24];
-@@ -130,6 +134,7 @@
+@@ -134,6 +138,7 @@
    logic [15:0]             top;
    logic [4:0]              high;
    logic [15:0][3:0]        early_offset;
@@ -340,7 +340,7 @@
  
    always_comb begin
      if (a2_hit_a4) begin
-@@ -158,6 +163,8 @@
+@@ -164,6 +169,8 @@
    assign early_offset  = slot_offsets(early_window.base[3:0]);
    assign top           = highest_offset(early_window.recv, slots_below(early_window.base[3:0]));
    assign high          = offset_plus_one(top, early_offset);
@@ -349,7 +349,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_core_n) a3_valid <= 1'b0;
-@@ -179,8 +186,8 @@
+@@ -187,8 +194,8 @@
      a3_acked         <= acked_slots(offset, 8'(ack_distance), a2_sack_slot);
      a3_acked_wrap    <= acked_slots(offset, 8'(ack_distance) - 8'sd16, a2_sack_slot);
      a3_hw_mask       <= offsets_below(early_offset, 8'(early_window.hw));

@@ -16,6 +16,8 @@ module ldr_discriminator
   input  logic            a3_next_valid,
   input  logic signed [6:0] a3_ack_distance,
   input  logic signed [6:0] a3_next_distance,
+  input  logic [5:0]      a3_ack_edge,
+  input  logic [5:0]      a3_next_edge,
   input  logic [23:0]     a3_open_base,
   input  logic [4:0]      a3_high,
   input  logic [15:0]     a3_acked,
@@ -93,6 +95,13 @@ module ldr_discriminator
 
   assign ack_distance  = 8'(a3_ack_distance) - 8'(advance_ahead);
   assign next_distance = 8'(a3_next_distance) - 8'(advance_ahead);
+
+  // The advance ahead carries a difference at -2^23 over to the top of the PSN space
+  logic ack_wraps;
+  logic next_wraps;
+
+  assign ack_wraps  = a3_hit & a3_ack_edge[5] & (a3_ack_edge[4:0] < a4_advance);
+  assign next_wraps = a3_hit & a3_next_edge[5] & (a3_next_edge[4:0] < a4_advance);
   assign acked_early   = a3_ack ? a3_acked : 16'd0;
   assign acked_ahead   = a3_ack ? ((a4_leave & a3_acked_wrap) | (~a4_leave & a3_acked)) : 16'd0;
   assign acked         = a3_hit ? acked_ahead : acked_early;
@@ -128,8 +137,8 @@ module ldr_discriminator
   assign normal_ahead   = a3_valid & a3_ack & ~a4_window.unset & in_window[a4_advance];
   assign opening        = a3_hit ? opening_ahead : opening_early;
   assign normal         = a3_hit ? normal_ahead : normal_early;
-  assign outside_high   = a3_valid & a3_ack & ~state.unset & (ack_distance > 8'sd16);
-  assign outside_low    = a3_valid & a3_ack & ~state.unset & (ack_distance < -8'sd15);
+  assign outside_high   = a3_valid & a3_ack & ~state.unset & ((ack_distance > 8'sd16) | ack_wraps);
+  assign outside_low    = a3_valid & a3_ack & ~state.unset & (ack_distance < -8'sd15) & ~ack_wraps;
   assign scrub          = a3_valid & ~a3_ack & ~state.unset;
 
   // SENT OFFSET
@@ -138,7 +147,7 @@ module ldr_discriminator
   logic [4:0] sent;
 
   assign next_inside = a3_next_valid & (next_distance >= 8'sd0) & (next_distance <= 8'sd16);
-  assign next_over   = a3_next_valid & (next_distance > 8'sd16);
+  assign next_over   = a3_next_valid & ((next_distance > 8'sd16) | next_wraps);
 
   always_comb begin
     if (next_over)                                         sent = 5'd16;

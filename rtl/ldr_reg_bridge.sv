@@ -57,14 +57,23 @@ module ldr_reg_bridge #(
     .data_out (ack_sync)
   );
 
-  // Read data is taken once, while the clk side holds it
+  // The acknowledge rises with the clk side's under a request and falls only after the clk side
+  // has seen the request fall, so neither clock has to be the faster. An acknowledge still high
+  // from before reg_rst_n is not taken for the next request: only a rise counts.
+  logic ack_seen_q;
+  logic ack_rise;
+
+  assign ack_rise = ack_sync & ~ack_seen_q & req_q;
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_core_n) begin
-      ack_q   <= 1'b0;
-      rdata_q <= '0;
+      ack_seen_q <= 1'b1;
+      ack_q      <= 1'b0;
+      rdata_q    <= '0;
     end else begin
-      ack_q <= ack_sync & req_q;
-      if (ack_sync && req_q && !ack_q) rdata_q <= rdata_hold_q;
+      ack_seen_q <= ack_sync;
+      ack_q      <= ack_rise | (ack_q & ack_sync);
+      if (ack_rise) rdata_q <= rdata_hold_q;
     end
   end
 
@@ -72,34 +81,32 @@ module ldr_reg_bridge #(
   assign reg_rdata = rdata_q;
 
   // MAIN CLOCK SIDE
+  // The handshake's state is returned by the request, not by rst_n. A reset under a held
+  // request would otherwise drop the acknowledge and repeat the transfer after it. The request
+  // is low while reg_rst_n is, so the state is known once both clocks have run through the
+  // power-up reset.
   ldr_sync u_req_sync (
     .clk      (clk),
-    .rst_n    (rst_core_n),
+    .rst_n    (1'b1),
     .data_in  (req_q),
     .data_out (req_sync)
   );
 
-  assign access_valid = req_sync & ~busy_q;
+  assign access_valid = req_sync & ~busy_q & rst_core_n;
   assign access_write = write_q;
   assign access_addr  = addr_q;
   assign access_wdata = wdata_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      busy_q    <= 1'b0;
-      ack_clk_q <= 1'b0;
-    end else begin
-      if (access_valid) begin
-        busy_q <= 1'b1;
-      end else if (!req_sync) begin
-        busy_q <= 1'b0;
-      end
-      ack_clk_q <= busy_q & req_sync;
+    if (!req_sync) begin
+      busy_q <= 1'b0;
+    end else if (access_valid) begin
+      busy_q <= 1'b1;
     end
+    ack_clk_q <= busy_q & req_sync;
   end
 
-  // Read data has no reset. The register side may still be taking it when rst_n
-  // clears the acknowledge, and would then read a cleared word.
+  // Read data has no reset, so that a read done before rst_n keeps its word.
   always_ff @(posedge clk) begin
     if (access_valid) rdata_hold_q <= access_rdata;
   end

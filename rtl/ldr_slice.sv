@@ -472,6 +472,8 @@ module ldr_slice
   logic              a3_next_valid;
   logic signed [6:0] a3_ack_distance;
   logic signed [6:0] a3_next_distance;
+  logic [5:0]        a3_ack_edge;
+  logic [5:0]        a3_next_edge;
   logic [23:0]       a3_open_base;
   logic [4:0]        a3_high;
   logic [15:0]       a3_acked;
@@ -519,6 +521,8 @@ module ldr_slice
     .a3_next_valid    (a3_next_valid),
     .a3_ack_distance  (a3_ack_distance),
     .a3_next_distance (a3_next_distance),
+    .a3_ack_edge      (a3_ack_edge),
+    .a3_next_edge     (a3_next_edge),
     .a3_open_base     (a3_open_base),
     .a3_high          (a3_high),
     .a3_acked         (a3_acked),
@@ -554,6 +558,8 @@ module ldr_slice
     .a3_next_valid    (a3_next_valid),
     .a3_ack_distance  (a3_ack_distance),
     .a3_next_distance (a3_next_distance),
+    .a3_ack_edge      (a3_ack_edge),
+    .a3_next_edge     (a3_next_edge),
     .a3_open_base     (a3_open_base),
     .a3_high          (a3_high),
     .a3_acked         (a3_acked),

@@ -150,4 +150,12 @@ package ldr_slice_pkg;
     else                                              narrow_difference = difference[6:0];
   endfunction
 
+  // A difference within 32 above -2^23 turns positive once an advance of the ACK ahead larger
+  // than its low bits is taken off, while its saturated value stays below the window.
+  function automatic logic [5:0] wrap_edge(input logic [23:0] a, input logic [23:0] b);
+    logic [23:0] difference;
+    difference = a - b;
+    wrap_edge = {difference[23] & ~(|difference[22:5]), difference[4:0]};
+  endfunction
+
 endpackage

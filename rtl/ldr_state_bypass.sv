@@ -46,6 +46,8 @@ module ldr_state_bypass
   output logic            a3_next_valid,
   output logic signed [6:0] a3_ack_distance,  // ACK base minus window base
   output logic signed [6:0] a3_next_distance, // next-send PSN minus window base
+  output logic [5:0]      a3_ack_edge,      // {difference at -2^23 + 0..31, its low bits}
+  output logic [5:0]      a3_next_edge,
   output logic [23:0]     a3_open_base,
   output logic [4:0]      a3_high,          // one more than the highest received offset
   output logic [15:0]     a3_acked,         // acknowledged slots
@@ -127,6 +129,8 @@ module ldr_state_bypass
   logic [15:0][3:0]        offset;
   logic signed [6:0]       ack_distance;
   logic signed [6:0]       next_distance;
+  logic [5:0]              ack_edge;
+  logic [5:0]              next_edge;
   logic [15:0]             top;
   logic [4:0]              high;
   logic [15:0][3:0]        early_offset;
@@ -154,6 +158,8 @@ module ldr_state_bypass
   assign base_ref      = (a2_hit_late & loop_opens) ? a3_open_base : early_window.base;
   assign ack_distance  = narrow_difference(a2_base_psn, base_ref);
   assign next_distance = narrow_difference(a2_next_psn, base_ref);
+  assign ack_edge      = wrap_edge(a2_base_psn, base_ref);
+  assign next_edge     = wrap_edge(a2_next_psn, base_ref);
   assign offset        = slot_offsets(base_ref[3:0]);
   assign early_offset  = slot_offsets(early_window.base[3:0]);
   assign top           = highest_offset(early_window.recv, slots_below(early_window.base[3:0]));
@@ -174,6 +180,8 @@ module ldr_state_bypass
     a3_next_valid    <= a2_next_valid;
     a3_ack_distance  <= ack_distance;
     a3_next_distance <= next_distance;
+    a3_ack_edge      <= ack_edge;
+    a3_next_edge     <= next_edge;
     a3_open_base     <= a2_next_psn + 24'd15;
     a3_high          <= high;
     a3_acked         <= acked_slots(offset, 8'(ack_distance), a2_sack_slot);
