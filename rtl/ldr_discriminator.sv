@@ -179,7 +179,7 @@ module ldr_discriminator
   // REORDERING
   logic [3:0]        whole;
   logic signed [7:0] old_top;
-  logic [15:0]       candidate;
+  (* keep *) logic [15:0] candidate;   // a net of its own for the ECO to tap
   logic [15:0]       earliest;
   logic [4:0]        earliest_plus_one;
   logic [3:0]        depth;

@@ -3,16 +3,7 @@ flow/eco/hand_patch.py can find each by its value in the base layout's netlist. 
 diff -ru a/rtl/ldr_discriminator.sv b/rtl/ldr_discriminator.sv
 --- a/rtl/ldr_discriminator.sv
 +++ b/rtl/ldr_discriminator.sv
-@@ -170,7 +170,7 @@
-   // REORDERING
-   logic [3:0]        whole;
-   logic signed [7:0] old_top;
--  logic [15:0]       candidate;
-+  (* keep *) logic [15:0] candidate;
-   logic [15:0]       earliest;
-   logic [4:0]        earliest_plus_one;
-   logic [3:0]        depth;
-@@ -265,8 +265,8 @@
+@@ -274,8 +274,8 @@
      assign deep_ahead[s] = ~a4_window.repl[s] & (|((16'd1 << a4_hole_depth[s]) & a4_over_whole));
    end
  
