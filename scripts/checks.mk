@@ -127,6 +127,8 @@ stamp-proof-bad:
 # THE 1.05 GHZ GRADE AS RELEASE 1.4 BUILT IT
 # The synthesized netlists and the final layouts and netlists of both revisions must equal
 # release 1.4's byte for byte. make grade-record writes the list from a build of that release.
+# The check holds for the sources of commit 5db71de and is not among the own checks or in CI,
+# since the RTL has changed since.
 .PHONY: check-grade check-grade-bad grade-record
 GRADE_RECORD ?= runs/release_1.4.sha256
 GRADE_FILES = slice/synth.v ldr_top/synth.v eco/taps/synth.v eco/slice/synth.v eco/hand/patch.v \

@@ -155,7 +155,6 @@ step targets make check-targets "TARGET_BENCH_LOGS=build/signoff/ci_top/bench/ru
 step_fails targets_bad_input make check-targets-bad
 step_fails targets_outline_bad_input make check-targets-outline-bad
 step_fails targets_twins_bad_input make check-targets-twins-bad
-step grade_bad_input make check-grade-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
