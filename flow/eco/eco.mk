@@ -318,3 +318,12 @@ $(ECO_TAPS)/synth.v &: $(ECO_TAPS)/synth.hash
 		LEF_FILES="$(SLICE_LEFS)" DONT_USE="$(DONT_USE_SYNTH)" THREADS=$(THREADS) $(call synthesize,$(ECO_TAPS)))
 
 eco-taps: $(ECO_TAPS)/synth.v
+
+# Base cells on the ECO layout's late paths, for the base's list of SLVT twins
+# (flow/slice/eco_twins.txt). Run by hand after an ECO layout that misses setup.
+LATE_MARGIN ?= 20
+.PHONY: eco-late-cells
+eco-late-cells:
+	$(call run_stage,$(ECO_SLICE),late_cells,$(ECO_LAYOUT_ENV) ECO_DB=$(ECO_SLICE)/final.odb \
+		ECO_SPEF=$(ECO_SLICE)/final.spef SDC_FILE=$(SLICE_FUNC_SDC) LATE_MARGIN=$(LATE_MARGIN) \
+		LATE_CELLS=$(ECO_SLICE)/late_cells.txt $(LAYOUT) flow/eco/late_cells.tcl)
