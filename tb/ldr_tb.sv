@@ -20,6 +20,7 @@ module ldr_tb;
   logic reg_clk = 1'b0;
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
+  real clk_period_ns = 0.952;          // period_ns, but for the slow_clock phase
 
   // DUT PORTS
   logic [3:0]   sr_valid = '0;
@@ -664,6 +665,22 @@ module ldr_tb;
   // REGISTER DOMAIN CHECKS
   always @(posedge reg_clk) begin
     if (!reg_rst_low && $isunknown(reg_ack)) fail($sformatf("edge %0d: reg_ack unknown", edge_no));
+  end
+
+  // Four-phase handshake. reg_ack changes at a reg_clk edge and the master changes reg_req 100 ps
+  // after one, so the request seen as reg_ack changes is the one that the DUT took at that edge.
+  int ack_rise_faults = 0;
+  int ack_fall_faults = 0;
+  always @(reg_ack) begin
+    if (!reg_rst_low) begin
+      if (reg_ack === 1'b1 && reg_req !== 1'b1) begin
+        ack_rise_faults++;
+        fail($sformatf("edge %0d: reg_ack rose with reg_req low (register %h)", edge_no, reg_addr));
+      end else if (reg_ack === 1'b0 && reg_req !== 1'b0) begin
+        ack_fall_faults++;
+        fail($sformatf("edge %0d: reg_ack fell with reg_req still high (register %h)", edge_no, reg_addr));
+      end
+    end
   end
 
   // REGISTER MODEL: WRITES
@@ -1453,6 +1470,104 @@ module ldr_tb;
       fail($sformatf("bench: port %0d path %0d did not open again as planned", p, path));
   endtask
 
+  // WINDOW CHECK AT THE 2^23 WRAP
+  // The ACK behind an advance of a takes its distances from the advanced base. With x from 2^23 - a
+  // up, a distance taken from the old base passes 2^23 and reads as negative. Two kinds: an ACK x
+  // above the window, which must set the path unset so that the ACK of offset 15 after it only
+  // opens it again, and a record at the first ACK's edge that puts next-send x above, under an ACK
+  // in the window, which must count one send overrun.
+  int far_overruns[4];
+  int far_outsides[4];
+  int far_cases = 0;
+
+  task automatic far_counters(int p, int overruns, int outsides, string what);
+    bit [31:0] value;
+    reg_rd(slice_reg(p, 'h10), value);
+    if (int'(value) != far_overruns[p] + overruns)
+      fail($sformatf("port %0d: SEND_OVERRUN_COUNT went from %0d to %0d after %s, expected %0d",
+                     p, far_overruns[p], value, what, far_overruns[p] + overruns));
+    far_overruns[p] = int'(value);
+    reg_rd(slice_reg(p, 'h11), value);
+    if (int'(value) != far_outsides[p] + outsides)
+      fail($sformatf("port %0d: ACK_OUTSIDE_COUNT went from %0d to %0d after %s, expected %0d",
+                     p, far_outsides[p], value, what, far_outsides[p] + outsides));
+    far_outsides[p] = int'(value);
+  endtask
+
+  task automatic far_case(int p, int path, int advance, int above, int distance, bit overrun);
+    bit [23:0] base;
+    string what;
+    int t;
+    open_path(p, path, base);
+    t = clear_of_scrub(p, path, edge_no + 2, 24 + distance);
+    for (int i = 0; i < 16; i++) script_record(p, t + i, path, base + 24'(i), stamp(p, t + i));
+    t += 17;
+    script_ack(p, t, path, base + 24'(advance), 16'h0, 16'h0, stamp(p, t));
+    if (overrun) begin
+      script_record(p, t, path, base + 24'(advance + above - 1), stamp(p, t));
+      script_ack(p, t + distance, path, base + 24'(advance), 16'h0, 16'h0, stamp(p, t + distance));
+    end else begin
+      script_ack(p, t + distance, path, base + 24'(advance + above), 16'h0, 16'h0, stamp(p, t + distance));
+      script_ack(p, t + distance + 3, path, base + 24'(advance), 16'h8000, 16'h0, stamp(p, t + distance + 3));
+    end
+    wait_scripts(p, 30);
+    if (overrun) what = $sformatf("path %0d, a record moving next-send %h above", path, above);
+    else what = $sformatf("path %0d, an ACK %h above", path, above);
+    what = $sformatf("%s a window advanced by %0d, at distance %0d", what, advance, distance);
+    far_counters(p, overrun ? 1 : 0, overrun ? 0 : 1, what);
+    if (!overrun && (slice_model[p].st[path].unset || slice_model[p].st[path].base != base + 24'd31))
+      fail($sformatf("bench: port %0d path %0d did not open again as planned", p, path));
+    far_cases++;
+  endtask
+
+  task automatic window_wrap_phase();
+    int advances[5] = '{1, 5, 8, 12, 16};
+    int path;
+    bit [31:0] value;
+    $display("phase window_wrap from edge %0d", edge_no);
+    transport_quiet();
+    wait_cycles(40);
+    for (int p = 0; p < 4; p++) begin
+      reg_rd(slice_reg(p, 'h10), value);
+      far_overruns[p] = int'(value);
+      reg_rd(slice_reg(p, 'h11), value);
+      far_outsides[p] = int'(value);
+    end
+    for (int p = 0; p < 4; p++) begin
+      path = 90;
+
+      // One edge behind the advance, x at both ends of its range
+      foreach (advances[i]) begin
+        for (int far = 0; far < 2; far++) begin
+          int above;
+          above = far ? (1 << 23) - 1 : (1 << 23) - advances[i];
+          if (far && advances[i] == 1) continue;
+          for (int overrun = 0; overrun < 2; overrun++) far_case(p, path++, advances[i], above, 1, overrun);
+        end
+      end
+
+      // Controls: two edges behind, and behind an ACK that does not advance
+      for (int i = 0; i < 2; i++) begin
+        int advance;
+        advance = i ? 16 : 1;
+        for (int far = 0; far < 2; far++) begin
+          if (far && advance == 1) continue;
+          for (int overrun = 0; overrun < 2; overrun++)
+            far_case(p, path++, advance, far ? (1 << 23) - 1 : (1 << 23) - advance, 2, overrun);
+        end
+      end
+      for (int far = 0; far < 2; far++)
+        for (int overrun = 0; overrun < 2; overrun++) far_case(p, path++, 0, far ? (1 << 23) - 1 : 17, 1, overrun);
+    end
+    $display("window_wrap: %0d cases", far_cases);
+  endtask
+
+  task automatic run_window_wrap();
+    start_up(0);
+    window_wrap_phase();
+    drain(2000);
+  endtask
+
   task automatic run_distances();
     int paths[$];
     bit [23:0] base;
@@ -1520,6 +1635,8 @@ module ldr_tb;
       for (int advance = 0; advance <= 16; advance++) advance_case(p, 64 + advance, advance);
       outside_case(p, 81);
     end
+    drain(2000);
+    window_wrap_phase();
     drain(2000);
   endtask
 
@@ -1918,6 +2035,63 @@ module ldr_tb;
       reg_wr_rd(slice_reg(i, 8), 32'(rng.range(0, 3)));
     end
     reg_hold_max = 0;
+    slow_clock_phase();
+  endtask
+
+  // RUN: SLOW MAIN CLOCK
+  // The register acknowledge must wait for the clk side at any ratio of the two clocks, so each
+  // read after a write must return the written value, never the data of the transfer before.
+  task automatic set_clock_period(real period);
+    clk_period_ns = period;
+    repeat (2) @(posedge clk);
+  endtask
+
+  // No ACK is in flight, so the model takes the written value at once and the next write may
+  // follow the read back to back, as a plain master's would
+  task automatic quiet_wr_rd(bit [15:0] addr, bit [31:0] data);
+    bit [31:0] value;
+    reg_wr(addr, data, 0);
+    if (addr[15:13] < 4) begin
+      sh_val[addr[15:13]] = sh_alt[addr[15:13]];
+      sh_win_end[addr[15:13]] = -1;
+    end
+    reg_rd(addr, value);
+  endtask
+
+  task automatic slow_clock_phase();
+    real periods[4] = '{4.0, 7.0, 12.0, 20.0};
+    $display("phase slow_clock from edge %0d", edge_no);
+    transport_quiet();
+    wait_cycles(40);
+    foreach (periods[i]) begin
+      int errors;
+      set_clock_period(periods[i]);
+      errors = bench_errors;
+      for (int n = 0; n < 20; n++) begin
+        bit [31:0] data;
+        data = 32'(rng.range(4, 40));
+        if (data == regs_get(sh_val[i % 4], 5)) data++;
+        quiet_wr_rd(slice_reg(i % 4, 5), data);
+      end
+      $display("slow_clock: main clock %.1f ns, %0d errors in 20 THR_INIT writes and reads of slice %0d",
+               periods[i], bench_errors - errors, i % 4);
+      errors = bench_errors;
+      for (int n = 0; n < 20; n++) begin
+        bit [31:0] data;
+        data = 32'(rng.range(1, 2047));
+        if (data == 32'(tbl_addr)) data = data ^ 32'h400;
+        quiet_wr_rd(top_reg(3), data);
+      end
+      $display("slow_clock: main clock %.1f ns, %0d errors in 20 TABLE_ADDR writes and reads", periods[i],
+               bench_errors - errors);
+    end
+    set_clock_period(period_ns);
+    wait_cycles(40);
+  endtask
+
+  task automatic run_slow_clock();
+    start_up(0);
+    slow_clock_phase();
   endtask
 
   // RUN: MAIN RESET ALONE
@@ -1988,6 +2162,198 @@ module ldr_tb;
       reg_wr(top_reg(3), table_index);
       read_reset_case(top_reg(3), table_index, 32'd0, delay, (delay % 2) ? 24 : 8);
     end
+  endtask
+
+  // MAIN RESET DURING A REGISTER TRANSFER
+  // A master that keeps reg_req high for hold cycles after reg_ack. ack_time is when it saw the
+  // acknowledge, or -1 if none came.
+  task automatic held_transfer(input bit write, input bit [15:0] addr, input bit [31:0] wdata, input int hold,
+                               output bit [31:0] rdata, output realtime ack_time);
+    int waited;
+    rdata = '0;
+    ack_time = -1;
+    @(posedge reg_clk);
+    #0.1;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      if (++waited > 1000) begin
+        fail($sformatf("register %h: no reg_ack", addr));
+        #0.1;
+        reg_req = 1'b0;
+        return;
+      end
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    ack_time = $realtime;
+    for (int i = 0; i < hold; i++) begin
+      @(posedge reg_clk);
+      if (reg_ack === 1'b1 && reg_rdata !== rdata)
+        fail($sformatf("register %h: reg_rdata %h, %0d cycles after the acknowledge with reg_req still high, read %h",
+                       addr, reg_rdata, i + 1, rdata));
+    end
+    #0.1;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      if (++waited > 1000) begin
+        fail($sformatf("register %h: reg_ack stays high", addr));
+        return;
+      end
+    end while (reg_ack !== 1'b0);
+    if (write) reg_writes++;
+    else reg_reads++;
+  endtask
+
+  // A transfer acknowledged before rst_n rose was carried out before the reset took hold, since
+  // the clk side does nothing while in reset. Only a later acknowledge allows the other outcome.
+  int cut_cases = 0;
+  int cut_timing[3];                   // acknowledged before rst_n fell, while low, after it rose
+  int cut_landed = 0;                  // writes that read back the new value
+
+  function automatic string ack_timing(realtime ack_time, realtime fall_time, realtime rise_time);
+    if (ack_time < fall_time) return $sformatf("%.1f ns before rst_n fell", fall_time - ack_time);
+    if (ack_time < rise_time) return "while rst_n was low";
+    return $sformatf("%.1f ns after rst_n rose", ack_time - rise_time);
+  endfunction
+
+  // Kinds 0 to 3: a slice read, SRTT_GAIN written to 7, a TABLE_ADDR read and a TABLE_ADDR write.
+  // The slice read takes ACK_OUTSIDE_COUNT or, at odd delays, THR_INIT written away from its
+  // reset value first, where a cleared word would differ from both allowed values.
+  task automatic cut_case(int kind, int delay, int hold);
+    bit write, early;
+    bit [15:0] addr;
+    bit [31:0] data, held, reset_value, value, margin, margin_held, margin_reset;
+    realtime ack_time, margin_time, fall_time, rise_time, unused;
+    string name, timing, action;
+    int s;
+    s = delay % 4;
+    write = kind % 2;
+    data = 0;
+    case (kind)
+      0: if (delay % 2) begin
+        name = $sformatf("THR_INIT of slice %0d", s);
+        addr = slice_reg(s, 5);
+        held = 32'(rng.range(16, 40));
+        reg_wr(addr, held, 0);
+        reset_value = 32'h0C;
+      end else begin
+        name = $sformatf("ACK_OUTSIDE_COUNT of slice %0d", s);
+        addr = slice_reg(s, 'h11);
+        held = counter_of(s, 'h11).lo;
+        reset_value = 0;
+      end
+      1: begin
+        name = $sformatf("SRTT_GAIN of slice %0d", s);
+        addr = slice_reg(s, 0);
+        data = 7;
+        held = regs_get(sh_val[s], 0);
+        reset_value = 3;
+        write_announce(addr, data);
+      end
+      2: begin
+        name = "TABLE_ADDR";
+        addr = top_reg(3);
+        held = 32'(rng.range(1, 2047));
+        reg_wr(addr, held);
+        reset_value = 0;
+      end
+      default: begin
+        name = "TABLE_ADDR";
+        addr = top_reg(3);
+        data = 32'(rng.range(1, 2047));
+        held = 32'(tbl_addr);
+        reset_value = 0;
+      end
+    endcase
+
+    // Transfer, then at once a read of PROBE_MARGIN, which must get its own acknowledge and data
+    margin_held = regs_get(sh_val[s], 8);
+    margin_reset = regs_get(REGS_RESET, 8);
+    fall_time = -1;
+    rise_time = -1;
+    fork
+      begin
+        held_transfer(write, addr, data, hold, value, ack_time);
+        if (kind == 1) sh_busy[s] = 1'b0;
+        held_transfer(0, slice_reg(s, 8), 0, 0, margin, margin_time);
+      end
+      begin
+        wait (reg_req === 1'b1);
+        repeat (delay - 1) @(posedge clk);
+        main_reset(8, rng.range(50, 950) / 1000.0);
+      end
+      begin
+        @(negedge rst_n);
+        fall_time = $realtime;
+        @(posedge rst_n);
+        rise_time = $realtime;
+      end
+    join
+    cut_cases++;
+    if (ack_time < 0) return;
+    timing = ack_timing(ack_time, fall_time, rise_time);
+    if (write) action = $sformatf("write of %s", name);
+    else action = $sformatf("read of %s", name);
+    early = ack_time < rise_time;
+    cut_timing[(ack_time < fall_time) ? 0 : (early ? 1 : 2)]++;
+    if (margin_time >= 0 && margin != margin_held && (margin_time < rise_time || margin != margin_reset))
+      fail($sformatf("PROBE_MARGIN of slice %0d reads %h in the transfer after a %s acknowledged %s (rst_n falling %0d cycles after reg_req rose, held %0d), expected %h%s",
+                     s, margin, action, timing, delay, hold, margin_held,
+                     (margin_time < rise_time) ? "" : $sformatf(" or %h", margin_reset)));
+
+    // The value that the transfer read, or that its write left
+    if (!write) begin
+      if (value != held && (early || value != reset_value))
+        fail($sformatf("%s reads %h, acknowledged %s (rst_n falling %0d cycles after reg_req rose, held %0d), expected %h%s",
+                       name, value, timing, delay, hold, held, early ? "" : $sformatf(" or %h", reset_value)));
+    end else begin
+      held_transfer(0, addr, 0, 0, value, unused);
+      if (value != reset_value && (early || value != data))
+        fail($sformatf("%s reads back %h after a write of %h acknowledged %s (rst_n falling %0d cycles after reg_req rose, held %0d), expected %h%s",
+                       name, value, data, timing, delay, hold, reset_value, early ? "" : $sformatf(" or %h", data)));
+      if (value == data) cut_landed++;
+      if (kind == 1) begin
+        sh_val[s] = regs_set(sh_val[s], 0, value);
+        sh_alt[s] = sh_val[s];
+        sh_unresolved[s] = 0;
+        sh_win_end[s] = -1;
+      end else if (value == data) begin
+        write_complete(addr, data, edge_no);
+      end else begin
+        tbl_addr = value[10:0];
+      end
+    end
+
+    // PROBE_MARGIN written and read back. No ACK is in flight, so the model needs no lead.
+    margin = 32'(rng.range(2, 15));
+    reg_wr(slice_reg(s, 8), margin, 0);
+    reg_rd(slice_reg(s, 8), value);
+    wait_ready_up();
+  endtask
+
+  task automatic reset_transfer_phase();
+    int errors;
+    $display("phase reset_transfer from edge %0d", edge_no);
+    transport_quiet();
+    wait_cycles(40);
+    errors = bench_errors;
+    for (int delay = 1; delay <= 48; delay++)
+      for (int kind = 0; kind < 4; kind++) cut_case(kind, delay, (delay + kind) % 3);
+    $display("reset_transfer: %0d cases, acknowledged %0d before rst_n fell, %0d while it was low, %0d after it rose; %0d writes read back the new value",
+             cut_cases, cut_timing[0], cut_timing[1], cut_timing[2], cut_landed);
+    $display("reset_transfer: %0d errors, reg_ack rose with reg_req low %0d times, fell with reg_req high %0d times",
+             bench_errors - errors, ack_rise_faults, ack_fall_faults);
+  endtask
+
+  task automatic run_reset_transfer();
+    start_up(0);
+    reset_transfer_phase();
   endtask
 
   task automatic run_reset_main();
@@ -2082,6 +2448,7 @@ module ldr_tb;
     check_counters();
     scan_mode = 1'b0;
     wait_cycles(20);
+    reset_transfer_phase();
   endtask
 
   // RUN: REGISTER RESET ALONE
@@ -2275,6 +2642,7 @@ module ldr_tb;
   initial begin
     int unsigned watchdog_cycles;
     void'($value$plusargs("period_ns=%f", period_ns));
+    clk_period_ns = period_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     rng = new(64'(seed) * 64'd7919 + 64'd17);
@@ -2313,7 +2681,15 @@ module ldr_tb;
     $display("run %s seed %0d period %.3f ns register clock %.3f ns phase %.3f ns",
              test_name, seed, period_ns, reg_period_ns, reg_phase_ns);
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      // A new period is taken at a falling edge only, so no phase is ever cut short
+      begin
+        real half_ns;
+        forever begin
+          half_ns = clk_period_ns / 2.0;
+          #(half_ns) clk = 1'b1;
+          #(half_ns) clk = 1'b0;
+        end
+      end
       begin
         #(reg_phase_ns);
         forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
@@ -2339,6 +2715,9 @@ module ldr_tb;
       "credits":    run_credits();
       "registers":  run_registers();
       "reset_main": run_reset_main();
+      "reset_transfer": run_reset_transfer();
+      "window_wrap": run_window_wrap();
+      "slow_clock": run_slow_clock();
       "reset_reg":  run_reset_reg();
       "reset_both": run_reset_both();
       "random":     run_random();
