@@ -376,10 +376,11 @@ proc late_legalize {block} {
 
 # CHAIN LENGTHS
 # Printed again as the stitch printed them, for the shift check. Repair may put any buffer or
-# inverter on a chain, a clock inverter (CKINVDC) among them.
+# inverter on a chain, a clock inverter (CKINVDC) among them, and a link that shares a loop
+# register's buffered output can pass eight of them.
 proc late_scan_input {net} {
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach pin [$net getITerms] {

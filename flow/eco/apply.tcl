@@ -489,7 +489,7 @@ foreach entry $new_flops {
 # on the way.
 proc scan_input_on {net} {
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach pin [$net getITerms] {

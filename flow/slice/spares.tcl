@@ -301,7 +301,7 @@ foreach {unit patterns count clock_flop} $spare_places {
 # that the shift check expects the spares.
 proc scan_input_behind {net} {
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach pin [$net getITerms] {
