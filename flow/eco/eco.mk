@@ -83,9 +83,10 @@ $(ECO_HAND)/tap_times.txt: $(ECO_HAND)/timing.hash
 	$(call run_stage,$(ECO_HAND),tap_timing,$(ECO_LAYOUT_ENV) BASE=$(SLICE) TAP_PINS=$(ECO_HAND)/timing_pins.txt \
 		TAP_TIMES=$(ECO_HAND)/tap_times.txt $(LAYOUT) flow/eco/tap_timing.tcl)
 
-# The patch's budget at the taps is release 1.3's (eco/patch_times.txt), not the present base's:
-# the base's SLVT twins were chosen for the patch, and with its own times the patch came out of
-# synthesis and the map anew each time they changed, away from the repair spares (runs 23).
+# The patch's budget at the taps (eco/patch_times.txt) is the base's before the twins for the
+# patch's late paths went in, and stays fixed: with times that follow the base the patch came out
+# of synthesis and the map anew each time they changed, away from the repair spares. A new base
+# netlist needs the file written again from $(ECO_HAND)/tap_times.txt.
 ECO_PATCH_TIMES ?= eco/patch_times.txt
 $(ECO_HAND)/patch.sdc: $(ECO_PATCH_TIMES) $(ECO_HAND)/ports.json flow/eco/hand_patch.py
 	python3 flow/eco/hand_patch.py constraints --ports $(ECO_HAND)/ports.json --times $< --sdc $@
