@@ -380,25 +380,27 @@ Spares for a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A metal-only ECO can neither add nor resize a cell, so the spares must also cover
-the repair that the patch needs. Release 1.3's ECO repaired with 69 new buffers
-(44 for slew, 25 for setup) and swapped 38 launching flops, 5 base gates and one
-spare gate to SLVT. Its patch and repair come back the same on a base whose
-placement is the same, so the base keeps release 1.3's layout up to its last
-stage and takes the rest there, in the fill of the routed layout
+the repair that the patch needs and the cells of the base that its late paths
+pass. The base takes them in its last stage, in the fill of the routed layout
 (``flow/slice/late_spares.tcl``, ahead of the last stage's own repair):
 
-* SLVT twins of the 43 swapped base cells, and of 23 more on the paths under
-  10 ps of the first metal-only trial (``flow/slice/eco_twins.txt``). The flops
-  launch the paths that the patch lengthens, through the threshold's halved
-  raise, the hole depths and the state's hit bits, and a metal-only ECO can't
-  swap them later. The spare gate that release 1.3 swapped keeps its master,
-  which decides the functions that the patch is mapped onto. The SLVT recovery of the earlier stages runs before the swap,
-  and the gates are marked untouchable.
+* SLVT twins of 254 base cells (``flow/slice/eco_twins.txt``). 74 carry release
+  1.3's list of the cells that its ECO swapped, and of those on the paths under
+  10 ps of the first metal-only trial, to the present netlist: registers by
+  name, other cells by the registers ahead of and behind them
+  (``scripts/eco_twin_map.py``). The other 180 are the base cells that are not
+  SLVT on the worst path into each patch endpoint under 25 ps of an ECO layout
+  built with the first 74 (``make eco-late-cells``), less one hold buffer that
+  the last stage's hold repair puts back in RVT. The flops launch the paths
+  that the patch lengthens, through the threshold's halved raise, the hole
+  depths and the state's hit bits, and a metal-only ECO can't swap them later.
+  The SLVT recovery of the earlier stages runs before the swap, and the gates
+  are marked untouchable.
 * A repair spare at each of the 69 places where release 1.3's repair put a
   buffer, of the drive that repair chose there, in SLVT
-  (``flow/slice/repair_spares.txt``). 40 of the 44 slew buffers sat on the
-  outputs of spare flops that drive east across the event band, so a buffer is
-  only of use at the same place. Buffers within 10 um share a tie.
+  (``flow/slice/repair_spares.txt``). The places are release 1.3's, and the
+  present placement differs from it, so they no longer follow the patch's nets.
+  Buffers within 10 um share a tie.
 * One HB1xp67 delay cell beside each targeted group, on the group's flop tie,
   for hold on a patch path.
 * A sparse layer of 8 groups over the units that the change does not touch:
@@ -411,27 +413,25 @@ stage and takes the rest there, in the fill of the routed layout
   later fix takes new state from the 66 flops of the targeted groups that the
   ECN change leaves free.
 
-The two lists are generated from release 1.3's layouts and from the first
-metal-only trial by ``scripts/eco_spare_sites.py``. The late cells go to the
-free site nearest their aim, with the other cells held in place, and only the
-nets whose pins changed are routed again. The check of targets fails if any twin
-is not SLVT in the final layout.
+The late cells go to the free site nearest their aim, with the other cells held
+in place, and only the nets whose pins changed are routed again. The check of
+targets fails if any twin is not SLVT in the final layout.
 
 The area for these spares is short. The band ends at 64.2%, and the late spares
 take 282 cells and 23.2 um2, so the targeted groups keep their margin of about
-two and the sparse layer stays at 8 groups. The base then uses 64.0% of the
+two and the sparse layer stays at 8 groups. The base then uses 64.1% of the
 core.
 
-=============================  ==============  ====================
-figure (flow, trial build)     release 1.3     with late spares
-=============================  ==============  ====================
-cells added late               none            282 (23.2 um2)
-utilization                    63.8%           64.0%
-SLVT share                     25.9%           26.1%
-setup WNS, SS                  +16.9 ps        +16.9 ps
-hold WNS, FF                   +10.6 ps        +9.8 ps
-threshold slack                +100.2 ps       +122.0 ps
-=============================  ==============  ====================
+=============================  ====================
+figure (flow, run 27)          base with late spares
+=============================  ====================
+cells added late               282 (23.2 um2)
+utilization                    64.1%
+SLVT share                     26.6%
+setup WNS, SS                  +10.6 ps
+hold WNS, FF                   +11.5 ps
+threshold slack                +116.7 ps
+=============================  ====================
 
 Clock tree
 ----------

@@ -233,8 +233,8 @@ unit's registers, put twelve spare flops on one leaf up to 60 um from its
 sinks, and sign-off's clock slew reached 67 ps against 60 at TT. They follow one another on one of the top's own chains (64 to
 66), in front of a chain flop of that leaf, and take scan enable from it. The
 slices' chains are not touched. The stage prints the chain lengths again in the
-routing log, and the shift check reads them there: chains 64 to 66 grow from
-827, 828 and 828 flops to 835, 828 and 846, and chain 67 keeps its 168.
+routing log, and the shift check reads them there: chains 64 to 66 hold 837,
+836 and 836 flops with the spare flops, and chain 67 holds 169.
 
 A first trial inserted the groups after global placement, before the tree, as
 the slice's targeted groups are. The 26 new sinks changed the clustering of the

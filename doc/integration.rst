@@ -25,7 +25,11 @@ Clocks
 ------
 
 Both clocks enter at the middle of the south edge and are asynchronous to each
-other. Every crossing inside the block goes through the register handshake.
+other. Every crossing inside the block goes through the register handshake,
+which holds at any ratio of the two clocks: either clock may stop or slow
+between and during transfers, and a transfer completes once both run again.
+A ``reg_rst_n`` pulse must last two cycles of ``clk`` as well as its 8 cycles of
+``reg_clk``.
 
 =========  ===========  =========  =============================================
 clock      frequency    period     use
@@ -128,13 +132,14 @@ data, so a chain's output is its input inverted once per flop.
 ===================  ==============  ========  ===================
 chains               level           clock     flops each
 ===================  ==============  ========  ===================
-16p to 16p+14        slice p         clk       196 or 197
-16p+15               slice p         reg_clk   64
-64 to 66             top             clk       827 or 828
-67                   top             reg_clk   168
+16p to 16p+14        slice p         clk       197 to 225
+16p+15               slice p         reg_clk   65
+64 to 66             top             clk       836 or 837
+67                   top             reg_clk   169
 ===================  ==============  ========  ===================
 
-The longest chain takes 828 shift cycles, 8.3 us at 100 MHz.
+The longest chain takes 837 shift cycles, 8.4 us at 100 MHz. Both revisions
+have these lengths.
 
 Pins
 ----
@@ -248,7 +253,7 @@ base-layer masks and differ only in metal and via layers. The top's layout,
 pins, outline, macros, grid and clock tree are those of the base revision, and
 so are the slice's. The slice's new registers are spare flops that the base
 revision already carries on its clock-tree leaves and in its 16 chains, so the
-chains keep their lengths (196 to 227 flops) between the revisions.
+chains keep their lengths between the revisions (section Scan).
 
 The ECO revision's ``eco/`` folder holds the RTL and bench patches, the
 bench's run list, the constraints that the ECO's synthesis reads, the hand

@@ -14,7 +14,8 @@ Conventions
 * Every transfer port is synchronous to ``clk`` except the register port, which
   is synchronous to ``reg_clk``. The two clocks are asynchronous.
 * A transfer happens at a rising edge of ``clk`` where valid and ready are both
-  high. "Accepted at edge T" means that edge.
+  high. "Accepted at edge T" means that edge. Valid may fall, and the data
+  change, in a cycle without a transfer.
 * PSNs are 24 bits and compare modulo 2^24. Stamps are 16 bits and subtract
   modulo 2^16. A PSN's ring slot is ``psn[3:0]``.
 * Where a field is packed, the first field listed holds the most significant bits.
@@ -242,7 +243,7 @@ high returns one credit. Requests leave in the order in which their ACKs or
 scrub events were accepted. The slice has room for a request when its request
 FIFO (8 entries) can take every request still in flight behind it: the
 entries held, plus the requests in A4 and A5, plus the new one, must not
-exceed 8.
+exceed 8. A request leaves the FIFO at the edge that raises its ``rq_valid``.
 
 Without contention a request leaves the slice 7 cycles after its ACK: an ACK
 accepted at edge T gives ``rq_valid`` high in the cycle after edge T+6. With
@@ -263,7 +264,7 @@ Top level
 
 Each slice's request enters the top's merge buffer for its port (8 entries).
 Each cycle the merge picks one non-empty buffer in round-robin order, starting
-after the port picked last, adds the port number and the bank
+after the port picked last (after ``rst_n`` the pick starts at port 0), adds the port number and the bank
 ``BANK_SELECT[port]`` as it stands at that edge, and pushes the request into the
 replay queue (512 entries in two single-port banks). A freed buffer entry
 returns a credit to its slice one cycle later. Requests leave the queue in the
@@ -324,22 +325,34 @@ index    name                bits   reset   meaning
 Top registers, at ``reg_addr[7:0]`` with ``reg_addr[15:13] = 4`` and
 ``reg_addr[12:8] = 0``.
 
-=======  ==================  =====  ======  ===============================================
+=======  ==================  =====  ======  ===============================================================================
 index    name                bits   reset   meaning
-=======  ==================  =====  ======  ===============================================
+=======  ==================  =====  ======  ===============================================================================
 0x00     BANK_SELECT         4      0       connection-table bank of each port
-0x01     BANK0_QUEUED        10     0       requests taken with bank 0 and not yet looked up
-0x02     BANK1_QUEUED        10     0       the same for bank 1
+0x01     BANK0_QUEUED        10     0       requests taken with bank 0 and not yet looked up; read-only, writes are ignored
+0x02     BANK1_QUEUED        10     0       the same for bank 1; read-only, writes are ignored
 0x03     TABLE_ADDR          11     0       a write also reads the table entry into TABLE_DATA
 0x04     TABLE_DATA_LO       32     0       conn[31:0]; a write stores {TABLE_DATA_HI, data} at TABLE_ADDR
 0x05     TABLE_DATA_HI       7      0       conn[38:32]
-0x06     CREDITS             8      0       credits now held toward the scheduler
-=======  ==================  =====  ======  ===============================================
+0x06     CREDITS             8      0       credits now held toward the scheduler; read-only, writes are ignored
+=======  ==================  =====  ======  ===============================================================================
+
+CREDITS counts a returned credit one edge after the edge that takes it, and a
+request at the edge that ends its ``rq_valid`` cycle.
 
 A register write lands at one edge of ``clk``, which the master cannot choose.
-An ACK uses the register values as they stand when it reaches the loop, so ACKs
-accepted within about ten cycles of the write may see either value. A count and
-a write to the same counter at one edge: the write wins and the count is lost.
+The write lands at an edge between the rise of ``reg_req`` and the rise of
+``reg_ack``. An ACK uses the register values as they stand when it reaches the
+loop, so ACKs accepted within ten cycles before or after the edge at which the
+write lands may see either value, earlier ones the old and later ones the new,
+and no ACK sees the old value once an earlier ACK has seen the new one. A count
+and a write to the same counter at one edge: the write wins and the count is
+lost.
+
+The acknowledge rises only after the ``clk`` domain has carried out the
+transfer, and falls only after it has seen ``reg_req`` fall, so the handshake
+holds at any ratio of the two clocks. Either clock may stop or slow between and
+during transfers, and a transfer completes once both run again.
 
 Where requests meet
 -------------------
@@ -352,7 +365,7 @@ record one or more edges before the ACK       the ACK sees the record
 ACKs of one path at distances 1 to 5          each ACK sees the full effect of every earlier one
 ACK and scrub event of one path               the same, in the order they entered the pipeline
 two records of one path at one slot           the later stamp stays
-register write and an ACK in the loop         either value, for ACKs within ten cycles of the write
+register write and an ACK in the loop         either value, for ACKs within ten cycles of the edge at which the write lands
 counter event and counter write               the write wins
 table write and a lookup at one edge          the write goes first, and the lookup returns the new entry
 table read (TABLE_ADDR) and a lookup          the register access takes the port for one cycle, the lookup waits
@@ -411,8 +424,15 @@ after ``rst_n`` falls, ``sr_ready``, ``ack_ready`` and ``rq_online`` are low, an
 the logic behind them enters reset one edge later, so a transfer accepted in
 the last ready cycle is taken by logic that is still running. The ready outputs
 rise when the sweep ends, at most 140 cycles after ``rst_n`` rises; ``rq_online``
-rises at most 4 cycles after ``rst_n`` rises. A register transfer in flight is
-held until the ``clk`` domain is out of reset, and is then carried out.
+rises at most 4 cycles after ``rst_n`` rises. ``rq_valid`` falls with
+``rq_online`` at the top, and by the fourth edge after ``rst_n`` falls at the
+slice.
+
+A register transfer is in flight from the rise of ``reg_req`` until ``reg_ack``
+rises. One in flight as ``rst_n`` falls is carried out once, before the reset
+takes hold or after the reset, and one already acknowledged is not repeated, so
+the reset returns the register that it wrote to its reset value. The
+acknowledge stays high until ``reg_req`` falls, across the reset.
 
 ``reg_rst_n`` alone clears the register handshakes of both levels. A transfer
 in flight is abandoned: its write may or may not land, and the master starts
@@ -420,13 +440,15 @@ again after the reset. The ``clk`` domain, its registers and its traffic are
 not disturbed.
 
 Minimum length: ``rst_n`` low for 8 cycles of ``clk``, ``reg_rst_n`` low for 8
-cycles of ``reg_clk`` (40 ns). That covers the two-edge synchronizers, the
-one-edge hand-over to the logic, and the return of a handshake that the other
-domain's reset interrupted. The two may overlap in any way.
+cycles of ``reg_clk`` (40 ns) and for at least two cycles of ``clk``. That
+covers the two-edge synchronizers, the one-edge hand-over to the logic, and the
+return of a handshake that ``reg_rst_n`` interrupted, which the ``clk`` domain
+sees once the request has been low for a cycle of ``clk``. The two may overlap
+in any way.
 
-A read in flight when ``rst_n`` falls returns the value that the register held
-when the ``clk`` domain took the transfer, or its reset value if the transfer
-is carried out after the reset. It never returns a cleared word.
+A read in flight when ``rst_n`` falls returns the value before the reset if
+the ``clk`` domain carried it out before the reset took hold, or the reset
+value if it is carried out after the reset. It never returns a cleared word.
 
 At power-up the register handshake holds an unknown request until
 ``reg_rst_n`` has taken hold, and the ``clk`` domain would carry it out once it
@@ -481,6 +503,8 @@ is unchanged.
 
 A write to ECN_LIMIT lands at one edge of ``clk``, like the other settings.
 Each ACK uses one value of the limit, the old or the new one, for both the
-compare and the step. ACKs accepted within ten cycles of the write may see
-either value, and later ACKs see the new one. The write has no other effect on
-ACKs already in the pipeline.
+compare and the step. ACKs accepted within ten cycles before or after the edge
+at which the write lands may see either value, earlier ones the old and later
+ones the new, and no ACK sees the old value once an earlier ACK has seen the
+new one. The write lands at an edge between the rise of ``reg_req`` and the
+rise of ``reg_ack``. It has no other effect on ACKs already in the pipeline.

@@ -76,7 +76,12 @@ The A4 loop is the slice's critical path. It holds the bypass, the window
 merge and advance, the gap depth against the threshold, the replay mask and
 the threshold's next value. Every term that depends only on the ACK moves to
 A1 to A3. The received and replayed bitmaps stay in slot order so the loop
-does no shift of its own. The base revision must keep 50 ps of setup slack on
+does no shift of its own. A3 takes the ACK's and next-send PSN's distances
+from the window base as 7-bit saturated values, and at distance 1 the loop
+takes the advance of the ACK ahead off them. A difference within 32 above
+-2^23 would saturate low while the advance carries it to the top of the PSN
+space, so A3 also flags such a difference with its low bits, and the loop
+compares them with the advance. The base revision must keep 50 ps of setup slack on
 the threshold's next-value path at the slow corner after routing, because the
 ECN-aware revision adds a comparison and a halved step there.
 
@@ -140,11 +145,16 @@ flop with an asynchronous reset.
 The register port crosses from ``reg_clk`` to ``clk`` by a four-phase handshake.
 The request is held in ``reg_clk`` flops and synchronized by two flops into
 ``clk``; the acknowledge returns the same way, and the read data is held in
-``clk`` flops while the acknowledge is high.
+``clk`` flops while the acknowledge is high. ``reg_ack`` falls only after the
+``clk`` side has seen the request fall, so the port works at any clock ratio.
+The ``clk`` side's handshake state follows the request and not ``rst_n``, and
+no access starts while ``rst_n`` is low, so a main reset neither drops an
+acknowledge nor repeats a transfer.
 
 The minimum reset length is 8 cycles of the reset's own clock. That covers the
 two-edge synchronizer, the one-edge hand-over to the logic, and the return of a
-handshake that the other domain's reset interrupted (two edges of each clock).
+handshake that the register reset interrupted (two edges of each clock), so
+``reg_rst_n`` must also last two cycles of ``clk``.
 
 Scan
 ----

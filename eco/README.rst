@@ -98,11 +98,11 @@ last, as the RTL patch does.
 
 Synthesis maps the patch onto the spare group's functions only
 (``tools/patch_synth.tcl``), for speed, against the arrival and required times
-at the taps that ``flow/eco/tap_timing.tcl`` gave on release 1.3's base
-(``eco/patch_times.txt``). The present base carries SLVT twins that were chosen
-for the patch's late paths, and with its own times the patch came out of
-synthesis and the map anew whenever they changed, away from the repair spares
-(runs 23). Each tap is driven as by a
+at the taps that ``flow/eco/tap_timing.tcl`` gave on the base before its twins
+for the patch's late paths were added (``eco/patch_times.txt``). The budget is
+kept fixed, since with times that follow every change of the base the patch
+came out of synthesis and the map anew each time, away from the repair spares.
+A change of the base's netlist must write the file again. Each tap is driven as by a
 small inverter, and no net takes more than eight loads. The map step
 (``hand_patch.py map``) then gives each new register a spare flop of its clock
 beside a named base register, and each gate a free spare of its master: first
