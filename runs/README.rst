@@ -57,6 +57,12 @@ run                           stage reached  WNS (ps)   TNS      hold (ps)    ov
 26 release, ECO top           sign-off PASS  +73.8      0        +2.2         none            0      1,942 top cells
 26 release, fast slice        sign-off fail  +14.9      0        +10.7        none            0      4,383
 26 release, fast top          sign-off fail  +4.3       0        +7.8         none            0      1,922 top cells
+27a base slice, first layout  sign-off fail  +8.9 flow  0        +10.4 flow   none            0      4,389
+27b ECO slice, old budget     route (flow)   -215.2     -2052.2  +11.5        none            0      n/a
+27c ECO slice, base's times   route (flow)   -24.5      n/a      +11.4        none            0      n/a
+27d base slice, 254 twins     sign-off PASS  +17.7      0        +10.3        none            0      4,379
+27d ECO slice                 sign-off PASS  +17.1      0        +10.2        none            0      4,379
+27d base top                  sign-off part  +62.9      0        +8.8         none            0      1,945 top cells
 ============================  =============  =========  =======  ===========  ==============  =====  ===============
 
 Timing is at SS with 5% derates and 30 ps setup uncertainty; hold is the
