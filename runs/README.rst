@@ -63,6 +63,12 @@ run                           stage reached  WNS (ps)   TNS      hold (ps)    ov
 27d base slice, 254 twins     sign-off PASS  +17.7      0        +10.3        none            0      4,379
 27d ECO slice                 sign-off PASS  +17.1      0        +10.2        none            0      4,379
 27d base top                  sign-off part  +62.9      0        +8.8         none            0      1,945 top cells
+28 release, base slice        sign-off PASS  +17.7      0        +10.3        none            0      4,379
+28 release, base top          sign-off PASS  +62.9      0        +8.8         none            0      1,945 top cells
+28 release, ECO slice         sign-off PASS  +17.1      0        +10.2        none            0      4,379
+28 release, ECO top           sign-off PASS  +63.0      0        +8.8         none            0      1,945 top cells
+28 release, fast slice        sign-off fail  +12.8      0        +11.3        none            0      4,524
+28 release, fast top          route (flow)   -20.4      n/a      n/a          none            n/a    n/a
 ============================  =============  =========  =======  ===========  ==============  =====  ===============
 
 Timing is at SS with 5% derates and 30 ps setup uncertainty; hold is the
