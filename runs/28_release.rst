@@ -18,7 +18,7 @@ fails.
     SIGNOFF FAIL ldr_top_fast (not signed off): 2 passed; the layout checks fail with no fast top layout
     SIGNOFF FAIL ldr_slice_fast (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The clone stood where no ``../shared/lock`` lies beside it, so ``lock`` had
+The clone stood where no locked copy of the targets lies beside it, so ``lock`` had
 nothing to compare and was not applicable. The same files passed ``lock`` in
 the record runs of run 27 and in ``signoff lock`` from the project's own
 checkout (15 locked files, no pending row outside the locked list).
