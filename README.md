@@ -191,6 +191,10 @@ slice's correct probe 1036 to 4485 cycles in its queue.
   a twin) and on 180 cells of this layout's late patch paths. The patch's
   budget at the taps (`eco/patch_times.txt`) is this base's. A later change of
   the base's netlist needs both written again (`runs/27_repairs.rst`).
+- The rule that a `reg_rst_n` pulse last two cycles of `clk` as well as its
+  8 cycles of `reg_clk` is reasoned from the repaired bridge; no bench run
+  pulses `reg_rst_n` with `clk` slower than `reg_clk`. The slow-clock phase
+  runs transfers only, at `clk` periods of 4 to 20 ns.
 - The first layout of the repaired slice had three shorts that sign-off's
   `lvs` found and the router did not report (`runs/27_repairs.rst`). Its cause
   was not found; the layouts of the release pass `lvs`.
