@@ -12,20 +12,24 @@ base revision.
 
 ![Top routed (`make image-top`, run 28): 2 x 2 hardened slices, the queue and table column east](doc/images/ldr_top_routed.png)
 
-**Status: release 1.6. Both revisions are signed off at both levels at
-1.05 GHz with the RTL repairs of the register handshake across `rst_n` and of
-the window check at the 2^23 wrap.** The 1.10 GHz grade was built from the same RTL but is not signed off: its slice meets 909 ps, and its top misses it by 20.4 ps on global routes. Release 1.6 is the
-`make release` run of run 28, on a clean checkout of commit 338b274: all three
-grades built from RTL, the whole sign-off of each with its release bars, the
-own checks of all three and the hand-offs from the same build (the fast
-grade's stopped at its missing top). `SIGNOFF PASS` for `ldr_slice`,
-`ldr_top`, `ldr_slice_eco` and `ldr_top_eco`, with every own check of the
-1.05 GHz grade passing. In the release clone `lock` had no locked copy beside
-it to compare and was not applicable; the same files pass `signoff lock` from
-the project's own checkout. See
-`runs/27_repairs.rst` (the repairs, their tests, and the ECO carried to the new
-base) and `runs/28_release.rst`. CI (`.ci/run`, empty HOME, PATH of the system folders only) passed on a clean clone of 195292e (46 steps, 46 minutes with the release running beside it); the commits after it change only documents, run records and the layout pictures. Release 1.5 (run 26) stays
-buildable from commit 5db71de, release 1.4 (run 24) from b7d5550.
+**Status: release 1.6. Both revisions are signed off at both levels at 1.05 GHz
+with the RTL repairs of the register handshake across `rst_n` and of the window
+check at the 2^23 wrap.** The 1.10 GHz grade was built from the same RTL but is
+not signed off: its slice meets 909 ps, and its top misses it by 20.4 ps on
+global routes. Release 1.6 is the `make release` run of run 28, on a clean
+checkout of commit 338b274: all three grades built from RTL, the whole sign-off
+of each with its release bars, the own checks of all three and the hand-offs
+from the same build (the fast grade's stopped at its missing top). `SIGNOFF
+PASS` for `ldr_slice`, `ldr_top`, `ldr_slice_eco` and `ldr_top_eco`, with every
+own check of the 1.05 GHz grade passing. In the release clone `lock` had no
+locked copy beside it to compare and was not applicable; the same files pass
+`signoff lock` from the project's own checkout. See `runs/27_repairs.rst` (the
+repairs, their tests, and the ECO carried to the new base) and
+`runs/28_release.rst`. CI (`.ci/run`, empty HOME, PATH of the system folders
+only) passed on a clean clone of 195292e (46 steps, 46 minutes with the release
+running beside it); the commits after it change only documents, run records and
+the layout pictures. Release 1.5 (run 26) stays buildable from commit 5db71de,
+release 1.4 (run 24) from b7d5550.
 
 ## Targets and results
 
