@@ -145,3 +145,7 @@ What stays open
 * ``eco/patch_times.txt`` is this base's, so a later change of the base must
   write it again before the ECO is built.
 * The three ``lvs`` shorts of the first layout are not explained.
+* Commit ae170f5 carries the retirement of ``check-grade`` from the own checks
+  and CI (``flow/signoff.mk``, ``scripts/ci.sh``, ``scripts/checks.mk``) under
+  the message of the twin list's commit before it, which an amend of the wrong
+  commit gave it.
