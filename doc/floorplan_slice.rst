@@ -254,14 +254,16 @@ synchronizers and of the register handshake's synchronizers stay plain.
 
 After a first global placement the scan flops are sorted by clock and walked in a
 serpentine over strips 10 high, and the walk is cut into chains of equal length.
-No chain mixes clocks or leaves the slice.
+No chain mixes clocks or leaves the slice. The spare groups' 138 flops are spliced
+into the ``clk`` chains later, at their places, so the final lengths differ
+from those at the cut.
 
-=========  ===========  =====
-chains     clock        flops
-=========  ===========  =====
-0 to 14    clk          187 or 188 each
-15         reg_clk      64
-=========  ===========  =====
+=========  ===========  ==============  ==========================
+chains     clock        flops at cut    flops with the spare flops
+=========  ===========  ==============  ==========================
+0 to 14    clk          197 or 198      197 to 225
+15         reg_clk      65              65
+=========  ===========  ==============  ==========================
 
 Placement
 ---------

@@ -28,8 +28,8 @@ Both clocks enter at the middle of the south edge and are asynchronous to each
 other. Every crossing inside the block goes through the register handshake,
 which holds at any ratio of the two clocks: either clock may stop or slow
 between and during transfers, and a transfer completes once both run again.
-A ``reg_rst_n`` pulse must last two cycles of ``clk`` as well as its 8 cycles of
-``reg_clk``.
+A ``reg_rst_n`` pulse must last four cycles of ``clk`` as well as its 8 cycles of
+``reg_clk`` (see Resets).
 
 =========  ===========  =========  =============================================
 clock      frequency    period     use
@@ -98,8 +98,9 @@ Resets
 * ``rst_n`` resets ``clk`` logic and ``reg_rst_n`` the register domain, both
   levels. Both are active low and asynchronous at the pins, and each enters a
   synchronizer in every level.
-* Each is held low for at least 8 cycles of its clock, alone or together, and
-  both clocks must run while either reset is low.
+* ``rst_n`` is held low for at least 8 cycles of ``clk``, and ``reg_rst_n`` for
+  at least 8 cycles of ``reg_clk`` and four cycles of ``clk``, alone or
+  together. Both clocks must run while either reset is low.
 * A pin's wire to the first synchronizer stage is bounded to one period of its
   clock (952 ps and 5,000 ps). Hold does not apply there.
 * ``sr_ready`` and ``ack_ready`` rise at most 140 cycles after ``rst_n`` rises,
@@ -276,7 +277,8 @@ The base revision has a faster grade with ``clk`` at 909 ps, built with
 ``make handoff REVISION=fast``. Its outline, pins, pin order, macros, grid,
 bumps, scan chains and I/O delays are those of the 1.05 GHz grade, and so are
 its ports and registers. The hand-off's SDC gives the 909 ps clock, and its
-views are timed at that period. Figures of run 25:
+views are timed at that period. The figures below are release 1.5's (run 26),
+from the RTL before the repairs of the register handshake and the window check:
 
 ==========================  ==============  ==============
 figure                      ``ldr_slice``   ``ldr_top``
@@ -292,7 +294,10 @@ after their leaves, so the slice's clock tree path in its views is about
 28 ps longer than its registers' mean insertion. A tree that balances the
 block by that path clocks it early; the top's own tree balances it at the mean.
 
-The grade is not signed off: the bench's random run with seed 11 fails at this
-period on a bench defect (``tb/README.rst``, section Known defect), and every
-other check passes. The ECN-aware revision at this grade is not built yet, and
-would need a base that also carries the late ECO spares of the 1.05 GHz base.
+The grade is not signed off. Built from the repaired RTL (release 1.6, run 28),
+the slice meets 909 ps with +12.8 ps of setup and passes its bench, the random
+run with seed 11 included, but the top misses 909 ps by 20.4 ps on global
+routes (``ack_data`` into ``u_slice3``) and stops in its route stage, so the
+grade has no routed top and no top hand-off. The ECN-aware revision at this
+grade is not built yet, and would need a base that also carries the late ECO
+spares of the 1.05 GHz base.

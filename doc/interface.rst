@@ -440,11 +440,13 @@ again after the reset. The ``clk`` domain, its registers and its traffic are
 not disturbed.
 
 Minimum length: ``rst_n`` low for 8 cycles of ``clk``, ``reg_rst_n`` low for 8
-cycles of ``reg_clk`` (40 ns) and for at least two cycles of ``clk``. That
+cycles of ``reg_clk`` (40 ns) and for at least four cycles of ``clk``. That
 covers the two-edge synchronizers, the one-edge hand-over to the logic, and the
-return of a handshake that ``reg_rst_n`` interrupted, which the ``clk`` domain
-sees once the request has been low for a cycle of ``clk``. The two may overlap
-in any way.
+return of a handshake that ``reg_rst_n`` interrupted. The ``clk`` domain may
+still carry out the abandoned transfer, and it lowers that transfer's
+acknowledge up to three edges of ``clk`` after the request falls. The register
+domain must not leave reset before that, or it would take the acknowledge for
+the next request. The two resets may overlap in any way.
 
 A read in flight when ``rst_n`` falls returns the value before the reset if
 the ``clk`` domain carried it out before the reset took hold, or the reset

@@ -153,8 +153,10 @@ acknowledge nor repeats a transfer.
 
 The minimum reset length is 8 cycles of the reset's own clock. That covers the
 two-edge synchronizer, the one-edge hand-over to the logic, and the return of a
-handshake that the register reset interrupted (two edges of each clock), so
-``reg_rst_n`` must also last two cycles of ``clk``.
+handshake that the register reset interrupted. The ``clk`` side lowers the
+acknowledge of an abandoned transfer up to three ``clk`` edges after the
+request falls, and the ``reg_clk`` side must not leave reset before that, so
+``reg_rst_n`` must also last four cycles of ``clk``.
 
 Scan
 ----
@@ -276,9 +278,8 @@ swaps), so its ECN-aware revision needed its own base layers. The revision now
 shares the base revision's base layers: the ECO rewires spare cells and changes
 no cell, place or fill.
 
-* The base keeps release 1.3's layout up to its last stage, so that the patch
-  maps onto the same cells, and takes the late spares there, in the fill of the
-  routed layout (floorplan notes of the slice, section Spare cells).
+* The base takes the late spares in its last stage, in the fill of the routed
+  layout (floorplan notes of the slice, section Spare cells).
 * Late spares: SLVT twins of the cells that the patch's late paths start from,
   a repair buffer in SLVT where release 1.3's repair put each of its 69, a
   delay cell beside each targeted group, and a sparse layer of 8 groups without
@@ -286,10 +287,12 @@ no cell, place or fill.
 * The top carries 13 groups of its own in its merge, connection lookup, replay
   queue and request output, inserted after its tree, with flops on ungated
   leaves and in its own chains.
-* The patch keeps release 1.3's budget at the taps, and repair works by
-  substitution: it proposes buffers with every cell untouchable and locked, and
-  each proposal gives way to the nearest free spare (``eco/README.rst``,
-  section Metal-only layout). Sign-off's ``frozen`` check keeps
+* The patch's budget at the taps (``eco/patch_times.txt``) is the present
+  base's, taken before its SLVT twins went in, and is fixed, so that the patch
+  maps the same way in every run. A new base netlist needs it written again.
+* Repair works by substitution: it proposes buffers with every cell
+  untouchable and locked, and each proposal gives way to the nearest free spare
+  (``eco/README.rst``, section Metal-only layout). Sign-off's ``frozen`` check keeps
   ``base_layers``, and the goals hold cells added, resized and moved at 0.
 
 Speed grade
