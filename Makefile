@@ -288,5 +288,47 @@ $(BUILD)/lanes/%.log: rtl/ldr_slice.f $(shell cat rtl/ldr_slice.f) $(BENCH_MODEL
 	grep -qx "BENCH PASS" $@.run && ! grep -q "BENCH FAIL" $@.run
 	mv $@.run $@
 
+# reg_rst_n at its minimum in every reg_clk cycle of a transfer, at the slice's own port, with clk
+# slower and faster than reg_clk. The bad input is the old minimum of two clk cycles, at which the
+# port takes the abandoned transfer's acknowledge for the next request.
+REG_RESET_PERIODS = 20 50 10 0.952
+REG_RESET_BAD_PERIODS = 20 50
+REG_RESET = $(BUILD)/reg_reset
+.PHONY: reg-reset-slice reg-reset-slice-bad
+$(REG_RESET)/obj/Vldr_slice_lanes_tb: rtl/ldr_slice.f $(shell cat rtl/ldr_slice.f) $(BENCH_MODELS) $(BENCH_PKGS) tb/ldr_slice_lanes_tb.sv
+	@mkdir -p $(REG_RESET)
+	$(VERILATOR_BUILD) --top-module ldr_slice_lanes_tb -GLANES=16 --Mdir $(REG_RESET)/obj \
+		$(shell cat rtl/ldr_slice.f) $(BENCH_MODELS) $(BENCH_PKGS) tb/ldr_slice_lanes_tb.sv > $(REG_RESET)/build.log 2>&1
+
+# $(call reg_reset_runs,BENCH,FOLDER,PERIODS,PLUSARGS) runs the sweep at each clk period and prints
+# one verdict line per run.
+define reg_reset_runs
+	for period in $(3); do \
+		$(1) +test=reg_reset +seed=1 +period_ns=$$period $(4) > $(2)/run_$$period.log 2>&1; \
+		grep "^reg_reset: .*cases" $(2)/run_$$period.log; \
+		if grep -qx "BENCH PASS" $(2)/run_$$period.log && ! grep -q "BENCH FAIL" $(2)/run_$$period.log; then \
+			echo "REG_RESET PASS at clk $$period ns"; \
+		elif grep -q "^BENCH FAIL" $(2)/run_$$period.log; then \
+			echo "REG_RESET FAIL at clk $$period ns"; \
+		else \
+			echo "REG_RESET ERROR at clk $$period ns: no verdict, see $(2)/run_$$period.log"; \
+		fi; \
+	done
+endef
+
+reg-reset-slice: $(REG_RESET)/obj/Vldr_slice_lanes_tb
+	@mkdir -p $(REG_RESET)/good
+	@$(call reg_reset_runs,$<,$(REG_RESET)/good,$(REG_RESET_PERIODS),) | tee $(REG_RESET)/good.txt
+	@test $$(grep -c "^REG_RESET PASS" $(REG_RESET)/good.txt) -eq $(words $(REG_RESET_PERIODS))
+
+reg-reset-slice-bad: $(REG_RESET)/obj/Vldr_slice_lanes_tb
+	@mkdir -p $(REG_RESET)/bad
+	@$(call reg_reset_runs,$<,$(REG_RESET)/bad,$(REG_RESET_BAD_PERIODS),+reg_rst_clk_cycles=2) | tee $(REG_RESET)/bad.txt
+	@if [ $$(grep -c "^REG_RESET FAIL" $(REG_RESET)/bad.txt) -eq $(words $(REG_RESET_BAD_PERIODS)) ]; then \
+		echo "REG_RESET_BAD PASS (the sweep fails at two clk cycles at every period)"; \
+	else \
+		echo "REG_RESET_BAD FAIL: the sweep did not fail at every period"; exit 1; \
+	fi
+
 ci:
 	scripts/ci.sh

@@ -41,9 +41,10 @@ signoff-eco-slice: eco-slice-revision eco-views-slice
 signoff-eco-top: eco-top-revision
 	@$(MAKE) --no-print-directory signoff-run-eco-top
 
-OWN_CHECKS = flat-timing check-targets scan-shift xprop equiv-slice equiv-top check-floorplan state-cone stamp-proof
-OWN_CHECKS_ECO = model-eco equiv-eco-slice scan-shift-eco xprop-eco xprop-eco-netlist lanes-eco flat-timing-eco state-cone-eco \
-	check-frozen-eco
+OWN_CHECKS = flat-timing check-targets scan-shift xprop reg-reset-slice equiv-slice equiv-top check-floorplan state-cone \
+	stamp-proof
+OWN_CHECKS_ECO = model-eco equiv-eco-slice scan-shift-eco xprop-eco xprop-eco-netlist lanes-eco reg-reset-eco flat-timing-eco \
+	state-cone-eco check-frozen-eco
 
 # $(call own_checks,LIST) runs each check into its log.
 own_checks = @mkdir -p $(SIGNOFF_LOGS); failed=0; for check in $(1); do \

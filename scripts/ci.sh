@@ -61,6 +61,8 @@ finish_job() {
 step lint make lint
 step ref_model python3 -m pytest -q tests
 step lanes make lanes
+step reg_reset_slice make reg-reset-slice
+step reg_reset_slice_bad_input make reg-reset-slice-bad
 step xprop make xprop
 step xprop_bad_input make xprop-bad
 step state_cone make state-cone
@@ -76,6 +78,7 @@ step state_cone_eco make state-cone-eco
 step xprop_eco make xprop-eco
 step lanes_eco make lanes-eco
 step lanes_eco_bad_input make lanes-eco-bad
+step reg_reset_eco make reg-reset-eco
 step frozen_bad_input make check-frozen-bad
 signoff run signoff/ldr_slice.toml -D variant=eco --only lock,design,bench -j 2 \
   --out build/signoff/ci_slice_eco > "$LOGS/signoff_slice_eco_function.log" 2>&1 &

@@ -14,6 +14,7 @@ module ldr_tb;
   real reg_phase_ns = 0.0;
   string test_name = "workload";
   int seed = 1;
+  int reg_rst_clk_cycles = 4;          // slow_reg_reset pulse, in cycles of the slowed clk
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -671,8 +672,10 @@ module ldr_tb;
   // after one, so the request seen as reg_ack changes is the one that the DUT took at that edge.
   int ack_rise_faults = 0;
   int ack_fall_faults = 0;
+  int ack_changes_checked = 0;
   always @(reg_ack) begin
     if (!reg_rst_low) begin
+      ack_changes_checked++;
       if (reg_ack === 1'b1 && reg_req !== 1'b1) begin
         ack_rise_faults++;
         fail($sformatf("edge %0d: reg_ack rose with reg_req low (register %h)", edge_no, reg_addr));
@@ -1045,9 +1048,13 @@ module ldr_tb;
   endtask
 
   task automatic reg_reset_pulse(int length);
+    reg_reset_ns(length * reg_period_ns);
+  endtask
+
+  task automatic reg_reset_ns(real length_ns);
     reg_rst_n = 1'b0;
     reg_rst_low = 1;
-    #(length * reg_period_ns);
+    #(length_ns);
     reg_rst_n = 1'b1;
     reg_rst_low = 0;
   endtask
@@ -2451,6 +2458,206 @@ module ldr_tb;
     reset_transfer_phase();
   endtask
 
+  // RUN: REGISTER RESET AT A SLOW MAIN CLOCK
+  // With clk slower than reg_clk, the clk side may still answer an abandoned request after
+  // reg_rst_n has risen. The next transfer starts at the first reg_clk edge after the rise, so a
+  // late acknowledge of the abandoned one would be taken for it.
+  int slow_cases = 0;
+  int slow_cut[4];                     // {reg_req, reg_ack} as reg_rst_n fell
+  int slow_after_rise = 0;             // transfers made wholly after reg_rst_n rose
+  int slow_late_starts = 0;
+
+  // Register cycles from the rise of reg_req to the fall of reg_ack of an undisturbed read
+  task automatic transfer_span(bit [15:0] addr, output int cycles);
+    bit [31:0] value;
+    realtime start;
+    fork
+      reg_rd(addr, value);
+      begin
+        wait (reg_req === 1'b1);
+        start = $realtime;
+        wait (reg_ack === 1'b1);
+        wait (reg_ack === 1'b0);
+        cycles = int'($ceil(($realtime - start) / reg_period_ns));
+      end
+    join
+  endtask
+
+  function automatic bit [31:0] fresh_value(int lo, int hi, bit [31:0] avoid, bit [31:0] avoid_too);
+    bit [31:0] value;
+    do value = 32'(rng.range(lo, hi)); while (value == avoid || value == avoid_too);
+    return value;
+  endfunction
+
+  // Slice writes take effect at once in the model. No ACK is in flight, and the phase writes
+  // only THR_INIT, which no scrub event reads.
+  function automatic void settle_slices();
+    for (int s = 0; s < 4; s++) begin
+      if (!sh_unresolved[s] && sh_win_end[s] >= 0) begin
+        sh_val[s] = sh_alt[s];
+        sh_win_end[s] = -1;
+      end
+    end
+  endfunction
+
+  // Kind bits: 0 the cut transfer writes, 1 it goes to a slice, 2 the next transfer writes, 3 it
+  // goes to a slice. A cut write goes to BANK_SELECT or THR_INIT, a cut read to TABLE_ADDR or
+  // THR_STEP. The next transfer takes another register, except that a slice write after a cut
+  // THR_INIT write goes to THR_INIT again, because the model holds one open write per slice.
+  task automatic slow_cut_case(int kind, int cycle, real pulse_ns);
+    bit cut_write, cut_slice, next_write, next_slice;
+    bit [15:0] cut_addr, next_addr;
+    bit [31:0] cut_data, next_data, value;
+    bit [1:0] state;
+    realtime rise_time;
+    real phase;
+    int s, errors;
+    cut_write = kind[0];
+    cut_slice = kind[1];
+    next_write = kind[2];
+    next_slice = kind[3];
+    s = rng.range(0, 3);
+    phase = rng.range(50, 950) / 1000.0;
+    errors = bench_errors;
+
+    // Registers and data
+    cut_data = 0;
+    if (cut_slice) begin
+      cut_addr = slice_reg(s, cut_write ? 5 : 6);
+      if (cut_write) cut_data = fresh_value(4, 40, regs_get(sh_val[s], 5), 0);
+    end else begin
+      cut_addr = top_reg(cut_write ? 0 : 3);
+      if (cut_write) cut_data = 32'(bank_val ^ 4'(rng.range(1, 15)));
+    end
+    next_data = 0;
+    if (next_slice && next_write) begin
+      next_addr = slice_reg(s, 5);
+      next_data = fresh_value(4, 40, regs_get(sh_val[s], 5), cut_data);
+    end else if (next_slice) begin
+      next_addr = slice_reg(s, (cut_slice && cut_write) ? 6 : 5);
+    end else if (next_write) begin
+      next_addr = top_reg(3);
+      next_data = fresh_value(1, 2047, 32'(tbl_addr), 0);
+    end else begin
+      next_addr = top_reg((!cut_slice && cut_write) ? 3 : 0);
+    end
+
+    // Random clk phase, then reg_rst_n falls in the given register cycle of the transfer
+    #(rng.range(0, 999) * clk_period_ns / 1000.0);
+    fork
+      begin
+        if (cut_write) reg_wr(cut_addr, cut_data, 0);
+        else reg_rd(cut_addr, value);
+        settle_slices();
+      end
+      begin
+        wait (reg_req === 1'b1);
+        if (cycle == 1) begin
+          #(phase * reg_period_ns - 0.1);    // reg_req rose 100 ps after the edge
+        end else begin
+          repeat (cycle - 1) @(posedge reg_clk);
+          #(phase * reg_period_ns);
+        end
+        state = {reg_req === 1'b1, reg_ack === 1'b1};
+        slow_cut[state]++;
+        reg_reset_ns(pulse_ns);
+      end
+    join
+    rise_time = $realtime;
+    slow_cases++;
+
+    // Next transfer, which must raise reg_req at the first reg_clk edge
+    fork
+      begin
+        if (next_write) reg_wr(next_addr, next_data, 0);
+        else reg_rd(next_addr, value);
+        settle_slices();
+      end
+      begin
+        wait (reg_req === 1'b1);
+        if ($realtime - rise_time > reg_period_ns + 0.15) begin
+          slow_late_starts++;
+          fail($sformatf("register %h: reg_req rose %.3f ns after reg_rst_n rose", next_addr, $realtime - rise_time));
+        end
+      end
+    join
+
+    // A THR_INIT write after a cut one must leave its own value, whether the cut one landed or not
+    if (next_slice && next_write && sh_unresolved[s]) begin
+      sh_val[s] = sh_alt[s];
+      sh_unresolved[s] = 0;
+      sh_win_end[s] = -1;
+    end
+
+    // Read back what was written
+    slow_after_rise++;
+    if (next_write) begin
+      reg_rd(next_addr, value);
+      slow_after_rise++;
+    end
+    if (cut_write && (cut_slice ? sh_unresolved[s] : bank_unresolved)) begin
+      reg_rd(cut_addr, value);
+      slow_after_rise++;
+    end
+    settle_slices();
+    if (bench_errors != errors)
+      $display("slow_reg_reset: case above: %0s of %h cut in register cycle %0d with reg_req %b reg_ack %b, then %0s of %h",
+               cut_write ? "write" : "read", cut_addr, cycle, state[1], state[0], next_write ? "write" : "read", next_addr);
+  endtask
+
+  task automatic slow_reg_reset_phase();
+    real periods[2] = '{20.0, 50.0};
+    $display("phase slow_reg_reset from edge %0d", edge_no);
+    transport_quiet();
+    wait_cycles(40);
+    foreach (periods[i]) begin
+      int errors, checked, transfers, rises, falls, top_span, slice_span, last;
+      real pulse_ns;
+      set_clock_period(periods[i]);
+      pulse_ns = 8 * reg_period_ns;
+      if (reg_rst_clk_cycles * clk_period_ns > pulse_ns) pulse_ns = reg_rst_clk_cycles * clk_period_ns;
+
+      // The sweep runs a clk cycle past the longest transfer seen
+      top_span = 0;
+      slice_span = 0;
+      for (int n = 0; n < 4; n++) begin
+        int span;
+        transfer_span(top_reg(3), span);
+        if (span > top_span) top_span = span;
+        transfer_span(slice_reg(n, 6), span);
+        if (span > slice_span) slice_span = span;
+      end
+      last = (top_span > slice_span) ? top_span : slice_span;
+      last += int'($ceil(clk_period_ns / reg_period_ns)) + 1;
+      if (last < 48) last = 48;
+
+      errors = bench_errors;
+      checked = ack_changes_checked;
+      transfers = slow_after_rise;
+      rises = ack_rise_faults;
+      falls = ack_fall_faults;
+      slow_cases = 0;
+      slow_late_starts = 0;
+      slow_cut = '{default: 0};
+      for (int cycle = 1; cycle <= last; cycle++) slow_cut_case((cycle + 5 * i) % 16, cycle, pulse_ns);
+      if (ack_changes_checked - checked < 2 * (slow_after_rise - transfers))
+        fail($sformatf("slow_reg_reset: the handshake monitor saw %0d reg_ack changes in %0d transfers after the reset",
+                       ack_changes_checked - checked, slow_after_rise - transfers));
+      $display("slow_reg_reset: main clock %.1f ns, reg_rst_n low %.1f ns, transfers of %0d (top) and %0d (slice) register cycles, %0d cases: cut in flight %0d, acknowledged %0d, with reg_ack to fall %0d, after the transfer %0d",
+               periods[i], pulse_ns, top_span, slice_span, slow_cases, slow_cut[2], slow_cut[3], slow_cut[1], slow_cut[0]);
+      $display("slow_reg_reset: main clock %.1f ns, %0d errors, %0d late starts, %0d reg_ack changes checked, rose with reg_req low %0d times, fell with reg_req high %0d times",
+               periods[i], bench_errors - errors, slow_late_starts, ack_changes_checked - checked, ack_rise_faults - rises,
+               ack_fall_faults - falls);
+    end
+    set_clock_period(period_ns);
+    wait_cycles(40);
+  endtask
+
+  task automatic run_slow_reg_reset();
+    start_up(0);
+    slow_reg_reset_phase();
+  endtask
+
   // RUN: REGISTER RESET ALONE
   task automatic run_reset_reg();
     bit [31:0] value;
@@ -2511,6 +2718,7 @@ module ldr_tb;
     wait_cycles(1000);
     drain(20000);
     check_counters();
+    slow_reg_reset_phase();
   endtask
 
   // RUN: BOTH RESETS
@@ -2641,10 +2849,12 @@ module ldr_tb;
   // START
   initial begin
     int unsigned watchdog_cycles;
+    real watchdog_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk_period_ns = period_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reg_rst_clk_cycles=%d", reg_rst_clk_cycles));
     rng = new(64'(seed) * 64'd7919 + 64'd17);
     reg_phase_ns = rng.range(0, 4999) / 1000.0;
     credit_hist = new();
@@ -2678,6 +2888,9 @@ module ldr_tb;
     end
     models_ready = 1;
     watchdog_cycles = 150000;
+    watchdog_ns = watchdog_cycles * period_ns;
+    // The slow_reg_reset phase runs on clocks of its own and takes about 120 us whatever period_ns is
+    if (test_name == "reset_reg" || test_name == "slow_reg_reset") watchdog_ns += 300000.0;
     $display("run %s seed %0d period %.3f ns register clock %.3f ns phase %.3f ns",
              test_name, seed, period_ns, reg_period_ns, reg_phase_ns);
     fork
@@ -2695,7 +2908,7 @@ module ldr_tb;
         forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
       end
       begin
-        #(watchdog_cycles * period_ns);
+        #(watchdog_ns);
         fail($sformatf("watchdog after %0d cycles", edge_no));
         finish_run();
       end
@@ -2718,6 +2931,7 @@ module ldr_tb;
       "reset_transfer": run_reset_transfer();
       "window_wrap": run_window_wrap();
       "slow_clock": run_slow_clock();
+      "slow_reg_reset": run_slow_reg_reset();
       "reset_reg":  run_reset_reg();
       "reset_both": run_reset_both();
       "random":     run_random();

@@ -296,6 +296,18 @@ lanes-eco-bad: $(ECO_RTL_LIST)
 		cat $(ECO)/lanes_bad.txt; echo "LANES_ECO_BAD FAIL: the bench did not run on the base RTL"; exit 1; \
 	fi
 
+# REGISTER RESET AT THE SLICE'S PORT ON THE PATCHED SOURCES
+# The base's sweep (make reg-reset-slice) with the patched bench and RTL, rebuilt on every call.
+.PHONY: reg-reset-eco
+reg-reset-eco: $(ECO_RTL_LIST)
+	@mkdir -p $(ECO)/reg_reset/runs
+	@$(VERILATOR_BUILD) --top-module ldr_slice_lanes_tb -GLANES=16 --Mdir $(ECO)/reg_reset/obj \
+		$(shell cat $(ECO_RTL_LIST)) $(BENCH_MODELS) $(ECO_LANE_BENCH) > $(ECO)/reg_reset/build.log 2>&1 || \
+		{ echo "REG_RESET ERROR: no build, see $(ECO)/reg_reset/build.log"; exit 1; }
+	@$(call reg_reset_runs,$(ECO)/reg_reset/obj/Vldr_slice_lanes_tb,$(ECO)/reg_reset/runs,$(REG_RESET_PERIODS),) \
+		| tee $(ECO)/reg_reset/runs.txt
+	@test $$(grep -c "^REG_RESET PASS" $(ECO)/reg_reset/runs.txt) -eq $(words $(REG_RESET_PERIODS))
+
 # PICTURE
 # The routed ECO slice, as the base slice's pictures are drawn; doc/images holds a copy.
 .PHONY: image-eco-slice
