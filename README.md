@@ -195,10 +195,13 @@ slice's correct probe 1036 to 4485 cycles in its queue.
   a twin) and on 180 cells of this layout's late patch paths. The patch's
   budget at the taps (`eco/patch_times.txt`) is this base's. A later change of
   the base's netlist needs both written again (`runs/27_repairs.rst`).
-- The rule that a `reg_rst_n` pulse last two cycles of `clk` as well as its
-  8 cycles of `reg_clk` is reasoned from the repaired bridge; no bench run
-  pulses `reg_rst_n` with `clk` slower than `reg_clk`. The slow-clock phase
-  runs transfers only, at `clk` periods of 4 to 20 ns.
+- `reg_rst_n` must last four cycles of `clk` as well as 8 cycles of `reg_clk`,
+  because the bridge's `clk` side may still answer a transfer that the reset
+  abandoned. With `clk` slower than 10 ns the pulse is therefore longer than
+  40 ns. The sweeps fail at two cycles (slice port) and pass at four. Three
+  cycles passed as well; four is reasoned to be the least with margin at the
+  worst phase, not shown by a failing run at three (`runs/29_reset_minimum.rst`).
+  Why the top's port passes at two cycles was not analysed.
 - The first layout of the repaired slice had three shorts that sign-off's
   `lvs` found and the router did not report (`runs/27_repairs.rst`). Its cause
   was not found; the layouts of the release pass `lvs`.
@@ -261,7 +264,10 @@ checks, each seen to fail on a bad input in `tests/cases/`: flat timing across
 the hierarchy (`make flat-timing`), the targets that sign-off does not measure
 (`make check-targets`), scan shift through every chain (`make scan-shift`), a
 four-state run in which no control output is unknown after reset
-(`make xprop`), equivalence of each level's last netlist with its RTL
+(`make xprop`), the register reset at its minimum in every `reg_clk` cycle of
+a transfer at the slice's port, with `clk` at 0.952 to 50 ns
+(`make reg-reset-slice`, whose bad input is the old minimum of two `clk`
+cycles), equivalence of each level's last netlist with its RTL
 (`make equiv-slice equiv-top`), the floorplan check (`make check-floorplan`),
 and the proofs that the surviving mutants' state reaches no port
 (`make state-cone state-cone-eco stamp-proof`). The target check also fails if
@@ -271,11 +277,12 @@ reference model's tests, the equivalence proof of the ECO netlist with the
 patched RTL (on a copy that names each used spare flop after the register it
 holds), scan shift through its chains, the four-state run on the patched
 RTL and on the slice's final netlist (`make xprop-eco-netlist`), the 8- and
-4-lane benches on the patched sources with an ECN phase (`make lanes-eco`), flat
+4-lane benches on the patched sources with an ECN phase (`make lanes-eco`), the
+register reset sweep on the patched sources (`make reg-reset-eco`), flat
 timing, and a comparison of each level's outline, pins, macro placement and
 supply wiring with the base layout (`make check-frozen-eco`), which sign-off's
 frozen check does not separate from the cells that the ECO moves. CI runs the
-lane benches and their bad input, and the hand patch's taps, mapping and
+lane benches and their bad input, the register reset sweep, and the hand patch's taps, mapping and
 random-word check, which must fail against the base's own netlist. The netlist run needs the ECO layout, which
 CI does not build, so it runs under `make signoff`, and its bad input
 (`make xprop-eco-netlist-bad`) is run by hand. `make check-grade` held the
@@ -325,7 +332,8 @@ The test command, which CI runs from a clean checkout:
     make ci
 
 It runs lint, the reference-model tests, the reduced-lane bench, the
-four-state reset run, the ECO revision's patched sources, model tests,
+register reset sweep at the slice's port and its bad input, the four-state
+reset run, the ECO revision's patched sources, model tests,
 four-state run and bench, sign-off's lock, design, bench, coverage and mutant
 checks at both levels, the flow at full size to GDS at both levels, sign-off's
 early constraint and tap checks on each placed level (`make early-slice
