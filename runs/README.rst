@@ -70,6 +70,12 @@ run                           stage reached  WNS (ps)   TNS      hold (ps)    ov
 28 release, fast slice        sign-off fail  +12.8      0        +11.3        none            0      4,524
 28 release, fast top          route (flow)   -20.4      n/a      n/a          none            n/a    n/a
 29 register reset sweeps      function       n/a        n/a      n/a          n/a             n/a    n/a
+30 release, base slice        sign-off PASS  +17.7      0        +10.3        none            0      4,379
+30 release, base top          sign-off PASS  +62.9      0        +8.8         none            0      1,945 top cells
+30 release, ECO slice         sign-off PASS  +17.1      0        +10.2        none            0      4,379
+30 release, ECO top           sign-off PASS  +63.0      0        +8.8         none            0      1,945 top cells
+30 release, fast slice        sign-off fail  +12.8      0        +11.3        none            0      4,524
+30 release, fast top          route (flow)   -20.4      n/a      n/a          none            n/a    n/a
 ============================  =============  =========  =======  ===========  ==============  =====  ===============
 
 Timing is at SS with 5% derates and 30 ps setup uncertainty; hold is the

@@ -10,37 +10,36 @@ connection and sends 96-bit replay and probe requests on a credit-returned
 stream. Kit: ASAP7, 1.05 GHz (952 ps), with a 1.10 GHz grade (909 ps) of the
 base revision.
 
-![Top routed (`make image-top`, run 28): 2 x 2 hardened slices, the queue and table column east](doc/images/ldr_top_routed.png)
+![Top routed (`make image-top`, run 28, whose layout release 1.7 repeats byte for byte): 2 x 2 hardened slices, the queue and table column east](doc/images/ldr_top_routed.png)
 
-**Status: release 1.6. Both revisions are signed off at both levels at 1.05 GHz
-with the RTL repairs of the register handshake across `rst_n` and of the window
-check at the 2^23 wrap.** The 1.10 GHz grade was built from the same RTL but is
-not signed off: its slice meets 909 ps, and its top misses it by 20.4 ps on
-global routes. Release 1.6 is the `make release` run of run 28, on a clean
-checkout of commit 338b274: all three grades built from RTL, the whole sign-off
-of each with its release bars, the own checks of all three and the hand-offs
-from the same build (the fast grade's stopped at its missing top). `SIGNOFF
-PASS` for `ldr_slice`, `ldr_top`, `ldr_slice_eco` and `ldr_top_eco`, with every
-own check of the 1.05 GHz grade passing. In the release clone `lock` had no
-locked copy beside it to compare and was not applicable; the same files pass
-`signoff lock` from the project's own checkout. See `runs/27_repairs.rst` (the
-repairs, their tests, and the ECO carried to the new base) and
-`runs/28_release.rst`. CI (`.ci/run`, empty HOME, PATH of the system folders
-only) passed on a clean clone of 195292e (46 steps, 46 minutes with the release
-running beside it); the commits after it change only documents, run records and
-the layout pictures. Release 1.5 (run 26) stays buildable from commit 5db71de,
-release 1.4 (run 24) from b7d5550.
+**Status: release 1.7. Both revisions are signed off at both levels at 1.05 GHz.**
+Release 1.7 is release 1.6's RTL and layouts with the register reset's
+minimum stated as 8 cycles of `reg_clk` and four of `clk`, and the benches'
+sweeps that show it (`runs/29_reset_minimum.rst`). It is the `make release`
+run of run 30, on a clean checkout of commit 5395a3a: all three grades built
+from RTL, the whole sign-off of each with its release bars, the own checks of
+all three and the hand-offs from the same build. `SIGNOFF PASS` for
+`ldr_slice`, `ldr_top`, `ldr_slice_eco` and `ldr_top_eco`, `lock` among the
+checks, with every own check of the 1.05 GHz grade passing. The final DEFs and
+netlists of all four are release 1.6's byte for byte (`runs/30_release.rst`).
+The 1.10 GHz grade was built from the same RTL but is not signed off: its
+slice meets 909 ps, and its top misses it by 20.4 ps on global routes. CI
+(`.ci/run`, empty HOME, PATH of the system folders only) passed on a clean
+clone of 5395a3a (49 steps, 51 minutes with the release running beside it);
+the commits after it change only documents and run records. Release 1.6
+(run 28) stays buildable from commit 338b274, release 1.5 (run 26) from
+5db71de, release 1.4 (run 24) from b7d5550.
 
 ## Targets and results
 
-Figures of the base revision are from run 28 (`make release` on a clean
-checkout of 338b274, four threads): `build/signoff/ldr_slice` and
-`build/signoff/ldr_top` and the own checks' logs; `runs/28_release.rst` keeps
+Figures of the base revision are from run 30 (`make release` on a clean
+checkout of 5395a3a, four threads): `build/signoff/ldr_slice` and
+`build/signoff/ldr_top` and the own checks' logs; `runs/30_release.rst` keeps
 the report lines and `runs/signoff.csv` the recorded figures.
 
 | target | limit | slice | top |
 |---|---|---|---|
-| verdict, with release bars | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks, `levels` among them |
+| verdict, with release bars | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, `levels` among them |
 | setup, SS, every mode | >= 0 at 952 ps | +17.7 ps | +62.9 ps |
 | hold, SS and FF | >= 0 | +10.3 ps (FF), +31.3 ps (SS) | +8.8 ps (FF), +28.7 ps (SS) |
 | flat timing across the hierarchy | >= 0 | | setup +11.1 ps, hold +8.7 ps (FF), both modes |
@@ -89,11 +88,11 @@ reconnects the spares on the base's routed slice. Repair then proposes buffers
 with every cell held, and each proposal takes the nearest free spare of its
 function; the fill is put back where it stood. `make eco-top-revision` takes
 the base top over with the ECO slice, whose netlist does not change. Figures
-are from run 28 (release 1.6, `runs/28_release.rst`):
+are from run 30 (release 1.7, `runs/30_release.rst`):
 
 | target | limit | ECO slice | ECO top |
 |---|---|---|---|
-| verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks, `levels` among them |
+| verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks, `levels` among them |
 | cells added, resized, moved | 0 (metal-only), within 200 and 400 | 0, 0, 0 | 0 (netlist unchanged) |
 | base layers, ports, pins, order, outline, clock tree | unchanged | pass, no exception | pass |
 | spares used | | 488 gates and 72 flops of the patch; repair took no buffer | |
@@ -110,7 +109,7 @@ The threshold next-value path keeps +45.4 ps of the base's +116.7 ps in the
 flow. The aim of keeping the base's whole margin on the paths that the patch
 touches is not met.
 
-![ECO slice routed (`make image-eco-slice`, run 28): 13 register files in two rows, the logic band between them, the spare groups in it](doc/images/ldr_slice_eco_routed.png)
+![ECO slice routed (`make image-eco-slice`, run 28, the same layout as release 1.7's): 13 register files in two rows, the logic band between them, the spare groups in it](doc/images/ldr_slice_eco_routed.png)
 
 ### Speed grade 1.10 GHz
 
@@ -124,8 +123,8 @@ tree balancing the slices at their registers' mean insertion
 (`runs/25_fast_grade.rst`). The slice keeps 320 ps of its event ports and 470 ps
 of its request ports, so its port delays are 559 and 409 ps.
 
-The grade is not signed off. Release 1.6 (run 28) built it from the repaired
-RTL and bench. The fast slice meets 909 ps (setup +12.8 ps, hold +11.3 ps at FF
+The grade is not signed off. Releases 1.6 and 1.7 (runs 28 and 30) built it
+from the repaired RTL, with the same figures. The fast slice meets 909 ps (setup +12.8 ps, hold +11.3 ps at FF
 and +38.5 ps at SS, 65.2% utilization, 133.2 mW, drop 0.43%) and passes its
 bench, coverage (100%, 100%), mutants (27 of 30, 18 of 20) and gate-level runs,
 the random run with seed 11 among them, but its recorded figures are release
@@ -179,11 +178,10 @@ slice's correct probe 1036 to 4485 cycles in its queue.
   built. The signed-off design has 16 lanes, where every ACK takes one cycle.
 - The 1.10 GHz grade is not signed off. With the repaired RTL its top misses
   909 ps by 20.4 ps on global routes, on the event inputs into the slices, and
-  stops in its route stage. Its slice meets 909 ps and, in run 28, failed only
-  `record`, whose figures are release 1.5's, and the pending rows of the old
-  bench defect, under which nothing failed any more (taken out since). The grade's ECN revision is not built, and
-  its base carries no late ECO spares (SLVT twins, repair buffers, delay
-  cells), which a metal-only ECN change at 909 ps needs.
+  stops in its route stage. Its slice meets 909 ps and, in runs 28 and 30,
+  failed only `record`, whose figures are release 1.5's. The grade's ECN
+  revision is not built, and its base carries no late ECO spares (SLVT twins,
+  repair buffers, delay cells), which a metal-only ECN change at 909 ps needs.
 - The ECO keeps +45.4 ps of slack on the threshold's next value in the flow,
   where the base has +116.7 ps, against the aim of keeping the base's margin on
   the paths that the patch touches.
