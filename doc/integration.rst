@@ -294,7 +294,7 @@ after their leaves, so the slice's clock tree path in its views is about
 28 ps longer than its registers' mean insertion. A tree that balances the
 block by that path clocks it early; the top's own tree balances it at the mean.
 
-The grade is not signed off. Built from the repaired RTL (release 1.6, run 28),
+The grade is not signed off. Built from the repaired RTL (releases 1.6 and 1.7),
 the slice meets 909 ps with +12.8 ps of setup and passes its bench, the random
 run with seed 11 included, but the top misses 909 ps by 20.4 ps on global
 routes (``ack_data`` into ``u_slice3``) and stops in its route stage, so the
